@@ -1,0 +1,80 @@
+# rANS latent decoder: limits of the block specification
+
+kind = "block"
+kit = "asap7"
+
+# Planned size: twice the estimate of 65,000 synthesized cells
+cells = 130000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# SRAM power assumed by the specification
+[power]
+macro_mw = { fakeram7_64x256 = 2.5, fakeram_256x128 = 4.0 }
+
+# Core clock, 1.45 GHz in functional mode, 100 MHz in scan shift
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.68965
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# Ring clock, 50 MHz in functional mode, 100 MHz in scan shift
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# Interface budgets, from the mean clock arrival at the registers
+[[timing.port]]
+name = ["stream_*"]
+modes = ["func"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = ["param_*"]
+modes = ["func"]
+input_ns = [0.0, 0.275]
+output_ns = [0.0, 0.275]
+
+[[timing.port]]
+name = ["latent_*"]
+modes = ["func"]
+input_ns = [0.0, 0.345]
+output_ns = [0.0, 0.345]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Sustained workload with input and output never throttling
+[[goal]]
+figure = "bench_latents_per_cycle"
+min = 8.0
