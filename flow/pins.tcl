@@ -1,0 +1,50 @@
+# Pin placement
+
+source $::env(FLOW_DIR)/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set core [$block getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set center_x [expr {$die_right / 2.0}]
+
+# Put the clock and core reset at the southwest corner, where the cluster's clock spine ends
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_offset 0] -pin_size {0.048 0.4}
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$clock_pin_offset + 1.0}] 0] -pin_size {0.048 0.4}
+
+# Put the ring clock and reset on the south edge beside the ring ports
+set ring_west [expr {$center_x - 12.0}]
+place_pin -pin_name ring_clk -layer $pin_layer_vertical -location [list [expr {$ring_west - 2.0}] 0] -pin_size {0.048 0.4}
+place_pin -pin_name ring_rst_n -layer $pin_layer_vertical -location [list [expr {$ring_west - 3.0}] 0] -pin_size {0.048 0.4}
+
+# Line up each core chain's ports with its band, inputs west and outputs east, on M6
+# to leave the data ports the M4 tracks
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set y [expr {$core_bottom + ($chain + 0.5) * $core_height / $core_chains}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer M6 -location [list 0 $y] -pin_size {0.4 0.064}
+    place_pin -pin_name "scan_out\[$chain\]" -layer M6 -location [list $die_right $y] -pin_size {0.4 0.064}
+}
+
+# Stream and parameter ports on the west edge
+set_io_pin_constraint -region left:* -pin_names [get_ports {stream_* param_*}]
+
+# Latent ports on the east edge
+set_io_pin_constraint -region right:* -pin_names [get_ports {latent_*}]
+
+# Ring ports on the middle of the south edge
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $ring_west [expr {$center_x + 12.0}]] \
+    -pin_names [get_ports {ring_in_* ring_out_*}]
+
+# Ring chain and scan enable on the south edge east of the ring
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$center_x + 14.0}] [expr {$center_x + 30.0}]] \
+    -pin_names [get_ports {scan_in[19] scan_out[19] scan_en}]
+
+# Spread the cells once without pins, so that the ports are ordered by the logic they serve
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.2
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,30 @@
+# SLVT share
+
+source $::env(FLOW_DIR)/settings.tcl
+read_db $::env(STAGE_IN)
+
+# Count the standard cells by flavour; taps, caps, fill and macros are left out
+set counts [dict create L 0 R 0 SL 0]
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+        dict incr counts $flavour
+        incr total
+    }
+}
+
+# Report against the leakage budget
+set limit 28.0
+set share [expr {100.0 * [dict get $counts SL] / $total}]
+puts [format "vt share: LVT %d, RVT %d, SLVT %d of %d cells" \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL] $total]
+puts [format "vt share: SLVT %.1f%% (limit %.0f%%)" $share $limit]
+if {$share > $limit} {
+    puts "vt share: FAIL"
+    exit 1
+}
+puts "vt share: PASS"

@@ -1,0 +1,56 @@
+# rANS latent decoder: sign-off configuration of the implementation
+
+include = "signoff/rans_decoder.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/rans_decoder.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port drivers and loads, derived in the plan
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# SRAMs with the project's own simulation models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# Scan added in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Scan ports in functional mode. The SDFH scan inputs keep their setup check with scan_en
+# at 0, so the ports are timed at the shift mode's share of the core period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.276]
+output_ns = [0.0, 0.276]
+
+# Functional ports in scan shift, at the shift mode's budget of 4 ns of 10 ns
+[[timing.port]]
+name = ["stream_*", "param_*", "latent_*", "ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
