@@ -13,6 +13,9 @@ PNR_FLAGS := -exit -no_init -no_splash -threads $(THREADS)
 
 # Simulation
 SIM := poppy
+SIM_RUN := $(SIM) sim
+SIM_TOP := --top
+SIM_GATE_FLAGS := -nospecify
 
 # Equivalence
 EQUIV := eqcheck
