@@ -23,11 +23,13 @@ export PLATFORM_DIR LANES THREADS
 RTL := $(sort $(wildcard rtl/*.sv))
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 LAYOUT_COMMON := flow/open.tcl flow/settings.tcl constraints/func.sdc
+LATE_COMMON := $(LAYOUT_COMMON) flow/route_settings.tcl
+VIEWS_DIR := $(LAYOUT_DIR)/views
 
-.PHONY: all synth floorplan macros pins taps grid scan place
-.PHONY: check-floorplan stall-report clock-report vt-share FORCE
+.PHONY: all synth floorplan macros pins taps grid scan place cts route eco fill final gds views
+.PHONY: check-floorplan stall-report clock-report vt-share image FORCE
 
-all: place
+all: gds views
 
 # Stages, each saved under build/
 synth: $(NETLIST)
@@ -38,6 +40,13 @@ taps: $(LAYOUT_DIR)/2_4_taps.odb
 grid: $(LAYOUT_DIR)/2_5_grid.odb
 scan: $(LAYOUT_DIR)/2_6_scan.odb
 place: $(LAYOUT_DIR)/3_place.odb
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/5_eco.odb
+fill: $(LAYOUT_DIR)/5_fill.odb
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+views: $(VIEWS_DIR)/$(DESIGN).lef
 
 # Inputs of each stage. A stage runs again only when the content of one of its inputs,
 # or a setting named here, changes.
@@ -50,6 +59,11 @@ taps_inputs = flow/taps.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_3_pins.odb
 grid_inputs = flow/grid.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_4_taps.odb
 scan_inputs = flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_5_grid.odb
 place_inputs = flow/place.tcl flow/stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_6_scan.odb
+cts_inputs = flow/cts.tcl $(LATE_COMMON) $(LAYOUT_DIR)/3_place.odb
+route_inputs = flow/route.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_cts.odb
+eco_inputs = flow/eco.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_route.odb
+fill_inputs = flow/fill.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_eco.odb
+final_inputs = flow/final.tcl $(LATE_COMMON) constraints/shift.sdc $(LAYOUT_DIR)/5_fill.odb
 
 # Build what a stage reads before its inputs are summed
 $(SUMS)/floorplan.sum: | $(NETLIST)
@@ -59,6 +73,11 @@ $(SUMS)/taps.sum: | $(LAYOUT_DIR)/2_3_pins.odb
 $(SUMS)/grid.sum: | $(LAYOUT_DIR)/2_4_taps.odb
 $(SUMS)/scan.sum: | $(LAYOUT_DIR)/2_5_grid.odb
 $(SUMS)/place.sum: | $(LAYOUT_DIR)/2_6_scan.odb
+$(SUMS)/cts.sum: | $(LAYOUT_DIR)/3_place.odb
+$(SUMS)/route.sum: | $(LAYOUT_DIR)/4_cts.odb
+$(SUMS)/eco.sum: | $(LAYOUT_DIR)/5_route.odb
+$(SUMS)/fill.sum: | $(LAYOUT_DIR)/5_eco.odb
+$(SUMS)/final.sum: | $(LAYOUT_DIR)/5_fill.odb
 
 # Rewrite a stage's sum only when it differs, so that its time moves only with the content
 $(SUMS)/%.sum: FORCE
@@ -99,15 +118,77 @@ $(LAYOUT_DIR)/2_6_scan.odb: $(SUMS)/scan.sum
 $(LAYOUT_DIR)/3_place.odb: $(SUMS)/place.sum
 	$(call layout_stage,flow/place.tcl,$(LAYOUT_DIR)/2_6_scan.odb,$@)
 
-# Project checks on the placed design
+$(LAYOUT_DIR)/4_cts.odb: $(SUMS)/cts.sum
+	$(call layout_stage,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb,$@)
+	-$(MAKE) --no-print-directory stall-report clock-report REPORT_STAGE=cts
+
+$(LAYOUT_DIR)/5_route.odb: $(SUMS)/route.sum
+	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/4_cts.odb,$@)
+	-$(MAKE) --no-print-directory stall-report clock-report REPORT_STAGE=route
+
+$(LAYOUT_DIR)/5_eco.odb: $(SUMS)/eco.sum
+	$(call layout_stage,flow/eco.tcl,$(LAYOUT_DIR)/5_route.odb,$@)
+
+$(LAYOUT_DIR)/5_fill.odb: $(SUMS)/fill.sum
+	$(call layout_stage,flow/fill.tcl,$(LAYOUT_DIR)/5_eco.odb,$@)
+
+$(LAYOUT_DIR)/6_final.odb: $(SUMS)/final.sum
+	$(call layout_stage,flow/final.tcl,$(LAYOUT_DIR)/5_fill.odb,$@)
+
+# Stream the final layout with the kit's cell layouts. The SRAMs have no layout of their own
+# and stay empty cells, as the kit ships them. The technology file is made afresh beside the
+# DEF, since its LEF paths count from the DEF's folder.
+CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(LAYOUT_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(LAYOUT_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(LAYOUT_DIR)/6_final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(LAYOUT_DIR)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LAYOUT_DIR)/logs/6_gds.log
+
+# Hand-off views: abstract, Liberty for each corner in a session of its own, netlist, SPEF and SDC
+$(VIEWS_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	for corner in ss tt ff; do \
+		VIEW_CORNER=$$corner REPORT_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) \
+		SPEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.spef STAGE_IN=$(CURDIR)/$< \
+		$(PNR) $(PNR_FLAGS) scripts/views.tcl 2>&1 | tee $(LAYOUT_DIR)/logs/views_$$corner.log || exit 1; \
+	done
+
+# Project checks, on the placed design unless REPORT_STAGE names a later one
+REPORT_STAGE ?= place
+report_db = $(firstword $(wildcard $(LAYOUT_DIR)/*_$(REPORT_STAGE).odb))
+report_spef = $(wildcard $(LAYOUT_DIR)/*_$(REPORT_STAGE).spef)
+report_env = STAGE_IN=$(CURDIR)/$(report_db) REPORT_STAGE=$(REPORT_STAGE) \
+	$(if $(report_spef),SPEF=$(CURDIR)/$(report_spef))
+
 check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	STAGE_IN=$(CURDIR)/$< $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
 
-stall-report: $(LAYOUT_DIR)/3_place.odb
-	STAGE_IN=$(CURDIR)/$< $(PNR) $(PNR_FLAGS) scripts/stall_report.tcl
+stall-report:
+	$(report_env) $(PNR) $(PNR_FLAGS) scripts/stall_report.tcl
 
-vt-share: $(LAYOUT_DIR)/3_place.odb
-	STAGE_IN=$(CURDIR)/$< $(PNR) $(PNR_FLAGS) scripts/vt_share.tcl
+vt-share:
+	$(report_env) $(PNR) $(PNR_FLAGS) scripts/vt_share.tcl
 
-clock-report: $(LAYOUT_DIR)/3_place.odb
-	STAGE_IN=$(CURDIR)/$< $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl
+# Insertion delay and skew at the slow and fast corners, clock-pin slew at the typical one,
+# in both modes
+clock-report:
+	status=0; \
+	for mode in func shift; do \
+		for corner in ss ff tt; do \
+			$(report_env) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+				$(PNR) $(PNR_FLAGS) scripts/clock_report.tcl || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# Layout picture of the routed block
+image: $(LAYOUT_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout.png \
+		openroad -exit -no_init -no_splash scripts/layout_image.tcl

@@ -71,7 +71,8 @@ foreach inst $stream_rams {
 # CDF SRAMs in pairs back to back at the middle of each half, flush with the north or
 # south edge. Lanes 0 to 3 lie west of the hub and 4 to 7 east. Each macro faces its pin
 # edge towards its own lane's logic: outer lanes outwards, inner lanes towards the hub,
-# with the read data edge towards the centre line.
+# with the read data edge towards the centre line. A pair stands four sites apart, since
+# their M4 obstructions count as wide metal and need 72 nm between them.
 set cdf_master [[lindex $cdf_rams 0] getMaster]
 set cdf_width [expr {double([$cdf_master getWidth]) / $dbu}]
 set cdf_height [expr {double([$cdf_master getHeight]) / $dbu}]
@@ -92,7 +93,7 @@ foreach inst $cdf_rams {
     lassign [dict get $lane_slots $lane] side position row
     set middle [expr {$side eq "west" ? $west_middle : $east_middle}]
     set pins_west [expr {($side eq "west") == ($position eq "outer")}]
-    set x [expr {$pins_west ? $middle - $cdf_width - $site_width : $middle + $site_width}]
+    set x [expr {$pins_west ? $middle - $cdf_width - 2 * $site_width : $middle + 2 * $site_width}]
     if {$row eq "north"} {
         set y [expr {$core_top - $cdf_height}]
         set orientation [expr {$pins_west ? "R0" : "MY"}]

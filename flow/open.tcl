@@ -2,13 +2,17 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 
-# Liberty of the slow and fast corners; the SRAMs have one view for both
-define_corners ss ff
-foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty -corner ss $lib
+# Liberty of the slow and fast corners; the SRAMs have one view for all. REPORT_CORNER loads
+# one corner alone (ss, ff or tt), for reports that need each pin's arrival at that corner.
+set corners {ss ff}
+if {[info exists ::env(REPORT_CORNER)]} {
+    set corners [list $::env(REPORT_CORNER)]
 }
-foreach lib [concat $fast_libs $macro_libs] {
-    read_liberty -corner ff $lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat [corner_libs [string toupper $corner]] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # Netlist with its physical views, or the previous stage's database
@@ -25,7 +29,16 @@ if {[file extension $stage_in] eq ".v"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-# Constraints and wire values
-read_sdc $constraints_dir/func.sdc
+# Constraints and wire values. Behind the clock tree the clocks propagate and the port budgets
+# count from the tree's mean arrival.
+set block [ord::get_db_block]
+if {[odb::dbBoolProperty_find $block clock_tree_built] ne "NULL"} {
+    set ::clock_tree_built 1
+}
+set layout_sdc $constraints_dir/func.sdc
+if {[info exists ::env(LAYOUT_SDC)]} {
+    set layout_sdc $::env(LAYOUT_SDC)
+}
+read_sdc $layout_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

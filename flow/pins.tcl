@@ -12,21 +12,26 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set center_x [expr {$die_right / 2.0}]
 
-# Put the clock and core reset at the southwest corner, where the cluster's clock spine ends
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_offset 0] -pin_size {0.048 0.4}
-place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$clock_pin_offset + 1.0}] 0] -pin_size {0.048 0.4}
+# Put the clock and core reset at the southwest corner, where the cluster's clock spine ends.
+# Hand-placed pins keep the layer's least size and go onto a track inside the die, or the
+# router flags width, grid and area rules at them.
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_offset 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$clock_pin_offset + 1.0}] 0] \
+    -force_to_die_boundary
 
 # Put the ring clock and reset on the south edge beside the ring ports
 set ring_west [expr {$center_x - 12.0}]
-place_pin -pin_name ring_clk -layer $pin_layer_vertical -location [list [expr {$ring_west - 2.0}] 0] -pin_size {0.048 0.4}
-place_pin -pin_name ring_rst_n -layer $pin_layer_vertical -location [list [expr {$ring_west - 3.0}] 0] -pin_size {0.048 0.4}
+place_pin -pin_name ring_clk -layer $pin_layer_vertical -location [list [expr {$ring_west - 2.0}] 0] \
+    -force_to_die_boundary
+place_pin -pin_name ring_rst_n -layer $pin_layer_vertical -location [list [expr {$ring_west - 3.0}] 0] \
+    -force_to_die_boundary
 
 # Line up each core chain's ports with its band, inputs west and outputs east, on M6
 # to leave the data ports the M4 tracks
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set y [expr {$core_bottom + ($chain + 0.5) * $core_height / $core_chains}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer M6 -location [list 0 $y] -pin_size {0.4 0.064}
-    place_pin -pin_name "scan_out\[$chain\]" -layer M6 -location [list $die_right $y] -pin_size {0.4 0.064}
+    place_pin -pin_name "scan_in\[$chain\]" -layer M6 -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer M6 -location [list $die_right $y] -force_to_die_boundary
 }
 
 # Stream and parameter ports on the west edge

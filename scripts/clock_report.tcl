@@ -1,41 +1,105 @@
 # Clock insertion delay and skew
 
 source $::env(FLOW_DIR)/open.tcl
+set corner [lindex $corners 0]
+set mode func
+if {[info exists ::env(REPORT_MODE)]} {
+    set mode $::env(REPORT_MODE)
+}
+if {$mode ne "func"} {
+    read_sdc $constraints_dir/$mode.sdc
+}
 if {[info exists ::env(SPEF)]} {
-    read_spef -corner ss $::env(SPEF)
-    read_spef -corner ff $::env(SPEF)
+    read_spef -corner $corner $::env(SPEF)
 } else {
     estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
+set stage place
+if {[info exists ::env(REPORT_STAGE)]} {
+    set stage $::env(REPORT_STAGE)
+}
+set report [open $::env(REPORT_DIR)/clock_report_${stage}_${mode}_$corner.txt w]
 
-# Latest rising arrival at every flop's clock pin, and at the SRAM clock pins apart
+proc say {text} {
+    global report
+    puts $text
+    puts $report $text
+}
+
+# Insertion delay and skew are judged at the slow corner and clock-pin slew at the typical one;
+# the other corners are reported
 set insertion_limit 380.0
 set skew_limit 60.0
-set flops {}
-set srams {}
-foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
-        lappend srams [list $arrival [get_full_name $pin]]
-    } else {
-        lappend flops [list $arrival [get_full_name $pin]]
+set slew_limit 60.0
+
+# Latest rising arrival and slew at every flop's clock pin, the SRAM clock pins apart. In shift
+# mode the timer passes no edge through a clock gate whose test enable is held at 1, so only
+# the flops without a gate are seen there.
+set failed 0
+foreach clock {clk ring_clk} {
+    set flops {}
+    set srams {}
+    set unclocked 0
+    set worst_slew {0.0 ""}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            incr unclocked
+            continue
+        }
+        set name [get_full_name $pin]
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > [lindex $worst_slew 0]} {
+            set worst_slew [list $slew $name]
+        }
+        if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+            lappend srams [list $arrival $name]
+        } else {
+            lappend flops [list $arrival $name]
+        }
+    }
+    set flops [lsort -real -index 0 $flops]
+    set earliest [lindex $flops 0]
+    set latest [lindex $flops end]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $flops {lindex $entry 0}]] / [llength $flops]}]
+    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    say [format "clock %s, %s mode, %s corner: %d flops timed, %d without an edge" \
+        $clock $mode $corner [llength $flops] $unclocked]
+    say [format "  insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+        [lindex $earliest 0] [lindex $latest 0] $mean $skew]
+    say [format "  latest %s" [lindex $latest 1]]
+    say [format "  earliest %s" [lindex $earliest 1]]
+    say [format "  largest clock-pin slew %.1f ps at %s" {*}$worst_slew]
+
+    # Spread of the arrivals in 20 ps steps
+    set bins [dict create]
+    foreach entry $flops {
+        dict incr bins [expr {int(floor([lindex $entry 0] / 20.0)) * 20}]
+    }
+    foreach bin [lsort -integer [dict keys $bins]] {
+        say [format "  %4d to %4d ps: %d" $bin [expr {$bin + 20}] [dict get $bins $bin]]
+    }
+    foreach entry [lsort -real -index 0 $srams] {
+        say [format "  SRAM %s at %.1f ps (%+.1f from the mean)" [lindex $entry 1] [lindex $entry 0] \
+            [expr {[lindex $entry 0] - $mean}]]
+    }
+
+    # Judge the core clock
+    if {$clock ne "clk" || $mode ne "func"} {
+        continue
+    }
+    if {$corner eq "ss" && ($skew > $skew_limit || [lindex $latest 0] > $insertion_limit)} {
+        say [format "  FAIL: insertion limit %.0f ps, skew limit %.0f ps" $insertion_limit $skew_limit]
+        set failed 1
+    }
+    if {$corner eq "tt" && [lindex $worst_slew 0] > $slew_limit} {
+        say [format "  FAIL: clock-pin slew limit %.0f ps" $slew_limit]
+        set failed 1
     }
 }
-set flops [lsort -real -index 0 $flops]
-set earliest [lindex $flops 0]
-set latest [lindex $flops end]
-set mean [expr {[tcl::mathop::+ {*}[lmap entry $flops {lindex $entry 0}]] / [llength $flops]}]
-set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-puts [format "clock: %d flops on clk, insertion %.1f to %.1f ps, mean %.1f ps" \
-    [llength $flops] [lindex $earliest 0] [lindex $latest 0] $mean]
-puts [format "clock: latest %s, earliest %s" [lindex $latest 1] [lindex $earliest 1]]
-puts [format "clock: skew %.1f ps (limit %.0f), insertion %.1f ps (limit %.0f)" \
-    $skew $skew_limit [lindex $latest 0] $insertion_limit]
-foreach entry [lsort -real -index 0 $srams] {
-    puts [format "clock: SRAM %s at %.1f ps" [lindex $entry 1] [lindex $entry 0]]
-}
-if {$skew > $skew_limit || [lindex $latest 0] > $insertion_limit} {
+close $report
+if {$failed} {
     puts "clock: FAIL"
     exit 1
 }

@@ -7,7 +7,17 @@ if {[info exists ::env(SPEF)]} {
 } else {
     estimate_parasitics -placement
 }
-set report [open $::env(REPORT_DIR)/stall_report.txt w]
+
+# Read the constraints again with wires, so the port budgets take the mean clock arrival as the
+# sign-off timer finds it
+if {[info exists ::clock_tree_built]} {
+    read_sdc $constraints_dir/func.sdc
+}
+set stage place
+if {[info exists ::env(REPORT_STAGE)]} {
+    set stage $::env(REPORT_STAGE)
+}
+set report [open $::env(REPORT_DIR)/stall_report_$stage.txt w]
 
 proc say {text} {
     global report

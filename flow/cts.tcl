@@ -1,0 +1,212 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/route_settings.tcl
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set center_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+
+# Put back the buffers that repair took off input ports, and keep every input port's buffer
+# through the later repairs. The clocks get the tree instead.
+set port_buffers {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getIoType] ne "INPUT" || $name in {clk ring_clk} || [$port getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [[$port getNet] getITerms]
+    set first [lindex $loads 0]
+    if {[llength $loads] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]]} {
+        lappend port_buffers [[$first getInst] getName]
+        continue
+    }
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [[$port getNet] getName] \
+        -buffer_name input_port -net_name input_port]
+    lappend port_buffers [get_full_name $buffer]
+    puts "cts: buffer put back on input $name"
+}
+set_dont_touch [get_cells $port_buffers]
+
+# Price clock wires as M5. The platform's clock value has over twice its resistance.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock net, or the tree builder gives them a macro tree of
+# their own that reaches them far ahead of the registers
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clocks [list $inst [[$pin getNet] getName]]
+        $pin disconnect
+    }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# Lay the trunk north along the west edge to the centre line, then east along it to the hub
+set clock_port [$block findBTerm clk]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {double([$core yMin]) / $dbu + $row_height}]
+set rise [expr {$center_y - $pin_y}]
+set length [expr {$rise + $center_x - $pin_x}]
+set segments [expr {int(ceil($length / $trunk_spacing))}]
+set net [$clock_port getNet]
+set trunk_nets [list [$net getName]]
+set trunk_buffers {}
+for {set index 0} {$index <= $segments} {incr index} {
+    set distance [expr {$length * $index / $segments}]
+    if {$distance <= $rise} {
+        set location [list $pin_x [expr {$pin_y + $distance}]]
+    } else {
+        set location [list [expr {$pin_x + $distance - $rise}] $center_y]
+    }
+    set buffer [insert_buffer -buffer_cell $trunk_cell -net [$net getName] -location $location \
+        -buffer_name clock_trunk_$index -net_name clock_trunk_$index]
+    set inst [$block findInst [get_full_name $buffer]]
+    set net [[$inst findITerm Y] getNet]
+    lappend trunk_buffers $inst
+    lappend trunk_nets [$net getName]
+    puts [format "cts: trunk buffer %s at %.1f %.1f" [$inst getName] {*}$location]
+}
+set hub_net [lindex $trunk_nets end]
+set trunk_nets [lrange $trunk_nets 0 end-1]
+set_dont_touch [get_cells [lmap inst $trunk_buffers {$inst getName}]]
+
+# Build the tree from the clock ports. The builder keeps the trunk, which is dont_touch, and
+# balances the branches behind the clock gates with the rest below the hub tap.
+clock_tree_synthesis -buf_list $clock_buffers \
+    -root_buf $trunk_cell \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew \
+    -apply_ndr none
+
+# Give the trunk double spacing. The width stays single, because M6 and M7 allow no width
+# between 32 and 160 nm and the router writes a double-width rule as a taper.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+
+# Legalize the new cells before the SRAM clocks are measured
+detailed_placement
+estimate_parasitics -placement
+
+# Hang each SRAM clock pin on the tree near its nearest clock gate, through buffers that bring
+# it to the registers' mean arrival. The CDF SRAMs get a later clock by cdf_clock_delay.
+set register_sum 0.0
+set register_count 0
+foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr register_count
+}
+set register_mean [expr {$register_sum / $register_count}]
+puts [format "cts: mean register clock arrival %.1f ps" $register_mean]
+
+set gate_pins {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        set box [$clock_pin getBBox]
+        lappend gate_pins [list [$clock_pin getNet] [$box xCenter] [$box yCenter]]
+    }
+}
+
+foreach entry $sram_clocks {
+    lassign $entry inst net_name
+    set name [$inst getName]
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set target $register_mean
+    if {[string match *u_cdf_ram* $name]} {
+        set target [expr {$target + $cdf_clock_delay}]
+    }
+
+    # Start from the nearest gate's clock net, with one buffer in front of the pin
+    set nearest ""
+    foreach gate $gate_pins {
+        lassign $gate gate_net gate_x gate_y
+        set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $gate_net $distance]
+        }
+    }
+    set net [lindex $nearest 0]
+    $pin connect $net
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
+        -location $location -buffer_name sram_clock -net_name sram_clock]
+    set first [$block findInst [get_full_name $buffer]]
+    set buffers 1
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+
+    # Move the buffer's input up the tree while the pin is late
+    while {$arrival > $target + 10.0} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        set input [$first findITerm A]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    }
+
+    # Add buffers in front of the first while the pin is early
+    while {$arrival < $target - 5.0 && $buffers < 8} {
+        set buffer [insert_buffer -buffer_cell $sram_clock_buffer \
+            -load_pins [get_pins [$first getName]/A] \
+            -location $location -buffer_name sram_clock -net_name sram_clock]
+        set first [$block findInst [get_full_name $buffer]]
+        incr buffers
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    }
+    puts [format "cts: %s clock at %.1f ps after %d buffers from %s (target %.1f ps)" \
+        $name $arrival $buffers [$net getName] $target]
+}
+detailed_placement
+
+# Time the tree: clocks propagate, and the port budgets follow the mean arrival. Later stages
+# see the mark on the database and do the same.
+odb::dbBoolProperty_create $block clock_tree_built 1
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $constraints_dir/func.sdc
+report_clock_latency -clock clk > $report_dir/cts_latency.txt
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup at the slow corner and hold at both, then legalize
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Reports
+report_design_area > $report_dir/cts_area.txt
+report_cts -out_file $report_dir/cts_tree.txt
+report_clock_latency -clock clk >> $report_dir/cts_latency.txt
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+    -corner ss > $report_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+    -corner ff > $report_dir/cts_hold.txt
+report_worst_slack -max > $report_dir/cts_slack.txt
+report_tns -max >> $report_dir/cts_slack.txt
+report_worst_slack -min >> $report_dir/cts_slack.txt
+report_tns -min >> $report_dir/cts_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.txt
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

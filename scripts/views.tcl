@@ -1,0 +1,33 @@
+# Hand-off timing view and abstract
+
+set views_dir $::env(VIEWS_DIR)
+set corner $::env(VIEW_CORNER)
+file mkdir $views_dir
+
+# Drop the driving cells from the constraints, or the timing model counts the clock port's
+# driver into every arc and the top reads hold too well
+set source [open $::env(CONSTRAINTS_DIR)/func.sdc]
+set lines [split [read $source] "\n"]
+close $source
+set views_sdc $views_dir/func_views.sdc
+set target [open $views_sdc w]
+foreach line $lines {
+    if {![string match set_driving_cell* $line]} {
+        puts $target $line
+    }
+}
+close $target
+set ::env(LAYOUT_SDC) $views_sdc
+
+# Load one corner with the final parasitics
+source $::env(FLOW_DIR)/open.tcl
+read_spef -corner $corner $::env(SPEF)
+read_sdc $views_sdc
+
+# Write the corner's Liberty, and the abstract once
+puts "views: writing the $corner timing model"
+write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+if {$corner eq "ss"} {
+    puts "views: writing the abstract"
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+}
