@@ -142,11 +142,26 @@ module config_regs (
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until the first reset
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the staging word around a commit. The constraints give its path to the SRAM data pins
   // a one-cycle hold multicycle, which is safe only while this holds.
   staging_stable_around_commit: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !checks_on)
     table_write || $past(table_write) |-> $stable(table_data)
   );
+`endif
 
 endmodule

@@ -472,27 +472,42 @@ module lane (
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until the first reset
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that P2's word is the table entry of P2's own step
   // The word loaded into P2 must come from a read of P1's own entry, it must stay put while the step waits
   // in P2, and no commit may change the table under a symbol step. Together these hold P2's word equal to
   // the entry at P2's {class, half} without a reference into the macro.
   property word_read_for_own_step;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_on)
     (p1_kind == KIND_SYMBOL) && advance |-> ($past(ram_address) == {p1_class, p1_half}) && !$past(table_write);
   endproperty
 
   property word_held_while_stalled;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_on)
     (p2_kind == KIND_SYMBOL) && stall |=> $stable(p2_word);
   endproperty
 
   property no_commit_under_symbols;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_on)
     table_write |-> (step_kind != KIND_SYMBOL) && (p1_kind != KIND_SYMBOL) && (p2_kind != KIND_SYMBOL);
   endproperty
 
   assert property (word_read_for_own_step);
   assert property (word_held_while_stalled);
   assert property (no_commit_under_symbols);
+`endif
 
 endmodule
