@@ -192,3 +192,49 @@ clock-report:
 image: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout.png \
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl
+
+# Project checks that the sign-off command does not make
+FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
+include tests/checks.mk
+
+# Layout gate: unconstrained endpoints, macros, supplies, unrouted nets, router markers and
+# slack, each allowed only where signoff/pending lists it
+.PHONY: check-layout
+check-layout: $(LAYOUT_DIR)/6_final.odb
+	STAGE_IN=$(CURDIR)/$< SPEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.spef \
+		DRC_REPORT=$(REPORT_DIR)/final_drc.rpt PENDING_FILE=$(CURDIR)/signoff/pending \
+		$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl
+
+# Sign-off
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci signoff signoff-bench signoff-early own-checks
+signoff-bench:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
+signoff-early: $(LAYOUT_DIR)/3_place.def
+	$(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/early
+
+# Continuous integration: the bench, then the flow at full size through routing and its gates
+ci: signoff-bench
+	$(MAKE) gds
+	$(MAKE) check-floorplan
+	$(MAKE) signoff-early
+	$(MAKE) check-layout
+	$(MAKE) equivalence
+
+own-checks: gds
+	$(MAKE) check-floorplan
+	$(MAKE) check-layout
+	$(MAKE) stall-report REPORT_STAGE=final
+	$(MAKE) clock-report REPORT_STAGE=final
+	$(MAKE) vt-share REPORT_STAGE=final
+	$(MAKE) reset-xcheck
+	$(MAKE) scan-shift
+	$(MAKE) equivalence
+
+# Full sign-off: every stage to GDS, the views, the sign-off command and the project's checks
+signoff: gds views
+	$(MAKE) own-checks
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
