@@ -8,17 +8,22 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: M1 rails, M5 to M7 straps over stacked vias, and an M8 and M9 mesh whose
-# M9 straps are the block's supply pins
+# Core grid: M1 rails doubled on M2, M5 to M7 straps over stacked vias, and an M8 and M9
+# mesh whose M9 straps are the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+
+# Double the rails on M2. A lone V1 of a stack to M5 has no M2 end-cap, and signal V1s beside
+# it break the corner spacing rule V1.S.3, which the router's rules do not hold.
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach layer {M5 M6 M7 M8 M9} {
     set strap [set strap_[string tolower $layer]]
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
         -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
         -offset [dict get $strap offset] -extend_to_core_ring
 }
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the M6 to M7 and M8 to M9 cuts wider than the generator does, or the cuts break the

@@ -54,3 +54,40 @@ name = ["stream_*", "param_*", "latent_*", "ring_in_*", "ring_out_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Clock-domain crossings between the ring node and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cfg_request"]
+reason = "the ring's write request is a four-phase level, held until the core's acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_regs.cfg_acknowledge"]
+reason = "the core's acknowledge is a four-phase level, held until the ring drops its request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_regs.status"]
+reason = "IDLE, FRAME_ERROR and COMMIT_READY are registered level flags read one at a time by the ring; no reader combines two of them in one cycle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_kind", "u_ring_node.cfg_address", "u_ring_node.cfg_data"]
+to = ["u_config_regs.request_kind", "u_config_regs.request_address", "u_config_regs.request_data"]
+reason = "kind, address and data are held stable by the ring while its request is high, and the core captures them only after its synchronised request rises"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_stages.stages", "u_ring_node.u_core_reset_sync.stages"]
+modes = ["func"]
+reason = "the cluster asserts the core reset at any time; it is synchronised in the core and, to refuse writes, in the ring domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_stages.stages"]
+modes = ["func"]
+reason = "the cluster asserts the ring reset at any time; it is synchronised in the ring domain"
