@@ -14,6 +14,7 @@ module rans_decoder_tb;
   localparam int STAGE = 6'h10;
 
   localparam int STATUS_IDLE = 0;
+  localparam int STATUS_FRAME_ERROR = 1;
   localparam int STATUS_COMMIT_READY = 2;
 
   localparam logic [7:0] ACCEPTED = 8'h01;
@@ -311,6 +312,11 @@ module rans_decoder_tb;
   bit hold_pending = 1'b0;
   logic [63:0] held_data;
 
+  // Hold latent_ready from a chosen beat of a frame until the sequence clears latent_block
+  int hold_frame = -1;
+  int hold_after_beats = 0;
+  bit hold_started = 1'b0;
+
   always @(posedge clk) begin
     int frame_index;
 
@@ -367,6 +373,10 @@ module rans_decoder_tb;
         end
         frame_beats[frame_index]++;
         frame_last_cycle[frame_index] = int'(cycle);
+        if (frame_index == hold_frame && frame_beats[frame_index] == hold_after_beats) begin
+          latent_block = 1000000;
+          hold_started = 1'b1;
+        end
         last_latent_frame = frame_index;
         latent_beats_checked++;
       end
@@ -1810,6 +1820,74 @@ module rans_decoder_tb;
       queue_frame(frame);
       wait_all_done();
       wait_idle_and_check("good frame after clearing", 1'b0);
+
+      clear_during_drain_stall();
+    endtask
+
+    // Clear the error while a failing state waits at the drain check
+    // Holding latent_ready with three beats left stalls the lanes in the drain, with one state held at the final
+    // check. The check repeats on every edge of the stall, so a clear sent during it must leave the error of the
+    // held state set, and only of that one. Each frame breaks one slot, and the sweep must find exactly one slot
+    // whose error was seen during the stall and outlived the clear.
+    task automatic clear_during_drain_stall();
+      rans_frame frame;
+      logic [3:0] status;
+      bit seen;
+      bit kept;
+      int held_slots;
+      int flipped_bit;
+
+      set_throttle(0, 0, 0);
+      write(FRAME_SYMBOLS, 20);
+      held_slots = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        // Flip a low bit of lane 0's initial state in this slot, until only this slot ends wrong
+        flipped_bit = -1;
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+          frame = new_frame(20);
+          frame.stream[(SLOTS * LANES + LANES * slot) / 8][bit_index] ^= 1'b1;
+          frame.decode(loaded_table);
+          if (frame.slot_mismatch == SLOTS'(1) << slot && !frame.read_past_end) begin
+            flipped_bit = bit_index;
+            break;
+          end
+        end
+        if (flipped_bit < 0) begin
+          fail($sformatf("model: no single-slot break found for slot %0d", slot));
+          continue;
+        end
+
+        // Stall in the drain, read STATUS, clear, release
+        hold_frame = next_frame_index;
+        hold_after_beats = 17;
+        hold_started = 1'b0;
+        queue_frame(frame);
+        wait (hold_started);
+        repeat (8)
+          @(posedge ring_clk);
+        read_status(status);
+        seen = status[STATUS_FRAME_ERROR];
+        write(CONTROL, 16'h0002);
+        repeat (8)
+          @(posedge ring_clk);
+        hold_frame = -1;
+        latent_block = 0;
+        wait_all_done();
+        wait_idle_and_check($sformatf("drain stall, slot %0d broken", slot), 1'b0, 1'b0);
+        read_status(status);
+        kept = status[STATUS_FRAME_ERROR];
+        note($sformatf("drain stall, slot %0d broken (bit %0d): error seen in the stall %0d, after the clear %0d",
+                       slot, flipped_bit, seen, kept));
+        if (!seen && !kept)
+          fail($sformatf("drain stall, slot %0d broken: the error was never set", slot));
+        if (seen && kept)
+          held_slots++;
+        if (kept)
+          write(CONTROL, 16'h0002);
+      end
+      if (held_slots != 1)
+        fail($sformatf("drain stall: %0d slots kept their error through the clear, expected exactly 1", held_slots));
+      wait_idle_and_check("after the drain stall sweep", 1'b0);
     endtask
 
     // Ring addressing, drain without parameters, refused commits, hold after reset, forced refusals

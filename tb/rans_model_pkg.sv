@@ -233,6 +233,7 @@ package rans_model_pkg;
     bit expect_error;
     bit read_past_end;
     bit final_mismatch;
+    bit [SLOTS-1:0] slot_mismatch;
 
     function new(input int symbols_in_frame);
       symbols = symbols_in_frame;
@@ -361,6 +362,7 @@ package rans_model_pkg;
       position = 0;
       read_past_end = 0;
       final_mismatch = 0;
+      slot_mismatch = '0;
       for (int slot = 0; slot < SLOTS; slot++)
         for (int lane = 0; lane < LANES; lane++)
           state[slot][lane] = 0;
@@ -403,8 +405,10 @@ package rans_model_pkg;
 
       for (int slot = 0; slot < SLOTS; slot++)
         for (int lane = 0; lane < LANES; lane++)
-          if (state[slot][lane] != STATE_LOW)
+          if (state[slot][lane] != STATE_LOW) begin
             final_mismatch = 1;
+            slot_mismatch[slot] = 1'b1;
+          end
       expect_error = read_past_end || final_mismatch;
     endfunction
 
