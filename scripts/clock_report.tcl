@@ -9,9 +9,18 @@ if {[info exists ::env(REPORT_MODE)]} {
 if {$mode ne "func"} {
     read_sdc $constraints_dir/$mode.sdc
 }
+
+# Read the extracted parasitics. A routed block must have them, because estimates from the
+# placement would time wires that it does not have.
 if {[info exists ::env(SPEF)]} {
     read_spef -corner $corner $::env(SPEF)
 } else {
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            puts "clock: FAIL, [$block getName] is routed and no SPEF was given"
+            exit 1
+        }
+    }
     estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
@@ -33,9 +42,7 @@ set insertion_limit 380.0
 set skew_limit 60.0
 set slew_limit 60.0
 
-# Latest rising arrival and slew at every flop's clock pin, the SRAM clock pins apart. In shift
-# mode the timer passes no edge through a clock gate whose test enable is held at 1, so only
-# the flops without a gate are seen there.
+# Latest rising arrival and slew at every flop's clock pin, the SRAM clock pins apart
 set failed 0
 foreach clock {clk ring_clk} {
     set flops {}
@@ -58,6 +65,12 @@ foreach clock {clk ring_clk} {
         } else {
             lappend flops [list $arrival $name]
         }
+    }
+    if {[llength $flops] == 0} {
+        say [format "clock %s, %s mode, %s corner: FAIL, no flop clock pin is timed (%d without an edge)" \
+            $clock $mode $corner $unclocked]
+        set failed 1
+        continue
     }
     set flops [lsort -real -index 0 $flops]
     set earliest [lindex $flops 0]
@@ -85,16 +98,22 @@ foreach clock {clk ring_clk} {
             [expr {[lindex $entry 0] - $mean}]]
     }
 
-    # Judge the core clock
-    if {$clock ne "clk" || $mode ne "func"} {
+    # Judge the core clock in both modes. A flop without an edge would drop out of the skew, so it
+    # fails the tree.
+    if {$clock ne "clk"} {
         continue
     }
+    if {$unclocked > 0} {
+        say [format "  FAIL: %d clock pins without an edge" $unclocked]
+        set failed 1
+    }
     if {$corner eq "ss" && ($skew > $skew_limit || [lindex $latest 0] > $insertion_limit)} {
-        say [format "  FAIL: insertion limit %.0f ps, skew limit %.0f ps" $insertion_limit $skew_limit]
+        say [format "  FAIL: insertion up to %.1f ps and skew %.1f ps, limits %.0f ps and %.0f ps" \
+            [lindex $latest 0] $skew $insertion_limit $skew_limit]
         set failed 1
     }
     if {$corner eq "tt" && [lindex $worst_slew 0] > $slew_limit} {
-        say [format "  FAIL: clock-pin slew limit %.0f ps" $slew_limit]
+        say [format "  FAIL: clock-pin slew %.1f ps, limit %.0f ps" [lindex $worst_slew 0] $slew_limit]
         set failed 1
     }
 }

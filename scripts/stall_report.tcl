@@ -1,10 +1,19 @@
 # Stall report
 
 source $::env(FLOW_DIR)/open.tcl
+
+# Read the extracted parasitics. A routed block must have them, because estimates from the
+# placement would time wires that it does not have.
 if {[info exists ::env(SPEF)]} {
     read_spef -corner ss $::env(SPEF)
     read_spef -corner ff $::env(SPEF)
 } else {
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            puts "stall: FAIL, [$block getName] is routed and no SPEF was given"
+            exit 1
+        }
+    }
     estimate_parasitics -placement
 }
 
@@ -35,12 +44,16 @@ set sources {
 # Every endpoint behind each source: flops, clock gate enables and SRAM address pins, with
 # the worst path from the source to each. The scan input of the next flop on the chain is
 # no stall sink.
+set failures 0
+set runs 0
 foreach corner {ss ff} {
     foreach {label register} $sources {
         set cell [get_cells "$register*"]
         if {[llength $cell] != 1} {
-            error "stall report: no single register $register"
+            puts "stall: FAIL, no single register $register"
+            exit 1
         }
+        incr runs
         set paths [find_timing_paths -from $cell -path_delay max -corner $corner \
             -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
         set worst ""
@@ -48,6 +61,7 @@ foreach corner {ss ff} {
         set latest ""
         set kinds [dict create gate 0 sram 0 flop 0 port 0]
         set lines {}
+        set negative 0
         foreach path $paths {
             set pin [get_property $path endpoint]
             if {[get_property $pin lib_pin_name] eq "SI"} {
@@ -70,6 +84,9 @@ foreach corner {ss ff} {
                 }
             }
             dict incr kinds $kind
+            if {$slack < 0} {
+                incr negative
+            }
             if {$worst eq "" || $slack < [lindex $worst 0]} {
                 set worst [list $slack $name]
             }
@@ -83,7 +100,8 @@ foreach corner {ss ff} {
                 [sta::time_sta_ui $slack] $name]
         }
         if {$worst eq ""} {
-            error "stall report: $register reaches no endpoint at $corner"
+            puts "stall: FAIL, $register reaches no endpoint at $corner"
+            exit 1
         }
         say [format "stall %s at %s: %d sinks (%d clock gates, %d SRAM pins, %d flops, %d ports)" \
             $label $corner [llength $lines] [dict get $kinds gate] [dict get $kinds sram] \
@@ -93,10 +111,22 @@ foreach corner {ss ff} {
             [sta::time_sta_ui [lindex $earliest 0]] [sta::time_sta_ui [lindex $latest 0]] \
             [sta::time_sta_ui [expr {[lindex $latest 0] - [lindex $earliest 0]}]] \
             [lindex $earliest 1] [lindex $latest 1]]
+        if {$negative > 0} {
+            say [format "  FAIL: %d sinks with negative slack" $negative]
+            incr failures
+        }
         puts $report "corner kind    arrival     slack  sink"
         foreach line [lsort -real -index 3 $lines] {
             puts $report $line
         }
     }
 }
+
+# Verdict
+if {$failures > 0} {
+    say "stall: FAIL, negative slack in $failures of $runs source and corner runs"
+    close $report
+    exit 1
+}
+say "stall: PASS"
 close $report
