@@ -68,16 +68,14 @@ foreach inst $stream_rams {
     }
 }
 
-# CDF SRAMs in pairs back to back at the middle of each half, flush with the north or
-# south edge. Lanes 0 to 3 lie west of the hub and 4 to 7 east. Each macro faces its pin
-# edge towards its own lane's logic: outer lanes outwards, inner lanes towards the hub,
-# with the read data edge towards the centre line. A pair stands four sites apart, since
-# their M4 obstructions count as wide metal and need 72 nm between them.
+# CDF SRAMs flush with the north or south edge, two to a row in each half, every one with
+# its pin edge towards the hub. Lanes 0 to 3 lie west of the hub and 4 to 7 east. The outer
+# macro of a row stands at the core's edge, and the inner one splits the rest of the half so
+# that each lane's logic lies between its own macro and the next macro or the hub.
 set cdf_master [[lindex $cdf_rams 0] getMaster]
 set cdf_width [expr {double([$cdf_master getWidth]) / $dbu}]
 set cdf_height [expr {double([$cdf_master getHeight]) / $dbu}]
-set west_middle [expr {($core_left + $hub_west) / 2.0}]
-set east_middle [expr {($hub_east + $core_right) / 2.0}]
+set lane_space [expr {($hub_west - $core_left - 2 * $cdf_width) / 2.0}]
 set lane_slots {
     0 {west outer north}
     1 {west inner north}
@@ -91,9 +89,14 @@ set lane_slots {
 foreach inst $cdf_rams {
     regexp {g_lane\\?\[([0-9]+)} [$inst getName] -> lane
     lassign [dict get $lane_slots $lane] side position row
-    set middle [expr {$side eq "west" ? $west_middle : $east_middle}]
-    set pins_west [expr {($side eq "west") == ($position eq "outer")}]
-    set x [expr {$pins_west ? $middle - $cdf_width - 2 * $site_width : $middle + 2 * $site_width}]
+    set offset [expr {$position eq "outer" ? 0.0 : $cdf_width + $lane_space}]
+    if {$side eq "west"} {
+        set x [expr {$core_left + $offset}]
+        set pins_west 0
+    } else {
+        set x [expr {$core_right - $cdf_width - $offset}]
+        set pins_west 1
+    }
     if {$row eq "north"} {
         set y [expr {$core_top - $cdf_height}]
         set orientation [expr {$pins_west ? "R0" : "MY"}]
