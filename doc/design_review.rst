@@ -1,0 +1,153 @@
+=======================================
+rANS latent decoder: review findings
+=======================================
+
+The plan was reviewed before design work by readers who had only the
+specification and the plan. Each finding below was shown with a failing case,
+and the plan was changed for every one. The findings DR1 to DR9 are those of
+*Design review of the plan*. The cases SR1 to SR5 come from a second review,
+of the changes that were made to the plan after the first.
+
+The last column names what covers each finding. A name in code type is a run
+of the top-level testbench, selected with ``+test=NAME``, or a case of the
+reference model, which the run ``model_case`` decodes. The reports are those of
+the layout flow.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Three refills a cycle drain a 16-word window that frees slots only
+       after P8, and the stall then keeps P8 from freeing them. The cycle model
+       hung within 3 to 66 cycles.
+     - high
+     - A 128-bit beat register behind the window. Words of a beat that lands
+       this cycle count for P7, and the window stall counts the beat register.
+     - *Cycle model of the refill window* on encoder streams, ``workload``
+       (8.00 latents a cycle, no empty cycle), latent watchdog in every run,
+       case ``window_burst``
+   * - DR2
+     - A stall at the edge where a beat lands leaves only five free slots, so
+       the beat overwrites reserved words or is lost.
+     - high
+     - Slots are freed only when P8 advances. The beat register holds the beat,
+       and the stream buffer reads the same address until it is taken.
+     - ``throttle`` with seeds 1 and 2, every latent compared with the
+       model, window assertions (a beat lands only on freed slots) and stream
+       buffer assertions (read again until taken)
+   * - DR3
+     - Capturing the SRAM output on a stalled edge pairs state A with the word
+       of state B.
+     - high
+     - The P2 word register is held with the pipeline, and the SRAM reads the
+       P1 address again during a stall.
+     - ``stalls``, lane assertions (the P2 word was read at its own step's
+       address, and it is held while stalled)
+   * - DR4
+     - A commit that waits for the frame end is overwritten by the next
+       staging writes, and writes during a core reset vanish unseen.
+     - high
+     - Every packet is answered accepted or refused and refused packets are
+       repeated. Writes are refused while busy or in core reset, commits only
+       at idle. The commit ignores the stall.
+     - ``tables``, each case followed by a frame that uses every class and
+       half in every lane
+   * - DR5
+     - A ``FRAME_SYMBOLS`` write mid-frame, or a core reset mid-frame,
+       shifts every later parameter set into the wrong frame.
+     - medium
+     - ``FRAME_SYMBOLS`` is latched at frame start. After a core reset both
+       sources restart at a frame boundary.
+     - ``frame_symbols``
+   * - DR6
+     - A ring reset mid-packet forwards a head and a tail that later blocks
+       parse as one packet.
+     - medium
+     - An idle byte between packets. After reset a node waits for an idle
+       byte, and it drops a packet of the wrong length.
+     - ``ring_reset``
+   * - DR7
+     - The stall path from the east FIFO to the far-west clock gates has
+       about 80 ps of slack, not 200.
+     - medium
+     - A tree for each source with SLVT repeaters, a local OR in every lane,
+       the output stall register on the packer's west side, leaf-level gates.
+     - stall report at SS and FF from the first placement, with the clock
+       gates, flops and SRAM address pins behind each source (*Clock tree*)
+   * - DR8
+     - An LVT tree reaches 349 to 357 ps of the 380 ps insertion cap, and a
+       hand-built trunk left gated branches with 84 ps of skew.
+     - medium
+     - SLVT trunk, tree buffers and gates, balanced by the tree builder below
+       the hub tap, 320 ps target.
+     - clock report (insertion delay and skew) after every clock tree run
+       (*Clock tree*)
+   * - DR9
+     - The kit's stream buffer model ORs writes into an unknown array, and the
+       CDF macro has only an empty stub.
+     - low
+     - The project's own models with a plain write and an undefined output
+       after an idle edge.
+     - every RTL run from the first frame, models named in the sign-off
+       configuration
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR1
+     - Four identical blocks share one ring, and nothing gives each its own
+       ID.
+     - high
+     - The ID is a hop count. A node takes a packet whose ID arrives as 0 and
+       forwards the ID less one. No new port.
+     - ``ring``, ``ring_reset`` (IDs 1 to 3)
+   * - SR2
+     - An empty parameter queue holds the pipeline at the end of a frame, so
+       the drain never finishes and idle never rises.
+     - high
+     - The parameter stall is raised only while the frame still has symbol
+       steps to issue.
+     - ``ring`` (frame drains with no parameters queued), STATUS check at
+       every frame end
+   * - SR3
+     - A commit accepted on a stale idle status can meet a frame that has
+       just started.
+     - high
+     - A commit is accepted only on the synchronised, registered
+       ``COMMIT_READY`` (``FRAME_HOLD`` = 1 and idle), so only a later ring
+       write can start a frame.
+     - ``ring`` (a commit at every ring cycle around a frame start)
+   * - SR4
+     - After a core reset a frame can start before the configuration has been
+       written.
+     - medium
+     - ``FRAME_HOLD`` resets to 1, and software clears it after
+       ``FRAME_SYMBOLS`` and, after power-up, the tables. The registers that a
+       core reset clears are stated.
+     - ``ring``, ``resets``
+   * - SR5
+     - A refused staging write can be overtaken by its own commit.
+     - high
+     - The master sends a block's next packet only after the previous one came
+       back accepted, and repeats a refused packet first.
+     - ``ring`` (a refused staging write followed by its commit)

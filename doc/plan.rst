@@ -1,0 +1,801 @@
+=================================
+rANS latent decoder: block plan
+=================================
+
+The ``rans_decoder`` block decodes the latent tensor of the learned-image
+codec. It takes one compressed stream and one parameter set per symbol step,
+runs eight rANS lanes in lockstep and returns eight int8 latents per cycle.
+The chip carries four of these blocks, one for each codec pipeline.
+
+The block is hardened on ASAP7 as one flat level of about 80,000 placed cells
+and ten SRAM macros, and it must close at 1.45 GHz (689.65 ps) at the SS corner
+(0.63 V, 100 C). Because the block is one level, its own timing is the flat
+timing, and no timing view of a lower level enters it.
+
+The targets come from the specification (Ittiri-RANS: block implementation
+specification, sections Clocks, modes, floorplan and Targets). The ports,
+registers, stream format and every ordering rule are given in
+*rANS latent decoder: ports and registers*. This plan gives the structure and
+the budgets that you need to build and check the layout.
+
+
+Names
+=====
+
+The locked limits use these names, so they must not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Level, top module
+     - ``rans_decoder``
+   * - Core clock and reset
+     - ``clk`` (689.65 ps), ``rst_n``
+   * - Ring clock and reset
+     - ``ring_clk`` (20 ns, asynchronous to ``clk``), ``ring_rst_n``
+   * - Modes
+     - ``func``, and ``shift`` (both clocks at 10 ns, ``scan_en`` held at 1)
+   * - Sizing parameter
+     - ``LANES``, planned 8, allowed 5 to 8
+   * - CDF table SRAM, one a lane
+     - ``fakeram7_64x256``
+   * - Stream buffer SRAM, two
+     - ``fakeram_256x128``
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 53 25
+
+   * - Unit
+     - Function
+     - Place
+   * - ``stream_in``
+     - AXI4-Stream input FIFO of two entries with a registered ready, and the
+       ping-pong write side
+     - west edge, then hub
+   * - ``stream_buffer``
+     - two ``fakeram_256x128`` with the read side, a beat count and a
+       last-beat mark for each buffer
+     - hub
+   * - ``refill_window``
+     - 16-word (256-bit) window, 128-bit beat register, prefix count in lane
+       order, word index for each lane, window stall source
+     - hub
+   * - ``param_queue``
+     - four-entry parameter FIFO, one-cycle delivery to the lanes, parameter
+       stall source
+     - hub
+   * - ``frame_control``
+     - frame length latched at frame start, state load, symbol count, final
+       state check, tail discard, ``FRAME_HOLD``
+     - hub
+   * - ``stall_control``
+     - the trees of the three stall source registers and the OR of them in
+       every lane
+     - hub and lanes
+   * - ``lane`` (``LANES`` copies)
+     - midpoint flops, CDF SRAM, ten-stage state loop, latent arithmetic
+     - two rows of lanes
+   * - ``latent_packer``
+     - four-entry output FIFO and the output stall source on its west side
+     - east edge
+   * - ``ring_node``
+     - ring pass-through, packet decode, answer byte, request and acknowledge
+       handshake to the core
+     - south edge, middle
+   * - ``config_regs``
+     - core-side registers, 256-bit staging word, commit to every lane
+     - hub
+   * - Wrappers
+     - ``cdf_ram``, ``stream_ram``, ``clock_gate`` (ICG with test enable),
+       ``sync_cell``, ``reset_sync``
+     - with their users
+
+
+Lane loop
+=========
+
+Every lane holds ten rANS states in a ring of ten pipeline stages, so a state
+comes back to P0 exactly ten cycles after it left. All lanes work on the same
+state slot in the same cycle. The loop therefore has a budget of ten cycles,
+one stage a cycle, and this is fixed by the stream format, which interleaves
+exactly ten states per lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - P0
+     - slot is ``state[15:0]``. The slot is compared with all 32 midpoints
+       (flops), and the class selects one result as half, so the class only
+       drives a one-bit select. {class, half} is the SRAM address.
+   * - P1
+     - SRAM read. The class's midpoint (the upper bound of symbol 15) is
+       looked up and registered into P2. During a stall the SRAM reads the
+       registered P1 address again, so its output still belongs to the P1
+       state when the stall ends.
+   * - P2
+     - The word register, held with the pipeline, feeds sixteen compares of
+       slot >= bound[j]. The symbol is 16 x half + the last j that holds, and
+       the lower and upper bounds are selected.
+   * - P3
+     - freq = upper - lower (17 bits) and offset = slot - lower. The radix-4
+       Booth digits of ``state[31:16]`` are recoded and registered.
+   * - P4
+     - nine partial products of freq x (state >> 16), compressed to carry-save
+       rows.
+   * - P5
+     - final add of the product and the offset.
+   * - P6
+     - The refill request (new state < 2^16) is registered and sent to the hub.
+   * - P7
+     - In the hub, the requests are counted in lane order and each lane gets a
+       word index, registered with the window.
+   * - P8
+     - The lane selects its word from the broadcast window (16 to 1) and
+       registers it.
+   * - P9
+     - state = refill ? {state[15:0], word} : state, back to P0.
+
+A state refills at most one word a symbol, because the new state is at least
+freq, which is at least 1. Bounds never decrease and bound[0] = 0, so a symbol
+of zero frequency is never chosen. The mean travels with its state to the
+latent register, and the latent is (symbol - 16) + round(mean), rounded half
+away from zero. That sum lies in [-80, 79], so the int8 saturation stays in the
+RTL but never acts.
+
+Each step at P0 is one of four kinds, which travel with the state: a load
+step (no decode, a refill request forced to 1, no latent), a symbol step
+(decode and latent), a bubble (the state passes unchanged) and, outside frames
+only, an idle step, which carries no state and clocks no lane register. The
+latent is registered at the P3 to P4 edge. Loads and bubbles pass their state
+through P4 and P5 in the offset field with every Booth digit 0.
+
+Every lane has 44 clock gates: eleven for its stage groups (the 256-bit P2
+word has its own, enabled only for symbol steps), one for the step kinds and
+requests, and one for each of the 32 midpoint entries.
+
+
+Window, refill and stall
+========================
+
+The window is a circular store of sixteen 16-bit words that is broadcast to
+every lane. Behind it a 128-bit beat register holds the next beat read from a
+stream buffer. Each cycle P7 reserves as many words as there are requests,
+oldest first, counting the words in the window and those of a beat that lands
+at the end of the same cycle. Slots reserved by P8 are freed only at an edge
+where P8 advances, and a beat lands only at an edge where at least eight slots
+are free after that release. The stream buffer reads the same address every
+cycle until the beat register takes the beat, and only then moves on, because
+the SRAM output is undefined after an idle edge. With these rules P7 always
+finds eight words when the input does not throttle.
+
+Beats land eight words at a time into one half of the window, and the window
+is emptied at every frame end. Slot ``s`` therefore only ever receives word
+``s`` mod 8 of a beat, and the landing needs no rotation.
+
+The stall has three sources, each a single register at its source:
+
+* the window stall (``refill_window``), raised when fewer than eight words are
+  available (unreserved window words plus a full beat register) while a frame
+  loads, decodes or drains and its last beat has not yet been read,
+* the parameter stall (``param_queue``), raised when the queue is empty while
+  the frame still has symbol steps to issue,
+* the output stall (``latent_packer``), raised when the output FIFO has one free
+  entry or less.
+
+The parameter stall is limited to symbol steps to avoid freezing the state
+load and the drain of a frame, which take no parameters. An empty queue at the
+end of a frame would otherwise hold the pipeline forever and the block would
+never become idle. The window stall is limited to a running frame for the same
+reason, because between frames the window is empty until the next stream
+arrives, and the last latents and final checks of a frame must still leave the
+pipeline.
+
+The output FIFO has four entries and raises its stall at three. One latent can
+still be on its way from the lanes when the stall rises, so the count never
+passes four.
+
+Each source register drives its own buffered tree, and every lane ORs the three
+in its own enable logic. On the next edge the stall holds every lane pipeline
+register and clock gate and switches each CDF SRAM to its P1 address. It does
+not hold the sides that clear it: the stream input, the stream buffer read and
+the beat register keep running, the parameter queue keeps accepting and the
+output FIFO keeps draining. With input and output never throttling, no stall
+occurs inside a frame.
+
+
+Frames, tables and the ring
+===========================
+
+A frame is one compressed stream, ending with the beat that carries
+``stream_tlast``, together with ``FRAME_SYMBOLS`` parameter sets. The write
+side fills a stream buffer until it holds 256 beats or a last beat, then hands
+it to the read side and fills the other one, so every frame starts at the
+beginning of a buffer. A frame starts when ``FRAME_HOLD`` is 0, the block is
+idle and the frame's first buffer has been handed over.
+
+``frame_control`` then steps through these phases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Phase
+     - Steps
+     - Work
+   * - LOAD
+     - 20
+     - The 10 x ``LANES`` initial states enter through the refill path in two
+       passes of the state ring, high words first. No parameter is taken and
+       no latent is sent.
+   * - SYMBOL
+     - ``FRAME_SYMBOLS``
+     - one parameter set and one latent beat a step, skipped when
+       ``FRAME_SYMBOLS`` is 0
+   * - DRAIN
+     - 10
+     - bubble steps, in which every state is checked against 2^16
+   * - FLUSH
+     - 2 or more
+     - idle steps until the last checks have left the pipeline
+   * - DISCARD
+     -
+     - the unread rest of the stream is dropped up to the last beat, and the
+       window is emptied
+
+A mismatch at the check, or a refill that finds no word left after the last
+beat, sets the sticky ``FRAME_ERROR``. The frame length is latched at
+frame start, so a write to ``FRAME_SYMBOLS`` takes effect at the next frame.
+
+``FRAME_HOLD`` resets to 1, so after a core reset no frame starts until you
+have written ``FRAME_SYMBOLS`` (and, after power-up, the tables) and cleared
+``FRAME_HOLD``. The parameter link has no frame marker, so after a core reset
+both sources must restart at a frame boundary.
+
+A table is loaded into a 256-bit staging word, sixteen bounds at a time, and a
+commit writes the staging word to address {class, half} of every lane's SRAM
+in one cycle. A commit for half 1 also loads the class's midpoint flops in
+every lane. The commit's SRAM write does not depend on the stall. A commit is
+accepted only while the synchronised, registered ``COMMIT_READY`` status
+(``FRAME_HOLD`` = 1 and idle) is set, so a commit can never meet a running
+frame, and only a later ring write can start one.
+
+The ring runs at 50 MHz, one byte wide, with one register stage in every block,
+and the chip chains four blocks on it. The four blocks are identical, so none
+has an ID of its own. The first byte of each packet is a hop count instead. A
+block takes a packet whose ID arrives as 0 and forwards every packet with the
+ID decreased by one, so the master reaches the n-th block after it with ID n,
+counting from 0, and no extra port is needed. Each packet for the block is
+marked accepted or refused in its last byte as it passes. The master repeats a
+refused packet before anything else, and it sends a block's next packet only
+after the previous one came back accepted. This keeps the order of the writes,
+so a commit can never overtake a staging write that was refused.
+
+
+Clocks and resets
+=================
+
+``clk`` runs at 1.45 GHz in ``func``. ``ring_clk`` runs at 50 MHz and is
+asynchronous to it. In ``shift`` both run at 100 MHz. Both resets are asserted
+asynchronously by the cluster and synchronised inside the block by
+``reset_sync``. All flops use a synchronous reset, and only control state is
+reset. Signals between the domains cross through ``sync_cell`` two-flop
+synchronisers, and the handshake holds its data stable while the request is
+high. The reset lengths and what a reset of one domain alone does are given in
+*rANS latent decoder: ports and registers*, section Resets.
+
+Every pipeline register group sits behind a ``clock_gate`` (the kit's
+``ICGx1_ASAP7_75t_SL``), enabled by the stage's valid bit and disabled by the
+stall. The gates sit at the leaf level, each driving its registers directly or
+through one buffer, so that a gate sees its clock close to its registers'
+clock.
+
+
+Test
+====
+
+The block has full scan in 20 chains. The scan flops (SDFH, which have only
+QN, so the chains invert) are swapped in after the floorplan and stitched by
+location after the first global placement:
+
+* chain ``c`` from 0 to 18 takes the ``c``-th horizontal band of the core
+  domain's flops, counted from the south, in order from west to east, with
+  its input on the west edge and its output on the east edge at the band's
+  height,
+* chain 19 takes the ring domain's flops from west to east, with both ends on
+  the south edge.
+
+The first stage of every synchroniser, whose input comes from the other
+domain or from a reset port, stays a plain flop on no chain, so that it feeds
+only its second stage.
+
+``scan_en`` is the test enable of every clock gate and, after insertion, the
+select of every scan mux. It enters on the south edge and is buffered as a
+tree. The scan ports stand in the RTL with ``scan_out`` tied low until
+insertion.
+
+
+Floorplan
+=========
+
+Area
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimate
+     - Derivation
+   * - Synthesized cells
+     - 65,000
+     - lanes about 85%
+   * - Cell area with scan
+     - about 9,000 um2
+     -
+   * - CDF macros
+     - 12,449 um2
+     - 8 x 33.25 x 46.8 um
+   * - Stream buffer macros
+     - 2,809 um2
+     - 2 x 16.72 x 84 um
+   * - Cells and macros
+     - 24,258 um2
+     -
+   * - Core at 62%
+     - 39,126 um2
+     - 24,258 / 0.62
+   * - Core outline, 2:1
+     - about 280 x 140 um
+     - sqrt(39,126 / 2) = 139.9 um
+
+The macro sizes are those of the kit's LEF views. The outline in this table is
+an estimate only. The die outline is set at the first synthesis, so that the
+synthesized cells (each flop counted at the size of its scan twin) and the
+macros fill 62% of the core, and it is frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die outline
+     - set at the first synthesis
+   * - Core outline
+     - set at the first synthesis
+   * - Starting utilization
+     - 62%
+
+Placement
+---------
+
+The die is a 2:1 rectangle with the long side east-west, laid out along the
+data flow. From west to east it holds the input registers, the west half of the
+lanes, the hub, the east half of the lanes and the output packer. The core sits
+2.16 um inside the die on every side, on whole rows (0.27 um) and sites
+(0.054 um).
+
+The hub column in the middle holds the two stream buffers, with an 18 um
+channel between them. Buffer 0 is mirrored (MY) west of the channel and
+buffer 1 unmirrored east of it, so both pin edges face the channel, which
+contains the window, the queues, frame control and configuration. Lanes 0 to 3
+lie west of the hub and lanes 4 to 7 east of it, in two rows of two on each
+side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Lane
+     - Half
+     - Row
+     - Macro position
+   * - 0, 2
+     - west
+     - north, south
+     - at the west core edge
+   * - 1, 3
+     - west
+     - north, south
+     - with equal gaps to the outer macro and the hub
+   * - 4, 6
+     - east
+     - north, south
+     - with equal gaps to the outer macro and the hub
+   * - 5, 7
+     - east
+     - north, south
+     - at the east core edge
+
+Every CDF macro is placed flush with the north or south core edge and faces
+its pin edge (a vertical edge with M4 pins) towards the hub. The window, the
+parameters and the latents draw each lane's logic towards the hub, so the
+logic then lies between its own macro and the next macro or the hub. The
+north row uses the orientations R0 and MY, the south row MX and R180, so the
+read data end of every pin edge faces the centre line. Every macro has a 2 um
+halo and its pins on the M4 tracks. Two macro rows take 2 x 46.8 = 93.6 um of
+the estimated 140 um height, which leaves about 46 um along the centre line for
+the window bus and the lane logic between the macros.
+
+Parameters reach the lanes through a delivery register for each lane in the
+hub, because that path is outside the state loop. Lane results go straight to
+the output FIFO, since lane 0 lies about 280 um from it (about 140 ps), and an
+extra register stage there would need a lower FIFO threshold, which would stall
+a never-throttled output.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Edge
+     - Ports
+     - Count
+     - Layer
+   * - west
+     - ``stream_*``, ``param_*``
+     - 261
+     - M4
+   * - west
+     - ``scan_in[18:0]``, one at the middle of each chain's band
+     - 19
+     - M6
+   * - east
+     - ``latent_*``
+     - 66
+     - M4
+   * - east
+     - ``scan_out[18:0]``, one at the middle of each chain's band
+     - 19
+     - M6
+   * - south, middle
+     - ``ring_*`` within 12 um of the centre, ``ring_clk`` and
+       ``ring_rst_n`` just west of them
+     - 20
+     - M5
+   * - south, east of the ring
+     - ``scan_en``, ``scan_in[19]``, ``scan_out[19]``
+     - 3
+     - M5
+   * - south, at the southwest corner
+     - ``clk`` (3 um from the corner), ``rst_n`` (4 um)
+     - 2
+     - M5
+
+The west edge carries 261 data pins on M4 along about 140 um, one every
+0.54 um, which is about eleven M4 tracks a pin. The scan pins use M6 to leave
+the M4 tracks to the data. The data pins are ordered along their edge by a
+first placement of the cells, so that each pin lies near the logic it serves.
+
+Layers and power grid
+---------------------
+
+Signals use M1 to M7, and the router uses M2 to M7 (M4 to M7 for the clock).
+M8 and M9 carry only power. Well taps are placed every 25 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 20 25
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Use
+   * - M1
+     - rails
+     - 0.018 um
+     - one row
+     - cell rails
+   * - M2
+     - rails
+     - 0.018 um
+     - one row
+     - doubles the M1 rails
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - straps
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - straps
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - mesh
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - mesh and block pins
+   * - M5 over SRAMs
+     - vertical
+     - 0.12 um
+     - 2.7 um
+     - ties each SRAM's M4 supply pins
+
+The straps connect over stacked vias. The rails are doubled on M2 because a
+lone V1 of a stack to M5 has no M2 end-cap, and a signal V1 beside it then
+breaks the V1 corner spacing rule, which the router does not check. The supply
+nets are ``VDD`` and ``VSS``.
+The block's supply pins are the M9 straps, which are also the feed points of
+the drop analysis.
+
+
+Clock plan
+==========
+
+The clock pin sits at the southwest corner, where the codec cluster's spine
+ends. A trunk of ``BUFx16f_ASAP7_75t_SL`` buffers, one every 105 um or less,
+runs north along the west edge to the centre line and then east along it to
+the hub centre. It is routed on M6 and M7 with double spacing. The width stays
+single, because those layers allow no width between 32 and 160 nm. The trunk
+buffers are fixed, and the tree builder grows a balanced tree from the hub tap,
+with the gated branches balanced against each other, a skew goal of 40 ps and
+a slew limit of 60 ps. The upper levels of the tree use M6 and M7 as well.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the builder would otherwise give them a tree of their own that reaches
+them far ahead of the registers. Each one is then hung on the register tree
+near its nearest clock gate, through buffers that bring it to the registers'
+mean arrival. The CDF SRAMs are set 30 ps later than that mean, which gives
+the stall path to their address pins 30 ps more (see Timing plan), and costs
+the same from the 429.65 ps of P1.
+
+The trunk, the tree buffers and the clock gates are SLVT, about 1,500 cells.
+An LVT tree reaches the northeast corner (about 420 um of wire) in about
+355 ps with derate, too close to the cap. The insertion delay budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Margin to cap
+   * - Insertion delay cap (specification)
+     - 380 ps
+     -
+   * - LVT estimate to the northeast corner
+     - 349 to 357 ps
+     - 23 to 31 ps
+   * - Target after the first SLVT tree
+     - 320 ps
+     - 60 ps
+   * - Skew between registers
+     - at most 60 ps
+     -
+
+The LVT estimate counts three BUFx16f over 210 um to the hub, a three-level
+tree to the northeast corner and a leaf gate with 20 flops, before detours and
+balancing. The 60 ps margin of the SLVT target is meant for those. The
+registers at the ports are kept near the mean clock arrival, because the port
+budgets count from it.
+
+
+Timing plan
+===========
+
+Corners and derates
+-------------------
+
+Setup and hold are checked at SS with 5% OCV derate, and hold also at FF. The
+clock uncertainty is 20 ps for setup and 8 ps for hold. The SRAMs have only a
+typical view, so they get a 10% derate (clock to output 240 ps, setup and hold
+55 ps). Well-repeated wire costs about 0.5 ps/um at SS. LVT is the default Vt,
+SLVT is used only where a path needs it, and RVT where leakage can be saved.
+SLVT is limited to 28% of the cells by the specification.
+
+State loop
+----------
+
+The loop is ten stages of one period each, 10 x 689.65 = 6,896.5 ps, and may
+not take an eleventh cycle, because the stream interleaves exactly ten states.
+Each stage has the period less the 20 ps setup uncertainty, 669.65 ps, for its
+register's clock to output, its logic and wire, and the next register's setup.
+P1 is the tightest in kind, because the SRAM's clock to output takes 240 ps of
+it, which leaves 429.65 ps for the 256-bit word's wire to the P2 register and
+its setup. The multiply is split over P3 (Booth recode), P4 (partial products
+and carry-save) and P5 (final add) so that no stage holds more than one of
+those steps.
+
+Refill wires
+------------
+
+The P6 request runs about 160 um from a lane to the hub, and the P7 window and
+word indices run about 160 um back to every lane. At 0.5 ps/um each wire costs
+about 80 ps. Both paths must keep at least 250 ps of slack. With 84 ps of clock
+to output, that leaves 669.65 - 84 - 80 - 250 = 255.65 ps for the prefix
+count in P7, or for the 16-to-1 select in P8, and the register's setup.
+
+Stall path
+----------
+
+The stall from the east output FIFO to the far-west clock gates (about
+375 um) is the tightest path in the block. Its budget, counted on an ideal LVT
+layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Segment
+     - ps
+   * - Clock arrival at the east FIFO register
+     - 187
+   * - Clock to QN
+     - 84
+   * - 140 um to the hub
+     - 71
+   * - OR3
+     - 58
+   * - 210 um to the far-west lane
+     - 135
+   * - Fanout
+     - 46
+   * - Clock gate enable
+     - 20
+   * - Arrival with derates
+     - 633
+   * - Required at a clock gate whose clock arrives 97 ps early
+     - 712
+   * - Slack
+     - 79
+
+That slack is too small to hold through placement, so every source register
+drives its own tree with SLVT repeaters along planned routes, every lane ORs the
+three stalls locally, the output stall register sits on the packer's west side,
+and the clock gates sit at the leaf level, which removes most of the 97 ps
+early gate clock. The stall report (worst slack and arrival spread at every
+stall sink, at SS and FF) tracks the path from the first placement on.
+
+The CDF SRAM address select is a stall sink too, and the tightest one. In the
+netlist of a lane alone, the stall reaches ``addr_in`` through three gates in
+about 225 ps, and the SRAM needs 55 ps of setup. Counted from the clock edge
+at the source register, the stall needs 84 ps of clock to output and 206 ps of
+wire on the route above, 305 ps with derate. That leaves
+669.65 - 305 - 225 - 55 = 84.65 ps, from which the skew between the FIFO
+register's clock and the far-west SRAM's clock (at most 60 ps) must still
+come. Only about 25 ps would therefore be sure, so the CDF SRAM clocks are
+placed 30 ps after the registers' mean arrival, and the stall report includes
+the SRAM address pins among its sinks.
+
+Exceptions
+----------
+
+The exceptions are few, and each has its reason beside it in the constraints:
+
+* The staging word is held stable for a cycle before and after each commit, so
+  its path to the SRAM write data pins gets a one-cycle hold multicycle,
+  backed by a testbench assertion. Other SRAM inputs are fixed for hold with
+  buffers.
+* Paths between ``clk`` and ``ring_clk`` end at a synchroniser or at request
+  fields that the handshake holds stable for a ring cycle before the request
+  rises. Each direction gets a maximum delay of one core period (689.65 ps)
+  without clock latency and no hold check.
+* ``rst_n`` and ``ring_rst_n`` enter only through their synchronisers and get
+  the same maximum delay without a hold check.
+* ``scan_en`` is held at 0 by case analysis in ``func``.
+
+
+Ports
+=====
+
+Port budgets count from the mean clock arrival at the registers, because the
+neighbouring engines are balanced to this block's insertion delay. The budget
+is the time the outside takes, and the block has the rest of the period less
+the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Interface
+     - Edge
+     - Outside
+     - Inside
+     - Mode
+   * - Stream (``stream_*``)
+     - west
+     - 310 ps
+     - 359.65 ps
+     - ``func``
+   * - Parameters (``param_*``)
+     - west
+     - 275 ps
+     - 394.65 ps
+     - ``func``
+   * - Latents (``latent_*``)
+     - east
+     - 345 ps
+     - 324.65 ps
+     - ``func``
+   * - Ring (``ring_*``)
+     - south
+     - 8 ns
+     - 11.98 ns
+     - ``func``
+   * - Scan (``scan_in``, ``scan_out``)
+     - west, east, south
+     - 4 ns
+     - 5.98 ns
+     - ``shift``
+
+A budget applies to every signal of its interface in the direction that it
+flows, so ``latent_ready`` is an input with 345 ps and ``stream_tready`` an
+output with 310 ps. The minimum delay outside is 0 on every port.
+
+The scan inputs of the flops are timed in both modes, so every port has a
+budget in both. In ``func`` the scan ports of chains 0 to 18 keep the shift
+mode's share of the period, 40% or 276 ps, and those of chain 19 the ring's
+8 ns. In ``shift`` every functional port has 4 ns of the 10 ns period.
+
+Every input is driven by ``BUFx4_ASAP7_75t_L``, which stands for the
+boundary repeater of the neighbouring block. Every output is loaded with 4 fF.
+That is about 20 um of M4 and M5 wire to that repeater at roughly 0.15 fF/um
+(3 fF), plus one ``BUFx4_ASAP7_75t_L`` input (0.53 fF at SS and 0.60 fF at
+FF), rounded up. The platform's placement estimate for M4 and M5 is higher,
+0.17 to 0.19 fF/um, and at that figure 4 fF covers about 18 um of wire.
+
+Every port but the two clocks is buffered at its pin. Each input drives a single
+``BUFx4_ASAP7_75t_L``, which is kept through every later timing repair, so the
+load that a neighbour sees at an input pin stays that of one buffer input.
+``scan_en`` gets a buffer tree of its own.
+
+
+Power and IR drop
+=================
+
+The specification allows a static drop of 3% of the supply on each rail,
+counted from the M9 block pins. That is 21 mV at the 0.7 V typical supply and
+18.9 mV at 0.63 V. The SRAM power assumed by the specification is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 20 30
+
+   * - Macro
+     - Count
+     - Power
+     - Density
+   * - ``fakeram7_64x256``
+     - 8
+     - 2.5 mW each
+     - 1.6 W/mm2
+   * - ``fakeram_256x128``
+     - 2
+     - 4 mW each
+     - 2.8 W/mm2
+   * - All macros
+     - 10
+     - 28 mW
+     -
+
+The stream buffers are the densest load. Every SRAM therefore gets M5 straps
+over it at 2.7 um, half the pitch of the core straps, which tie its M4 supply
+pins to the grid above. At 0.7 V the ten macros draw about 40 mA. The logic
+power comes from the sustained workload run, which also drives the drop
+analysis, so the drop is known only once the block is routed.
