@@ -4,14 +4,14 @@ Clock tree
 The clock enters at the southwest corner pin. Four tree builds decided the clock structure. Figures
 are at SS with derates, from the project's clock report on estimated wires.
 
-=========  =================================================  ==============  =========  ============
-Try        Structure                                          Insertion (ps)  Skew (ps)  Hold buffers
-=========  =================================================  ==============  =========  ============
-1          tree built on the gate output nets, 4-buffer trunk  252 to 420      168        3,650
-2          tree from the clock ports, trunk kept               292 to 313      20
-3          trunk buffers 105 um apart                          284 to 308      24         1,009
-4          CDF SRAM clocks 30 ps after the register mean       273 to 299      26         790
-=========  =================================================  ==============  =========  ============
+===  ==================================================  ==============  =========  ============
+Try  Structure                                           Insertion (ps)  Skew (ps)  Hold buffers
+===  ==================================================  ==============  =========  ============
+1    tree built on the gate output nets, 4-buffer trunk  252 to 420      168        3,650
+2    tree from the clock ports, trunk kept               292 to 313      20
+3    trunk buffers 105 um apart                          284 to 308      24         1,009
+4    CDF SRAM clocks 30 ps after the register mean       273 to 299      26         790
+===  ==================================================  ==============  =========  ============
 
 Try 1 built each gated branch as a tree of its own, 62 to 101 ps deep, and nothing balanced them
 against each other. The registers far from the mean arrival then failed hold at the ports. From try

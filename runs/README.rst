@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and hold are the worst setup and hold slack at the
+stage reached, from the flow's own timer unless the row says sign-off. Area is the standard-cell
+area. The records beside this table give the cause and the fix.
+
+=====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
+Run                                    Stage reached    WNS (ps)     TNS (ps)  Hold (ps)   Overflow    Router DRC   Area (um2)  Record
+=====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
+first synthesis, RTL of 09:41          placement        -16.8                                                       7,180       *First synthesis*
+RTL of 10:30                           placement        -69.0                                                                   *Placement timing*
+10% derate in synthesis                placement        -43.7        -358.8                                                     *Placement timing*
+repair at placement                    placement        +12.4        0         -8.5                                             *Placement timing*
+clock tree try 1 (gate nets)           clock tree                                                                               *Clock tree*
+clock tree try 3 (trunk at 105 um)     clock tree       +2.3         0         +6.3                                 24,150      *Clock tree*
+clock tree try 4 (SRAM clock skew)     clock tree       +9.1         0         +6.3                                             *Clock tree*
+global route, adjustment 0.25          global route                                        18 edges                             *Routing*
+first detailed route                   detailed route   +18.5        0         -3.4                    145                      *Routing*
+pin and macro fixes                    final            +16.9        0         +6.7        0           0            24,255      *Routing*
+port buffer fix, sign-off timing       final            +32.0        0         +6.4        0           0            24,253      *Routing*
+whole sign-off 1, commit fc827c0       GDS, sign-off    +19.4        0         +5.9        0           0            8,843       *Sign-off runs*
+M2 rails, whole sign-off 2             GDS, sign-off    +9.8         0         +7.8        0           0            8,893       *Sign-off runs*
+macros face the hub, sign-off 3        GDS, sign-off    +19.0        0         +6.4        0           0            8,875       *Sign-off runs*
+=====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
+
+The first eleven rows come from the flow's reports (cell area with buffers and taps where
+given). The sign-off rows give the sign-off command's figures, whose cell area leaves out fill,
+taps and decap.

@@ -1,0 +1,57 @@
+Sign-off runs
+=============
+
+Three whole runs of ``signoff run signoff/rans_decoder.toml`` were made on layouts that ``make gds
+views`` had built. Each took about 15 to 18 minutes.
+
+The first run, on commit fc827c0, failed three checks and passed the other 26::
+
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 32 crossings with no [[crossing]] entry
+    FAIL  drc          3 of 4 items passed
+            fail rule/V1.S.3: 91 of 'Min. corner-to-corner spacing between two V1 instances
+            ... both without a 5 nm M2 end-cap : 30nm' ... stock blocks have none
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for rans_decoder
+
+The crossings were the ring's four-phase request and acknowledge, the status flags, the request's
+held kind, address and data, and both resets. Each now has an entry with its reason (synchroniser,
+qualified or reset) in the sign-off configuration.
+
+All 91 V1.S.3 markers lay on the 5.4 um pitch of the M5 straps, beside the V1 cut of each stack
+from an M1 rail up to the straps. That cut has only an enclosure of M2 around it, and the router,
+whose rules lack V1.S.3, put signal V1 cuts within 30 nm of its corners. The rails are now doubled
+on M2, which gives every such cut a long M2 end-cap. The M2 rails took tracks from the router, and
+setup slack at sign-off went from +19.4 to +9.8 ps.
+
+The second run, with the rails on M2, passed every check (SIGNOFF PASS) and wrote
+``runs/signoff.csv``. The project's own floorplan check then failed on the same layout: lane 5's
+cells lay at a mean x of 238.7 um, on the wrong side of its macro's centre at 239.5 um. The outer
+macros of the back-to-back pairs faced their pins outward, and the window, parameters and latents
+drew their lanes' logic towards the hub, across the macro. Every CDF macro now faces its pins
+towards the hub (*Placement timing* gives the lane positions).
+
+The third run, on commit 61c53ef, passed every check::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 87 of the die's 435 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    figures: ... setup_slack_ns=0.018954 hold_slack_ns=0.00636 ... power_mw=78.868
+    SIGNOFF PASS rans_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==================  =========  =========  =========
+Figure              Run 1      Run 2      Run 3
+==================  =========  =========  =========
+setup slack (ps)    +19.4      +9.8       +19.0
+hold slack (ps)     +5.9       +7.8       +6.4
+clock skew (ps)     27.5       30.5       26.2
+IR drop (%)         1.89       0.82       1.12
+power (mW)          78.8       79.0       78.9
+V1.S.3 markers      91         0          0
+==================  =========  =========  =========
+
+Unchecked: the DRC deck ran on 87 of the 435 windows of the die, as the command draws them; the
+other windows were not checked. The SRAMs have typical-only timing views and no layout, so their
+paths, their power and the IR drop are estimates, and DRC and LVS take them as black boxes.
