@@ -9,11 +9,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Draw cells, macros and signal wires without the supply mesh and fill
+# Draw the macros, the cells and the routed clock tree. The supply mesh and the signal wires
+# cover the whole die at this size, so they are left out, and so is fill.
 set layout_png $::env(LAYOUT_PNG)
 puts "layout image: writing $layout_png"
 save_image -width 600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock true} \
     -display_option {{Instances/Physical/Fill cell} false} \
     $layout_png

@@ -11,7 +11,8 @@ configured over a byte-wide ring shared by the four decoders of the chip.
 
 The picture shows the routed block (281.34 x 140.67 um) of commit 61c53ef: the eight CDF macros
 flush with the north and south edges with their pins towards the hub, the two stream buffers in
-the hub column, and the power mesh on top.
+the hub column, and the routed clock tree from the southwest corner pin. The supply mesh and the
+signal wires are left out of the picture.
 
 ## Targets and results
 
