@@ -361,9 +361,20 @@ Area
      - sqrt(39,126 / 2) = 139.9 um
 
 The macro sizes are those of the kit's LEF views. The outline in this table is
-an estimate only. The die outline is set at the first synthesis, so that the
+an estimate only. The die outline was set at the first synthesis, so that the
 synthesized cells (each flop counted at the size of its scan twin) and the
-macros fill 62% of the core, and it is frozen with the RTL.
+macros fill 62% of the core. The first synthesis gave 42,155 cells (the lanes
+87% of them), fewer than the estimate, with about 8,900 um2 of cell area at
+placement. The lane count is already at the top of its range (8), so the
+block keeps this size.
+
+RTL freeze
+----------
+
+The RTL is frozen, and the outline below is frozen with it. From here on an
+RTL change needs a reason from a report, a review or a failing test. The
+outline is the one that the starting utilization of 62% gave at the first
+synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -372,11 +383,11 @@ macros fill 62% of the core, and it is frozen with the RTL.
    * - Item
      - Value
    * - Die outline
-     - set at the first synthesis
+     - 281.34 x 140.67 um (39,576 um2), origin at (0, 0)
    * - Core outline
-     - set at the first synthesis
+     - (2.16, 2.16) to (279.18, 138.51) um, 277.02 x 136.35 um (37,772 um2)
    * - Starting utilization
-     - 62%
+     - 61.9% at the floorplan (cells at scan size and macros over the core)
 
 Placement
 ---------

@@ -52,6 +52,11 @@ power (mW)          78.8       79.0       78.9
 V1.S.3 markers      91         0          0
 ==================  =========  =========  =========
 
-Unchecked: the DRC deck ran on 87 of the 435 windows of the die, as the command draws them; the
-other windows were not checked. The SRAMs have typical-only timing views and no layout, so their
+The DRC deck runs on a sample of the die's windows. A second draw (``signoff run ... --only drc
+--seed 2``) on the same layout ran on another 87 of the 435 windows and passed as well::
+
+    PASS  drc          3 of 3 items passed, 329 s
+            note: the deck ran on 87 of the die's 435 windows; --seed draws others
+
+Unchecked: the windows that neither draw took were not checked by the deck. The SRAMs have typical-only timing views and no layout, so their
 paths, their power and the IR drop are estimates, and DRC and LVS take them as black boxes.
