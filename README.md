@@ -69,6 +69,11 @@ Open items and known weaknesses:
 - The SRAMs have no layout of their own in the kit. The GDS holds them as empty cells, and DRC
   and LVS take them as black boxes at their LEF pins.
 - Fill is filler cells only, with no decap and no metal fill.
+- The DRC deck of the sign-off command runs on sampled windows: two draws of 87 of the 435
+  windows passed (`runs/signoff-runs.rst`); the rest were not checked.
+- The testbench applies the resets from states that its own traffic leaves. A random start state
+  of the design is covered by the gate-level runs of the sign-off command, which repeat every
+  testbench run on both netlists from three random starts and from all ones.
 
 ## Building and testing
 
@@ -80,8 +85,8 @@ It runs the sign-off command's function checks (lock, design, bench, coverage, m
 layout flow at full size from synthesis through detailed routing to GDS, the floorplan and scan
 check, the early sign-off on the placed DEF, the layout gate (no unconstrained endpoint, legal
 macros, every supply pin connected, every net routed, no router marker and no negative slack
-unless `signoff/pending` lists it) and the equivalence proof of the routed netlist. It takes
-about 30 minutes on eight threads.
+unless `signoff/pending` lists it) and the equivalence proof of the routed netlist. On this
+machine it took 12 minutes in a fresh clone of commit 4d0c423, with eight threads for the flow.
 
 `make signoff` builds every stage from a clean checkout to GDS and the hand-off views (LEF,
 Liberty for SS, TT and FF, netlist, SPEF, SDC), runs the project's own checks and then the whole
