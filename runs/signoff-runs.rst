@@ -52,6 +52,13 @@ power (mW)          78.8       79.0       78.9
 V1.S.3 markers      91         0          0
 ==================  =========  =========  =========
 
+``make signoff`` in a fresh clone of commit 6b3b1a8 then rebuilt every stage from synthesis to
+GDS and the views, ran the project's own checks (all passed) and the whole sign-off. The layout came
+out the same, every figure equalled the recorded one, and the run ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The DRC deck runs on a sample of the die's windows. A second draw (``signoff run ... --only drc
 --seed 2``) on the same layout ran on another 87 of the 435 windows and passed as well::
 

@@ -18,6 +18,8 @@ signal wires are left out of the picture.
 
 Every figure below comes from one sign-off run, `signoff run signoff/rans_decoder.toml --record`,
 on the layout that `make gds views` built from commit 61c53ef. That run ended in SIGNOFF PASS.
+`make signoff` in a fresh clone of commit 6b3b1a8 rebuilt the same layout from nothing and passed
+again, with every figure equal to the recorded one (`runs/signoff-runs.rst`).
 Figures marked as the project's own come from `make own-checks` on the same layout. Paths through
 the SRAMs rest on the kit's typical-only SRAM views, so their slack, and the power and IR drop,
 are estimates.
