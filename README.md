@@ -39,7 +39,7 @@ are estimates.
 | Clock-pin slew at TT | <= 60 ps | 38.8 ps | sign-off |
 | SLVT share | <= 28% of cells | 13.5% | own Vt report |
 | Static IR drop per rail | <= 3% | 1.12% (7.9 mV) | sign-off |
-| Utilization at the start | 62% | 61.9% at the floorplan, 64.2% placed with taps and repair | own floorplan check |
+| Utilization at the start | 62% | 61.9% at the floorplan (own floorplan check), 64.2% in the final layout with taps, tree and repair (sign-off) | own check, sign-off |
 | Die | 2:1, long side east-west | 281.34 x 140.67 um | sign-off |
 | Scan | 20 chains | 20 chains, each shifted in simulation | own scan check |
 | Sustained throughput | 8 latents per cycle | 8.00 | bench `workload` |
