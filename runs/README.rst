@@ -22,6 +22,7 @@ port buffer fix, sign-off timing       final            +32.0        0         +
 whole sign-off 1, commit fc827c0       GDS, sign-off    +19.4        0         +5.9        0           0            8,843       *Sign-off runs*
 M2 rails, whole sign-off 2             GDS, sign-off    +9.8         0         +7.8        0           0            8,893       *Sign-off runs*
 macros face the hub, sign-off 3        GDS, sign-off    +19.0        0         +6.4        0           0            8,875       *Sign-off runs*
+clean checkout, make signoff           GDS, sign-off    +19.0        0         +6.4        0           0            8,875       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows come from the flow's reports (cell area with buffers and taps where
