@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: twice the estimate of 65,000 synthesized cells
-cells = 130000
+# Planned size: twice the 42,155 synthesized cells at RTL freeze
+cells = 85000
 
 [limits]
 ir_drop_pct = 3.0
@@ -78,3 +78,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_latents_per_cycle"
 min = 8.0
+
+# Outline fixed at RTL freeze: 281.34 x 140.67 um, a 2:1 die at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 39580.0
