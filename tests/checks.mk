@@ -6,6 +6,7 @@ CHECKS_DIR := build/checks
 CELL_OPTIONS := $(CHECKS_DIR)/cells/kit_cells.f
 SRAM_MODELS := $(sort $(wildcard rtl/models/*.sv))
 SCAN_CHAINS := 20
+CDF_RAMS := 8
 
 # The last scan-stitched netlist of the layout flow
 FINAL_NETLIST ?= $(LAYOUT_DIR)/3_place.v
@@ -42,12 +43,13 @@ reset-xcheck: $(CELL_OPTIONS)
 	done; \
 	exit $$failed
 
-# Trace the chains of the stitched netlist, then shift through all of them
+# Trace the chains of the stitched netlist, then shift through all of them. Every CDF SRAM's write
+# enable must stay low during the shift, since the hold check on its write data is waived in shift.
 scan-shift: $(FINAL_NETLIST) $(CELL_OPTIONS)
 	$(simulator_set)
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	set -o pipefail; tclsh tests/scan_shift/trace_chains.tcl $(FINAL_NETLIST) $(CHECKS_DIR)/scan_shift $(SCAN_CHAINS) \
-		2>&1 | tee $(CHECKS_DIR)/scan_shift/trace.log
+		$(CDF_RAMS) 2>&1 | tee $(CHECKS_DIR)/scan_shift/trace.log
 	set -o pipefail; $(SIM_RUN) $(SIM_GATE_FLAGS) -f $(CELL_OPTIONS) $(SRAM_MODELS) $(FINAL_NETLIST) \
 		tests/scan_shift/scan_shift_tb.sv -I $(CHECKS_DIR)/scan_shift $(SIM_TOP) scan_shift_tb \
 		2>&1 | tee $(CHECKS_DIR)/scan_shift/shift.log

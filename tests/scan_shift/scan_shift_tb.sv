@@ -63,6 +63,29 @@ module scan_shift_tb;
     .scan_out       (scan_out)
   );
 
+  `include "cdf_rams.svh"
+
+  // Watch the CDF SRAM write enables at every rising edge while scan_en is high. Each enable is
+  // taken as it stands before the edge, as the macro latches it, and an unknown one counts as a
+  // write, since the start state on the tester is arbitrary.
+  int shift_cycle = 0;
+  int writes [CDF_RAMS];
+
+  always @(posedge clk) begin
+    logic [CDF_RAMS-1:0] write_enables;
+    if ($sampled(scan_en) === 1'b1) begin
+      shift_cycle++;
+      write_enables = $sampled(cdf_ram_write);
+      for (int ram = 0; ram < CDF_RAMS; ram++) begin
+        if (write_enables[ram] !== 1'b0) begin
+          writes[ram]++;
+          $display("SCAN-SHIFT write: %s we_in %b at %0.1f ns, shift cycle %0d, enable from %s",
+                   CDF_RAM_NAMES[ram], write_enables[ram], $realtime, shift_cycle, CDF_RAM_SOURCES[ram]);
+        end
+      end
+    end
+  end
+
   // Pattern bit of a chain at a shift, different for every chain
   function automatic bit pattern(input int chain, input int shift);
     int unsigned hash;
@@ -79,6 +102,7 @@ module scan_shift_tb;
   int mismatches [CHAINS];
   int early [CHAINS];
   int failures = 0;
+  int written = 0;
 
   // Compare the scan outputs after a shift edge. Before a chain has shifted its own length,
   // its output still comes from the unknown start state.
@@ -133,10 +157,25 @@ module scan_shift_tb;
         failures++;
       end
     end
-    if (failures == 0) begin
+
+    // Report every CDF SRAM
+    for (int ram = 0; ram < CDF_RAMS; ram++) begin
+      $display("scan-shift: %s: write enable high or unknown in %0d of %0d shift cycles", CDF_RAM_NAMES[ram],
+               writes[ram], shift_cycle);
+      if (writes[ram] > 0) written++;
+    end
+    if (CDF_RAMS < CDF_RAMS_EXPECTED) begin
+      $display("scan-shift: %0d CDF SRAMs watched, expected %0d", CDF_RAMS, CDF_RAMS_EXPECTED);
+      failures++;
+    end
+    if (shift_cycle < shifts) begin
+      $display("scan-shift: write enables watched in %0d shift cycles, expected %0d", shift_cycle, shifts);
+      failures++;
+    end
+    if (failures == 0 && written == 0) begin
       $display("SCAN-SHIFT PASS");
     end else begin
-      $error("SCAN-SHIFT FAIL: %0d chains", failures);
+      $error("SCAN-SHIFT FAIL: %0d chain or watch faults, %0d CDF SRAMs written during shift", failures, written);
     end
     $finish;
   end

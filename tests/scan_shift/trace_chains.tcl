@@ -1,12 +1,15 @@
 # Scan chain tracing
 
-lassign $argv netlist out_dir expected_chains
+lassign $argv netlist out_dir expected_chains expected_rams
 if {$netlist eq "" || $out_dir eq ""} {
-    puts stderr "usage: tclsh trace_chains.tcl NETLIST OUT_DIR \[CHAINS\]"
+    puts stderr "usage: tclsh trace_chains.tcl NETLIST OUT_DIR \[CHAINS\] \[CDF_RAMS\]"
     exit 2
 }
 if {$expected_chains eq ""} {
     set expected_chains 20
+}
+if {$expected_rams eq ""} {
+    set expected_rams 8
 }
 if {![file readable $netlist]} {
     puts stderr "scan-trace: missing netlist $netlist"
@@ -23,9 +26,11 @@ regsub -all {/\*.*?\*/} $text {} text
 regsub -all {\(\*.*?\*\)} $text {} text
 
 # Read every statement of the one module. Each instance is kept as its cell and its pin
-# connections, and each net gets the list of pins that it reaches.
+# connections, and each net gets the list of pins that it reaches and the cell that drives it.
 set cells {}
 set sinks [dict create]
+set drivers [dict create]
+set cdf_rams {}
 set outputs [dict create]
 set flops {}
 set chain_count -1
@@ -54,6 +59,7 @@ foreach statement [split $text ";"] {
         set instance "assign:$left"
         dict set cells $instance [list assign [dict create A $right Y $left]]
         dict lappend sinks $right [list $instance A]
+        dict set drivers $left $instance
         continue
     }
     if {[regexp {^assign\s} $statement]} {
@@ -81,8 +87,16 @@ foreach statement [split $text ";"] {
             dict lappend sinks $net [list $instance $pin]
         }
     }
+    foreach output {Y QN CON SN H L} {
+        if {[dict exists $pins $output] && [dict get $pins $output] ne ""} {
+            dict set drivers [dict get $pins $output] $instance
+        }
+    }
     if {[regexp {^SDF} $cell]} {
         lappend flops $instance
+    }
+    if {$cell eq "fakeram7_64x256"} {
+        lappend cdf_rams $instance
     }
 }
 if {$unparsed > 0} {
@@ -130,6 +144,7 @@ set lengths {}
 set polarities {}
 set report {}
 array set chain_of {}
+array set position_of {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net "scan_in\[$chain\]"
     set length 0
@@ -163,6 +178,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         set chain_of($target) $chain
         incr length
+        set position_of($target) $length
         if {$first eq ""} {
             set first $target
         }
@@ -206,7 +222,48 @@ if {$loose > 0} {
     incr faults
 }
 
-# Write the chains for the bench
+# Find what drives the write enable of each CDF SRAM, through buffers and inverters
+proc source_of {net} {
+    global drivers cells chain_of position_of
+    while {[dict exists $drivers $net]} {
+        set instance [dict get $drivers $net]
+        lassign [dict get $cells $instance] cell pins
+        if {[regexp {^(BUF|HB|INV|CKINV|assign)} $cell] && [dict exists $pins A]} {
+            set net [dict get $pins A]
+            continue
+        }
+        set name [string trimleft $instance \\]
+        if {[info exists chain_of($instance)]} {
+            return "chain $chain_of($instance) flop $position_of($instance) ($name)"
+        }
+        return "$cell $name"
+    }
+    return "net $net"
+}
+
+set ram_names {}
+set ram_sources {}
+set ram_enables {}
+foreach ram $cdf_rams {
+    lassign [dict get $cells $ram] cell pins
+    if {![dict exists $pins we_in] || [dict get $pins we_in] eq ""} {
+        puts stderr "scan-trace: CDF SRAM $ram has no write enable"
+        incr faults
+        continue
+    }
+    set name [string trimleft $ram \\]
+    set source [source_of [dict get $pins we_in]]
+    lappend ram_names "\"$name\""
+    lappend ram_sources "\"$source\""
+    lappend ram_enables [expr {[string index $ram 0] eq "\\" ? "dut.$ram .we_in" : "dut.$ram.we_in"}]
+    puts "scan-trace: CDF SRAM $name, write enable from $source"
+}
+if {[llength $ram_names] < $expected_rams} {
+    puts stderr "scan-trace: found [llength $ram_names] CDF SRAMs to watch, expected $expected_rams"
+    incr faults
+}
+
+# Write the chains and the watched SRAMs for the bench
 file mkdir $out_dir
 set handle [open $out_dir/chains.svh w]
 puts $handle "// Traced from [file normalize $netlist]; do not edit"
@@ -214,12 +271,22 @@ puts $handle "localparam int CHAINS = $chain_count;"
 puts $handle "localparam int CHAIN_LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
 puts $handle "localparam bit CHAIN_INVERTS \[CHAINS\] = '{[join $polarities {, }]};"
 close $handle
+set handle [open $out_dir/cdf_rams.svh w]
+puts $handle "// Traced from [file normalize $netlist]; do not edit"
+puts $handle "localparam int CDF_RAMS_EXPECTED = $expected_rams;"
+puts $handle "localparam int CDF_RAMS = [llength $ram_names];"
+if {[llength $ram_names] > 0} {
+    puts $handle "localparam string CDF_RAM_NAMES \[CDF_RAMS\] = '{\n  [join $ram_names ",\n  "]\n};"
+    puts $handle "localparam string CDF_RAM_SOURCES \[CDF_RAMS\] = '{\n  [join $ram_sources ",\n  "]\n};"
+    puts $handle "wire \[CDF_RAMS-1:0\] cdf_ram_write = {\n  [join [lreverse $ram_enables] ",\n  "]\n};"
+}
+close $handle
 set handle [open $out_dir/chains.txt w]
 puts $handle [join $report \n]
 close $handle
 
 if {$faults > 0} {
-    puts stderr "scan-trace: FAIL, $faults faults in the chains"
+    puts stderr "scan-trace: FAIL, $faults faults in the chains or CDF SRAMs"
     exit 1
 }
 set total 0
