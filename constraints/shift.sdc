@@ -113,6 +113,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Table memories
 set cdf_rams [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
 
-# Shifting changes the staging word every cycle, and no test reads what the CDF SRAMs hold after a
-# shift (the tables are loaded again after test), so their write data need not hold past the edge.
+# Shifting changes the staging word every cycle, but scan_en holds every CDF SRAM write enable
+# low in shift, so the SRAMs never capture that data and it need not hold past the edge. The scan
+# shift check asserts that no CDF SRAM write enable is high in any shift cycle of any chain.
 set_multicycle_path -hold 1 -to [get_pins -of_objects $cdf_rams -filter "name =~ wd_in*"]

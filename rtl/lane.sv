@@ -238,6 +238,7 @@ module lane (
 
   cdf_ram u_cdf_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write      (table_write),
     .address    (ram_address),
     .write_data (table_data),
