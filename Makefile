@@ -26,8 +26,8 @@ LAYOUT_COMMON := flow/open.tcl flow/settings.tcl constraints/func.sdc
 LATE_COMMON := $(LAYOUT_COMMON) flow/route_settings.tcl
 VIEWS_DIR := $(LAYOUT_DIR)/views
 
-.PHONY: all synth floorplan macros pins taps grid scan place cts route eco fill final gds views
-.PHONY: check-floorplan stall-report clock-report vt-share image FORCE
+.PHONY: all synth floorplan macros pins taps grid scan place cts decap route eco fill final gds views
+.PHONY: check-floorplan stall-report clock-report vt-share table-write-report image FORCE
 
 all: gds views
 
@@ -41,6 +41,7 @@ grid: $(LAYOUT_DIR)/2_5_grid.odb
 scan: $(LAYOUT_DIR)/2_6_scan.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
+decap: $(LAYOUT_DIR)/4_decap.odb
 route: $(LAYOUT_DIR)/5_route.odb
 eco: $(LAYOUT_DIR)/5_eco.odb
 fill: $(LAYOUT_DIR)/5_fill.odb
@@ -60,7 +61,8 @@ grid_inputs = flow/grid.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_4_taps.odb
 scan_inputs = flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_5_grid.odb
 place_inputs = flow/place.tcl flow/stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_6_scan.odb
 cts_inputs = flow/cts.tcl $(LATE_COMMON) $(LAYOUT_DIR)/3_place.odb
-route_inputs = flow/route.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_cts.odb
+decap_inputs = flow/decap.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_cts.odb
+route_inputs = flow/route.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_decap.odb
 eco_inputs = flow/eco.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_route.odb
 fill_inputs = flow/fill.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_eco.odb
 final_inputs = flow/final.tcl $(LATE_COMMON) constraints/shift.sdc $(LAYOUT_DIR)/5_fill.odb
@@ -74,7 +76,8 @@ $(SUMS)/grid.sum: | $(LAYOUT_DIR)/2_4_taps.odb
 $(SUMS)/scan.sum: | $(LAYOUT_DIR)/2_5_grid.odb
 $(SUMS)/place.sum: | $(LAYOUT_DIR)/2_6_scan.odb
 $(SUMS)/cts.sum: | $(LAYOUT_DIR)/3_place.odb
-$(SUMS)/route.sum: | $(LAYOUT_DIR)/4_cts.odb
+$(SUMS)/decap.sum: | $(LAYOUT_DIR)/4_cts.odb
+$(SUMS)/route.sum: | $(LAYOUT_DIR)/4_decap.odb
 $(SUMS)/eco.sum: | $(LAYOUT_DIR)/5_route.odb
 $(SUMS)/fill.sum: | $(LAYOUT_DIR)/5_eco.odb
 $(SUMS)/final.sum: | $(LAYOUT_DIR)/5_fill.odb
@@ -122,8 +125,11 @@ $(LAYOUT_DIR)/4_cts.odb: $(SUMS)/cts.sum
 	$(call layout_stage,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb,$@)
 	-$(MAKE) --no-print-directory stall-report clock-report REPORT_STAGE=cts
 
+$(LAYOUT_DIR)/4_decap.odb: $(SUMS)/decap.sum
+	$(call layout_stage,flow/decap.tcl,$(LAYOUT_DIR)/4_cts.odb,$@)
+
 $(LAYOUT_DIR)/5_route.odb: $(SUMS)/route.sum
-	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/4_cts.odb,$@)
+	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/4_decap.odb,$@)
 	-$(MAKE) --no-print-directory stall-report clock-report REPORT_STAGE=route
 
 $(LAYOUT_DIR)/5_eco.odb: $(SUMS)/eco.sum
@@ -175,6 +181,9 @@ stall-report:
 
 vt-share:
 	$(report_env) $(PNR) $(PNR_FLAGS) scripts/vt_share.tcl
+
+table-write-report:
+	$(report_env) $(PNR) $(PNR_FLAGS) scripts/table_write_report.tcl
 
 # Insertion delay and skew at the slow and fast corners, clock-pin slew at the typical one,
 # in both modes

@@ -38,3 +38,12 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 # ECO: the router gets this many iterations for the touched nets
 set eco_iterations 64
 set eco_hold_margin 2
+
+# Decaps beside the SRAMs, along the clock trunk and around the stall sources and their clock
+# gates, placed after the tree. Each gap keeps some sites free for later hold buffers.
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R}
+set decap_sram_margin 6.0
+set decap_trunk_margin 4.0
+set decap_stall_margin 3.0
+set decap_reserve_sites 8
