@@ -2,14 +2,18 @@
 
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
-file mkdir $views_dir
+set work_dir $views_dir
+if {[info exists ::env(VIEWS_WORK_DIR)]} {
+    set work_dir $::env(VIEWS_WORK_DIR)
+}
+file mkdir $views_dir $work_dir
 
 # Drop the driving cells from the constraints, or the timing model counts the clock port's
 # driver into every arc and the top reads hold too well
 set source [open $::env(CONSTRAINTS_DIR)/func.sdc]
 set lines [split [read $source] "\n"]
 close $source
-set views_sdc $views_dir/func_views.sdc
+set views_sdc $work_dir/func_views_$corner.sdc
 set target [open $views_sdc w]
 foreach line $lines {
     if {![string match set_driving_cell* $line]} {

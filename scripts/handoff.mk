@@ -1,0 +1,117 @@
+# Hand-off views for chip integration
+
+.PHONY: handoff handoff-layout handoff-netlist handoff-sdc handoff-spef handoff-views handoff-stall
+
+# Layout read and folder written. Give either on make's command line to work on another copy.
+HANDOFF_SOURCE ?= $(LAYOUT_DIR)
+HANDOFF_DIR ?= build/handoff
+
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_SCAN_CLOCKS := 0-18:clk 19:ring_clk
+ABSTRACT_SUPPLY_LAYER := M9
+
+handoff_db := $(HANDOFF_SOURCE)/6_final.odb
+handoff_out := $(HANDOFF_DIR)/$(DESIGN)
+handoff_log := $(HANDOFF_DIR)/logs
+handoff_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(corner).spef)
+handoff_spef_list := $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(abspath $(handoff_out)_$(corner).spef))
+handoff_session = STAGE_IN=$(abspath $(handoff_db)) SPEF_FILES="$(handoff_spef_list)"
+
+handoff_layout_files := $(addprefix $(handoff_out),.odb .def .gds)
+handoff_netlist_files := $(handoff_out).v $(handoff_out)_scan_chains.txt
+handoff_sdc_files := $(foreach mode,$(HANDOFF_MODES),$(handoff_out)_$(mode).sdc)
+handoff_view_files := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(corner).lib) $(handoff_out).lef
+handoff_stall_file := $(HANDOFF_DIR)/stall_report_final.txt
+
+# Commit of the sources, marked where tracked files differ from it
+handoff_commit = $$(git rev-parse HEAD)$$(GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no | grep -q . && echo ' with local changes')
+
+# Record the target and commit that wrote each file, for the manifest
+define handoff_stamp
+	@mkdir -p $(handoff_log)/made
+	@for file in $(notdir $(2)); do printf '%s\n%s\n' $(1) "$(handoff_commit)" > $(handoff_log)/made/$$file; done
+endef
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+handoff-layout: $(handoff_layout_files)
+handoff-netlist: $(handoff_netlist_files)
+handoff-sdc: $(handoff_sdc_files)
+handoff-spef: $(handoff_spefs)
+handoff-views: $(handoff_view_files)
+handoff-stall: $(handoff_stall_file)
+
+# Routed layout and netlist, as the flow wrote them
+$(handoff_out).odb $(handoff_out).def $(handoff_out).v: $(handoff_out).%: $(handoff_db)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SOURCE)/6_final.$* $@
+	$(call handoff_stamp,$(if $(filter v,$*),handoff-netlist,handoff-layout),$@)
+
+$(handoff_out).gds: $(HANDOFF_SOURCE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_stamp,handoff-layout,$@)
+
+# Scan chains traced from the netlist, with the clock of each checked
+$(handoff_out)_scan_chains.txt: $(handoff_out).v scripts/scan_chains.tcl tests/scan_shift/trace_chains.tcl
+	@mkdir -p $(handoff_log)
+	tclsh scripts/scan_chains.tcl $< $@ $(handoff_log)/scan_trace "$(HANDOFF_SCAN_CLOCKS)" \
+		2>&1 | tee $(handoff_log)/scan_chains.log
+	$(call handoff_stamp,handoff-netlist,$@)
+
+# Parasitics, one file for each corner of the sign-off
+$(handoff_spefs) &: $(handoff_db) scripts/spef_corners.tcl flow/settings.tcl
+	@mkdir -p $(handoff_log)
+	$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/spef_corners.tcl 2>&1 | tee $(handoff_log)/spef.log
+	$(call handoff_stamp,handoff-spef,$(handoff_spefs))
+
+# Constraints of each mode with the port budgets resolved, then read back without the helper
+# and compared with the mode's own constraints on the same layout
+$(handoff_out)_%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl flow/settings.tcl $(handoff_spefs) $(handoff_db)
+	@mkdir -p $(handoff_log)
+	HANDOFF_MODE=$* SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_OUT=$(abspath $@) \
+		$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_$*.log
+	HANDOFF_MODE=$* SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_CHECK=$(abspath $@) \
+		$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_check_$*.log
+	$(call handoff_stamp,handoff-sdc,$@)
+
+# Liberty of each corner in a session of its own, from that corner's parasitics. The slow
+# corner's session also writes the abstract.
+handoff_views_inputs := $(handoff_db) scripts/views.tcl $(LAYOUT_COMMON)
+handoff_liberty = VIEW_CORNER=$(1) REPORT_CORNER=$(1) VIEWS_DIR=$(abspath $(HANDOFF_DIR)) \
+	VIEWS_WORK_DIR=$(abspath $(handoff_log)) SPEF=$(abspath $(handoff_out)_$(1).spef) \
+	STAGE_IN=$(abspath $(handoff_db)) $(PNR) $(PNR_FLAGS) scripts/views.tcl 2>&1 | tee $(handoff_log)/views_$(1).log
+
+$(handoff_out)_ss.lib $(handoff_out).lef &: $(handoff_out)_ss.spef $(handoff_views_inputs) scripts/check_abstract.tcl
+	@mkdir -p $(handoff_log)
+	$(call handoff_liberty,ss)
+	tclsh scripts/check_abstract.tcl $(handoff_out).lef $(ABSTRACT_SUPPLY_LAYER) 2>&1 | tee $(handoff_log)/abstract.log
+	$(call handoff_stamp,handoff-views,$(handoff_out)_ss.lib $(handoff_out).lef)
+
+$(handoff_out)_%.lib: $(handoff_out)_%.spef $(handoff_views_inputs)
+	@mkdir -p $(handoff_log)
+	$(call handoff_liberty,$*)
+	$(call handoff_stamp,handoff-views,$@)
+
+# Stall report of the final layout, as make stall-report REPORT_STAGE=final writes it
+$(handoff_stall_file): $(handoff_db) scripts/stall_report.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(handoff_log)
+	STAGE_IN=$(abspath $(handoff_db)) SPEF=$(abspath $(HANDOFF_SOURCE)/6_final.spef) REPORT_STAGE=final \
+		REPORT_DIR=$(abspath $(HANDOFF_DIR)) $(PNR) $(PNR_FLAGS) scripts/stall_report.tcl \
+		2>&1 | tee $(handoff_log)/stall.log
+	$(call handoff_stamp,handoff-stall,$@)
+
+# Manifest of every file with its view, corner or mode, target and commit
+$(HANDOFF_DIR)/MANIFEST.txt: $(handoff_layout_files) $(handoff_netlist_files) $(handoff_sdc_files) \
+		$(handoff_spefs) $(handoff_view_files) $(handoff_stall_file) scripts/handoff_manifest.tcl
+	tclsh scripts/handoff_manifest.tcl $@ $(HANDOFF_SOURCE) $(DESIGN) \
+		"$(DESIGN).odb|routed database (the router's format)|-" \
+		"$(DESIGN).def|routed layout, DEF|-" \
+		"$(DESIGN).gds|layout with the kit's cells, GDS|-" \
+		"$(DESIGN).v|scan-inserted routed netlist|-" \
+		"$(DESIGN)_scan_chains.txt|scan chains, shift order and polarity|shift" \
+		$(foreach mode,$(HANDOFF_MODES),"$(DESIGN)_$(mode).sdc|constraints, resolved SDC|$(mode)") \
+		$(foreach corner,$(HANDOFF_CORNERS),"$(DESIGN)_$(corner).spef|parasitics, SPEF|$(corner)") \
+		$(foreach corner,$(HANDOFF_CORNERS),"$(DESIGN)_$(corner).lib|timing model, Liberty (func)|$(corner)") \
+		"$(DESIGN).lef|abstract, LEF|-" \
+		"stall_report_final.txt|stall report|ss, ff"
