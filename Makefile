@@ -27,7 +27,7 @@ LATE_COMMON := $(LAYOUT_COMMON) flow/route_settings.tcl
 VIEWS_DIR := $(LAYOUT_DIR)/views
 
 .PHONY: all synth floorplan macros pins taps grid scan place cts decap route eco fill final gds views
-.PHONY: check-floorplan stall-report clock-report vt-share table-write-report image FORCE
+.PHONY: check-floorplan stall-report clock-report vt-share table-write-report decap-leakage image FORCE
 
 all: gds views
 
@@ -185,6 +185,11 @@ vt-share:
 table-write-report:
 	$(report_env) $(PNR) $(PNR_FLAGS) scripts/table_write_report.tcl
 
+# Leakage of the decaps, which the kit's Liberty does not list, from its transistor models
+decap-leakage: $(LAYOUT_DIR)/6_final.odb
+	python3 scripts/decap_leakage.py --threads 2 --run-dir build/decap_leakage \
+		--def $(LAYOUT_DIR)/6_final.def --report $(REPORT_DIR)/decap_leakage.txt
+
 # Insertion delay and skew at the slow and fast corners, clock-pin slew at the typical one,
 # in both modes
 clock-report:
@@ -197,14 +202,18 @@ clock-report:
 	done; \
 	exit $$status
 
-# Layout picture of the routed block
+# Layout picture of the routed block, and the map of the decaps placed after the tree
 image: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout.png \
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl
+	python3 scripts/decap_map.py $(LAYOUT_DIR)/4_decap.def doc/decap.png \
+		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 # Project checks that the sign-off command does not make
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 include tests/checks.mk
+include scripts/handoff.mk
 
 # Layout gate: unconstrained endpoints, macros, supplies, unrouted nets, router markers and
 # slack, each allowed only where signoff/pending lists it
