@@ -2,67 +2,175 @@
 rANS latent decoder: integration notes
 =========================================
 
-The ``rans_decoder`` block is a hard macro of one flat level, about 80,000
-placed cells and ten SRAMs on ASAP7. The chip places four of them, one for
-each codec pipeline, on one configuration ring. These notes tell you what you
-receive and what the chip must provide around each copy. The ports and
-registers are specified in *rANS latent decoder: ports and registers*, and the
-floorplan, clock and budgets in *rANS latent decoder: block plan*.
+The ``rans_decoder`` block is a hard macro of one flat level on ASAP7, with
+49,215 placed cells (fill, taps and decaps left out) and ten SRAMs. The chip
+places four of them, one for each codec pipeline, on one configuration ring.
+These notes tell you what you receive and what the chip must provide around
+each copy. The ports and registers are specified in *rANS latent decoder:
+ports and registers*, and the floorplan, clock and budgets in *rANS latent
+decoder: block plan*. Every measured figure below comes from the sign-off run
+that the README's results table names, on the layout of that commit.
+
+
+Outline and pins
+================
+
+The die is 281.34 x 140.67 um (39,576 um2), with its origin at the south-west
+corner and the long side east-west. The block routes its own signals on M1 to
+M7. M8 and M9 carry only its supply mesh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Pins
+     - Edge
+     - Layer
+     - Note
+   * - ``stream_*``, ``param_*``
+     - west
+     - M4
+     -
+   * - ``latent_*``
+     - east
+     - M4
+     -
+   * - ``clk``
+     - south
+     - M5
+     - at x = 2.99 um, the south-west corner
+   * - ``ring_clk``, ``ring_*``, ``rst_n``, ``ring_rst_n``
+     - south
+     - M5
+     -
+   * - ``scan_en``, ``scan_in[19]``, ``scan_out[19]``
+     - south
+     - M5
+     - chain 19 is the ring's
+   * - ``scan_in[18:0]``
+     - west
+     - M6
+     -
+   * - ``scan_out[18:0]``
+     - east
+     - M6
+     -
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+     - 13 straps each, 1.6 um wide on a 21.6 um pitch
+
+The abstract covers the whole outline with obstructions on M1 to M9. You
+connect the chip's grid to the M9 straps and route no signal over the block.
 
 
 Views
 =====
 
-You build the views from a clean checkout with ``make gds views``. They are
-written under ``build/layout``:
+You build every view from a clean checkout with ``make handoff``, which runs
+the flow first where its results are missing. The files are written under
+``build/handoff`` and are not kept in the repository. ``MANIFEST.txt`` in the
+same folder lists each file with its size, make target and the commit it was
+made from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 35 50
+   :widths: 32 28 20 20
 
-   * - View
-     - File
+   * - File
      - Content
-   * - GDS
-     - ``6_final.gds``
-     - the routed layout with the kit's cells merged
-   * - LEF
-     - ``views/rans_decoder.lef``
-     - the abstract: outline, pins on their edges and layers, M9 supply
-       straps, obstructions on the layers the block uses
-   * - Liberty
-     - ``views/rans_decoder_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - one timing view for each corner, each written in a session of its own
-       from the final parasitics
-   * - Netlist
-     - ``6_final.v``
-     - the scan-inserted routed netlist
-   * - SPEF
-     - ``6_final.spef``
-     - the parasitics extracted from the final layout
-   * - SDC
-     - ``6_final.sdc``
-     - the block's functional constraints as the layout was closed with them
+     - Corner or mode
+     - Make target
+   * - ``rans_decoder.def``, ``.odb``
+     - routed layout (DEF, and the router's database)
+     -
+     - ``handoff-layout``
+   * - ``rans_decoder.gds``
+     - routed layout with the kit's cells merged
+     -
+     - ``handoff-layout``
+   * - ``rans_decoder.v``
+     - scan-inserted routed netlist
+     -
+     - ``handoff-netlist``
+   * - ``rans_decoder_scan_chains.txt``
+     - each chain's ports, length and clock, and its flops in shift order
+       with the polarity of each stage
+     - ``shift``
+     - ``handoff-netlist``
+   * - ``rans_decoder_func.sdc``, ``_shift.sdc``
+     - constraints of each mode with every port budget resolved, so that no
+       helper script is needed to read them
+     - ``func``, ``shift``
+     - ``handoff-sdc``
+   * - ``rans_decoder_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the final layout
+     - SS, TT, FF
+     - ``handoff-spef``
+   * - ``rans_decoder_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model, each written in a session with that corner alone
+     - SS, TT, FF, ``func``
+     - ``handoff-views``
+   * - ``rans_decoder.lef``
+     - abstract: outline, pins, obstructions, the M9 supply pins
+     -
+     - ``handoff-views``
+   * - ``stall_report_final.txt``
+     - every stall path's arrival and slack at its 270 sinks
+     - SS, FF
+     - ``handoff-stall``
 
-The timing views are written from the functional constraints without their
-driving cells, because the timing model would otherwise count the clock port's
-driver into every arc, and hold at the chip would read too well.
+The hand-off SDC files are read back after they are written and must give the
+same slacks as the project's own constraints on the same layout. The timing
+models are written from the functional constraints without their driving
+cells, because the model would otherwise count the clock port's driver into
+every arc and hold at the chip would read too well.
 
-The kit has no layout for its SRAMs, so they stand in the GDS as empty cells
-named after their masters (``fakeram7_64x256`` and ``fakeram_256x128``). The
-chip's final merge must fill them. The SRAMs also have only a typical timing
-view, which the block times with a 10% derate, so every Liberty figure whose
-path passes through an SRAM is an estimate.
+ASAP7 has one set of extraction rules, so the three SPEF files are equal. They
+come from the router's extractor, which reads about 8% more wire capacitance
+than the sign-off's own extraction of the same layout. The SPEF files and the
+timing models are therefore slightly pessimistic against the signed-off
+figures (on the layout of commit 61c53ef, setup at SS read +11.9 ps with them
+and +19.0 ps at sign-off).
 
 
 Clocks and resets
 =================
 
-``clk`` enters at the pin on the southwest corner, where the codec cluster's
-clock spine ends. The insertion delay from that pin to the registers is at
-most 380 ps and aims at 320 ps, and you balance the neighbouring engines to
-the figure that the Liberty view gives. ``ring_clk`` (50 MHz) enters on the
-south edge beside the ring pins and has no phase relation to ``clk``.
+``clk`` enters at the south-west corner, where the codec cluster's clock spine
+ends. ``ring_clk`` (50 MHz) enters on the south edge beside the ring pins and
+has no phase relation to ``clk``. The measured insertion delay from each pin
+to the registers is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Corner
+     - Insertion delay
+     - Mean, used by the port budgets
+   * - ``clk``
+     - SS
+     - 250.0 to 279.4 ps
+     - 249.5 ps
+   * - ``clk``
+     - FF
+     - 166.0 to 187.7 ps
+     - 167.6 ps
+   * - ``ring_clk``
+     - SS
+     - 65.8 to 73.9 ps
+     - 66.3 ps
+   * - ``ring_clk``
+     - FF
+     - 42.9 to 48.7 ps
+     - 43.8 ps
+
+The ranges come from the project's clock report on the final layout, and the
+mean from the sign-off's clock check, which counts the clock pins that the
+port budgets use. The CDF SRAMs are clocked 26 to 38 ps after the register
+mean at SS, by design. You balance the neighbouring engines to these figures.
 
 Both resets may be asserted and released asynchronously. The block
 synchronises each one to its own clock. You must keep both clocks running
@@ -70,11 +178,9 @@ while either reset is asserted, and hold each reset for at least 160 ns (8
 ring clock periods). A core reset leaves the ring running, so you can reset
 one engine without breaking the ring for the other three.
 
-In ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1.
 
-
-Ring
-====
+Ring and bring-up
+=================
 
 The four blocks form one chain, with each ``ring_out_*`` wired to the next
 block's ``ring_in_*``. The master drives the first block and takes the last
@@ -105,7 +211,33 @@ block's ID is its position on the chain:
 If you add or remove a block, only the master's IDs change. Each block adds
 one ``ring_clk`` cycle of latency. The ring ports have 8 ns of the 20 ns period
 outside the block, which covers the wire between two neighbouring blocks
-with room to spare.
+with room to spare. The master sends a block's next packet only after the
+previous one came back accepted, and repeats a refused packet first.
+
+A core reset sets ``FRAME_HOLD`` to 1, so no frame starts until software
+clears it. The tables survive a core reset but not a power-up. Software
+brings a block up in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - After
+     - Sequence
+   * - power-up
+     - Release both resets, write ``FRAME_SYMBOLS``, load every table (16
+       staging writes and a commit for each of the 64 halves), then write
+       CONTROL with ``FRAME_HOLD`` = 0.
+   * - a core reset
+     - Write ``FRAME_SYMBOLS``, then clear ``FRAME_HOLD``. Restart the
+       stream and parameter sources at a frame boundary. Rewrite the whole
+       staging word before the next commit.
+   * - a ring reset
+     - Nothing in the core changes. Repeat any packet that did not come
+       back, since one that ran across the reset is dropped whole.
+
+To change a table later, set ``FRAME_HOLD``, wait until STATUS shows
+``COMMIT_READY``, load the table and clear ``FRAME_HOLD`` again.
 
 
 Port timing
@@ -156,25 +288,64 @@ output pin. Each input pin but the two clocks drives exactly one
 output needs a fresh timing check of the block.
 
 
+Scan
+====
+
+The block has 20 scan chains of mux-D scan flops, shifted while ``scan_en``
+is 1, with both clocks at the tester's shift rate of 100 MHz. In functional
+mode ``scan_en`` must be 0. Chains 0 to 17 hold 667 flops each and chain 18
+holds 655, all on ``clk``. Chain 19 holds the ring's 71 flops and is clocked by
+``ring_clk``, so the tester runs both clocks in phase while shifting. The
+scan flops have only an inverted output, and every chain arrives inverted at
+its ``scan_out``. ``rans_decoder_scan_chains.txt`` gives the polarity of each
+stage.
+
+While ``scan_en`` is 1 every clock gate is open and no CDF SRAM is written.
+The tables are therefore kept through a shift, but no test reads them, and
+after test you load them again as after power-up.
+
+
 Power
 =====
 
 The supply nets are ``VDD`` and ``VSS``, and their pins are the vertical M9
-straps of the block's grid, 1.6 um wide on a 21.6 um pitch, with the M8 mesh
-below them. M8 and M9 carry only power, so you connect the chip's grid to the
-M9 straps and route no signal over the block on M8 or M9. The block uses M1 to
-M7 for its own signals.
+straps of the block's grid, with the M8 mesh below them.
 
-The block's static drop is at most 3% of the supply on each rail, counted from
-its M9 pins. The drop of the chip's grid up to those pins comes on top, so
-the chip must budget it separately. The ten SRAMs take about 28 mW, and the
-logic power is measured on the sustained workload run.
+On the sustained workload of the testbench (8 latents a cycle, ``func`` mode,
+TT corner) the block takes 79.3 mW, of which the ten SRAMs take 68.3 mW as
+their Liberty states it and leakage 1.4 mW. The block's static drop, counted
+from its M9 pins, is 1.42% of the supply on ``VDD`` and 1.01% on ``VSS``,
+within its limit of 3%. The drop of the chip's grid up to those pins comes on
+top, so the chip must budget it separately.
+
+The block carries 13,650 decaps (3,098 um2) beside the SRAMs, along the clock
+trunk and around the stall sources. The kit's Liberty has no decaps, so their
+leakage (about 0.15 uW at TT, from the kit's transistor models) is in no
+power figure.
+
+
+What rests on estimates
+=======================
+
+* The SRAMs have typical timing views only. The block times every path into
+  or out of them with a 10% derate at every corner, so each slack and each
+  timing-model arc through an SRAM is an estimate.
+* The SRAMs' power is what their Liberty states, and the drop analysis takes
+  their current from it.
+* The kit has no layout for the SRAMs. They stand in the GDS as empty cells
+  named after their masters (``fakeram7_64x256`` and ``fakeram_256x128``),
+  which the chip's final merge must fill. DRC and LVS take them as black boxes
+  given by their LEF pins and obstructions.
+* DRC runs on a sample of the die's 435 windows of about 9.7 x 9.4 um.
+  *DRC window draws*, a record of the project's runs, gives how many draws
+  ran and how many windows no draw checked.
+* The decaps' leakage is an estimate from the transistor models.
 
 
 What the chip must provide
 ==========================
 
-* ``clk`` at the southwest corner pin, balanced as above, and ``ring_clk`` on
+* ``clk`` at the south-west corner pin, balanced as above, and ``ring_clk`` on
   the south edge,
 * ``rst_n`` and ``ring_rst_n``, each held for at least 160 ns with both clocks
   running,
@@ -186,5 +357,4 @@ What the chip must provide
 * both data sources restarted at a frame boundary after a core reset,
 * ``scan_en``, ``scan_in`` and ``scan_out`` taken to the test controller, with
   ``scan_en`` at 0 in functional mode,
-* the supply at the M9 straps, and no signal routing on M8 or M9 over the
-  block.
+* the supply at the M9 straps, and no signal routing over the block.

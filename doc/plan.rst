@@ -7,9 +7,11 @@ codec. It takes one compressed stream and one parameter set per symbol step,
 runs eight rANS lanes in lockstep and returns eight int8 latents per cycle.
 The chip carries four of these blocks, one for each codec pipeline.
 
-The block is hardened on ASAP7 as one flat level of about 80,000 placed cells
-and ten SRAM macros, and it must close at 1.45 GHz (689.65 ps) at the SS corner
-(0.63 V, 100 C). Because the block is one level, its own timing is the flat
+The block is hardened on ASAP7 as one flat level of cells and ten SRAM
+macros, and it must close at 1.45 GHz (689.65 ps) at the SS corner (0.63 V,
+100 C). With ``LANES`` at its maximum of 8 it synthesizes to 42,123 cells and
+places 49,215, fill, taps and decaps left out. The specification estimated
+about 80,000 placed cells, and this plan estimated 65,000 synthesized. Because the block is one level, its own timing is the flat
 timing, and no timing view of a lower level enters it.
 
 The targets come from the specification (Ittiri-RANS: block implementation
@@ -388,6 +390,14 @@ synthesis.
      - (2.16, 2.16) to (279.18, 138.51) um, 277.02 x 136.35 um (37,772 um2)
    * - Starting utilization
      - 61.9% at the floorplan (cells at scan size and macros over the core)
+
+One RTL change has been made since the freeze, for the layout review's finding
+LR1: every CDF SRAM write enable is held off while ``scan_en`` is high.
+
+The starting utilization counts no decaps. After the clock tree, decaps are
+placed beside the SRAMs, along the clock trunk and around the stall sources
+and their clock gates, which takes the cells, taps and macros from 63.9% to
+72.1% of the core. Fillers then fill every gap left after routing.
 
 Placement
 ---------
