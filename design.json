@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=errors",
       "+test=ring",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=random_start +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
     ]
   },
   "spec": "doc/interface.rst",

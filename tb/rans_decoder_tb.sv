@@ -167,6 +167,12 @@ module rans_decoder_tb;
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
 
+  // Time of the last rising ring edge, to keep reset edges clear of it
+  realtime last_ring_rise = 0.0ns;
+
+  always @(posedge ring_clk)
+    last_ring_rise = $realtime;
+
   // Time limit
   initial begin
     wait (clocks_ready);
@@ -185,6 +191,7 @@ module rans_decoder_tb;
   // Outputs are judged only once a reset has acted, since a netlist may start from any state
   bit core_checks_on = 1'b0;
   bit ring_checks_on = 1'b0;
+  int core_releases_checked = 0;
 
   always @(posedge clk) begin
     if (!rst_n && core_reset_edges >= 3)
@@ -329,9 +336,20 @@ module rans_decoder_tb;
       if (latent_valid !== 1'b0)
         fail("latent_valid not 0 while the core is in reset");
     end
-    if (rst_n && core_release_edges >= 3) begin
+    if (core_checks_on && rst_n && core_release_edges >= 3) begin
       if ($isunknown({stream_tready, param_ready, latent_valid}))
         fail("handshake output unknown after reset");
+    end
+
+    // Both ready signals rise exactly one cycle after the synchronised release, which comes two edges after rst_n
+    if (core_checks_on && rst_n && core_release_edges < 4) begin
+      if (stream_tready !== (core_release_edges == 3) || param_ready !== (core_release_edges == 3))
+        fail($sformatf("stream_tready %b, param_ready %b at clk edge %0d after rst_n rose, expected %b", stream_tready,
+                       param_ready, core_release_edges + 1, core_release_edges == 3));
+      if (latent_valid !== 1'b0)
+        fail($sformatf("latent_valid %b at clk edge %0d after rst_n rose", latent_valid, core_release_edges + 1));
+      if (core_release_edges == 3)
+        core_releases_checked++;
     end
 
     if (expected_flush) begin
@@ -392,7 +410,7 @@ module rans_decoder_tb;
     end
 
     // A beat offered and not taken must stay
-    if (hold_pending && rst_n && core_reset_edges == 0 && core_release_edges > 3) begin
+    if (core_checks_on && hold_pending && rst_n && core_reset_edges == 0 && core_release_edges > 3) begin
       if (latent_valid !== 1'b1 || latent_data !== held_data)
         fail("latent beat withdrawn or changed before latent_ready");
     end
@@ -445,7 +463,7 @@ module rans_decoder_tb;
     // Node in reset long enough: nothing may leave
     if (ring_reset_edges >= 4 && !ring_rst_n && ring_out_valid !== 1'b0)
       fail("ring_out_valid not 0 while the ring is in reset");
-    if (ring_rst_n && ring_release_edges >= 3 && $isunknown(ring_out_valid))
+    if (ring_checks_on && ring_rst_n && ring_release_edges >= 3 && $isunknown(ring_out_valid))
       fail("ring_out_valid unknown after reset");
     if (ring_checks_on && ring_out_valid === 1'b0 && ring_out_data !== 8'h00)
       fail($sformatf("ring_out_data %h while ring_out_valid is 0", ring_out_data));
@@ -581,16 +599,19 @@ module rans_decoder_tb;
       repeat (length)
         bytes.push_back(request_bytes.pop_front());
       requests_started++;
-      repeat (delay)
+      repeat ((delay > 0) ? delay : 0)
         @(posedge ring_clk);
       attempts = 0;
       forever begin
-        // Send the packet and collect what comes back
+        // Send the packet and collect what comes back. A negative delay puts the first byte out at once,
+        // so that the next ring edge samples it.
         ring_out_lengths.delete();
         ring_out_bytes.delete();
         foreach (bytes[i]) begin
-          @(posedge ring_clk);
-          #(RING_DRIVE_DELAY);
+          if (i > 0 || delay >= 0 || attempts > 0) begin
+            @(posedge ring_clk);
+            #(RING_DRIVE_DELAY);
+          end
           ring_in_valid = 1'b1;
           ring_in_data = bytes[i];
         end
@@ -650,20 +671,35 @@ module rans_decoder_tb;
   localparam int IDLE_CHOICES[5] = '{0, 5, 30, 60, 90};
   localparam int STALL_LENGTHS[8] = '{1, 2, 3, 1, 2, 3, 17, 200};
 
+  // Reset kinds of the random start test
+  localparam int RESET_CORE = 0;
+  localparam int RESET_RING = 1;
+  localparam int RESET_BOTH = 2;
+  localparam string RESET_NAMES[3] = '{"core reset", "ring reset", "both resets"};
+
+  // Classes loaded after a random start: four for frames, and 31 for the staging probe
+  localparam bit [31:0] START_CLASSES = 32'h8000_000F;
+  localparam int START_FRAME_CLASSES = 4;
+
   // Sequences
   // The tasks sit in a class so that the simulator builds each of them once.
   class bench_sequence;
 
-    task automatic ring_call(input logic [7:0] bytes[$], input int mode, input int delay,
-                             output logic [7:0] reply[$], output bit complete, output int refusals);
-      int id;
-      id = requests_issued;
+    // Queue a packet for the master and return its number at once
+    function automatic int ring_issue(input logic [7:0] bytes[$], input int mode, input int delay);
       foreach (bytes[i])
         request_bytes.push_back(bytes[i]);
       request_lengths.push_back(bytes.size());
       request_modes.push_back(mode);
       request_delays.push_back(delay);
       requests_issued++;
+      return requests_issued - 1;
+    endfunction
+
+    task automatic ring_call(input logic [7:0] bytes[$], input int mode, input int delay,
+                             output logic [7:0] reply[$], output bit complete, output int refusals);
+      int id;
+      id = ring_issue(bytes, mode, delay);
       wait (requests_done > id);
       reply = reply_bytes;
       complete = reply_complete;
@@ -1746,6 +1782,364 @@ module rans_decoder_tb;
       wait_idle_and_check(where, 1'b0);
     endtask
 
+    // Resets at their minimum length from a random start, from traffic and across a write's handshake
+    rans_table probe_table;
+    realtime reset_start;
+    int resets_applied[3];
+    int first_accesses = 0;
+    int writes_answered = 0;
+    int staging_landed = 0;
+
+    // Rising ring edges move by up to 0.1 ns either way
+    function automatic bit near_ring_edge();
+      realtime since;
+      since = $realtime - last_ring_rise;
+      return since < 0.3ns || since > (ring_period_ns - 0.3) * 1ns;
+    endfunction
+
+    // Put the next reset edge 50 ps after a clk edge and clear of every ring edge
+    task automatic align_reset(input int clk_edges = 1);
+      repeat (clk_edges)
+        @(posedge clk);
+      #(RESET_DRIVE_DELAY);
+      while (near_ring_edge()) begin
+        @(posedge clk);
+        #(RESET_DRIVE_DELAY);
+      end
+    endtask
+
+    // Assert the reset of the kind now. A core reset drops the traffic and offers the given frame
+    // during the reset, so that its first beat and parameter set wait at the ports when it ends.
+    task automatic reset_begin(input int kind, input rans_frame frame);
+      reset_start = $realtime;
+      if (kind != RESET_RING)
+        rst_n = 1'b0;
+      if (kind != RESET_CORE)
+        ring_rst_n = 1'b0;
+      if (kind != RESET_RING) begin
+        repeat (4)
+          @(posedge clk);
+        flush_traffic();
+        set_throttle(0, 0, 0);
+        frame_hold_model = 1'b1;
+        frame_symbols_model = 0;
+        latents_forbidden = 1'b1;
+        if (frame != null)
+          queue_frame(frame);
+      end
+    endtask
+
+    // Release at exactly eight ring periods
+    task automatic reset_end(input int kind);
+      #(8.0 * ring_period_ns * 1ns - ($realtime - reset_start));
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      resets_applied[kind]++;
+      if (requests_done != requests_issued || ring_busy)
+        fail("ring master busy when a reset ends");
+    endtask
+
+    // Send a packet in the first ring cycle after a reset and compare the whole reply. The delay is
+    // -1 for the first ring edge after the port rises, and 1 for the third, where the synchronised
+    // ring reset has ended. A STATUS read compares the bits of the mask.
+    task automatic first_access(input string where, input logic [7:0] packet[$], input int delay,
+                                input logic [7:0] status, input logic [7:0] status_mask);
+      logic [7:0] reply[$];
+      logic [7:0] expected[$];
+      bit complete;
+      bit read;
+      expected = packet;
+      read = packet[1][7:6] == 2'b00;
+      expected[0] = packet[0] - 8'd1;
+      expected[expected.size() - 1] = ACCEPTED;
+      if (read) begin
+        expected[2] = 8'h00;
+        expected[3] = status;
+      end
+      ring_exchange(packet, reply, complete, delay);
+      first_accesses++;
+      if (!complete) begin
+        fail($sformatf("%s: packet in the first ring cycle came back with %0d of %0d bytes", where, reply.size(),
+                       packet.size()));
+        return;
+      end
+      foreach (expected[i])
+        if (read && i == 3 ? (reply[i] & status_mask) !== (expected[i] & status_mask) : reply[i] !== expected[i])
+          fail($sformatf("%s: byte %0d of the packet in the first ring cycle came back %h, expected %h%s", where, i,
+                         reply[i], expected[i], read && i == 3 ? $sformatf(" under mask %h", status_mask) : ""));
+    endtask
+
+    // Configure and decode the frame offered during the reset; FRAME_HOLD kept it back until now
+    task automatic finish_recovery(input string where, input int symbols);
+      write(FRAME_SYMBOLS, symbols);
+      latents_forbidden = 1'b0;
+      write(CONTROL, 16'h0000);
+      wait_all_done();
+      wait_idle_and_check(where, 1'b0);
+    endtask
+
+    // Core or both resets: STATUS in the first ring cycle must show FRAME_HOLD set and the core out of reset
+    task automatic core_recovery(input int kind, input string where, input int symbols);
+      logic [7:0] packet[$];
+      packet_read(packet, 8'h00, STATUS);
+      first_access(where, packet, (kind == RESET_CORE) ? -1 : 1, 8'h05, 8'hFF);
+      finish_recovery(where, symbols);
+    endtask
+
+    // A packet that is on the ring when the synchronised ring reset ends is dropped whole
+    task automatic cut_at_release(input int delay);
+      logic [7:0] packet[$];
+      logic [7:0] reply[$];
+      bit complete;
+      align_reset();
+      reset_begin(RESET_RING, null);
+      reset_end(RESET_RING);
+      packet_read(packet, 8'h00, STATUS);
+      ring_exchange(packet, reply, complete, delay);
+      if (reply.size() != 0)
+        fail($sformatf("read sampled from ring edge %0d after the ring reset came back with %0d bytes", delay + 2,
+                       reply.size()));
+      check_status("after a read cut by the ring release", {1'b0, frame_hold_model, 1'b0, 1'b1});
+    endtask
+
+    // Random traffic on all ports, then one reset of the kind at a random point
+    task automatic traffic_round(input int round, input int kind);
+      rans_frame frame;
+      int symbols;
+      int frames;
+      int first;
+      int target;
+      string where;
+
+      where = $sformatf("%s after traffic round %0d", RESET_NAMES[kind], round);
+      symbols = random_range(20, 300);
+      if (frame_symbols_model != symbols)
+        write(FRAME_SYMBOLS, symbols);
+      set_throttle(IDLE_CHOICES[random_below(5)], IDLE_CHOICES[random_below(5)], IDLE_CHOICES[random_below(5)]);
+      frames = random_range(2, 3);
+      first = next_frame_index;
+      for (int i = 0; i < frames; i++)
+        queue_frame(new_frame(symbols, 0, START_FRAME_CLASSES));
+      if (frame_hold_model)
+        write(CONTROL, 16'h0000);
+
+      // Reads, staging writes and packets for other blocks beside the frames
+      background_running = 1'b1;
+      fork
+        while (background_running) begin
+          logic [7:0] bytes[$];
+          logic [7:0] answer[$];
+          bit whole;
+          int index;
+          index = driver_random(16);
+          case (driver_random(4))
+            0: packet_read(bytes, 8'h00, STATUS);
+            1: begin
+              packet_write(bytes, 8'h00, STAGE + index, driver_random(65536));
+              stage_known[index] = 1'b0;
+            end
+            2: packet_write(bytes, 1 + driver_random(3), CONTROL, driver_random(65536));
+            default: packet_read(bytes, 8'h00, index);
+          endcase
+          ring_exchange(bytes, answer, whole);
+          repeat (driver_random(4))
+            @(posedge ring_clk);
+        end
+      join_none
+
+      // Stop at a random beat of a random frame, let the ring fall quiet and reset
+      target = first + random_below(frames);
+      wait_frame_beats(target, random_range(0, symbols));
+      background_running = 1'b0;
+      wait (requests_done == requests_issued);
+      align_reset(1 + random_below(300));
+      note($sformatf("%s at beat %0d of frame %0d, %0d latent beats queued", where, beats_of(target), target,
+                     expected_queue.size()));
+      symbols = random_range(20, 120);
+      frame = null;
+      if (kind != RESET_RING)
+        frame = new_frame(symbols, 0, START_FRAME_CLASSES);
+      reset_begin(kind, frame);
+      reset_end(kind);
+      if (kind != RESET_RING) begin
+        core_recovery(kind, where, symbols);
+      end else begin
+        // The core keeps decoding; its idle and hold bits move with the frames
+        logic [7:0] packet[$];
+        packet_read(packet, 8'h00, STATUS);
+        first_access(where, packet, 1, 8'h00, 8'hFA);
+        wait_all_done();
+        write(CONTROL, 16'h0001);
+        wait_idle_and_check(where, 1'b0);
+      end
+    endtask
+
+    // One reset across a write and its acknowledge. The first edge waited for is the one after which
+    // the write's first byte goes out, and the write's answer byte is sampled five ring edges later.
+    task automatic handshake_point(input int kind, input int ring_edges, input int clk_edges, input string where);
+      logic [7:0] packet[$];
+      logic [15:0] value;
+      rans_frame frame;
+      rans_frame alternative;
+      rans_table other;
+      bit answered;
+      int symbols;
+      int refusals;
+      int j;
+
+      // The block is idle with FRAME_HOLD set, and the last write's handshake has ended
+      repeat (8)
+        @(posedge ring_clk);
+      if (kind == RESET_RING) begin
+        j = random_range(1, 15);
+        value = probe_table.word[31][1][j] + 16'd1000;
+        packet_write(packet, 8'h00, STAGE + j, value);
+      end else begin
+        packet_write(packet, 8'h00, CONTROL, 16'h0000);
+      end
+      void'(ring_issue(packet, MODE_DRIVE, 0));
+      repeat (ring_edges)
+        @(posedge ring_clk);
+      align_reset(clk_edges);
+      symbols = random_range(20, 60);
+      frame = null;
+      if (kind != RESET_RING)
+        frame = new_frame(symbols, 0, START_FRAME_CLASSES);
+      reset_begin(kind, frame);
+      reset_end(kind);
+
+      // A reset from the sixth edge on comes after the answer byte has gone out accepted
+      answered = ring_out_lengths.size() == 1 && ring_out_lengths[0] == packet.size()
+                 && ring_out_bytes[packet.size() - 1] == ACCEPTED;
+      if (answered)
+        writes_answered++;
+      else if (ring_edges >= 6)
+        fail($sformatf("%s: the write under test was not answered accepted", where));
+
+      // A core reset undoes the write whether it landed or not
+      if (kind != RESET_RING) begin
+        core_recovery(kind, where, symbols);
+        write(CONTROL, 16'h0001);
+        return;
+      end
+
+      // A ring reset lets the staging write land whole or not at all. The next write, in the first
+      // cycle after the reset, sets the probe frame's length and must be accepted at once.
+      symbols = (frame_symbols_model == 40) ? 41 : 40;
+      packet_write(packet, 8'h00, FRAME_SYMBOLS, symbols);
+      first_access(where, packet, 1, 8'h00, 8'h00);
+      frame_symbols_model = symbols;
+      commit_entry(31, 1, refusals);
+      other = new();
+      other.copy_from(loaded_table);
+      other.word[31][1][j] = value;
+      frame = make_frame(loaded_table, symbols, 2, 31);
+      alternative = frame.copy_inputs();
+      alternative.decode(other);
+      queue_frame(frame, 1'b1, alternative);
+      write(CONTROL, 16'h0000);
+      wait_all_done();
+      case (frame_matches[frame.index])
+        2'b01: wait_idle_and_check({where, ", old bound"}, 1'b0);
+        2'b10: wait_idle_and_check({where, ", new bound"}, alternative.expect_error);
+        default: wait_idle_and_check({where, ", bounds alike"}, 1'b0, 1'b0);
+      endcase
+      if (frame_matches[frame.index] == 2'b10)
+        staging_landed++;
+
+      // Put the probe entry back and hold
+      write(CONTROL, 16'h0003);
+      write(STAGE + j, probe_table.word[31][1][j]);
+      commit_entry(31, 1, refusals);
+    endtask
+
+    // Sweep a reset kind over every ring cycle of the handshake, and over every clk cycle around the
+    // request's arrival in the core and around its fall
+    task automatic handshake_sweep(input int kind);
+      note($sformatf("%s across a write's handshake", RESET_NAMES[kind]));
+      for (int point = 0; point < 12; point++)
+        handshake_point(kind, 1 + point, random_range(2, 26),
+                        $sformatf("%s %0d ring edges into a write", RESET_NAMES[kind], point));
+      if (kind == RESET_RING)
+        return;
+      for (int point = 26; point <= 33; point++)
+        handshake_point(kind, 6, point, $sformatf("%s %0d clk edges after a write's answer", RESET_NAMES[kind], point));
+      for (int point = 112; point <= 119; point++)
+        handshake_point(kind, 6, point, $sformatf("%s %0d clk edges after a write's answer", RESET_NAMES[kind], point));
+    endtask
+
+    task automatic test_random_start();
+      rans_table table_source;
+      rans_frame frame;
+      logic [7:0] packet[$];
+      string start;
+      int symbols;
+
+      // Both domains start from whatever state the simulator gave them, and the first resets come
+      // apart (ring, then core) or, with +start=together, at once
+      start = "apart";
+      void'($value$plusargs("start=%s", start));
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      table_source = new_table();
+      table_source.random_class(31, 1);
+      symbols = random_range(20, 120);
+      frame = make_frame(table_source, symbols, 0, START_FRAME_CLASSES);
+      repeat (random_range(2, 6))
+        @(posedge ring_clk);
+      if (start == "together") begin
+        align_reset(1 + random_below(200));
+        reset_begin(RESET_BOTH, frame);
+        reset_end(RESET_BOTH);
+        packet_read(packet, 8'h00, STATUS);
+        first_access("both resets from the random start", packet, 1, 8'h05, 8'hFF);
+      end else begin
+        // Ring reset alone; the core has not been reset, so STATUS shows only that it is not in reset
+        align_reset();
+        reset_begin(RESET_RING, null);
+        reset_end(RESET_RING);
+        packet_read(packet, 8'h00, STATUS);
+        first_access("ring reset from the random start", packet, 1, 8'h00, 8'hF8);
+
+        // Core reset alone, with a frame offered from the first cycle after it
+        align_reset(1 + random_below(200));
+        reset_begin(RESET_CORE, frame);
+        reset_end(RESET_CORE);
+        packet_read(packet, 8'h00, STATUS);
+        first_access("core reset from the random start", packet, -1, 8'h05, 8'hFF);
+      end
+
+      // The tables come up random, so the classes in use are loaded before FRAME_HOLD is cleared
+      load_table(table_source, START_CLASSES);
+      probe_table = new();
+      probe_table.copy_from(loaded_table);
+      finish_recovery("frame after the resets from the random start", symbols);
+
+      // Packets sampled at the first and second ring edge after the port rises
+      cut_at_release(-1);
+      cut_at_release(0);
+
+      // Resets from states that random traffic leaves
+      for (int round = 0; round < 9; round++)
+        traffic_round(round, round % 3);
+      note($sformatf("traffic rounds done: %0d core, %0d ring and %0d joint resets so far", resets_applied[RESET_CORE],
+                     resets_applied[RESET_RING], resets_applied[RESET_BOTH]));
+
+      // Resets across a write's handshake, from idle with FRAME_HOLD set and the probe entry staged
+      write(CONTROL, 16'h0001);
+      wait_idle_and_check("before the handshake sweeps", 1'b0);
+      for (int j = 0; j < 16; j++)
+        write(STAGE + j, probe_table.word[31][1][j]);
+      for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
+        handshake_sweep(kind);
+      note($sformatf("%0d core, %0d ring and %0d joint resets of minimum length, %0d first-cycle accesses",
+                     resets_applied[RESET_CORE], resets_applied[RESET_RING], resets_applied[RESET_BOTH],
+                     first_accesses));
+      note($sformatf("%0d core releases timed, %0d of 68 writes under test answered accepted", core_releases_checked,
+                     writes_answered));
+      note($sformatf("%0d of 12 staging writes cut by a ring reset landed", staging_landed));
+    endtask
+
     // Truncated stream and final state mismatch
     task automatic test_errors();
       rans_table table_source;
@@ -2150,7 +2544,8 @@ module rans_decoder_tb;
     bench = new();
     wait (clocks_ready);
     note($sformatf("test %s, seed %0d, clk period %0.5f ns", test_name, seed, period_ns));
-    bench.power_up();
+    if (test_name != "random_start")
+      bench.power_up();
     case (test_name)
       "workload": bench.test_workload();
       "throttle": bench.test_throttle();
@@ -2162,6 +2557,7 @@ module rans_decoder_tb;
       "errors": bench.test_errors();
       "ring": bench.test_ring();
       "model_case": bench.test_model_case();
+      "random_start": bench.test_random_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
