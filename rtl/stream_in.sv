@@ -105,15 +105,22 @@ module stream_in (
   end
 
 `ifndef SYNTHESIS
-  // Hold the checks until the first reset
+  // Hold the checks until a reset of 16 cycles or more. A shorter one, or a random start, does
+  // not flush the registers that have no reset.
   logic checks_on;
+  int unsigned reset_cycles;
 
   initial begin
     checks_on = 1'b0;
+    reset_cycles = 0;
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 15) begin
+      reset_cycles <= reset_cycles + 1;
+    end else begin
       checks_on <= 1'b1;
     end
   end
