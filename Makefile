@@ -252,6 +252,24 @@ own-checks: gds
 	$(MAKE) scan-shift
 	$(MAKE) equivalence
 
+# Further draws of the sampled DRC windows, each a run of its own, and the windows that no draw
+# (nor the whole run's own) checked. Run with make -j to draw side by side.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11
+DRC_CORES ?= 4
+DRC_DRAWS := $(addprefix $(SIGNOFF_OUT)/drc/seed,$(DRC_SEEDS))
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: drc-draws
+drc-draws: $(addsuffix /report.json,$(DRC_DRAWS))
+	python3 scripts/drc_windows.py $(wildcard $(SIGNOFF_OUT)/full) $(DRC_DRAWS) --width 281.34 --height 140.67 \
+		--def $(LAYOUT_DIR)/6_final.def $(addprefix --macro-lef ,$(MACRO_LEFS)) \
+		--report $(SIGNOFF_OUT)/drc/windows.txt
+
+$(SIGNOFF_OUT)/drc/seed%/report.json: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(dir $(@D))
+	$(SIGNOFF) --only drc --seed $* -j $(DRC_CORES) --out $(@D) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	grep -q '^PASS  drc' $(@D).log
+
 # Full sign-off: every stage to GDS, the views, the sign-off command and the project's checks
 signoff: gds views
 	$(MAKE) own-checks

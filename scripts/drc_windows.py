@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""DRC window coverage: where each sampled DRC run's windows lie, and which no run checked.
+
+The sign-off's DRC reports do not name their windows. Each run leaves one cut file per window
+(drc/windowN.gds), holding the shapes near that window, so the window is taken as the grid square
+that holds the most centres of its small shapes. The die is split into COLUMNS x ROWS equal
+windows.
+"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+import klayout.db as db
+
+SMALL_UM = 5.0
+
+
+def window_of(path, width, height, columns, rows):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    xs, ys = [], []
+    for layer in layout.layer_indexes():
+        for shape in top.shapes(layer).each():
+            box = shape.dbbox()
+            if box.width() < SMALL_UM and box.height() < SMALL_UM:
+                xs.append(box.center().x)
+                ys.append(box.center().y)
+    if not xs:
+        sys.exit(f"drc windows: FAIL, no small shapes in {path}")
+
+    # Take the grid square that holds most shape centres, and refuse a near tie
+    counts = {}
+    for x, y in zip(xs, ys):
+        square = (int(x / (width / columns)), int(y / (height / rows)))
+        counts[square] = counts.get(square, 0) + 1
+    ranked = sorted(counts.items(), key=lambda item: -item[1])
+    if len(ranked) > 1 and ranked[1][1] * 1.5 > ranked[0][1]:
+        sys.exit(f"drc windows: FAIL, {path} lies between windows {ranked[0]} and {ranked[1]}")
+    return ranked[0][0]
+
+
+def macro_boxes(def_path, lef_paths):
+    """Boxes of the macros in a DEF, in um, from their LEF sizes."""
+    sizes = {}
+    for path in lef_paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    units = 1000
+    boxes = []
+    placed = re.compile(r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    for line in open(def_path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        match = placed.search(line)
+        if match and match.group(1) in sizes:
+            master, x, y, orient = match.groups()
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height))
+    return boxes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", help="sign-off output folders of DRC runs")
+    parser.add_argument("--width", type=float, required=True)
+    parser.add_argument("--height", type=float, required=True)
+    parser.add_argument("--columns", type=int, default=29)
+    parser.add_argument("--rows", type=int, default=15)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--def", dest="def_path", help="layout whose macros are marked on the map")
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro master")
+    arguments = parser.parse_args()
+
+    covered = {}
+    lines = []
+    for run in arguments.runs:
+        cuts = glob.glob(os.path.join(run, "drc", "window*.gds"))
+        if not cuts:
+            sys.exit(f"drc windows: FAIL, no window cuts in {run}/drc")
+        windows = set()
+        for cut in sorted(cuts, key=lambda name: int(re.findall(r"(\d+)\.gds$", name)[0])):
+            windows.add(window_of(cut, arguments.width, arguments.height, arguments.columns, arguments.rows))
+        if len(windows) != len(cuts):
+            sys.exit(f"drc windows: FAIL, {run} has {len(cuts)} cuts on {len(windows)} windows")
+        for window in windows:
+            covered.setdefault(window, []).append(os.path.basename(os.path.normpath(run)))
+        line = f"{os.path.basename(os.path.normpath(run))}: {len(windows)} windows"
+        print(f"drc windows: {line}")
+        lines.append(line + ": " + " ".join(f"c{c}r{r}" for c, r in sorted(windows)))
+
+    total = arguments.columns * arguments.rows
+    step_x = arguments.width / arguments.columns
+    step_y = arguments.height / arguments.rows
+
+    # Windows wholly inside a macro, which DRC takes as a black box
+    inside = set()
+    if arguments.def_path:
+        boxes = macro_boxes(arguments.def_path, arguments.macro_lef)
+        if not boxes:
+            sys.exit(f"drc windows: FAIL, no macro of the given LEFs in {arguments.def_path}")
+        for column in range(arguments.columns):
+            for row in range(arguments.rows):
+                x0, y0 = column * step_x, row * step_y
+                if any(b[0] <= x0 and b[1] <= y0 and b[2] >= x0 + step_x and b[3] >= y0 + step_y for b in boxes):
+                    inside.add((column, row))
+    unchecked = [(c, r) for c in range(arguments.columns) for r in range(arguments.rows) if (c, r) not in covered]
+    unchecked_in_macros = [window for window in unchecked if window in inside]
+
+    lines.append("")
+    lines.append(f"windows checked by at least one run: {len(covered)} of {total}")
+    lines.append(f"windows no run checked: {len(unchecked)}")
+    if arguments.def_path:
+        lines.append(f"  of which wholly inside a macro: {len(unchecked_in_macros)} (of {len(inside)} such windows)")
+    lines.append("")
+    lines.append("map, north up, one character a window: number of runs that checked it (+ for 10 or more),")
+    lines.append("'.' for none, 'm' for none and wholly inside a macro")
+    for row in reversed(range(arguments.rows)):
+        text = ""
+        for column in range(arguments.columns):
+            count = len(covered.get((column, row), []))
+            if count == 0:
+                text += "m" if (column, row) in inside else "."
+            else:
+                text += "+" if count > 9 else str(count)
+        lines.append(f"r{row:02d} {text}")
+    with open(arguments.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print(f"drc windows: {len(covered)} of {total} windows checked, {len(unchecked)} not checked, "
+          f"{len(unchecked_in_macros)} of them wholly inside a macro")
+    print(f"drc windows: report in {arguments.report}")
+
+
+if __name__ == "__main__":
+    main()
