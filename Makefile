@@ -214,6 +214,7 @@ image: $(LAYOUT_DIR)/6_final.odb
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 include tests/checks.mk
 include scripts/handoff.mk
+include tests/mutant_proofs/proofs.mk
 
 # Layout gate: unconstrained endpoints, macros, supplies, unrouted nets, router markers and
 # slack, each allowed only where signoff/pending lists it
