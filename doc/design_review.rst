@@ -151,3 +151,75 @@ Second review
      - The master sends a block's next packet only after the previous one came
        back accepted, and repeats a refused packet first.
      - ``ring`` (a refused staging write followed by its commit)
+
+
+Layout review
+=============
+
+The cases LR1 to LR6 come from a review of the signed-off layout, its
+constraints, flow scripts and run records. *Layout review of the signed-off
+block*, a record of the project's runs, gives the figures before and after
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR1
+     - In scan shift, ``table_write`` is a scan flop, so a shifted 1 raises
+       the CDF SRAM write enable while the staging word shifts at the same
+       edge. The shift-mode hold waiver on ``wd_in`` hid that race.
+     - medium
+     - ``cdf_ram`` holds ``we_in`` low while ``scan_en`` is high. The
+       shift-mode exception names the check below.
+     - scan shift check (no CDF SRAM write enable high or unknown in any
+       shift cycle of any chain; fails on the layout without the gate),
+       table-commit and stall path reports before and after
+   * - LR2
+     - The proofs that mutants 19 and 108 change no output were outside the
+       repository, and the proof of 19 covered a copy of the datapath.
+     - medium
+     - Both proofs are committed with ``make mutant-proofs``. Each mutates a
+       copy of the real ``lane`` at run time and proves it equal to the
+       lane at its outputs by k-induction. A proof that runs out of its
+       budget is undecided and fails.
+     - ``make mutant-proofs`` (19 on the whole lane, 108 with the real
+       configuration registers), ``make mutant-proofs-sanity``
+       (counterexamples on mutations that change the outputs)
+   * - LR3
+     - The bench applied resets only from states that its own traffic left,
+       never from a random start state or in each cycle of a crossing.
+     - medium
+     - A run from a random start state resets the ring alone, the core
+       alone and both together at exactly 160 ns, over every cycle of a
+       write's handshake, with an access in the first cycle after each
+       reset. The RTL's assertions wait for a reset of 16 cycles.
+     - ``random_start``, and the ready check after ``rst_n`` in every
+       run
+   * - LR4
+     - The block carried no decoupling capacitance.
+     - medium
+     - Decaps placed after the clock tree, before global routing, beside the
+       SRAMs, along the clock trunk and around the stall sources and their
+       clock gates. Fillers fill the rest after routing.
+     - decap stage report (count, area, utilization with and without),
+       decap leakage estimate, global route overflow, router markers and
+       sign-off on the layout with decaps
+   * - LR5
+     - The documents described the block as about 80,000 placed cells.
+     - low
+     - The plan and the integration notes give the measured size, and the
+       80,000 stands only where the specification is quoted.
+     - sign-off ``size`` and ``placement`` figures
+   * - LR6
+     - DRC ran on a sample of the die's 435 windows only.
+     - low
+     - Eleven further draws of 87 windows each, and a map of the windows
+       that each draw checked and that none did. No draw found a marker.
+     - ``make drc-draws`` (280 of 435 windows checked, 155 not, 60 of them
+       wholly inside an SRAM)
