@@ -3,17 +3,17 @@ rans_decoder,bench_cycles,64178
 rans_decoder,bench_latents_per_cycle,8
 rans_decoder,bench_workload_end_ns,43900
 rans_decoder,bench_workload_start_ns,39487.4
-rans_decoder,cell_area_um2,8875.04
+rans_decoder,cell_area_um2,8876.9
 rans_decoder,core_area_um2,37771.7
 rans_decoder,die_area_um2,39576.1
 rans_decoder,excepted_endpoints,4228
 rans_decoder,exceptions,20
-rans_decoder,hold_slack_ns,0.00636
+rans_decoder,hold_slack_ns,0.004267
 rans_decoder,max_delays_ns,0.68965
 rans_decoder,multicycles,1
 rans_decoder,period_ns,0.68965
-rans_decoder,power_mw,78.8681
-rans_decoder,setup_slack_ns,0.018954
-rans_decoder,synth_cells,42155
-rans_decoder,timed_endpoints,56536
-rans_decoder,wire_length_um,501757
+rans_decoder,power_mw,79.3468
+rans_decoder,setup_slack_ns,0.019938
+rans_decoder,synth_cells,42123
+rans_decoder,timed_endpoints,56528
+rans_decoder,wire_length_um,502047
