@@ -23,8 +23,12 @@ whole sign-off 1, commit fc827c0       GDS, sign-off    +19.4        0         +
 M2 rails, whole sign-off 2             GDS, sign-off    +9.8         0         +7.8        0           0            8,893       *Sign-off runs*
 macros face the hub, sign-off 3        GDS, sign-off    +19.0        0         +6.4        0           0            8,875       *Sign-off runs*
 clean checkout, make signoff           GDS, sign-off    +19.0        0         +6.4        0           0            8,875       *Sign-off runs*
+write-enable gate and decaps           GDS, sign-off    +19.9        0         +4.3        0           0            8,877       *Layout review*
+same netlist and tree, no decaps       final            +12.5        0         +4.3        0           0                        *Layout review*
+release run, commit 42338cd            GDS, sign-off    +19.9        0         +4.3        0           0            8,877       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
-The first eleven rows come from the flow's reports (cell area with buffers and taps where
-given). The sign-off rows give the sign-off command's figures, whose cell area leaves out fill,
-taps and decap.
+The first eleven rows, and the row without decaps, come from the flow's reports (cell area with
+buffers and taps where given). The sign-off rows give the sign-off command's figures, whose cell
+area leaves out fill, taps and decap. *Layout review* stands for *Layout review of the signed-off
+block*.

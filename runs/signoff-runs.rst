@@ -67,3 +67,62 @@ The DRC deck runs on a sample of the die's windows. A second draw (``signoff run
 
 Unchecked: the windows that neither draw took were not checked by the deck. The SRAMs have typical-only timing views and no layout, so their
 paths, their power and the IR drop are estimates, and DRC and LVS take them as black boxes.
+
+Layout of the layout review, and release 1.0
+--------------------------------------------
+
+The layout review's fixes (the CDF write gate in scan shift and the decaps) changed the layout,
+which ``make gds views`` rebuilt from synthesis on commit e6bf692. Three whole runs were made on it,
+each with a folder of its own under ``/var/cache``, and all three ended in SIGNOFF PASS with the
+same figures. The first was a plain run while the review's other work went on. The second, with
+``--record`` on the layout of commit 061485c (the same layout: the commits between changed only
+code outside synthesis, checks and documents), wrote ``runs/signoff.csv``, which commit 42338cd
+holds. The third, with ``--release`` on the layout of commit 42338cd, applied the release bars
+and compared every figure with that record::
+
+    PASS  bench        16 of 16 items passed, 671 s
+    PASS  mutants      2 of 2 items passed, 1187 s
+            note: survivor 20 (all): rtl/lane.sv:339: g_lane[6].u_lane.p3_decode stuck at 1 in 'p3_decode & triple[2]', in the logic of g_lane[6].u_lane.p3_negative
+            note: survivor 108 (control): rtl/lane.sv:182: u_config_regs.table_write stuck at 1 in 'table_write & midpoint_load', in the logic of g_lane[3].u_lane.g_midpoint[20].u_gate.enable
+    PASS  gatesim      24 of 24 items passed, 877 s
+    PASS  drc          3 of 3 items passed, 1084 s
+            note: the deck ran on 87 of the die's 435 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 871 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=79.347 period_ns=0.68965 setup_slack_ns=0.019938 hold_slack_ns=0.004267 ...
+    SIGNOFF PASS rans_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A run with both ``--release`` and ``--record`` is refused ("CI and releases compare figures with
+the record; write it in a run of your own"), so the record and the release were two runs. The
+release run used eight cores and took 20 minutes.
+
+==================  ===============  ===============  ===============
+Figure              61c53ef          record run       release run
+==================  ===============  ===============  ===============
+setup slack (ps)    +19.0            +19.9            +19.9
+hold slack (ps)     +6.4             +4.3             +4.3
+clock skew (ps)     26.2             27.2             27.2
+IR drop (%)         1.12             1.42             1.42
+power (mW)          78.9             79.3             79.3
+synthesized cells   42,155           42,123           42,123
+bench runs          11               12               12
+==================  ===============  ===============  ===============
+
+The IR drop rose from 1.12% to 1.42% with the new placement; the worst point is a clock buffer of
+the tree's lowest level at (55.8, 91.0) um, west of the hub. Decaps take no part in a static drop
+analysis.
+
+``make signoff THREADS=6`` in a fresh clone of commit 42338cd, beside the project's other
+checkouts and with an empty build folder, then rebuilt every stage from synthesis to GDS and the
+views, ran the project's own checks (floorplan and scan, layout gate, stall, clock and Vt reports,
+seven four-state reset runs, the scan shift with the CDF write check, both equivalence proofs, all
+passed) and the whole sign-off, in 14 minutes 14 seconds. The routed DEF came out byte for byte
+equal to the one of the release run, and the sign-off ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... synth_cells=42123 die_area_um2=39576 core_area_um2=37772 cell_area_um2=8876.9 wire_length_um=5.0205e+05 power_mw=79.347 period_ns=0.68965 setup_slack_ns=0.019938 hold_slack_ns=0.004267 ...
+    SIGNOFF PASS rans_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the recorded one. ``make handoff`` in the same clone then wrote the fifteen
+hand-off files in 64 seconds (584 MB under ``build/handoff``). The GDS files of the two runs differ
+only in the stream's time stamp.

@@ -1,5 +1,11 @@
 # Ittiri-RANS rANS latent decoder
 
+**Release 1.0** is the layout that `make` builds from commit 42338cd. Its whole sign-off run,
+`signoff run signoff/rans_decoder.toml --release`, ended in SIGNOFF PASS with `signoff/pending`
+empty, and `make signoff` in a fresh clone of that commit rebuilt it from nothing and passed
+again (`runs/signoff-runs.rst`). Later commits change only documents and run records.
+`doc/release-notes.rst` gives what the release holds and every open or estimated item.
+
 This repository holds `rans_decoder`, the eight-lane interleaved rANS latent decoder of the
 learned-image-codec accelerator, hardened on ASAP7 as one flat block at 1.45 GHz. The
 hyperprior decoder sends one class and mean per lane and cycle, the block decodes a compressed
@@ -9,73 +15,81 @@ configured over a byte-wide ring shared by the four decoders of the chip.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block (281.34 x 140.67 um) of commit 61c53ef: the eight CDF macros
+The picture shows the routed block (281.34 x 140.67 um) of the release: the eight CDF macros
 flush with the north and south edges with their pins towards the hub, the two stream buffers in
-the hub column, and the routed clock tree from the southwest corner pin. The supply mesh and the
-signal wires are left out of the picture.
+the hub column, and the routed clock tree from the southwest corner pin. The supply mesh, the
+signal wires, fill and decaps are left out. `doc/decap.png` maps the 13,650 decaps (red) beside
+the SRAMs (blue), along the clock trunk (yellow buffers) and around the stall sources. Both
+pictures are drawn by `make image`.
 
 ## Targets and results
 
-Every figure below comes from one sign-off run, `signoff run signoff/rans_decoder.toml --record`,
-on the layout that `make gds views` built from commit 61c53ef. That run ended in SIGNOFF PASS.
-`make signoff` in a fresh clone of commit 6b3b1a8 rebuilt the same layout from nothing and passed
-again, with every figure equal to the recorded one (`runs/signoff-runs.rst`).
-Figures marked as the project's own come from `make own-checks` on the same layout. Paths through
-the SRAMs rest on the kit's typical-only SRAM views, so their slack, and the power and IR drop,
-are estimates.
+Every figure below comes from the release sign-off run on the layout of commit 42338cd, whose
+figures `runs/signoff.csv` records. Figures marked as the project's own come from
+`make own-checks` on the same layout. Paths through the SRAMs rest on the kit's typical-only SRAM
+views, so their slack, and the power and IR drop, are estimates.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
 | Clock | 689.65 ps (1.45 GHz) at SS, 0.63 V, 100 C | met | sign-off |
-| Setup slack, func, SS, 5% OCV, 20 ps uncertainty | >= 0 | +19.0 ps | sign-off |
-| Hold slack, func, FF, 8 ps uncertainty | >= 0 | +6.4 ps | sign-off |
-| Hold slack, func, SS | >= 0 | +16.2 ps | sign-off |
-| Scan shift (100 MHz), setup and hold | >= 0 | +370.8 ps / +6.4 ps | sign-off |
+| Setup slack, func, SS, 5% OCV, 20 ps uncertainty | >= 0 | +19.9 ps | sign-off |
+| Hold slack, func, FF, 8 ps uncertainty | >= 0 | +4.3 ps | sign-off |
+| Hold slack, func, SS | >= 0 | +16.1 ps | sign-off |
+| Scan shift (100 MHz), setup and hold | >= 0 | +402.8 ps / +4.3 ps | sign-off |
 | Input delay, stream and parameters | 310 ps and 275 ps | in the SDC, met | sign-off |
 | Output delay, latents | 345 ps | in the SDC, met | sign-off |
 | Ring ports | 8 ns of 20 ns | in the SDC, met | sign-off |
-| Clock insertion delay from the corner pin | <= 380 ps | 251.5 to 277.7 ps at SS (161.2 to 188.4 at FF) | own clock report |
-| Clock skew | <= 60 ps | 26.2 ps at SS | own clock report |
-| Clock-pin slew at TT | <= 60 ps | 38.8 ps | sign-off |
-| SLVT share | <= 28% of cells | 13.5% | own Vt report |
-| Static IR drop per rail | <= 3% | 1.12% (7.9 mV) | sign-off |
-| Utilization at the start | 62% | 61.9% at the floorplan (own floorplan check), 64.2% in the final layout with taps, tree and repair (sign-off) | own check, sign-off |
-| Die | 2:1, long side east-west | 281.34 x 140.67 um | sign-off |
-| Scan | 20 chains | 20 chains, each shifted in simulation | own scan check |
+| Clock insertion delay from the corner pin | <= 380 ps | 250.0 to 279.4 ps at SS (166.0 to 187.7 at FF) | own clock report |
+| Clock skew | <= 60 ps | 29.4 ps at SS (27.2 ps in the sign-off's clock check) | own clock report |
+| Clock-pin slew at TT | <= 60 ps | 38.9 ps | sign-off |
+| SLVT share | <= 28% of cells | 13.3% | own Vt report |
+| Static IR drop per rail | <= 3% | 1.42% (9.97 mV) on VDD, 1.01% on VSS | sign-off |
+| Power, sustained workload (run `workload`), func, TT | none | 79.3 mW: SRAMs 68.3, clock 5.0, registers 3.4, logic 2.6; leakage 1.4 mW (1.8%) | sign-off |
+| Utilization at the start | 62% | 61.9% at the floorplan (own floorplan check), 64.3% in the final layout with taps, tree and repair, 72.1% with decaps | own check, sign-off |
+| Die | 2:1, long side east-west, <= 39,580 um2 | 281.34 x 140.67 um, 39,576 um2 | sign-off |
+| Scan | 20 chains | 20 chains, each shifted in simulation with no CDF SRAM write | own scan check |
 | Sustained throughput | 8 latents per cycle | 8.00 | bench `workload` |
-| Stall worst slack and arrival spread over its 270 sinks | slack >= 0 | +56.7 ps, spread 285 to 328 ps at SS; +308.9 ps, spread 156 to 162 ps at FF | own stall report |
-| Size | about 80,000 placed cells | 42,155 synthesized, 48,985 placed | sign-off |
+| Stall worst slack over its 270 sinks | slack >= 0 | +37.6 ps at SS (arrivals 451 to 847 ps); +330.6 ps at FF | own stall report |
+| Size | 85,000 cells planned (the specification: about 80,000 placed) | 42,123 synthesized, 49,215 placed | sign-off |
 
-The block has fewer cells than the plan's estimate of 65,000 synthesized and 80,000 placed
-cells. The sizing parameter `LANES` is already at the top of its range (8), so the block stays
-at this size. The measured figures are recorded in `runs/signoff.csv`.
+The power figure is the sign-off's, on the activity of the bench's `workload` run, and it leaves
+out glitches and the decaps, whose leakage the kit's Liberty does not give (about 0.15 uW at TT
+by `make decap-leakage`). The block has fewer cells than the specification's estimate. The sizing
+parameter `LANES` is already at the top of its range (8), so the block stays at this size.
 
 ## Status
 
-The block is signed off: the whole sign-off run passed at 1.45 GHz with every target of the
-specification met, and the project's own checks pass. RTL freeze is declared with the outline
-above (die 281.34 x 140.67 um, core 277.02 x 136.35 um, 37,772 um2); from here on an RTL change
-needs a reason from a report, a review or a failing test.
+The block is signed off and released as 1.0: the whole sign-off run passed at 1.45 GHz with
+every target of the specification met, the release bars passed with nothing open, and the
+project's own checks pass. RTL freeze stands with the outline above (die 281.34 x 140.67 um,
+core 277.02 x 136.35 um, 37,772 um2). Since the freeze two RTL changes were made, each for a
+stated reason: the CDF SRAM write enable is held off in scan shift (layout review LR1), and the
+RTL's assertions wait for a reset of 16 cycles (a failing random-start simulation; code outside
+synthesis only, with a byte-identical netlist).
 
-Open items and known weaknesses:
+The layout review's six findings are fixed, each with its run in `runs/layout-review.rst` and a
+row of the review table in `doc/design_review.rst`. Open items and known weaknesses:
 
-- The hold multicycle on the CDF write data rests, in functional mode, on a testbench assertion
-  (the staging word is stable around every commit). In scan shift it rests on a written reason
-  only: the staging word and the write enable are scan flops then, so any SRAM write during shift
-  stores undefined data and the tables are loaded again after a scan test.
-- Two mutants survive the sign-off's draw (a Booth sign term in lane 6 and a midpoint clock-gate
-  enable). Both change no output, as the record in `runs/mutants.rst` argues; the proof of the
-  first covers a copy of the lane datapath only.
+- DRC runs on sampled windows. Twelve draws checked 280 of the die's 435 windows with no marker;
+  155 were never checked, 60 of them wholly inside an SRAM (`make drc-draws`).
+- The SRAMs have no layout of their own in the kit. The GDS holds them as empty cells, and DRC
+  and LVS take them as black boxes at their LEF pins. Their timing views are typical only.
+- The sign-off's own proofs of the two surviving mutants (the Booth sign term of lane 6, the
+  midpoint gate enable of lane 3) end undecided on the whole design, so it lists them as
+  survivors. `make mutant-proofs` proves both equal to the real lane at its outputs
+  (`runs/mutants.rst`).
+- The gate enable on the CDF SRAM write costs the write-enable paths about 70 ps of their 239 ps
+  margin. The new synthesis and placement moved the worst stall slack at SS from +56.7 to +37.6 ps
+  and the worst path out of `table_write` from +87.3 to +57.4 ps, although neither passes through
+  the gate (`runs/layout-review.rst`).
+- The hand-off SPEF and timing models come from the router's extractor, which reads about 8% more
+  wire capacitance than the sign-off's, so they are slightly pessimistic.
 - The clock trunk uses a double-spacing rule. The plan asked for double width, which ASAP7's M6
   and M7 do not allow (no width between 32 and 160 nm).
-- The SRAMs have no layout of their own in the kit. The GDS holds them as empty cells, and DRC
-  and LVS take them as black boxes at their LEF pins.
-- Fill is filler cells only, with no decap and no metal fill.
-- The DRC deck of the sign-off command runs on sampled windows: two draws of 87 of the 435
-  windows passed (`runs/signoff-runs.rst`); the rest were not checked.
-- The testbench applies the resets from states that its own traffic leaves. A random start state
-  of the design is covered by the gate-level runs of the sign-off command, which repeat every
-  testbench run on both netlists from three random starts and from all ones.
+- There is no metal fill.
+- The joint reset from a random start at time 0 runs in the four-state simulator only; the
+  sign-off's bench runs start it from a random state with the ring reset alone, then the core
+  reset alone.
 
 ## Building and testing
 
@@ -88,25 +102,33 @@ layout flow at full size from synthesis through detailed routing to GDS, the flo
 check, the early sign-off on the placed DEF, the layout gate (no unconstrained endpoint, legal
 macros, every supply pin connected, every net routed, no router marker and no negative slack
 unless `signoff/pending` lists it) and the equivalence proof of the routed netlist. On this
-machine it took 12 minutes in a fresh clone of commit 4d0c423, with eight threads for the flow.
+machine it took 8 minutes 38 seconds in a fresh clone of commit 42338cd with an empty HOME, with eight
+threads for the flow.
 
-`make signoff` builds every stage from a clean checkout to GDS and the hand-off views (LEF,
-Liberty for SS, TT and FF, netlist, SPEF, SDC), runs the project's own checks and then the whole
-sign-off. A stage runs again only when the content of its inputs changes. Other targets:
+`make signoff` builds every stage from a clean checkout to GDS and the views (LEF, Liberty for
+SS, TT and FF), runs the project's own checks and then the whole sign-off. `make handoff` builds
+the full set that chip integration receives under `build/handoff`, listed in
+`doc/integration.rst`. A stage runs again only when the content of its inputs changes. Other
+targets:
 
 | Target | Result |
 | --- | --- |
-| `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | the flow up to that stage, under `build/` |
+| `make synth`, `place`, `cts`, `decap`, `route`, `final`, `gds`, `views` | the flow up to that stage, under `build/` |
+| `make handoff` | routed layout, GDS, scan netlist and chain definition, SDC per mode, SPEF and Liberty per corner, LEF, stall report |
 | `make check-floorplan`, `check-layout` | floorplan and scan targets, and the layout gate |
-| `make clock-report`, `stall-report`, `vt-share` | insertion delay and skew, stall sinks, SLVT share (`REPORT_STAGE=final`) |
-| `make reset-xcheck`, `scan-shift`, `equivalence` | four-state reset simulation, shift through every chain, equivalence |
-| `make image` | the layout picture |
+| `make clock-report`, `stall-report`, `vt-share`, `table-write-report` | insertion delay and skew, stall sinks, SLVT share, table-commit paths (`REPORT_STAGE=final`) |
+| `make reset-xcheck`, `scan-shift`, `equivalence` | four-state reset simulation, shift through every chain with the CDF write check, equivalence |
+| `make mutant-proofs`, `mutant-proofs-sanity` | proofs of the two surviving mutants on the real lane, and their counterexample runs (outside CI) |
+| `make decap-leakage` | leakage of the decaps from the kit's transistor models |
+| `make drc-draws` | further DRC draws with other seeds, and the windows that none checked (use `make -j 3`) |
+| `make image` | the layout picture and the decap map |
 | `python3 model/cycle_model.py` | the cycle model of the window (outside CI) |
 
 Required tools: the sign-off command `signoff`, OpenROAD with KLayout (pictures and the GDS
 merge), Verilator, Python 3 with NumPy, and the four in-house tools named in `tools/`, whose
-`README.rst` gives their versions and which step each one runs. The ASAP7 platform is taken
-from the installed flow (`$FLOW_HOME/platforms/asap7`).
+`README.rst` gives their versions and which step each one runs. The mutant proofs need Yosys
+with read_slang, sby and Yices, and the decap leakage needs ngspice with the OSDI model of the
+kit. The ASAP7 platform is taken from the installed flow (`$FLOW_HOME/platforms/asap7`).
 
 ## Contents
 
