@@ -71,7 +71,9 @@ You build every view from a clean checkout with ``make handoff``, which runs
 the flow first where its results are missing. The files are written under
 ``build/handoff`` and are not kept in the repository. ``MANIFEST.txt`` in the
 same folder lists each file with its size, make target and the commit it was
-made from.
+made from. The files of release 1.0 were made by ``make handoff`` in a fresh
+clone of the release commit 42338cd, after ``make signoff`` there (*Sign-off
+runs*, a record of the project's runs).
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +132,8 @@ ASAP7 has one set of extraction rules, so the three SPEF files are equal. They
 come from the router's extractor, which reads about 8% more wire capacitance
 than the sign-off's own extraction of the same layout. The SPEF files and the
 timing models are therefore slightly pessimistic against the signed-off
-figures (on the layout of commit 61c53ef, setup at SS read +11.9 ps with them
-and +19.0 ps at sign-off).
+figures (on the release layout, setup at SS reads +10.6 ps with the router's
+extraction and +19.9 ps at sign-off).
 
 
 Clocks and resets
