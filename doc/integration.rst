@@ -339,8 +339,9 @@ What rests on estimates
   which the chip's final merge must fill. DRC and LVS take them as black boxes
   given by their LEF pins and obstructions.
 * DRC runs on a sample of the die's 435 windows of about 9.7 x 9.4 um.
-  *DRC window draws*, a record of the project's runs, gives how many draws
-  ran and how many windows no draw checked.
+  *Layout review of the signed-off block*, a record of the project's runs,
+  section DRC window draws, gives how many draws ran and how many windows no
+  draw checked.
 * The decaps' leakage is an estimate from the transistor models.
 
 

@@ -3,8 +3,8 @@
 **Release 1.0** is the layout that `make` builds from commit 42338cd. Its whole sign-off run,
 `signoff run signoff/rans_decoder.toml --release`, ended in SIGNOFF PASS with `signoff/pending`
 empty, and `make signoff` in a fresh clone of that commit rebuilt it from nothing and passed
-again (`runs/signoff-runs.rst`). Later commits change only documents and run records.
-`doc/release-notes.rst` gives what the release holds and every open or estimated item.
+again (*Sign-off runs*, a record of the project's runs). Later commits change only documents and run records.
+*rANS latent decoder: release notes* gives what the release holds and every open or estimated item.
 
 This repository holds `rans_decoder`, the eight-lane interleaved rANS latent decoder of the
 learned-image-codec accelerator, hardened on ASAP7 as one flat block at 1.45 GHz. The
@@ -67,8 +67,8 @@ stated reason: the CDF SRAM write enable is held off in scan shift (layout revie
 RTL's assertions wait for a reset of 16 cycles (a failing random-start simulation; code outside
 synthesis only, with a byte-identical netlist).
 
-The layout review's six findings are fixed, each with its run in `runs/layout-review.rst` and a
-row of the review table in `doc/design_review.rst`. Open items and known weaknesses:
+The layout review's six findings are fixed, each with its run in *Layout review of the signed-off block* and
+a row of the review table in *rANS latent decoder: review findings*. Open items and known weaknesses:
 
 - DRC runs on sampled windows. Twelve draws checked 280 of the die's 435 windows with no marker;
   155 were never checked, 60 of them wholly inside an SRAM (`make drc-draws`).
@@ -77,11 +77,11 @@ row of the review table in `doc/design_review.rst`. Open items and known weaknes
 - The sign-off's own proofs of the two surviving mutants (the Booth sign term of lane 6, the
   midpoint gate enable of lane 3) end undecided on the whole design, so it lists them as
   survivors. `make mutant-proofs` proves both equal to the real lane at its outputs
-  (`runs/mutants.rst`).
+  (*Mutant survivors of the first whole sign-off*).
 - The gate enable on the CDF SRAM write costs the write-enable paths about 70 ps of their 239 ps
   margin. The new synthesis and placement moved the worst stall slack at SS from +56.7 to +37.6 ps
   and the worst path out of `table_write` from +87.3 to +57.4 ps, although neither passes through
-  the gate (`runs/layout-review.rst`).
+  the gate (*Layout review of the signed-off block*).
 - The hand-off SPEF and timing models come from the router's extractor, which reads about 8% more
   wire capacitance than the sign-off's, so they are slightly pessimistic.
 - The clock trunk uses a double-spacing rule. The plan asked for double width, which ASAP7's M6
@@ -108,7 +108,7 @@ threads for the flow.
 `make signoff` builds every stage from a clean checkout to GDS and the views (LEF, Liberty for
 SS, TT and FF), runs the project's own checks and then the whole sign-off. `make handoff` builds
 the full set that chip integration receives under `build/handoff`, listed in
-`doc/integration.rst`. A stage runs again only when the content of its inputs changes. Other
+*rANS latent decoder: integration notes*. A stage runs again only when the content of its inputs changes. Other
 targets:
 
 | Target | Result |
