@@ -137,11 +137,11 @@ kit. The ASAP7 platform is taken from the installed flow (`$FLOW_HOME/platforms/
 | `rtl/` | the RTL, one module per file, and the project's SRAM simulation models |
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `model/` | the bit-exact reference model and the cycle model of the window rules |
-| `tests/` | bench cases written by the model, the reset and scan checks, the equivalence job |
+| `tests/` | bench cases written by the model, the reset and scan checks, the equivalence job, the mutant proofs |
 | `constraints/` | one SDC per mode (functional, scan shift) |
 | `flow/` | the layout stages, from floorplan to final database |
-| `scripts/` | the project's own checks and reports, the views and the picture |
+| `scripts/` | the project's own checks and reports, the views, the hand-off set, the decap leakage, the DRC window map and the pictures |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | the plan, the interface specification, the review table and the integration notes |
+| `doc/` | the plan, the interface specification, the review table, the integration notes, the release notes and the pictures |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the in-house tools |
