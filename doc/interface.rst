@@ -317,17 +317,75 @@ A write or a commit is refused in any of these cases:
 * the core is in reset, as seen from the ring,
 * for a commit only, the synchronised ``COMMIT_READY`` is 0.
 
-A packet whose length does not match its type is not acted on. A short packet
-never reaches its answer byte and comes back with ANSWER unchanged. A long
-packet gets its answer byte marked as usual, but nothing is written, so the
-master must never send one.
+A packet whose length does not match its type is handled as *Packet length*
+below gives. In release 1.0 a long packet got its answer byte marked as usual,
+but nothing was written, so that an answer of 0x01 could stand for a write or a
+commit that was dropped. From release 1.1 an answer of 0x01 always means that
+the packet was acted on.
+
+Packet length
+-------------
+
+This is the behaviour from release 1.1. The node decodes the bytes of a packet
+up to its answer byte: byte 4 for a read or a write, byte 2 for a commit. It
+decides the answer there, and a write or commit that it answers 0x01 is
+performed, whatever follows. Every byte after the answer byte, up to the next
+idle cycle, is a tail byte: the node forwards it unchanged, one cycle later as
+any byte, and reads nothing from it. A packet that follows another with no idle
+cycle between them is such a tail, in this block and in every block after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Case at the addressed block
+     - From release 1.1
+     - Release 1.0
+   * - a read of 5 bytes or more
+     - answered 0x01 with DATA_HI and DATA_LO as for a read of 5 bytes;
+       the tail is forwarded unchanged
+     - the same
+   * - a write of 6 bytes or more
+     - answered 0x01 and written, or answered 0x02 and not written, as for
+       a write of 5 bytes; the tail is forwarded unchanged and writes nothing
+     - answered 0x01 or 0x02, never written
+   * - a commit of 4 bytes or more
+     - answered 0x01 and committed, or answered 0x02 and not committed, as
+       for a commit of 3 bytes; the tail is forwarded unchanged
+     - answered 0x01 or 0x02, never committed
+   * - two packets with no idle cycle between them
+     - the first is answered and acted on as above. The second is a tail: it
+       comes back to the master exactly as sent, its ID not decreased and its
+       ANSWER still 0x00, and no block acts on it, so the master sends it again
+     - the first answered but not acted on, the second as from release 1.1
+   * - a reserved type (``11``), of any length
+     - byte 0 forwarded decreased by one, every other byte unchanged; never
+       answered or acted on
+     - the same
+   * - a short packet: a read or write of 2 to 4 bytes, a commit of 2 bytes,
+       or byte 0 alone
+     - forwarded as far as it goes (a read's data bytes replaced as usual);
+       it never reaches its answer byte, so it is neither answered nor acted
+       on
+     - the same
+   * - a packet for another block (ID not 0), of any length
+     - byte 0 forwarded decreased by one, every other byte unchanged
+     - the same
+
+A read, write or commit of exactly its type's length behaves as in release
+1.0. The only case in which a packet answered 0x01 is not acted on is a reset:
+a ring reset or core reset that begins within the handshake of a write or
+commit (see *Where requests meet* and *Resets*). The master that asserts the
+reset sends such packets again.
 
 Master protocol
 ---------------
 
 The master must keep these rules:
 
-* It leaves at least one idle cycle between packets.
+* It leaves at least one idle cycle between packets. From release 1.1 a
+  packet sent with no idle cycle after another comes back unanswered (see
+  *Packet length*) and is sent again like any packet answered 0x00.
 * It repeats a packet that comes back with ANSWER other than 0x01, before it
   sends anything else to that block.
 * It sends a block's next write or commit only after the previous one has come
@@ -421,8 +479,9 @@ request and acknowledge handshake:
 
 1. At the answer byte the ring loads kind, address and data into its request
    registers.
-2. In the next ring cycle, if ``ring_in_valid`` is 0 (the packet has ended), the
-   request rises. Otherwise the request is dropped.
+2. In the next ring cycle the request rises, also when a tail byte follows
+   (from release 1.1). In release 1.0 it rose only if ``ring_in_valid`` was 0
+   in that cycle (the packet had ended), and was dropped otherwise.
 3. The core sees the request through a two-flop synchroniser and captures the
    fields once. The register changes, and the acknowledge rises, at the third
    ``clk`` edge after the first synchroniser stage takes the request. A commit
@@ -467,8 +526,10 @@ Where requests meet
      - The second one is refused if it arrives while the first one's handshake
        is outstanding, and the master repeats it.
    * - two packets with no idle cycle between them
-     - They form one long packet. The first is answered but not acted on,
-       and the second is neither answered nor acted on.
+     - They form one long packet. From release 1.1 the first is answered and,
+       if answered 0x01, acted on; the second is a tail, neither answered nor
+       acted on, and comes back as sent. In release 1.0 the first was
+       answered but not acted on.
    * - two packets to different blocks
      - Independent, in any order.
    * - ``CLEAR_ERROR`` and a new error at one edge
