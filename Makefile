@@ -215,6 +215,7 @@ FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 include tests/checks.mk
 include scripts/handoff.mk
 include tests/mutant_proofs/proofs.mk
+include eco/eco.mk
 
 # Layout gate: unconstrained endpoints, macros, supplies, unrouted nets, router markers and
 # slack, each allowed only where signoff/pending lists it

@@ -70,6 +70,54 @@ def macro_boxes(def_path, lef_paths):
     return boxes
 
 
+def eco_windows(def_path, changes_path, step_x, step_y):
+    """Windows that hold a cell the ECO added or a wire of a net that it added or routed again."""
+    cells, nets = set(), set()
+    group = None
+    for line in open(changes_path):
+        if line.startswith("# "):
+            group = line[2:].split(":")[0]
+        elif line.strip() and group in ("added", "moved", "resized"):
+            cells.add(line.split()[0])
+        elif line.strip() and group in ("nets added", "nets rerouted", "nets reconnected"):
+            nets.add(line.split()[0])
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    windows = {}
+
+    def mark(x0, y0, x1, y1, what):
+        for column in range(int(min(x0, x1) / step_x), int(max(x0, x1) / step_x) + 1):
+            for row in range(int(min(y0, y1) / step_y), int(max(y0, y1) / step_y) + 1):
+                windows.setdefault((column, row), set()).add(what)
+
+    found_cells = 0
+    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 text, re.M):
+        if name.replace("\\", "") in cells:
+            mark(int(x) / units, int(y) / units, int(x) / units, int(y) / units, "cell " + name)
+            found_cells += 1
+    nets_section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    found_nets = 0
+    for entry in nets_section.split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or words[1].replace("\\", "") not in nets:
+            continue
+        found_nets += 1
+        for segment in re.split(r"\bNEW\b|\+ ROUTED", entry)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                previous = points[-1] if points else (None, None)
+                px = previous[0] if x == "*" else int(x) / units
+                py = previous[1] if y == "*" else int(y) / units
+                points.append((px, py))
+            for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+                mark(x0, y0, x1, y1, "net " + words[1])
+    if found_cells != len(cells) or found_nets != len(nets):
+        sys.exit(f"drc windows: FAIL, found {found_cells} of {len(cells)} ECO cells and {found_nets} of "
+                 f"{len(nets)} ECO nets in {def_path}")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders of DRC runs")
@@ -80,6 +128,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--def", dest="def_path", help="layout whose macros are marked on the map")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro master")
+    parser.add_argument("--eco-changes", help="an ECO's list of changed cells and nets; each window that "
+                        "holds one must have been checked")
     arguments = parser.parse_args()
 
     covered = {}
@@ -134,11 +184,39 @@ def main():
             else:
                 text += "+" if count > 9 else str(count)
         lines.append(f"r{row:02d} {text}")
+    # Windows no run checked, by place
+    lines.append("")
+    lines.append("windows no run checked, outside the macros (column, row: x and y range in um)")
+    for column, row in unchecked:
+        if (column, row) not in inside:
+            lines.append(f"c{column}r{row}: x {column * step_x:.1f} to {(column + 1) * step_x:.1f}, "
+                         f"y {row * step_y:.1f} to {(row + 1) * step_y:.1f}")
+
+    # Windows that the ECO touched
+    missed = []
+    if arguments.eco_changes:
+        if not arguments.def_path:
+            sys.exit("drc windows: FAIL, --eco-changes needs --def of the ECO layout")
+        touched = eco_windows(arguments.def_path, arguments.eco_changes, step_x, step_y)
+        lines.append("")
+        lines.append(f"windows that hold an ECO cell or wire: {len(touched)}")
+        for window in sorted(touched):
+            runs = covered.get(window, [])
+            if not runs:
+                missed.append(window)
+            lines.append(f"c{window[0]}r{window[1]}: {len(touched[window])} ECO items, checked by "
+                         f"{', '.join(runs) if runs else 'NO RUN'}")
+        lines.append(f"ECO windows no run checked: {len(missed)}")
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print(f"drc windows: {len(covered)} of {total} windows checked, {len(unchecked)} not checked, "
           f"{len(unchecked_in_macros)} of them wholly inside a macro")
     print(f"drc windows: report in {arguments.report}")
+    if arguments.eco_changes:
+        print(f"drc windows: {len(missed)} windows with ECO cells or wires not checked: "
+              + " ".join(f"c{c}r{r}" for c, r in missed))
+        if missed:
+            sys.exit(1)
 
 
 if __name__ == "__main__":
