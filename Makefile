@@ -216,6 +216,7 @@ include tests/checks.mk
 include scripts/handoff.mk
 include tests/mutant_proofs/proofs.mk
 include eco/eco.mk
+include tests/ring_model/ring_model.mk
 
 # Layout gate: unconstrained endpoints, macros, supplies, unrouted nets, router markers and
 # slack, each allowed only where signoff/pending lists it
@@ -243,6 +244,7 @@ ci: signoff-bench
 	$(MAKE) signoff-early
 	$(MAKE) check-layout
 	$(MAKE) equivalence
+	$(MAKE) ci-eco
 
 own-checks: gds
 	$(MAKE) check-floorplan
@@ -272,7 +274,10 @@ $(SIGNOFF_OUT)/drc/seed%/report.json: $(LAYOUT_DIR)/6_final.gds
 	$(SIGNOFF) --only drc --seed $* -j $(DRC_CORES) --out $(@D) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 	grep -q '^PASS  drc' $(@D).log
 
-# Full sign-off: every stage to GDS, the views, the sign-off command and the project's checks
+# Full sign-off: every stage to GDS, the views, the sign-off command and the project's checks,
+# for release 1.0 and then for the release 1.1 ECO on its routed layout
 signoff: gds views
 	$(MAKE) own-checks
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
+	$(MAKE) check-release-1.0
+	$(MAKE) eco-signoff

@@ -43,11 +43,20 @@ $(ECO_NETLIST): $(SUMS)/eco_synth.sum
 	RTL_DIR=$(CURDIR)/$(ECO_RTL_DIR) SYNTH_DIR=$(CURDIR)/$(ECO_SYNTH_DIR) $(SYNTH) $(SYNTH_SCRIPT) \
 		2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 
-# The patched testbench against the release 1.0 RTL: its new cases must fail there
-eco-bench-1.0: $(ECO_TB_DIR)/.patched
+# The patched testbench against the release 1.0 RTL. Each case in which the specification's two
+# releases differ must fail there, each on its own line.
+ECO_CASES_1.0_FAIL := long_write_control long_write_frame_symbols long_write_stage long_commit \
+	back_to_back_write_write back_to_back_write_commit back_to_back_other_id
+
+eco-bench-1.0: $(ECO_TB_DIR)/.patched $(ECO_RTL_DIR)/.patched
 	-signoff run signoff/$(DESIGN)_eco.toml --only design,bench -D rtl=-1.0 --out $(SIGNOFF_OUT)/eco-bench-1.0 \
 		| tee $(ECO_DIR)/bench-1.0.log
 	grep -q '^FAIL  bench' $(ECO_DIR)/bench-1.0.log
+	@for name in $(ECO_CASES_1.0_FAIL); do \
+		grep -q "ring case $$name: FAIL" $(SIGNOFF_OUT)/eco-bench-1.0/bench/run.test=ring.log \
+			|| { echo "eco-bench-1.0: case $$name did not fail on the 1.0 RTL"; exit 1; }; \
+		echo "eco-bench-1.0: case $$name fails on the 1.0 RTL"; \
+	done
 
 # Patch: the changed register inputs and the gates of their new cones
 ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -130,6 +139,7 @@ ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco.toml
 .PHONY: ci-eco
 ci-eco:
 	$(MAKE) check-release-1.0
+	$(MAKE) ring-model
 	$(MAKE) eco-rtl eco-tb
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-bench
 	$(MAKE) eco-gds eco-layout
