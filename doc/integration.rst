@@ -106,11 +106,12 @@ runs*, a record of the project's runs).
      - ``func``, ``shift``
      - ``handoff-sdc``
    * - ``rans_decoder_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - parasitics of the final layout
+     - parasitics of the final layout, as the sign-off extracts them
      - SS, TT, FF
      - ``handoff-spef``
    * - ``rans_decoder_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model, each written in a session with that corner alone
+     - timing model, each written from that corner's SPEF in a session with
+       that corner alone
      - SS, TT, FF, ``func``
      - ``handoff-views``
    * - ``rans_decoder.lef``
@@ -128,12 +129,66 @@ models are written from the functional constraints without their driving
 cells, because the model would otherwise count the clock port's driver into
 every arc and hold at the chip would read too well.
 
-ASAP7 has one set of extraction rules, so the three SPEF files are equal. They
-come from the router's extractor, which reads about 8% more wire capacitance
-than the sign-off's own extraction of the same layout. The SPEF files and the
-timing models are therefore slightly pessimistic against the signed-off
-figures (on the release layout, setup at SS reads +10.6 ps with the router's
-extraction and +19.9 ps at sign-off).
+The SPEF files are the sign-off's own extraction. ``make handoff`` runs
+``signoff run`` with ``--only parasitics`` on the sign-off configuration that
+``HANDOFF_CONFIG`` names (``signoff/rans_decoder.toml`` unless you give
+another), keeps that run under ``logs/signoff-rc`` and copies its file of each
+corner unchanged. The run takes about five minutes, because the check also
+times both modes. When you set ``HANDOFF_SOURCE`` to another layout, you must
+set ``HANDOFF_CONFIG`` to the configuration of that layout. The hand-off stops
+if the run extracted another DEF than the one handed off, if a SPEF names a
+net that the database does not have, or if a net with loads has no
+parasitics at some corner. ASAP7 has one set of extraction rules, so the three
+SPEF files are equal.
+
+Read by OpenROAD's timer with the kit's Liberty, one corner at a time, the
+SPEF files give the six signed-off slacks exactly. The timing models and the
+hand-off's own timing record are written by the router's timer, which differs
+a little from the sign-off's. ``make handoff`` with these rules, on the DEF
+that the release 1.0 sign-off run judged, recorded the worst slacks of the
+functional mode in ``logs/timing_func.txt``. The slow model's minimum period
+for ``clk`` gives the same setup figure at SS. Against that sign-off run, the
+figures are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - Setup, sign-off
+     - Setup, hand-off
+     - Difference
+     - Hold, sign-off
+     - Hold, hand-off
+     - Difference
+   * - SS
+     - +19.94 ps
+     - +17.57 ps
+     - -2.37 ps
+     - +16.06 ps
+     - +16.08 ps
+     - +0.02 ps
+   * - TT
+     - +111.55 ps
+     - +110.27 ps
+     - -1.29 ps
+     - +9.72 ps
+     - +9.73 ps
+     - +0.00 ps
+   * - FF
+     - +153.50 ps
+     - +151.59 ps
+     - -1.91 ps
+     - +4.27 ps
+     - +4.28 ps
+     - +0.01 ps
+
+The views therefore read setup up to 2.4 ps worse than the sign-off. At SS
+the router's timer gives one AO33x2 arc on a CDF SRAM's address path 4.9 ps
+more delay than the sign-off's timer. At FF it resolves the port budgets to a
+register clock pin 2.6 ps later than the sign-off's. The files of release 1.0
+came from the router's own extraction, which gave +10.6 ps of setup at SS on
+the same layout.
 
 
 Clocks and resets

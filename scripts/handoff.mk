@@ -2,9 +2,12 @@
 
 .PHONY: handoff handoff-layout handoff-netlist handoff-sdc handoff-spef handoff-views handoff-stall
 
-# Layout read and folder written. Give either on make's command line to work on another copy.
+# Layout read, its sign-off configuration and folder written. Give any of them on make's
+# command line to work on another copy. The configuration must name the same layout.
 HANDOFF_SOURCE ?= $(LAYOUT_DIR)
+HANDOFF_CONFIG ?= signoff/rans_decoder.toml
 HANDOFF_DIR ?= build/handoff
+HANDOFF_SIGNOFF_CORES ?= 4
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -14,6 +17,7 @@ ABSTRACT_SUPPLY_LAYER := M9
 handoff_db := $(HANDOFF_SOURCE)/6_final.odb
 handoff_out := $(HANDOFF_DIR)/$(DESIGN)
 handoff_log := $(HANDOFF_DIR)/logs
+handoff_rc := $(handoff_log)/signoff-rc
 handoff_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(corner).spef)
 handoff_spef_list := $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(abspath $(handoff_out)_$(corner).spef))
 handoff_session = STAGE_IN=$(abspath $(handoff_db)) SPEF_FILES="$(handoff_spef_list)"
@@ -59,15 +63,22 @@ $(handoff_out)_scan_chains.txt: $(handoff_out).v scripts/scan_chains.tcl tests/s
 		2>&1 | tee $(handoff_log)/scan_chains.log
 	$(call handoff_stamp,handoff-netlist,$@)
 
-# Parasitics, one file for each corner of the sign-off
-$(handoff_spefs) &: $(handoff_db) scripts/spef_corners.tcl flow/settings.tcl
+# Parasitics of each corner as the sign-off extracts them, then checked against the database.
+# The run also times both modes, which takes about five minutes.
+$(handoff_spefs) &: $(HANDOFF_CONFIG) $(HANDOFF_SOURCE)/6_final.def $(handoff_db) scripts/signoff_parasitics.tcl \
+		scripts/spef_corners.tcl scripts/spef_read.tcl flow/settings.tcl
 	@mkdir -p $(handoff_log)
-	$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/spef_corners.tcl 2>&1 | tee $(handoff_log)/spef.log
+	signoff run $(HANDOFF_CONFIG) --only parasitics -j $(HANDOFF_SIGNOFF_CORES) --out $(handoff_rc) \
+		2>&1 | tee $(handoff_log)/signoff_rc.log
+	tclsh scripts/signoff_parasitics.tcl $(handoff_rc) $(HANDOFF_SOURCE)/6_final.def $(handoff_out) \
+		"$(HANDOFF_CORNERS)" 2>&1 | tee $(handoff_log)/spef.log
+	$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/spef_corners.tcl 2>&1 | tee -a $(handoff_log)/spef.log
 	$(call handoff_stamp,handoff-spef,$(handoff_spefs))
 
 # Constraints of each mode with the port budgets resolved, then read back without the helper
 # and compared with the mode's own constraints on the same layout
-$(handoff_out)_%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl flow/settings.tcl $(handoff_spefs) $(handoff_db)
+$(handoff_out)_%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl scripts/spef_read.tcl flow/settings.tcl $(handoff_spefs) \
+		$(handoff_db)
 	@mkdir -p $(handoff_log)
 	HANDOFF_MODE=$* SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_OUT=$(abspath $@) \
 		$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_$*.log
@@ -75,9 +86,9 @@ $(handoff_out)_%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl flow/settings.tc
 		$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_check_$*.log
 	$(call handoff_stamp,handoff-sdc,$@)
 
-# Liberty of each corner in a session of its own, from that corner's parasitics. The slow
-# corner's session also writes the abstract.
-handoff_views_inputs := $(handoff_db) scripts/views.tcl $(LAYOUT_COMMON)
+# Liberty of each corner in a session of its own, from that corner's sign-off parasitics. The
+# slow corner's session also writes the abstract.
+handoff_views_inputs := $(handoff_db) scripts/views.tcl scripts/spef_read.tcl $(LAYOUT_COMMON)
 handoff_liberty = VIEW_CORNER=$(1) REPORT_CORNER=$(1) VIEWS_DIR=$(abspath $(HANDOFF_DIR)) \
 	VIEWS_WORK_DIR=$(abspath $(handoff_log)) SPEF=$(abspath $(handoff_out)_$(1).spef) \
 	STAGE_IN=$(abspath $(handoff_db)) $(PNR) $(PNR_FLAGS) scripts/views.tcl 2>&1 | tee $(handoff_log)/views_$(1).log
@@ -104,14 +115,14 @@ $(handoff_stall_file): $(handoff_db) scripts/stall_report.tcl $(LAYOUT_COMMON)
 # Manifest of every file with its view, corner or mode, target and commit
 $(HANDOFF_DIR)/MANIFEST.txt: $(handoff_layout_files) $(handoff_netlist_files) $(handoff_sdc_files) \
 		$(handoff_spefs) $(handoff_view_files) $(handoff_stall_file) scripts/handoff_manifest.tcl
-	tclsh scripts/handoff_manifest.tcl $@ $(HANDOFF_SOURCE) $(DESIGN) \
+	tclsh scripts/handoff_manifest.tcl $@ $(HANDOFF_SOURCE) $(HANDOFF_CONFIG) $(DESIGN) \
 		"$(DESIGN).odb|routed database (the router's format)|-" \
 		"$(DESIGN).def|routed layout, DEF|-" \
 		"$(DESIGN).gds|layout with the kit's cells, GDS|-" \
 		"$(DESIGN).v|scan-inserted routed netlist|-" \
 		"$(DESIGN)_scan_chains.txt|scan chains, shift order and polarity|shift" \
 		$(foreach mode,$(HANDOFF_MODES),"$(DESIGN)_$(mode).sdc|constraints, resolved SDC|$(mode)") \
-		$(foreach corner,$(HANDOFF_CORNERS),"$(DESIGN)_$(corner).spef|parasitics, SPEF|$(corner)") \
+		$(foreach corner,$(HANDOFF_CORNERS),"$(DESIGN)_$(corner).spef|parasitics of the sign-off, SPEF|$(corner)") \
 		$(foreach corner,$(HANDOFF_CORNERS),"$(DESIGN)_$(corner).lib|timing model, Liberty (func)|$(corner)") \
 		"$(DESIGN).lef|abstract, LEF|-" \
 		"stall_report_final.txt|stall report|ss, ff"

@@ -1,6 +1,6 @@
 # Hand-off manifest
 
-set argv [lassign $argv manifest source_dir design]
+set argv [lassign $argv manifest source_dir config design]
 set folder [file dirname $manifest]
 
 # One row a file: its view, corner or mode, and the target and commit that wrote it
@@ -28,6 +28,7 @@ set handle [open $manifest w]
 puts $handle "Hand-off of $design"
 puts $handle ""
 puts $handle "Layout: [file normalize $source_dir]"
+puts $handle "Parasitics: extraction of the sign-off run with $config"
 puts $handle "Written: [clock format [clock seconds] -format {%Y-%m-%d %H:%M:%S}]"
 puts $handle ""
 set format "%-30s %12s  %-40s %-12s %-16s %s"

@@ -1,6 +1,7 @@
 # Resolved constraints of one mode
 
 source $::env(FLOW_DIR)/settings.tcl
+source [file join [file dirname [info script]] spef_read.tcl]
 set mode $::env(HANDOFF_MODE)
 set spef_files $::env(SPEF_FILES)
 set record_file $::env(SLACK_RECORD)
@@ -48,7 +49,7 @@ proc timing_summary {} {
 
 proc read_parasitics {} {
     dict for {corner path} $::spef_files {
-        read_spef -corner $corner $path
+        read_checked_spef $corner $path
     }
 }
 

@@ -1,36 +1,21 @@
-# Parasitics of each sign-off corner
+# Parasitics of each sign-off corner, checked on the database
 
 source $::env(FLOW_DIR)/settings.tcl
+source [file join [file dirname [info script]] spef_read.tcl]
 set spef_files $::env(SPEF_FILES)
 
-# Read the slow Liberty ahead of the kit's RC script, so that its values are taken in the
-# library's units (kohm). Every cell needs its view, because the extraction read 16% more
-# capacitance with some cells missing.
-foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty $lib
-}
-read_db $::env(STAGE_IN)
-source $platform/setRC.tcl
-
-# Check the via resistance. The rules file has none, so the extraction takes it from the database.
-set tech [ord::get_db_tech]
-foreach layer [$tech getLayers] {
-    set name [$layer getName]
-    if {[$layer getType] eq "CUT" && [regexp {^V[1-7]$} $name]} {
-        set ohms [$layer getResistance]
-        puts [format "spef: %s %.2f ohm a cut" $name $ohms]
-        if {$ohms < 1.0} {
-            puts "spef: FAIL, $name has no via resistance"
-            exit 1
-        }
+# Load every corner, as the constraints' read-back does
+set corners [dict keys $spef_files]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat [corner_libs [string toupper $corner]] $macro_libs] {
+        read_liberty -corner $corner $lib
     }
 }
+read_db $::env(STAGE_IN)
 
-# Extract once and write a file for each corner. ASAP7 has one set of rules, so the slow,
-# typical and fast corners all take model 0 of it, as the sign-off does.
-define_process_corner -ext_model_index 0 [lindex [dict keys $spef_files] 0]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Check the names and read each file
 dict for {corner path} $spef_files {
-    puts "spef: writing $corner to $path"
-    write_spef $path
+    read_checked_spef $corner $path
 }
+puts "spef: PASS, [join $corners {, }] read with every loaded net annotated"

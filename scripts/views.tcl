@@ -25,7 +25,8 @@ set ::env(LAYOUT_SDC) $views_sdc
 
 # Load one corner with the final parasitics
 source $::env(FLOW_DIR)/open.tcl
-read_spef -corner $corner $::env(SPEF)
+source [file join [file dirname [info script]] spef_read.tcl]
+read_checked_spef $corner $::env(SPEF)
 read_sdc $views_sdc
 
 # Write the corner's Liberty, and the abstract once
