@@ -120,6 +120,7 @@ targets:
 | `make reset-xcheck`, `scan-shift`, `equivalence` | four-state reset simulation, shift through every chain with the CDF write check, equivalence |
 | `make mutant-proofs`, `mutant-proofs-sanity` | proofs of the two surviving mutants on the real lane, and their counterexample runs (outside CI) |
 | `make decap-leakage` | leakage of the decaps from the kit's transistor models |
+| `make decap-capacitance` | capacitance of the decaps from the same models, beside the switching power of the sign-off run named by `POWER_REPORT` |
 | `make drc-draws` | further DRC draws with other seeds, and the windows that none checked (use `make -j 3`) |
 | `make image` | the layout picture and the decap map |
 | `python3 model/cycle_model.py` | the cycle model of the window (outside CI) |
