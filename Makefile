@@ -190,13 +190,16 @@ decap-leakage: $(LAYOUT_DIR)/6_final.odb
 	python3 scripts/decap_leakage.py --threads 2 --run-dir build/decap_leakage \
 		--def $(LAYOUT_DIR)/6_final.def --report $(REPORT_DIR)/decap_leakage.txt
 
-# Capacitance of the decaps beside the switching power of a sign-off run of the same DEF. It reads
-# the DEF as it stands and has no prerequisite, so it never rebuilds the layout.
-POWER_REPORT ?= $(SIGNOFF_OUT)/full/report.json
+# Capacitance of the decaps beside the switching power of a sign-off run of the same DEF, by
+# default release 1.1's. It reads the DEF as it stands and has no prerequisite, so it never
+# rebuilds the layout.
+POWER_REPORT ?= $(SIGNOFF_OUT)/eco/report.json
+DECAP_DEF ?= build/eco/layout/6_final.def
 .PHONY: decap-capacitance
 decap-capacitance:
+	@mkdir -p $(REPORT_DIR)
 	python3 scripts/decap_capacitance.py --threads 2 --run-dir build/decap_capacitance \
-		--def $(LAYOUT_DIR)/6_final.def --power $(POWER_REPORT) --report $(REPORT_DIR)/decap_capacitance.txt
+		--def $(DECAP_DEF) --power $(POWER_REPORT) --report $(REPORT_DIR)/decap_capacitance.txt
 
 # Insertion delay and skew at the slow and fast corners, clock-pin slew at the typical one,
 # in both modes

@@ -2,10 +2,12 @@
 
 .PHONY: handoff handoff-layout handoff-netlist handoff-sdc handoff-spef handoff-views handoff-stall
 
-# Layout read, its sign-off configuration and folder written. Give any of them on make's
-# command line to work on another copy. The configuration must name the same layout.
-HANDOFF_SOURCE ?= $(LAYOUT_DIR)
-HANDOFF_CONFIG ?= signoff/rans_decoder.toml
+# Layout read, its sign-off configuration and folder written: release 1.1, the ECO layout.
+# Give any of them on make's command line to work on another copy, for release 1.0
+# HANDOFF_SOURCE=build/layout HANDOFF_CONFIG=signoff/rans_decoder.toml. The configuration must
+# name the same layout.
+HANDOFF_SOURCE ?= build/eco/layout
+HANDOFF_CONFIG ?= signoff/rans_decoder_eco.toml
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SIGNOFF_CORES ?= 4
 
@@ -104,10 +106,11 @@ $(handoff_out)_%.lib: $(handoff_out)_%.spef $(handoff_views_inputs)
 	$(call handoff_liberty,$*)
 	$(call handoff_stamp,handoff-views,$@)
 
-# Stall report of the final layout, as make stall-report REPORT_STAGE=final writes it
-$(handoff_stall_file): $(handoff_db) scripts/stall_report.tcl $(LAYOUT_COMMON)
+# Stall report of the final layout, as make stall-report REPORT_STAGE=final writes it, on the
+# sign-off's parasitics
+$(handoff_stall_file): $(handoff_db) $(handoff_spefs) scripts/stall_report.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(handoff_log)
-	STAGE_IN=$(abspath $(handoff_db)) SPEF=$(abspath $(HANDOFF_SOURCE)/6_final.spef) REPORT_STAGE=final \
+	STAGE_IN=$(abspath $(handoff_db)) SPEF=$(abspath $(handoff_out)_ss.spef) REPORT_STAGE=final \
 		REPORT_DIR=$(abspath $(HANDOFF_DIR)) $(PNR) $(PNR_FLAGS) scripts/stall_report.tcl \
 		2>&1 | tee $(handoff_log)/stall.log
 	$(call handoff_stamp,handoff-stall,$@)
