@@ -158,3 +158,29 @@ eco-own-checks: eco-gds eco-layout
 eco-signoff: eco-rtl eco-tb eco-gds eco-layout
 	$(MAKE) eco-own-checks
 	$(ECO_SIGNOFF) --out $(SIGNOFF_OUT)/eco
+
+# Further DRC draws on the ECO layout. The seeds are those whose windows, with the whole run's
+# own draw, reach every window that holds an ECO cell or a wire routed again; the report fails
+# while one of those is unchecked. Run with make -j to draw side by side.
+ECO_DRC_SEEDS ?= 9 12 13
+ECO_DRC_DRAWS := $(addprefix $(SIGNOFF_OUT)/eco-drc/seed,$(ECO_DRC_SEEDS))
+
+.PHONY: eco-drc-draws
+eco-drc-draws: $(addsuffix /report.json,$(ECO_DRC_DRAWS)) $(ECO_REPORT_DIR)/eco_compare.txt
+	python3 scripts/drc_windows.py $(wildcard $(SIGNOFF_OUT)/eco) $(ECO_DRC_DRAWS) --width 281.34 --height 140.67 \
+		--def $(ECO_FINAL).def $(addprefix --macro-lef ,$(MACRO_LEFS)) \
+		--eco-changes $(ECO_REPORT_DIR)/eco_compare.txt --report $(SIGNOFF_OUT)/eco-drc/windows.txt
+
+$(SIGNOFF_OUT)/eco-drc/seed%/report.json: $(ECO_FINAL).gds
+	@mkdir -p $(dir $(@D))
+	$(ECO_SIGNOFF) --only drc --seed $* -j $(DRC_CORES) --out $(@D) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	grep -q '^PASS  drc' $(@D).log
+
+# Picture of the ECO's area: the added gates and the nets routed again, over the hub column
+# between the stream buffers down to the ring pins
+.PHONY: eco-image
+eco-image: $(ECO_REPORT_DIR)/eco_compare.txt
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(ECO_FINAL).def ECO_PNG=$(CURDIR)/doc/eco.png \
+		ECO_CELLS="$$(awk '/^# added:/{f=1;next} /^#/{f=0} f{print $$1}' $<)" \
+		ECO_NETS="$$(awk '/^# nets (added|rerouted):/{f=1;next} /^#/{f=0} f{print $$1}' $<)" \
+		ECO_AREA="115 0 165 75" openroad -gui -no_init -no_splash scripts/eco_image.tcl < /dev/null
