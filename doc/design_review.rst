@@ -223,3 +223,53 @@ each fix.
        that each draw checked and that none did. No draw found a marker.
      - ``make drc-draws`` (280 of 435 windows checked, 155 not, 60 of them
        wholly inside an SRAM)
+
+
+Review of release 1.0
+=====================
+
+The cases RR1 to RR3 come from a review of release 1.0 and its hand-off, and
+are answered in release 1.1. The ring's functional change of that release
+(*rANS latent decoder: ports and registers*, Ring, *Packet length*) is made
+as an ECO on the routed layout of release 1.0. *Release 1.1 functional ECO*,
+a record of the project's runs, gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR1
+     - The hand-off SPEF and Liberty came from the router's extractor, which
+       reads about 8% more wire capacitance than the sign-off. The views
+       showed +10.6 ps of setup at SS where the sign-off showed +19.9 ps.
+     - medium
+     - ``make handoff`` copies the sign-off's own extraction of each corner,
+       after checking that it read the handed-off DEF and that every SPEF
+       net is in the database, and writes each corner's Liberty from it.
+       The integration notes give the remaining difference per corner,
+       which comes from the router's timer (setup up to 2.4 ps lower, hold
+       within 0.02 ps).
+     - ``make handoff`` (its DEF, net name and annotation checks), the
+       integration notes' table of slacks per corner
+   * - RR2
+     - 95 DRC windows outside the SRAMs were never checked.
+     - medium
+     - Further draws on the ECO layout, until every window that holds an
+       ECO cell or a wire routed again is checked, and a list of the
+       windows that no draw checked, by location.
+     - ``make drc-draws`` on the ECO layout, which fails while a window
+       with an ECO cell or wire is unchecked
+   * - RR3
+     - The decap record gave count and area, not capacitance.
+     - low
+     - ``make decap-capacitance`` measures each decap master between the
+       supplies from the kit's transistor models, by AC at two frequencies
+       and by a supply ramp, and gives the total beside the switching power
+       of the sign-off run.
+     - ``make decap-capacitance`` (fails on a wrong unit, corner or DEF),
+       its report
