@@ -17,3 +17,21 @@ rans_decoder,setup_slack_ns,0.019938
 rans_decoder,synth_cells,42123
 rans_decoder,timed_endpoints,56528
 rans_decoder,wire_length_um,502047
+rans_decoder_eco,bench_cycles,64178
+rans_decoder_eco,bench_latents_per_cycle,8
+rans_decoder_eco,bench_workload_end_ns,43900
+rans_decoder_eco,bench_workload_start_ns,39487.4
+rans_decoder_eco,cell_area_um2,8876.93
+rans_decoder_eco,core_area_um2,37771.7
+rans_decoder_eco,die_area_um2,39576.1
+rans_decoder_eco,excepted_endpoints,4228
+rans_decoder_eco,exceptions,20
+rans_decoder_eco,hold_slack_ns,0.004267
+rans_decoder_eco,max_delays_ns,0.68965
+rans_decoder_eco,multicycles,1
+rans_decoder_eco,period_ns,0.68965
+rans_decoder_eco,power_mw,79.3469
+rans_decoder_eco,setup_slack_ns,0.019938
+rans_decoder_eco,synth_cells,42119
+rans_decoder_eco,timed_endpoints,56528
+rans_decoder_eco,wire_length_um,502107
