@@ -162,7 +162,7 @@ eco-signoff: eco-rtl eco-tb eco-gds eco-layout
 # Further DRC draws on the ECO layout. The seeds are those whose windows, with the whole run's
 # own draw, reach every window that holds an ECO cell or a wire routed again; the report fails
 # while one of those is unchecked. Run with make -j to draw side by side.
-ECO_DRC_SEEDS ?= 9 12 13
+ECO_DRC_SEEDS ?= 9 12 13 24
 ECO_DRC_DRAWS := $(addprefix $(SIGNOFF_OUT)/eco-drc/seed,$(ECO_DRC_SEEDS))
 
 .PHONY: eco-drc-draws

@@ -179,7 +179,8 @@ def signoff_power(path, corner, def_path):
     match = re.search(r"runs clk at ([0-9.]+) ns", items.get("period/clk", ""))
     if not match:
         raise SystemExit(f"decap_capacitance: {path} gives no clk period of the power run")
-    recorded = report.get("inputs", {}).get("build/layout/6_final.def")
+    # The run's DEF is the input of the same path as the DEF given
+    recorded = report.get("inputs", {}).get(str(def_path))
     digest = hashlib.sha256(def_path.read_bytes()).hexdigest()
     if recorded != digest:
         problems.append(f"{def_path} (sha256 {digest[:12]}) is not the DEF of {path} ({str(recorded)[:12]})")
