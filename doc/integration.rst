@@ -3,13 +3,30 @@ rANS latent decoder: integration notes
 =========================================
 
 The ``rans_decoder`` block is a hard macro of one flat level on ASAP7, with
-49,215 placed cells (fill, taps and decaps left out) and ten SRAMs. The chip
+49,217 placed cells in release 1.1 (fill, taps and decaps left out) and ten
+SRAMs. The chip
 places four of them, one for each codec pipeline, on one configuration ring.
 These notes tell you what you receive and what the chip must provide around
 each copy. The ports and registers are specified in *rANS latent decoder:
 ports and registers*, and the floorplan, clock and budgets in *rANS latent
 decoder: block plan*. Every measured figure below comes from the sign-off run
 that the README's results table names, on the layout of that commit.
+
+
+Release 1.1
+===========
+
+Release 1.1 changes the ring node so that a write or commit answered 0x01 is
+always performed (*rANS latent decoder: ports and registers*, Ring, *Packet
+length*). It is an ECO on release 1.0's routed layout, so for integration:
+
+* The outline, pins, pin layers, supply pins and LEF abstract are unchanged,
+  and so are the clock tree and the insertion delays below.
+* The timing views are renewed: the SPEF of each corner is the sign-off's own
+  extraction of the ECO layout, and each Liberty is written from it. Replace
+  release 1.0's netlist, DEF, GDS, SPEF and Liberty with release 1.1's.
+* The ring master may rely on an answer of 0x01. A packet sent with no idle
+  cycle after another now comes back unanswered and is sent again.
 
 
 Outline and pins
@@ -71,9 +88,11 @@ You build every view from a clean checkout with ``make handoff``, which runs
 the flow first where its results are missing. The files are written under
 ``build/handoff`` and are not kept in the repository. ``MANIFEST.txt`` in the
 same folder lists each file with its size, make target and the commit it was
-made from. The files of release 1.0 were made by ``make handoff`` in a fresh
-clone of the release commit 42338cd, after ``make signoff`` there (*Sign-off
-runs*, a record of the project's runs).
+made from. ``make handoff`` builds release 1.1's set from the ECO layout and
+its sign-off configuration. Give ``HANDOFF_SOURCE=build/layout
+HANDOFF_CONFIG=signoff/rans_decoder.toml`` for release 1.0's. The files of
+release 1.1 were made by ``make handoff`` on the layout of the release commit
+9f69d4d (*Release 1.1 functional ECO*, a record of the project's runs).
 
 .. list-table::
    :header-rows: 1
@@ -141,14 +160,16 @@ net that the database does not have, or if a net with loads has no
 parasitics at some corner. ASAP7 has one set of extraction rules, so the three
 SPEF files are equal.
 
-Read by OpenROAD's timer with the kit's Liberty, one corner at a time, the
-SPEF files give the six signed-off slacks exactly. The timing models and the
-hand-off's own timing record are written by the router's timer, which differs
-a little from the sign-off's. ``make handoff`` with these rules, on the DEF
-that the release 1.0 sign-off run judged, recorded the worst slacks of the
-functional mode in ``logs/timing_func.txt``. The slow model's minimum period
-for ``clk`` gives the same setup figure at SS. Against that sign-off run, the
-figures are:
+Read by OpenROAD's timer with the kit's Liberty, one corner at a time, release
+1.0's SPEF files gave the six signed-off slacks exactly (this was not repeated
+on release 1.1). The timing models and the hand-off's own timing record are
+written by the router's timer, which differs a little from the sign-off's.
+``make handoff`` with these rules recorded the worst slacks of the functional
+mode in ``logs/timing_func.txt``, on the DEF that the release 1.0 sign-off run
+judged and again on the ECO layout of release 1.1, with the same figures to
+0.01 ps. The slow model's minimum period for ``clk`` gives the same setup
+figure at SS. Against the release sign-off runs, whose figures are equal in
+both releases, they are:
 
 .. list-table::
    :header-rows: 1

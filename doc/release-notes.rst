@@ -2,6 +2,43 @@
 rANS latent decoder: release notes
 =========================================
 
+Release 1.1
+===========
+
+Release 1.1 is the layout of commit 9f69d4d. It is release 1.0 with one
+functional change of the configuration ring, made as an ECO on release 1.0's
+routed database: a write or commit that the ring answers 0x01 is always
+performed, also when more bytes follow its answer byte, and a packet sent with
+no idle cycle after another comes back unanswered (*rANS latent decoder: ports
+and registers*, Ring, *Packet length*). In release 1.0 such a write or commit
+was answered 0x01 and dropped. The whole sign-off run of the ECO layout,
+``signoff run signoff/rans_decoder_eco.toml --release``, ended in SIGNOFF PASS
+with ``signoff/pending`` empty.
+
+What changes against release 1.0:
+
+* ``ring_node`` raises its request in the cycle after every accepted answer
+  byte (``eco/rtl.patch``). The bench adds the 24 cases of the packet length
+  table (``eco/tb.patch``), and the seven in which the releases differ fail on
+  the release 1.0 RTL.
+* The layout adds 4 gates and removes 2 in the ring node, and routes 16 nets
+  again. No other cell is added, removed, resized or moved, and ports, pins,
+  outline and the clock tree are unchanged, which the sign-off's frozen check
+  holds against release 1.0's routed DEF.
+* Every figure of the table below is as in release 1.0, but the cell counts
+  and the worst shift setup, 0.9 ps lower.
+* The hand-off SPEF is the sign-off's own extraction, and the timing models
+  are written from it (review finding RR1). The timing views are renewed; the
+  LEF, pins and outline are unchanged.
+* The decaps' capacitance is given (review finding RR3), and DRC draws on the
+  ECO layout reach every window that the ECO touched (RR2).
+
+Build release 1.1 with ``make eco-gds eco-layout``, which first builds release
+1.0 if it is not built, and sign both off with ``make signoff``. Release 1.0
+still rebuilds from the same commit with ``make gds views``, to the DEF of its
+release run (``make check-release-1.0``).
+
+
 Release 1.0
 ===========
 
@@ -32,8 +69,10 @@ The release holds:
 Targets and measured figures
 ============================
 
-Every figure comes from the sign-off run recorded in ``runs/signoff.csv`` or,
-where marked, from the project's own checks on the same layout.
+Every figure comes from the release sign-off run of release 1.1, recorded in
+``runs/signoff.csv`` beside release 1.0's, or, where marked, from the
+project's own checks on the release 1.0 layout, where the ECO changed no
+cell that they report. Where the two releases differ, both are given.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +92,7 @@ where marked, from the project's own checks on the same layout.
      - +4.3 ps
    * - Scan shift setup and hold
      - 0 or more
-     - +402.8 ps and +4.3 ps
+     - +401.9 ps and +4.3 ps (1.0: +402.8 ps)
    * - Clock insertion delay, SS
      - 380 ps at most
      - 250.0 to 279.4 ps (own clock report)
@@ -83,7 +122,10 @@ where marked, from the project's own checks on the same layout.
      - 79.3 mW, of which the SRAMs 68.3 mW and leakage 1.4 mW
    * - Size
      - 85,000 cells planned
-     - 42,123 synthesized, 49,215 placed
+     - 1.1: 42,119 synthesized, 49,217 placed; 1.0: 42,123 and 49,215
+   * - ECO, cells added and nets rerouted
+     - 4 and 16 at most (goals of the patch)
+     - 4 added (2 removed), 16 nets
 
 
 Open and estimated items
@@ -93,23 +135,30 @@ Open and estimated items
   slack through an SRAM, their power and the 1.42% on VDD, 1.01% on VSS drop are estimates. The kit has
   no layout for them: the GDS holds empty cells, and DRC and LVS take them as
   black boxes.
-* DRC runs on sampled windows. Twelve draws checked 280 of the die's 435
-  windows with no marker; 155 were not checked, 60 of them wholly inside an
-  SRAM (*Layout review of the signed-off block*, a record of the project's
-  runs).
+* DRC runs on sampled windows. On release 1.0, twelve draws checked 280 of
+  the die's 435 windows with no marker; 155 were not checked, 60 of them
+  wholly inside an SRAM (*Layout review of the signed-off block*, a record of
+  the project's runs). On release 1.1, five draws checked every window that
+  holds an ECO cell or a wire routed again, with no marker (*Release 1.1
+  functional ECO*).
 * The decaps' leakage is not in the sign-off's power figure, because the kit's
   Liberty has no decaps. The project's estimate from the transistor models is
   0.15 uW at TT.
-* The hand-off SPEF comes from the router's extractor, which reads about 8%
-  more wire capacitance than the sign-off's, so the hand-off timing models are
-  slightly pessimistic.
+* The hand-off SPEF of release 1.1 is the sign-off's extraction. Its timing
+  models are written by the router's timer, which reads setup up to 2.4 ps
+  below the sign-off. Release 1.0's SPEF came from the router's extractor.
+* The decaps' capacitance, 36.6 pF at TT, comes from the kit's transistor
+  models, which read an inverter's input 1.9 times below the kit's Liberty, so
+  it is likely low by up to that factor.
 * The clock trunk uses double spacing, not double width, which ASAP7's M6 and
   M7 do not allow.
 * The block has fewer cells than the specification's estimate of about 80,000
   placed cells. ``LANES`` is at its maximum of 8, and no logic was added to
   reach a size.
-* The ring node answers a too-long packet as accepted before it knows the
-  length, so the master must never send one.
+* Release 1.0's ring node answers a too-long packet as accepted before it
+  knows the length and then drops it; release 1.1 performs it. In both, a
+  write or commit answered 0x01 can be lost to a ring or core reset that
+  begins within its handshake.
 * Two mutants survive the sign-off's own draw, because its proofs on the whole
   design end undecided. The project's proofs on the real lane show that
   neither changes an output (``make mutant-proofs``).

@@ -26,9 +26,13 @@ clean checkout, make signoff           GDS, sign-off    +19.0        0         +
 write-enable gate and decaps           GDS, sign-off    +19.9        0         +4.3        0           0            8,877       *Layout review*
 same netlist and tree, no decaps       final            +12.5        0         +4.3        0           0                        *Layout review*
 release run, commit 42338cd            GDS, sign-off    +19.9        0         +4.3        0           0            8,877       *Sign-off runs*
+1.1 ECO layout, record run             GDS, sign-off    +19.9        0         +4.3        0           0            8,877       *Release 1.1 ECO*
+1.1 release run, commit 9f69d4d        GDS, sign-off    +19.9        0         +4.3        0           0            8,877       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with
 buffers and taps where given). The sign-off rows give the sign-off command's figures, whose cell
 area leaves out fill, taps and decap. *Layout review* stands for *Layout review of the signed-off
-block*.
+block*, and *Release 1.1 ECO* for *Release 1.1 functional ECO*. The ECO's layout stage itself
+reached 0 router markers and 0 antenna violations, and changed no slack of the flow's own timer
+(setup +10.6 ps, hold +4.2 ps before and after, on the router's extraction).

@@ -126,3 +126,51 @@ equal to the one of the release run, and the sign-off ended::
 Every figure equals the recorded one. ``make handoff`` in the same clone then wrote the fifteen
 hand-off files in 64 seconds (584 MB under ``build/handoff``). The GDS files of the two runs differ
 only in the stream's time stamp.
+
+Release 1.1, the ECO layout
+---------------------------
+
+Release 1.1 is a functional ECO on release 1.0's routed database (*Release 1.1 functional ECO*),
+signed off with its own configuration, ``signoff/rans_decoder_eco.toml``, which includes the same
+locked limits and adds the frozen check and the ECO's goals. A whole run with ``--record`` on the
+ECO layout of commit 3a46692 wrote its figures to ``runs/signoff.csv`` beside release 1.0's, which
+commit 9f69d4d holds, and ended in SIGNOFF PASS (29 passed). A run with ``--release`` on the same
+layout at commit 9f69d4d applied the release bars and compared every figure with that record, in
+15 minutes on eight cores::
+
+    PASS  bench        16 of 16 items passed, 145 s
+    PASS  frozen       7 of 7 items passed, 273 s
+    PASS  gatesim      24 of 24 items passed, 740 s
+    PASS  mutants      2 of 2 items passed, 819 s
+            note: survivor 20 (all): .../build/eco/rtl/lane.sv:339: g_lane[6].u_lane.p3_decode stuck at 1 ...
+            note: survivor 108 (control): .../build/eco/rtl/lane.sv:182: u_config_regs.table_write stuck at 1 ...
+    PASS  drc          3 of 3 items passed, 838 s
+    PASS  ir           2 of 2 items passed, 912 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... synth_cells=42119 ... cells_added=4 cells_removed=2 cells_resized=0 cells_moved=0 nets_rerouted=16 ... power_mw=79.347 ... setup_slack_ns=0.019938 hold_slack_ns=0.004267 ...
+    SIGNOFF PASS rans_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+==========================  ===============  ===============
+Figure                      release 1.0      release 1.1
+==========================  ===============  ===============
+setup slack, func, SS (ps)  +19.9            +19.9
+hold slack, func, FF (ps)   +4.3             +4.3
+hold slack, func, SS (ps)   +16.1            +16.1
+shift setup, SS (ps)        +402.8           +401.9
+clock skew (ps)             27.2             27.2
+clock-pin slew, TT (ps)     38.9             38.9
+IR drop, VDD and VSS (%)    1.42, 1.01       1.42, 1.01
+power (mW)                  79.3             79.3
+synthesized cells           42,123           42,119
+placed cells                49,215           49,217
+wire length (um)            502,047          502,107
+lines, branches (%)         99.70, 99.60     99.70, 99.60
+mutants, control (%)        96.7, 95.0       96.7, 95.0
+==========================  ===============  ===============
+
+The release 1.0 figures are those of its release run on commit 42338cd. The ECO's gates are in
+the ring domain, whose period is 20 ns. The functional slacks did not move. The worst setup slack
+of the shift mode fell by 0.9 ps; its worst reported path in both releases runs from the ring's
+``cfg_address[1]`` to the core's ``request_address[1]``, and the ECO changed the loads of ring
+node nets around it. The cause was not traced further.
