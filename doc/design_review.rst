@@ -262,7 +262,7 @@ a record of the project's runs, gives the figures.
      - Further draws on the ECO layout, until every window that holds an
        ECO cell or a wire routed again is checked, and a list of the
        windows that no draw checked, by location.
-     - ``make drc-draws`` on the ECO layout, which fails while a window
+     - ``make eco-drc-draws``, which fails while a window
        with an ECO cell or wire is unchecked
    * - RR3
      - The decap record gave count and area, not capacitance.

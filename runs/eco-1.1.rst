@@ -248,7 +248,9 @@ Hand-off (RR1)
 
 ``make handoff`` on the ECO layout ran the sign-off's parasitics check on the ECO's
 configuration (``PASS  parasitics  3 of 3 items passed, 315 s``), found all 53,408 SPEF nets in
-the database and every loaded net annotated at each corner, and wrote the 15 files. Its timing
+the database and every loaded net annotated at each corner, and wrote the 15 files. A second run
+in a fresh clone of the release commit, after ``make signoff`` there, gave the same timing record
+(*Sign-off runs*). Its timing
 record gives the same worst slacks as on release 1.0, to 0.01 ps (*rANS latent decoder:
 integration notes*): setup +17.57, +110.27 and +151.59 ps and hold +16.08, +9.73 and +4.28 ps at
 SS, TT and FF, against the sign-off's +19.94, +111.55, +153.50 and +16.06, +9.72, +4.27 ps.

@@ -174,3 +174,21 @@ the ring domain, whose period is 20 ns. The functional slacks did not move. The 
 of the shift mode fell by 0.9 ps; its worst reported path in both releases runs from the ring's
 ``cfg_address[1]`` to the core's ``request_address[1]``, and the ECO changed the loads of ring
 node nets around it. The cause was not traced further.
+
+``make signoff THREADS=6`` in a fresh clone of commit 9f69d4d, beside the project's other
+checkouts and with an empty build folder, then rebuilt release 1.0 from synthesis to GDS and the
+views, ran its own checks and its whole sign-off, checked its DEF against the release record
+(``build/layout/6_final.def: OK``), built the ECO on that database, ran the ECO's own checks
+(layout gate, seven four-state reset runs on the patched RTL, the scan shift of the ECO netlist,
+both equivalence proofs, all passed) and the ECO's whole sign-off, in 26 minutes 47 seconds::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ...
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of both runs equals the recorded one, and both routed DEFs came out byte for byte
+equal to those of the release runs. ``make handoff`` in the same clone then wrote release 1.1's
+fifteen hand-off files in 5 minutes 5 seconds (1.3 GB under ``build/handoff``, 632 MB of it the
+sign-off's parasitics run), each stamped with commit 9f69d4d and no local change.
