@@ -138,8 +138,10 @@ Open and estimated items
 * DRC runs on sampled windows. On release 1.0, twelve draws checked 280 of
   the die's 435 windows with no marker; 155 were not checked, 60 of them
   wholly inside an SRAM (*Layout review of the signed-off block*, a record of
-  the project's runs). On release 1.1, five draws checked every window that
-  holds an ECO cell or a wire routed again, with no marker (*Release 1.1
+  the project's runs). On release 1.1, seven draws checked every window that
+  holds an ECO cell or a wire routed again, with no marker; over both
+  releases 309 windows were checked and 126 were not, 53 of them wholly
+  inside an SRAM (*Release 1.1
   functional ECO*).
 * The decaps' leakage is not in the sign-off's power figure, because the kit's
   Liberty has no decaps. The project's estimate from the transistor models is

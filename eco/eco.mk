@@ -159,10 +159,10 @@ eco-signoff: eco-rtl eco-tb eco-gds eco-layout
 	$(MAKE) eco-own-checks
 	$(ECO_SIGNOFF) --out $(SIGNOFF_OUT)/eco
 
-# Further DRC draws on the ECO layout. The seeds are those whose windows, with the whole run's
-# own draw, reach every window that holds an ECO cell or a wire routed again; the report fails
-# while one of those is unchecked. Run with make -j to draw side by side.
-ECO_DRC_SEEDS ?= 9 12 13 24
+# Further DRC draws on the ECO layout. Seeds 9, 12, 13 and 24, with the whole run's own draw,
+# reach every window that holds an ECO cell or a wire routed again, and 14 and 15 reach more of
+# the die; the report fails while an ECO window is unchecked. Run with make -j to draw side by side.
+ECO_DRC_SEEDS ?= 9 12 13 14 15 24
 ECO_DRC_DRAWS := $(addprefix $(SIGNOFF_OUT)/eco-drc/seed,$(ECO_DRC_SEEDS))
 
 .PHONY: eco-drc-draws

@@ -150,15 +150,18 @@ same on both layouts (seed 9 drew the same windows on release 1.0 and on the ECO
 release 1.0 draws showed which seeds reach which windows, except the window c13r0 (x 126.1 to
 135.8, y 0 to 9.4 um), which no draw had reached. Seeds 14 to 23 and 31 to 36 were started on the
 ECO layout only to see their windows, and stopped before the deck ran, since none reached it.
-Seed 24 did. The draws of seeds 9, 12, 13 and 24 then ran whole on the ECO layout (``make
-eco-drc-draws``, each with ``--out`` of its own), and every one passed with no marker::
+Seed 24 did. The draws of seeds 9, 12, 13 and 24, and then 14 and 15 for more of the die, ran
+whole on the ECO layout (``make eco-drc-draws``, each with ``--out`` of its own), and every one
+passed with no marker::
 
     PASS  drc          3 of 3 items passed, 973 s       (seed 9)
     PASS  drc          3 of 3 items passed, 1010 s      (seed 12)
     PASS  drc          3 of 3 items passed, 956 s       (seed 13)
     PASS  drc          3 of 3 items passed, 1361 s      (seed 24)
+    PASS  drc          3 of 3 items passed, 1350 s      (seed 14)
+    PASS  drc          3 of 3 items passed, 1332 s      (seed 15)
 
-From the window report of the record run's draw and these four::
+From the window report of the record run's draw and seeds 9, 12, 13 and 24::
 
     windows that hold an ECO cell or wire: 14
     c13r0: 2 ECO items, checked by seed24
@@ -168,9 +171,10 @@ From the window report of the record run's draw and these four::
     ECO windows no run checked: 0
 
 Outside those 14 windows the ECO layout holds the same cells and wires as release 1.0's, so the
-draws of both layouts add up there. Over release 1.0's twelve draws and the ECO's five, 304 of
-the 435 windows were checked and 131 were not, 56 of them wholly inside an SRAM. The other 75,
-which no draw checked, are (row r spans y = 9.38 r to 9.38 (r + 1) um):
+draws of both layouts add up there. Over release 1.0's twelve draws and the ECO's seven (seed 9
+draws the same windows on both), 309 of the 435 windows were checked and 126 were not, 53 of them
+wholly inside an SRAM. The other 73, which no draw checked, are (row r spans y = 9.38 r to
+9.38 (r + 1) um):
 
 ======  ==================  ==========================================
 Column  x (um)              Rows never checked
@@ -186,7 +190,7 @@ c9      87.3 to 97.0        1
 c11     106.7 to 116.4      7
 c12     116.4 to 126.1      0, 3, 11, 13
 c13     126.1 to 135.8      11
-c14     135.8 to 145.5      0, 10, 14
+c14     135.8 to 145.5      0, 14
 c15     145.5 to 155.2      1, 6, 10, 14
 c16     155.2 to 164.9      0, 3, 11, 14
 c17     164.9 to 174.6      7
@@ -197,7 +201,7 @@ c23     223.1 to 232.8      1, 2
 c25     242.5 to 252.2      1, 3, 13
 c26     252.2 to 261.9      0, 5
 c27     261.9 to 271.6      6, 7, 14
-c28     271.6 to 281.3      0, 1, 2, 3, 4, 6, 7, 8, 10, 12, 13, 14
+c28     271.6 to 281.3      0, 1, 2, 4, 6, 7, 8, 10, 12, 13, 14
 ======  ==================  ==========================================
 
 The draw appears to favour windows with much layout in them: the die's edge rows and columns, and the

@@ -102,9 +102,10 @@ and its runs in *Layout review of the signed-off block* and *Release 1.1 functio
 items and known weaknesses:
 
 - DRC runs on sampled windows. On the ECO layout, the whole run's draw and the draws of seeds 9,
-  12, 13 and 24 checked every one of the 14 windows that hold an ECO cell or a wire routed
-  again, with no marker (`make eco-drc-draws`). Over both releases' draws, windows of the die
-  stay unchecked; *Release 1.1 functional ECO* lists them by place.
+  12, 13, 14, 15 and 24 checked every one of the 14 windows that hold an ECO cell or a wire routed
+  again, with no marker (`make eco-drc-draws`). Over both releases' draws, 309 of the die's 435
+  windows were checked; 126 were not, 53 of them wholly inside an SRAM, and *Release 1.1
+  functional ECO* lists the other 73 by place.
 - The SRAMs have no layout of their own in the kit. The GDS holds them as empty cells, and DRC
   and LVS take them as black boxes at their LEF pins. Their timing views are typical only.
 - The sign-off's own proofs of the two surviving mutants (the Booth sign term of lane 6, the
