@@ -145,9 +145,9 @@ unless `signoff/pending` lists it) and the equivalence proof of the routed netli
 checks that release 1.0's DEF equals the released one, runs the ring model's cases, and does the
 same for release 1.1: the function checks on the patched RTL and bench, the ECO stage on the
 routed database, its layout gate, the equivalence proofs of the patched synthesis and the ECO
-netlist, and the sign-off's frozen check. On this machine it took 21 minutes 51 seconds in a
-fresh clone of commit 3a46692 with an empty HOME, with eight threads for the flow, while a
-whole sign-off run shared the machine.
+netlist, and the sign-off's frozen check. On this machine it took 12 minutes 12 seconds in a
+fresh clone of commit 9243c27 with an empty HOME, with eight threads for the flow (21 minutes 51
+seconds on commit 3a46692 while a whole sign-off run shared the machine).
 
 `make signoff` builds every stage of release 1.0 from a clean checkout to GDS and the views (LEF,
 Liberty for SS, TT and FF), runs the project's own checks and the whole sign-off, checks the
