@@ -338,7 +338,7 @@ cycle between them is such a tail, in this block and in every block after it.
    :header-rows: 1
    :widths: 22 44 34
 
-   * - Case at the addressed block
+   * - Packet, as the block receives it
      - From release 1.1
      - Release 1.0
    * - a read of 5 bytes or more
