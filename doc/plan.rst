@@ -820,3 +820,179 @@ over it at 2.7 um, half the pitch of the core straps, which tie its M4 supply
 pins to the grid above. At 0.7 V the ten macros draw about 40 mA. The logic
 power comes from the sustained workload run, which also drives the drop
 analysis, so the drop is known only once the block is routed.
+
+
+1.6 GHz grade
+=============
+
+The grade is release 1.1's function closed at 1.6 GHz (625 ps) at SS, in
+release 1.1's outline (281.34 x 140.67 um) and with its pins in the same
+places and order. Every other limit of the specification stands as written:
+the port budgets in picoseconds, 20 ps setup and 8 ps hold uncertainty, 5%
+OCV, insertion delay at most 380 ps, skew at most 60 ps, SLVT at most 28% of
+the cells, a static drop of at most 3% per rail, and eight latents a cycle.
+The SRAM power assumed for the drop scales with the clock, to 2.76 mW a CDF
+macro and 4.41 mW a stream buffer. Inside the outline the layout is new:
+macro places, Vt, power grid, clock tree and placement may all change.
+
+Starting point
+--------------
+
+The budgets below come from release 1.1's routed layout, timed at SS with the
+flow's own extraction by ``scripts/path_classes.tcl``, which gives the worst
+setup slack of each path class at 689.65 ps. At 625 ps every register path
+loses 64.65 ps of slack, and so does every port path, because the port
+budgets are fixed in picoseconds. A class needs the change in the last
+column, in ps, to close at 625 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 12 12
+
+   * - Class
+     - Worst path in release 1.1
+     - Slack at 689.65
+     - Slack at 625
+   * - P0 to the SRAM address
+     - ``p0_state`` through the midpoint select to ``addr_in``
+     - +10.6
+     - -54.1
+   * - P1 SRAM read
+     - ``rd_out`` to ``p2_word``
+     - +337.9
+     - +273.3
+   * - P1 class to ``p2_top``
+     - ``p1_class`` through the midpoint select to ``p2_top``
+     - +41.6
+     - -23.1
+   * - P2 compares
+     - ``p2_state`` through the sixteen compares to ``p3_upper``
+     - +46.2
+     - -18.5
+   * - P3 Booth recode
+     - ``p3_kind`` to ``p4_offset``
+     - +64.6
+     - -0.1
+   * - P4 multiply
+     - ``p4_one`` through the partial products and five full adders to ``p5_sum``
+     - +16.8
+     - -47.9
+   * - P5 sum
+     - ``p5_offset`` through the final adder to ``p6_state``
+     - +19.3
+     - -45.4
+   * - P6 request to the P7 prefix count
+     - ``p7_request`` of lane 1 to ``release_half`` in the hub
+     - +33.0
+     - -31.7
+   * - P8 window select
+     - ``word_zero`` to ``p9_word``
+     - +103.3
+     - +38.7
+   * - P9 state
+     - ``p9_request`` to ``p0_state``
+     - +175.7
+     - +111.1
+   * - Stall
+     - ``stall_param`` to ``reserved`` in the window
+     - +37.4
+     - -27.3
+   * - CDF SRAM write enable and data
+     - ``table_write`` to ``we_in``, ``stage`` to ``wd_in``
+     - +119.2
+     - +54.6
+   * - Input ports
+     - ``latent_ready`` to the output FIFO's ``stored`` count
+     - +28.6
+     - -36.1
+   * - Output ports
+     - core reset to ``stream_tready``
+     - +68.8
+     - +4.2
+   * - Stream buffer inputs
+     - ``entry_read_slot`` to the stream SRAM's ``wd_in``
+     - +71.4
+     - +6.8
+
+The worst paths of P4 and P5 run through RVT full adders of 65 to 82 ps each.
+Release 1.1 has 13.3% SLVT cells, most of them in the clock tree and the
+stall trees, so up to 14.7% of the cells, about 7,200, can still change to
+SLVT. The SRAM address path holds a 39 ps hold buffer, placed by hold repair
+on the shared last gates of the path.
+
+Changes by class
+----------------
+
+Synthesis runs with the grade's constraints, at 625 ps, and with its highest
+effort. The rest of the flow is release 1.1's, with the grade's settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Class
+     - Change
+   * - P0 to the SRAM address
+     - The CDF SRAM clock is hung 60 ps later than now (90 ps after the
+       register mean instead of 30). The read has 273 ps to spare at 625 ps.
+       The hold of the address pins then needs more delay, which must go on
+       the short path from the stalled address, not on the gates that the
+       long path shares.
+   * - P1 class, P2 compares, P3 recode
+     - SLVT on the cells of the worst paths, by timing repair.
+   * - P4 multiply, P5 sum
+     - SLVT on the full adders and carry gates of the worst paths, by timing
+       repair. The multiply of each lane stays packed beside its own
+       registers. If placed timing still misses after SLVT, the P4 and P5
+       boundary is moved inside the multiply (RTL, see below).
+   * - P6 request, P7 prefix count
+     - The window logic is kept at the hub centre, between the two stream
+       buffers, and the request wires get SLVT repeaters.
+   * - Stall
+     - The stall trees keep their SLVT repeaters. The source registers stay
+       where release 1.1 places them, and timing repair may size the trees.
+   * - Input and output ports
+     - The port registers and the logic behind ``latent_ready`` get SLVT. The
+       output packer stays against the east edge.
+   * - Hold
+     - Hold is repaired at FF and SS after every setup repair, since faster
+       cells shorten the early paths as well.
+
+The clock tree is release 1.1's: SLVT trunk, tree buffers and clock gates,
+insertion delay 250 to 279 ps against the cap of 380 ps, and skew under 60 ps.
+The stall and the window reach every lane in one cycle as before.
+
+SLVT share
+----------
+
+SLVT goes only where timing repair finds a path short of time, never as a swap
+of a whole unit. Every run reports the share. The plan expects 18 to 24% for
+the grade, under the cap of 28%.
+
+RTL
+---
+
+The grade starts from release 1.1's RTL unchanged. The RTL changes only for a
+class that a placed or routed path report shows the layout cannot close, as a
+patch of the grade applied after release 1.1's patch. The lane loop stays ten
+stages and the stall stays registered once at its source. A change that moves
+a register or a stage boundary must pass the locked testbench unchanged, and
+an assertion or a proof covers it. The first candidate is the P4 and P5
+boundary: part of the final add's carry can move into P4's compression,
+which leaves both stages in one period each.
+
+Power and IR drop
+-----------------
+
+Switching power grows with the clock, by 1.6 / 1.45, and leakage with the
+SLVT share. Release 1.1 takes 79.3 mW on the workload run, so the grade
+should take about 90 mW. The drop was 1.42% and 1.01% on the two rails. At
+the grade's power it should stay under 2%, against the limit of 3%.
+
+Runs
+----
+
+The grade is judged at placement and at global route. Detailed routing starts
+only when placed timing is within 5% of the period (31 ps) and global routing
+has no overflow. The last misses are fixed on the routed database by the ECO
+stage.
