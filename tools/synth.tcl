@@ -44,10 +44,14 @@ set rtl_files [lsort [glob $::env(RTL_DIR)/*.sv]]
 read_rtl -top $design -parameter LANES=$lanes $rtl_files
 
 # Constraints of the functional mode
-read_sdc -read_dir /opt/signoff $constraints_dir/func.sdc
+read_sdc -read_dir /opt/signoff $func_sdc
 
-# Map
-synthesize -stages $out_dir/stages
+# Map. A speed grade maps at the highest effort, which builds twice and keeps the faster.
+set effort_options {}
+if {[info exists ::env(FLOW_GRADE)]} {
+    set effort_options {-effort high}
+}
+synthesize {*}$effort_options -stages $out_dir/stages
 
 # Reports
 report_results > $report_dir/synth_results.txt
