@@ -10,20 +10,36 @@ DESIGN := rans_decoder
 LANES ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-SYNTH_DIR := build/synth
-LAYOUT_DIR := build/layout
-SUMS := build/sums
+# Speed grade. GRADE=1600 builds the 1.6 GHz grade under build/grade1600, from release 1.1's
+# RTL, with its own constraints and settings.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD_DIR := build
+FUNC_SDC := constraints/func.sdc
+GRADE_FILES :=
+GRADE_LATE_FILES :=
+else
+BUILD_DIR := build/grade$(GRADE)
+FUNC_SDC := constraints/func_$(GRADE).sdc
+GRADE_FILES := flow/grade_$(GRADE).tcl
+GRADE_LATE_FILES := flow/grade_$(GRADE)_route.tcl
+export FLOW_GRADE := $(GRADE)
+endif
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+LAYOUT_DIR := $(BUILD_DIR)/layout
+SUMS := $(BUILD_DIR)/sums
 
 export FLOW_DIR := $(CURDIR)/flow
 export CONSTRAINTS_DIR := $(CURDIR)/constraints
-export RTL_DIR := $(CURDIR)/rtl
+export RTL_DIR := $(CURDIR)/$(if $(GRADE),$(BUILD_DIR)/rtl,rtl)
 export REPORT_DIR := $(CURDIR)/$(LAYOUT_DIR)/reports
 export PLATFORM_DIR LANES THREADS
 
 RTL := $(sort $(wildcard rtl/*.sv))
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-LAYOUT_COMMON := flow/open.tcl flow/settings.tcl constraints/func.sdc
-LATE_COMMON := $(LAYOUT_COMMON) flow/route_settings.tcl
+LAYOUT_COMMON := flow/open.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_FILES)
+LATE_COMMON := $(LAYOUT_COMMON) flow/route_settings.tcl $(GRADE_LATE_FILES)
 VIEWS_DIR := $(LAYOUT_DIR)/views
 
 .PHONY: all synth floorplan macros pins taps grid scan place cts decap route eco fill final gds views
@@ -51,11 +67,11 @@ views: $(VIEWS_DIR)/$(DESIGN).lef
 
 # Inputs of each stage. A stage runs again only when the content of one of its inputs,
 # or a setting named here, changes.
-synth_inputs = $(SYNTH_SCRIPT) flow/settings.tcl constraints/func.sdc $(RTL)
+synth_inputs = $(SYNTH_SCRIPT) flow/settings.tcl $(FUNC_SDC) $(RTL) $(GRADE_FILES) $(GRADE_RTL_INPUTS)
 synth_settings = LANES=$(LANES)
 floorplan_inputs = flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST)
 macros_inputs = flow/macros.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_1_floorplan.odb
-pins_inputs = flow/pins.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_2_macros.odb
+pins_inputs = flow/pins.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_2_macros.odb $(GRADE_PIN_DEF)
 taps_inputs = flow/taps.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_3_pins.odb
 grid_inputs = flow/grid.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_4_taps.odb
 scan_inputs = flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_5_grid.odb
@@ -66,6 +82,9 @@ route_inputs = flow/route.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_decap.odb
 eco_inputs = flow/eco.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_route.odb
 fill_inputs = flow/fill.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_eco.odb
 final_inputs = flow/final.tcl $(LATE_COMMON) constraints/shift.sdc $(LAYOUT_DIR)/5_fill.odb
+
+# Build what a grade's synthesis reads first
+$(SUMS)/synth.sum: | $(GRADE_RTL)
 
 # Build what a stage reads before its inputs are summed
 $(SUMS)/floorplan.sum: | $(NETLIST)
@@ -227,6 +246,7 @@ include tests/checks.mk
 include scripts/handoff.mk
 include tests/mutant_proofs/proofs.mk
 include eco/eco.mk
+include grade/grade.mk
 include tests/ring_model/ring_model.mk
 
 # Layout gate: unconstrained endpoints, macros, supplies, unrouted nets, router markers and

@@ -181,7 +181,7 @@ detailed_placement
 odb::dbBoolProperty_create $block clock_tree_built 1
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $constraints_dir/func.sdc
+read_sdc $func_sdc
 report_clock_latency -clock clk > $report_dir/cts_latency.txt
 report_worst_slack -max
 report_worst_slack -min

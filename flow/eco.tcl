@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set spef [file rootname $::env(STAGE_IN)].spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
-read_sdc $constraints_dir/func.sdc
+read_sdc $func_sdc
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
@@ -61,7 +61,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     write_db $::env(STAGE_OUT)
     define_process_corner -ext_model_index 0 ss
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    read_sdc $constraints_dir/func.sdc
+    read_sdc $func_sdc
     report_worst_slack -max > $report_dir/eco_slack.txt
     report_tns -max >> $report_dir/eco_slack.txt
     report_worst_slack -min >> $report_dir/eco_slack.txt

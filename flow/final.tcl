@@ -20,7 +20,7 @@ write_sdc -no_timestamp $stage_root.sdc
 define_process_corner -ext_model_index 0 ss
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_root.spef
-read_sdc $constraints_dir/func.sdc
+read_sdc $func_sdc
 
 report_worst_slack -max > $report_dir/final_slack.txt
 report_tns -max >> $report_dir/final_slack.txt

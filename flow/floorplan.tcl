@@ -27,14 +27,22 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.1f um2 (%d flops at scan size), macros %.1f um2" \
     $cell_area $scan_flops $macro_area]
 
-# Size a 2:1 die whose core holds cells and macros at the target utilization
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# Size a 2:1 die whose core holds cells and macros at the target utilization, unless the
+# settings fix the die
 set margin $core_margin
-set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
-set rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
+if {[info exists die_size]} {
+    lassign $die_size die_width die_height
+    set rows [expr {int(round(($die_height - 2.0 * $margin) / $row_height))}]
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $utilization}]
+    set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
+    set rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {$aspect_ratio * $die_height}]
+if {![info exists die_size]} {
+    set die_width [expr {$aspect_ratio * $die_height}]
+}
 set sites [expr {int(floor(($die_width - 2.0 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]

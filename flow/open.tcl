@@ -35,7 +35,7 @@ set block [ord::get_db_block]
 if {[odb::dbBoolProperty_find $block clock_tree_built] ne "NULL"} {
     set ::clock_tree_built 1
 }
-set layout_sdc $constraints_dir/func.sdc
+set layout_sdc $func_sdc
 if {[info exists ::env(LAYOUT_SDC)]} {
     set layout_sdc $::env(LAYOUT_SDC)
 }

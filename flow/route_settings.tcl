@@ -47,3 +47,8 @@ set decap_sram_margin 6.0
 set decap_trunk_margin 4.0
 set decap_stall_margin 3.0
 set decap_reserve_sites 8
+
+# Speed grade: its own late settings, read last
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_DIR)/grade_$::env(FLOW_GRADE)_route.tcl
+}

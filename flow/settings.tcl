@@ -3,6 +3,7 @@
 # Design
 set design rans_decoder
 set constraints_dir $::env(CONSTRAINTS_DIR)
+set func_sdc $constraints_dir/func.sdc
 
 # Kit files
 set platform $::env(PLATFORM_DIR)
@@ -82,3 +83,8 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.70
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Speed grade: its own settings, read last
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_DIR)/grade_$::env(FLOW_GRADE).tcl
+}

@@ -20,7 +20,7 @@ if {[info exists ::env(SPEF)]} {
 # Read the constraints again with wires, so the port budgets take the mean clock arrival as the
 # sign-off timer finds it
 if {[info exists ::clock_tree_built]} {
-    read_sdc $constraints_dir/func.sdc
+    read_sdc $func_sdc
 }
 set stage place
 if {[info exists ::env(REPORT_STAGE)]} {

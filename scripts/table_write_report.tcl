@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/open.tcl
 read_spef -corner ss $::env(SPEF)
 read_spef -corner ff $::env(SPEF)
-read_sdc $constraints_dir/func.sdc
+read_sdc $func_sdc
 
 # Write enable pins of the CDF SRAMs
 set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] \

@@ -1,0 +1,130 @@
+# Functional mode constraints, 1.6 GHz grade
+
+# Units are the library's: ps and fF
+
+# Core clock
+create_clock -name clk -period 625 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Ring clock
+create_clock -name ring_clk -period 20000 [get_ports ring_clk]
+set_clock_uncertainty -setup 20 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Propagate clocks once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have only a typical view, so they get twice the derate of the cells. Their setup
+# and hold times grow by it in both checks.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+
+# Scan shift is off in this mode: scan_en holds every scan mux and clock gate test pin at functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Stream interface
+set stream_in [get_ports {stream_tdata[*] stream_tvalid stream_tlast}]
+set_input_delay {*}$core -max 310 $stream_in
+set_input_delay {*}$core -min 0 $stream_in
+set_output_delay {*}$core -max 310 [get_ports stream_tready]
+set_output_delay {*}$core -min 0 [get_ports stream_tready]
+
+# Parameter interface
+set param_in [get_ports {param_data[*] param_valid}]
+set_input_delay {*}$core -max 275 $param_in
+set_input_delay {*}$core -min 0 $param_in
+set_output_delay {*}$core -max 275 [get_ports param_ready]
+set_output_delay {*}$core -min 0 [get_ports param_ready]
+
+# Latent interface
+set latent_out [get_ports {latent_data[*] latent_valid}]
+set_output_delay {*}$core -max 345 $latent_out
+set_output_delay {*}$core -min 0 $latent_out
+set_input_delay {*}$core -max 345 [get_ports latent_ready]
+set_input_delay {*}$core -min 0 [get_ports latent_ready]
+
+# Ring interface
+set ring_in [get_ports {ring_in_data[*] ring_in_valid}]
+set ring_out [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay {*}$ring -max 8000 $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
+set_output_delay {*}$ring -max 8000 $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
+
+# Scan ports carry no data here, but the chains still load the scan inputs of the flops.
+# Give them the shift mode's share of the period, chain 19 on the ring clock.
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend scan_core_in "scan_in\[$chain\]"
+    lappend scan_core_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 250 [get_ports $scan_core_in]
+set_input_delay {*}$core -min 0 [get_ports $scan_core_in]
+set_output_delay {*}$core -max 250 [get_ports $scan_core_out]
+set_output_delay {*}$core -min 0 [get_ports $scan_core_out]
+set_input_delay {*}$ring -max 8000 [get_ports {scan_in[19]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ring -max 8000 [get_ports {scan_out[19]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
+
+# Clock domain crossings
+
+# Kind, address and data from the ring node are held while its request crosses a two-flop
+# synchronizer, so one core period bounds their settling before the core can look at them.
+set_max_delay 625 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# A hold check between unrelated clocks has no meaning; the bound above keeps the crossing timed.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Acknowledge and status return to the ring node through its own synchronizers.
+set_max_delay 625 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# A hold check between unrelated clocks has no meaning; the bound above keeps the crossing timed.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Asynchronous resets
+
+# The timer starts no path at an input without a delay, so each reset gets one on the clock of
+# the synchronizer it feeds first; the bounds below then replace the clocked check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+
+# The cluster asserts rst_n at any time, and only reset synchronizers of both domains take it.
+set_max_delay 625 -from [get_ports rst_n]
+
+# rst_n has no clock, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n]
+
+# ring_rst_n is asserted at any time, and only the ring reset synchronizer takes it.
+set_max_delay 625 -from [get_ports ring_rst_n]
+
+# ring_rst_n has no clock, so it has no hold check.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Table commit
+set cdf_rams [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
+
+# The staging word is held stable for a cycle before and after each commit (a testbench assertion
+# checks it), so the CDF SRAM write data need not hold past the capturing edge.
+set_multicycle_path -hold 1 -to [get_pins -of_objects $cdf_rams -filter "name =~ wd_in*"]

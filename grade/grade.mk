@@ -1,0 +1,36 @@
+# Speed grades of release 1.1, each a layout of its own in the same outline and pins
+
+GRADES := 1600
+GRADE_PIN_SOURCE := build/eco/layout/6_final.def
+
+# Inside a grade's build: the patched RTL, and the released DEF that gives the pins
+ifneq ($(GRADE),)
+GRADE_RTL := $(BUILD_DIR)/rtl/.patched
+GRADE_PATCHES := eco/rtl.patch $(wildcard grade/rtl_$(GRADE).patch)
+GRADE_RTL_INPUTS := $(GRADE_PATCHES)
+export GRADE_PIN_DEF := $(CURDIR)/$(GRADE_PIN_SOURCE)
+
+grade_rtl_inputs = $(GRADE_PATCHES) $(RTL) $(wildcard rtl/models/*.sv)
+
+$(GRADE_RTL): $(SUMS)/grade_rtl.sum
+	rm -rf $(BUILD_DIR)/rtl && mkdir -p $(BUILD_DIR)/rtl
+	cp -r rtl/. $(BUILD_DIR)/rtl/
+	for patch in $(GRADE_PATCHES); do \
+		patch -d $(BUILD_DIR)/rtl -p2 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(GRADE_PIN_SOURCE):
+	@echo "$@ is missing: build release 1.1 first (make eco-gds)"; exit 1
+endif
+
+# Release 1.1's rebuilt ECO layout against its released DEF
+.PHONY: check-release-1.1
+check-release-1.1: $(ECO_FINAL).odb
+	sha256sum -c eco/release-1.1.sha256
+
+# A grade's layout, after release 1.1's, whose pins it takes
+.PHONY: $(addprefix grade-,$(GRADES))
+$(addprefix grade-,$(GRADES)): grade-%:
+	$(MAKE) eco-gds
+	$(MAKE) GRADE=$* gds
