@@ -43,7 +43,7 @@ LATE_COMMON := $(LAYOUT_COMMON) flow/route_settings.tcl $(GRADE_LATE_FILES)
 VIEWS_DIR := $(LAYOUT_DIR)/views
 
 .PHONY: all synth floorplan macros pins taps grid scan place cts decap route eco fill final gds views
-.PHONY: check-floorplan stall-report clock-report vt-share table-write-report decap-leakage image FORCE
+.PHONY: check-floorplan stall-report clock-report vt-share path-classes table-write-report decap-leakage image FORCE
 
 all: gds views
 
@@ -82,9 +82,6 @@ route_inputs = flow/route.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_decap.odb
 eco_inputs = flow/eco.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_route.odb
 fill_inputs = flow/fill.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_eco.odb
 final_inputs = flow/final.tcl $(LATE_COMMON) constraints/shift.sdc $(LAYOUT_DIR)/5_fill.odb
-
-# Build what a grade's synthesis reads first
-$(SUMS)/synth.sum: | $(GRADE_RTL)
 
 # Build what a stage reads before its inputs are summed
 $(SUMS)/floorplan.sum: | $(NETLIST)
@@ -200,6 +197,9 @@ stall-report:
 
 vt-share:
 	$(report_env) $(PNR) $(PNR_FLAGS) scripts/vt_share.tcl
+
+path-classes:
+	$(report_env) $(PNR) $(PNR_FLAGS) scripts/path_classes.tcl
 
 table-write-report:
 	$(report_env) $(PNR) $(PNR_FLAGS) scripts/table_write_report.tcl

@@ -11,6 +11,7 @@ GRADE_RTL_INPUTS := $(GRADE_PATCHES)
 export GRADE_PIN_DEF := $(CURDIR)/$(GRADE_PIN_SOURCE)
 
 grade_rtl_inputs = $(GRADE_PATCHES) $(RTL) $(wildcard rtl/models/*.sv)
+$(SUMS)/synth.sum: | $(GRADE_RTL)
 
 $(GRADE_RTL): $(SUMS)/grade_rtl.sum
 	rm -rf $(BUILD_DIR)/rtl && mkdir -p $(BUILD_DIR)/rtl
