@@ -258,3 +258,47 @@ in a fresh clone of the release commit, after ``make signoff`` there, gave the s
 record gives the same worst slacks as on release 1.0, to 0.01 ps (*rANS latent decoder:
 integration notes*): setup +17.57, +110.27 and +151.59 ps and hold +16.08, +9.73 and +4.28 ps at
 SS, TT and FF, against the sign-off's +19.94, +111.55, +153.50 and +16.06, +9.72, +4.27 ps.
+
+Shift setup of release 1.1 (RR5)
+--------------------------------
+
+The sign-off's shift-mode setup slack at SS fell from +402.8 ps in release 1.0 to +401.9 ps in
+release 1.1 (``setup_slack_shift_SS_ns`` 0.402834 and 0.401854). No cell or wire on that path
+changed. The path runs in the ring clock's group from ``rst_n`` to
+``u_ring_node.u_core_reset_sync.stages[0]``. Its ``rst_n`` input delay counts from a reference
+register's clock pin, and the sign-off's constraint helper takes as reference the register whose
+clock arrival, averaged between early and late, lies nearest the mean of all 12,663 core clock
+sinks. The ECO's new wires added a little grounded capacitance to two clock nets
+(+0.031 fF on the trunk net ``clock_trunk_05563``, +0.069 fF on ``u_refill_window._0142_``,
+which feeds 128 registers). That moved the mean by 15.2 fs and swapped the nearest register from
+``u_param_queue.g_entry[1].data[39]`` to ``g_lane[1].u_lane.g_midpoint[26].entry[12]``. The two
+have the same averaged arrival within 1 fs, but the second one's late arrival, which the setup
+check uses, is 0.96 ps later.
+
+================================================  =========  =========
+Path stage, shift mode, SS (ps)                   1.0        1.1
+================================================  =========  =========
+Reference register's late clock (input delay)     268.341    269.320
+``rst_n`` in, ``input4730``, wire to D            42.618     42.619
+Data arrival                                      310.959    311.939
+Data required                                     713.794    713.793
+Slack                                             402.834    401.854
+================================================  =========  =========
+
+Of the 0.980 ps, 0.965 ps comes from the change of reference register and 0.015 ps from the
+clocks' own shift. The reference lines of the two runs' shift timing at SS read::
+
+    reference  clk  u_param_queue.g_entry[1].data[39]$_DFF_P_/CLK  0.249502
+    reference  clk  g_lane[1].u_lane.g_midpoint[26].entry[12]$_DFF_P_/CLK  0.249517
+
+The other paths whose input delay counts from the core clock's mean (from ``rst_n`` and
+``param_valid``) moved by the same 1.0 ps. The ring input ``ring_in_valid`` gained 4.2 ps, for a
+real reason: the rerouted net ``net4728`` lost a pin and fell from 10.62 to 9.79 fF. This was found
+by timing both releases' routed databases in OpenROAD with each run's own SPEF and effective SDC,
+which reproduced both slacks exactly, and by swapping the two reference registers between the
+layouts (1.1 with 1.0's reference: 0.402819 ns; 1.0 with 1.1's: 0.401870 ns). The added
+capacitance appears in the SPEF as grounded capacitance, so the rerouted nets that cause it
+(``_1123_``, which now runs on M5 under the trunk, and ``u_ring_node._035_`` and ``_054_``, which
+cross ``u_refill_window._0142_``) are named from the wire geometry alone. Since the reference is
+chosen on averaged arrivals and the setup check reads the late one, any change of the layout can
+move this figure by about 1 ps with no change of the timing inside the block.

@@ -98,6 +98,16 @@ foreach clock {clk ring_clk} {
             [expr {[lindex $entry 0] - $mean}]]
     }
 
+    # Skew and insertion over every clock pin, SRAMs included, since the SRAMs' own offset from
+    # the registers counts against the same limit
+    set sinks [lsort -real -index 0 [concat $flops $srams]]
+    set first [lindex $sinks 0]
+    set last [lindex $sinks end]
+    set skew [expr {[lindex $last 0] - [lindex $first 0]}]
+    set latest $last
+    say [format "  with the SRAMs: insertion %.1f to %.1f ps, skew %.1f ps (latest %s)" \
+        [lindex $first 0] [lindex $last 0] $skew [lindex $last 1]]
+
     # Judge the core clock in both modes. A flop without an edge would drop out of the skew, so it
     # fails the tree.
     if {$clock ne "clk"} {
