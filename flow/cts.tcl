@@ -187,7 +187,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup at the slow corner and hold at both, then legalize
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,5 +1,5 @@
 # Late settings of the 1.6 GHz grade
 
-# CDF SRAM clocks 60 ps later than release 1.1's. The address path has no time to spare at
-# 625 ps, and the read path has over 270 ps.
-set cdf_clock_delay 90
+# Repair slew on the scan enable tree after the clock tree and on the global routes too. scan_en
+# is held by case analysis in this mode, which repair passes over unless told.
+set repair_design_options {-case_ports}

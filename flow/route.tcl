@@ -17,7 +17,7 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 # Repair on the global routes, then route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

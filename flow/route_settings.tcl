@@ -20,6 +20,7 @@ set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set cdf_clock_delay 30
 
 # Timing repair
+set repair_design_options {}
 set setup_margin 5
 set hold_margin 5
 
