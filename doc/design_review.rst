@@ -273,3 +273,87 @@ a record of the project's runs, gives the figures.
        of the sign-off run.
      - ``make decap-capacitance`` (fails on a wrong unit, corner or DEF),
        its report
+
+
+Review of the 1.6 GHz grade
+===========================
+
+The plan of the 1.6 GHz grade (*rANS latent decoder: block plan*, *1.6 GHz
+grade*) was reviewed before its first layout run by a reader who had only the
+specification, the grade's limits and the plan. The plan was then changed as
+the last column but one says. The grade's run record (*1.6 GHz grade runs*)
+gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR1
+     - The plan hung the CDF SRAM clocks 90 ps after the register mean. With
+       registers at 250 to 279 ps, the SRAM clock pins arrive at about
+       355 ps, 76 to 105 ps after registers that exchange data with them,
+       against a skew limit of 60 ps that leaves no clock pin out. The first
+       layout run read the SRAM clocks at +76 to +100 ps from the mean.
+     - high
+     - The SRAM clock stays 30 ps after the mean, as in release 1.1, and the
+       project's clock report counts the SRAM clock pins in skew and
+       insertion. Release 1.1 reads 51.8 ps on that count.
+     - ``make clock-report`` after the tree, after routing and on the final
+       layout, at SS and FF in both modes
+   * - GR2
+     - The later SRAM clock gains about 57 ps of setup at the address pins
+       but asks about 60 ps more hold delay there. Repair had already put a
+       39 ps hold buffer on gates that the long path shares, so the fix
+       gives back part of what it gains.
+     - high
+     - Dropped with GR1. The address path is closed by synthesis at 625 ps
+       and by repair. The P0 address class is read on every run.
+     - ``make path-classes`` at placement and on the final layout, the
+       sign-off's slack check
+   * - GR3
+     - The worst P6 request comes from lane 1, 26 to 49 um from the window,
+       while lane 0 lies 56 um farther and is not worst. The time goes in the
+       prefix count, so faster repeaters on the request wires save under
+       10 ps of 31.7 ps.
+     - high
+     - No repeater change. The prefix count and release logic are built for
+       625 ps by synthesis and repaired by path.
+     - ``make path-classes`` (class P7 prefix)
+   * - GR4
+     - The RTL candidate moved part of P5's add into P4, the worse of the
+       two stages. Moving a boundary between P4 and P5 cannot recover their
+       combined 93.3 ps.
+     - medium
+     - The candidate is withdrawn. No RTL change is planned ahead of the
+       path reports.
+     - ``make path-classes`` (classes P4 and P5)
+   * - GR5
+     - The plan prescribed SLVT for RVT full adders that LVT would speed up
+       by 85 to 100 ps, and its expected share of 18 to 24% had no count
+       behind it.
+     - medium
+     - Vt is left to synthesis at 625 ps and to timing repair, path by
+       path. Every run gives the share, counted over placed cells without
+       fillers, taps and decaps.
+     - ``make vt-share`` on every run, its limit of 28%
+   * - GR6
+     - The stall class at -27.3 ps had no change that removes delay, since
+       its trees are already SLVT and its sources stay in place.
+     - medium
+     - Synthesis at 625 ps and repair of the hub's reservation logic. The
+       stall report is read after every placement and route.
+     - ``make stall-report`` at SS and FF
+   * - GR7
+     - Release 1.1 orders its data pins by a first placement of the cells. A
+       netlist built at 625 ps places differently, so the same pin step
+       would move the pins.
+     - medium
+     - The grade's pin stage places every signal pin where release 1.1's
+       routed DEF has it, and stops on any difference.
+     - The pin stage's own comparison, the sign-off's frozen check
+       (``ports``, ``pins``, ``pin_order``, ``outline``)

@@ -923,8 +923,10 @@ on the shared last gates of the path.
 Changes by class
 ----------------
 
-Synthesis runs with the grade's constraints, at 625 ps, and with its highest
-effort. The rest of the flow is release 1.1's, with the grade's settings.
+Synthesis runs with the grade's constraints, at 625 ps, and at its highest
+effort, so that every cone is built for the shorter period before layout
+starts. The rest of the flow is release 1.1's, with the grade's settings.
+Timing repair then chooses cell size and Vt path by path.
 
 .. list-table::
    :header-rows: 1
@@ -933,41 +935,56 @@ effort. The rest of the flow is release 1.1's, with the grade's settings.
    * - Class
      - Change
    * - P0 to the SRAM address
-     - The CDF SRAM clock is hung 60 ps later than now (90 ps after the
-       register mean instead of 30). The read has 273 ps to spare at 625 ps.
-       The hold of the address pins then needs more delay, which must go on
-       the short path from the stalled address, not on the gates that the
-       long path shares.
+     - The CDF SRAM clock stays 30 ps after the register mean, as in release
+       1.1. A later SRAM clock would give the address more time, but it puts
+       the SRAM clock pins more than 60 ps after the earliest registers and
+       needs more hold delay on the same pins, which repair places partly on
+       gates that the long path shares. The address is closed by synthesis
+       at 625 ps and by repair.
    * - P1 class, P2 compares, P3 recode
-     - SLVT on the cells of the worst paths, by timing repair.
+     - Synthesis at 625 ps, then size and Vt by timing repair.
    * - P4 multiply, P5 sum
-     - SLVT on the full adders and carry gates of the worst paths, by timing
-       repair. The multiply of each lane stays packed beside its own
-       registers. If placed timing still misses after SLVT, the P4 and P5
-       boundary is moved inside the multiply (RTL, see below).
+     - Synthesis at 625 ps, which maps the full adders for the shorter
+       period, then size and Vt by timing repair. The multiply of each lane
+       stays packed beside its own registers.
    * - P6 request, P7 prefix count
-     - The window logic is kept at the hub centre, between the two stream
-       buffers, and the request wires get SLVT repeaters.
+     - The worst request comes from a lane next to the hub, so the time goes
+       in the prefix count and release logic, not in the wire. Synthesis at
+       625 ps and repair of those cones; no change to the wires.
    * - Stall
-     - The stall trees keep their SLVT repeaters. The source registers stay
-       where release 1.1 places them, and timing repair may size the trees.
+     - The stall trees keep their SLVT repeaters, and the stall report is
+       read after every placement and route.
    * - Input and output ports
-     - The port registers and the logic behind ``latent_ready`` get SLVT. The
-       output packer stays against the east edge.
+     - The port registers and the logic behind ``latent_ready`` are built
+       for 625 ps by synthesis and repaired with the rest. The output packer
+       stays against the east edge.
    * - Hold
      - Hold is repaired at FF and SS after every setup repair, since faster
        cells shorten the early paths as well.
+   * - Scan enable tree
+     - ``scan_en`` is held at 0 in the functional mode, so the timer sees no
+       transition below its port buffer. Design repair after the clock tree
+       and on the global routes lifts that case analysis, so that the tree's
+       slew is repaired like any net's.
 
 The clock tree is release 1.1's: SLVT trunk, tree buffers and clock gates,
-insertion delay 250 to 279 ps against the cap of 380 ps, and skew under 60 ps.
-The stall and the window reach every lane in one cycle as before.
+insertion delay 250 to 279 ps against the cap of 380 ps. The skew limit of
+60 ps is applied to every clock pin of the core clock, the SRAMs' included:
+release 1.1 reads 51.8 ps on that count. The stall and the window reach every
+lane in one cycle as before.
+
+The pins are not placed again. The grade's pin stage places every signal pin
+where release 1.1's routed DEF has it, on the same layer and with the same
+shape, and stops if one differs.
 
 SLVT share
 ----------
 
-SLVT goes only where timing repair finds a path short of time, never as a swap
-of a whole unit. Every run reports the share. The plan expects 18 to 24% for
-the grade, under the cap of 28%.
+SLVT goes only where synthesis or timing repair finds a path short of time,
+never as a swap of a whole unit. Every run reports the share, counted over
+the placed cells without fillers, taps and decaps. The cap of 28% leaves room
+for about 7,200 more SLVT cells than release 1.1 has. LVT is not capped, and
+repair tries the cheaper step first.
 
 RTL
 ---
@@ -977,9 +994,8 @@ class that a placed or routed path report shows the layout cannot close, as a
 patch of the grade applied after release 1.1's patch. The lane loop stays ten
 stages and the stall stays registered once at its source. A change that moves
 a register or a stage boundary must pass the locked testbench unchanged, and
-an assertion or a proof covers it. The first candidate is the P4 and P5
-boundary: part of the final add's carry can move into P4's compression,
-which leaves both stages in one period each.
+an assertion or a proof covers it. No change is planned ahead of the first
+path reports.
 
 Power and IR drop
 -----------------
