@@ -187,7 +187,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup at the slow corner and hold at both, then legalize
+foreach port $repair_timed_ports {
+    unset_case_analysis [get_ports $port]
+}
 repair_design {*}$repair_design_options
+foreach port $repair_timed_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

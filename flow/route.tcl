@@ -17,7 +17,13 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 # Repair on the global routes, then route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
+foreach port $repair_timed_ports {
+    unset_case_analysis [get_ports $port]
+}
 repair_design {*}$repair_design_options
+foreach port $repair_timed_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -21,6 +21,7 @@ set cdf_clock_delay 30
 
 # Timing repair
 set repair_design_options {}
+set repair_timed_ports {}
 set setup_margin 5
 set hold_margin 5
 
