@@ -258,8 +258,8 @@ check-layout: $(LAYOUT_DIR)/6_final.odb
 		$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl
 
 # Sign-off
-SIGNOFF := signoff run signoff/$(DESIGN).toml
-SIGNOFF_OUT := build/signoff
+SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: ci signoff signoff-bench signoff-early own-checks
 signoff-bench:

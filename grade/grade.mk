@@ -35,3 +35,30 @@ check-release-1.1: $(ECO_FINAL).odb
 $(addprefix grade-,$(GRADES)): grade-%:
 	$(MAKE) eco-gds
 	$(MAKE) GRADE=$* gds
+
+# Continuous integration of the 1.6 GHz grade: its flow through routing, the early sign-off on its
+# placement, the floorplan and layout gates, and the equivalence proofs
+.PHONY: ci-grade grade-1600-own-checks grade-1600-signoff
+ci-grade: grade-1600
+	$(MAKE) check-release-1.1
+	$(MAKE) GRADE=1600 check-floorplan
+	$(MAKE) GRADE=1600 signoff-early
+	$(MAKE) GRADE=1600 check-layout
+	$(MAKE) GRADE=1600 equivalence
+
+# Project checks of the grade's layout
+grade-1600-own-checks: grade-1600
+	$(MAKE) GRADE=1600 check-floorplan
+	$(MAKE) GRADE=1600 check-layout
+	$(MAKE) GRADE=1600 stall-report REPORT_STAGE=final
+	$(MAKE) GRADE=1600 clock-report REPORT_STAGE=final
+	$(MAKE) GRADE=1600 vt-share REPORT_STAGE=final
+	$(MAKE) GRADE=1600 path-classes REPORT_STAGE=final
+	$(MAKE) GRADE=1600 reset-xcheck CHECK_SOURCE=$(CURDIR)/build/grade1600
+	$(MAKE) GRADE=1600 scan-shift
+	$(MAKE) GRADE=1600 equivalence
+
+# The grade's whole sign-off, on the testbench of release 1.1
+grade-1600-signoff: grade-1600 eco-tb
+	$(MAKE) grade-1600-own-checks
+	signoff run signoff/$(DESIGN)_1600.toml --out build/grade1600/signoff/full

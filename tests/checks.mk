@@ -2,7 +2,7 @@
 
 .PHONY: reset-xcheck scan-shift equivalence equivalence-synth equivalence-layout
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD_DIR)/checks
 CELL_OPTIONS := $(CHECKS_DIR)/cells/kit_cells.f
 SRAM_MODELS := $(sort $(wildcard rtl/models/*.sv))
 SCAN_CHAINS := 20
@@ -57,7 +57,7 @@ scan-shift: $(FINAL_NETLIST) $(CELL_OPTIONS)
 
 # Prove the synthesized and the last layout netlist equal to the RTL
 EQUIV_SYNTH_NETLIST ?= $(NETLIST)
-EQUIV_DIR ?= $(CURDIR)/build/equivalence
+EQUIV_DIR ?= $(CURDIR)/$(BUILD_DIR)/equivalence
 equivalence_run = EQUIV_DIR=$(EQUIV_DIR) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
 	tclsh tools/equivalence/equivalence.tcl
 
