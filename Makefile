@@ -232,11 +232,13 @@ clock-report:
 	done; \
 	exit $$status
 
-# Layout picture of the routed block, and the map of the decaps placed after the tree
+# Layout picture of the routed block, and the map of the decaps placed after the tree. A grade's
+# pictures take its name.
+IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))
 image: $(LAYOUT_DIR)/6_final.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout$(IMAGE_SUFFIX).png \
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl
-	python3 scripts/decap_map.py $(LAYOUT_DIR)/4_decap.def doc/decap.png \
+	python3 scripts/decap_map.py $(LAYOUT_DIR)/4_decap.def doc/decap$(IMAGE_SUFFIX).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 

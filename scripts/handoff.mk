@@ -40,6 +40,15 @@ define handoff_stamp
 endef
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# The 1.6 GHz grade's views beside release 1.1's
+ifeq ($(GRADE),)
+.PHONY: handoff-1600
+handoff: handoff-1600
+handoff-1600:
+	$(MAKE) GRADE=1600 HANDOFF_SOURCE=build/grade1600/layout HANDOFF_CONFIG=signoff/rans_decoder_1600.toml \
+		HANDOFF_DIR=build/handoff-1600 handoff
+endif
 handoff-layout: $(handoff_layout_files)
 handoff-netlist: $(handoff_netlist_files)
 handoff-sdc: $(handoff_sdc_files)
@@ -79,7 +88,7 @@ $(handoff_spefs) &: $(HANDOFF_CONFIG) $(HANDOFF_SOURCE)/6_final.def $(handoff_db
 
 # Constraints of each mode with the port budgets resolved, then read back without the helper
 # and compared with the mode's own constraints on the same layout
-$(handoff_out)_%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl scripts/spef_read.tcl flow/settings.tcl $(handoff_spefs) \
+$(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scripts/spef_read.tcl flow/settings.tcl $(handoff_spefs) \
 		$(handoff_db)
 	@mkdir -p $(handoff_log)
 	HANDOFF_MODE=$* SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_OUT=$(abspath $@) \

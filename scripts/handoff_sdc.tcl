@@ -3,6 +3,11 @@
 source $::env(FLOW_DIR)/settings.tcl
 source [file join [file dirname [info script]] spef_read.tcl]
 set mode $::env(HANDOFF_MODE)
+set mode_sdc $constraints_dir/$mode.sdc
+if {$mode eq "func"} {
+    set mode_sdc $func_sdc
+}
+set mode_name [file tail $mode_sdc]
 set spef_files $::env(SPEF_FILES)
 set record_file $::env(SLACK_RECORD)
 
@@ -95,19 +100,19 @@ if {[info exists ::env(SDC_CHECK)]} {
         }
     }
     if {$differences > 0} {
-        puts "sdc: FAIL, $sdc times the layout otherwise than constraints/$mode.sdc ($differences differences)"
+        puts "sdc: FAIL, $sdc times the layout otherwise than constraints/$mode_name ($differences differences)"
         exit 1
     }
-    puts "sdc: PASS, $sdc gives the same [dict size $found] slack and check figures as constraints/$mode.sdc"
+    puts "sdc: PASS, $sdc gives the same [dict size $found] slack and check figures as constraints/$mode_name"
     exit 0
 }
 
 # Read the mode's constraints, then again with the wires, so the port budgets take the mean
 # clock arrival as the sign-off timer finds it
-puts "sdc: timing the layout with constraints/$mode.sdc"
-read_sdc $constraints_dir/$mode.sdc
+puts "sdc: timing the layout with constraints/$mode_name"
+read_sdc $mode_sdc
 read_parasitics
-read_sdc $constraints_dir/$mode.sdc
+read_sdc $mode_sdc
 
 # Record the timing for the check of the resolved file
 set handle [open $record_file w]
@@ -150,7 +155,7 @@ foreach corner $corners {
 
 set handle [open $sdc w]
 puts $handle "# $design constraints, mode $mode, resolved on the final layout"
-puts $handle "# From constraints/$mode.sdc. Each port budget counts from the register clock pin"
+puts $handle "# From constraints/$mode_name. Each port budget counts from the register clock pin"
 puts $handle "# nearest the mean clock arrival over the corners [join $corners {, }]."
 puts $handle "# Units are the libraries': ps and fF."
 puts $handle $text
