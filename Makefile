@@ -278,6 +278,7 @@ ci: signoff-bench
 	$(MAKE) check-layout
 	$(MAKE) equivalence
 	$(MAKE) ci-eco
+	$(MAKE) ci-grade
 
 own-checks: gds
 	$(MAKE) check-floorplan
@@ -308,9 +309,11 @@ $(SIGNOFF_OUT)/drc/seed%/report.json: $(LAYOUT_DIR)/6_final.gds
 	grep -q '^PASS  drc' $(@D).log
 
 # Full sign-off: every stage to GDS, the views, the sign-off command and the project's checks,
-# for release 1.0 and then for the release 1.1 ECO on its routed layout
+# for release 1.0, then for the release 1.1 ECO on its routed layout, then for the 1.6 GHz grade
 signoff: gds views
 	$(MAKE) own-checks
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
 	$(MAKE) check-release-1.0
 	$(MAKE) eco-signoff
+	$(MAKE) check-release-1.1
+	$(MAKE) grade-1600-signoff
