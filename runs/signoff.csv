@@ -17,6 +17,24 @@ rans_decoder,setup_slack_ns,0.019938
 rans_decoder,synth_cells,42123
 rans_decoder,timed_endpoints,56528
 rans_decoder,wire_length_um,502047
+rans_decoder_1600,bench_cycles,70143
+rans_decoder_1600,bench_latents_per_cycle,8
+rans_decoder_1600,bench_workload_end_ns,43486.6
+rans_decoder_1600,bench_workload_start_ns,39487.4
+rans_decoder_1600,cell_area_um2,8767.73
+rans_decoder_1600,core_area_um2,37771.7
+rans_decoder_1600,die_area_um2,39576.1
+rans_decoder_1600,excepted_endpoints,4228
+rans_decoder_1600,exceptions,20
+rans_decoder_1600,hold_slack_ns,0.007061
+rans_decoder_1600,max_delays_ns,1.31465
+rans_decoder_1600,multicycles,1
+rans_decoder_1600,period_ns,0.625
+rans_decoder_1600,power_mw,87.0632
+rans_decoder_1600,setup_slack_ns,0.006319
+rans_decoder_1600,synth_cells,41210
+rans_decoder_1600,timed_endpoints,56528
+rans_decoder_1600,wire_length_um,509273
 rans_decoder_eco,bench_cycles,64178
 rans_decoder_eco,bench_latents_per_cycle,8
 rans_decoder_eco,bench_workload_end_ns,43900
