@@ -13,6 +13,77 @@ decoder: block plan*. Every measured figure below comes from the sign-off run
 that the README's results table names, on the layout of that commit.
 
 
+Release 1.2
+===========
+
+Release 1.2 is the 1.6 GHz grade of release 1.1: the same function, laid out
+anew to close at 625 ps at SS. It drops into release 1.1's place:
+
+* The outline, pin sides, pin positions, pin layers and pin order are release
+  1.1's, which the sign-off holds against release 1.1's routed DEF. The
+  supply pins are the same M9 straps, and the LEF abstract has the same pins.
+* Everything inside is new: cells, Vt, placement, clock tree and routing.
+  Replace the netlist, DEF, GDS, SPEF, Liberty and LEF with release 1.2's,
+  which ``make handoff`` writes under ``build/handoff-1600`` beside release
+  1.1's set under ``build/handoff``.
+* The core clock's constraints are ``constraints/func_1600.sdc``: 625 ps, and
+  the clock-crossing and reset bounds of one core period at 625 ps. The port
+  budgets in picoseconds are unchanged. The scan shift mode is unchanged.
+* Power on the workload run rises from 79.3 to 87.1 mW at TT, and the static
+  IR drop from 1.42% to 1.55% on VDD and from 1.01% to 1.54% on VSS, against
+  the specification's 3%.
+* Insertion delay at SS is 252.3 to 279.8 ps at the registers (release 1.1:
+  250.0 to 279.4 ps), and the mean that the port budgets count from is
+  249.4 ps in the sign-off's clock check (release 1.1: 249.5 ps).
+
+The grade's views were written as release 1.1's were. Against the grade's
+release sign-off run, the hand-off's timing record reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - Setup, sign-off
+     - Setup, hand-off
+     - Difference
+     - Hold, sign-off
+     - Hold, hand-off
+     - Difference
+   * - SS
+     - +6.32 ps
+     - +9.38 ps
+     - +3.06 ps
+     - +13.25 ps
+     - +16.52 ps
+     - +3.27 ps
+   * - TT
+     - +72.53 ps
+     - +72.70 ps
+     - +0.17 ps
+     - +12.65 ps
+     - +12.79 ps
+     - +0.14 ps
+   * - FF
+     - +104.51 ps
+     - +104.69 ps
+     - +0.18 ps
+     - +7.06 ps
+     - +7.06 ps
+     - +0.00 ps
+
+Unlike release 1.1's, the grade's views read up to 3.3 ps more slack at SS
+than the sign-off, so keep 3.3 ps in hand at SS when you time the block from
+its Liberty. The worst paths at SS are port paths (``latent_ready`` to the
+output packer's head clock gate, +6.3 ps in the sign-off), whose budgets count
+from one reference register with the mean clock arrival. The resolved SDC
+names ``u_config_regs.stage[5][8]``, and the sign-off chose
+``g_lane[2].u_lane.g_midpoint[22].entry[8]``. Both have the mean arrival when
+early and late are averaged, but their late arrivals, which setup reads,
+differ by about 3 ps. This is the same choice that moved release 1.1's shift
+slack (*rANS latent decoder: review findings*, RR5).
+
+
 Release 1.1
 ===========
 

@@ -2,6 +2,73 @@
 rANS latent decoder: release notes
 =========================================
 
+Release 1.2
+===========
+
+Release 1.2 is the 1.6 GHz grade of release 1.1, the layout of commit
+5e6b82a. It has release 1.1's function, RTL and testbench, and closes
+at 625 ps at SS in release 1.1's outline and pins, so that it drops into the
+same place of the codec cluster. Every other limit of the specification
+stands as written, with the SRAM power assumed for the IR drop scaled by
+1.6 / 1.45. The grade's whole sign-off run,
+``signoff run signoff/rans_decoder_1600.toml --release``, ended in SIGNOFF PASS
+with ``signoff/pending`` empty.
+
+What changes against release 1.1:
+
+* The block is laid out anew from synthesis at 625 ps (41,210 cells). Macro
+  places, the power grid and the clock tree are built as in release 1.1; cell
+  sizes, Vt and placement are the grade's own. No RTL change was needed.
+* The outline, pin sides, pin positions, pin layers and pin order are release
+  1.1's, which the sign-off's frozen check holds against release 1.1's routed
+  DEF.
+* SLVT cells are 22.5% of the placed cells (release 1.1: 13.3%), chosen path
+  by path by synthesis and timing repair.
+* The design repair of the flow also times the scan enable tree, whose slew
+  the sign-off found over the limit in the first runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure, sign-off
+     - Release 1.1
+     - Release 1.2
+   * - Clock at SS
+     - 689.65 ps
+     - 625 ps
+   * - Setup slack, func, SS / TT / FF
+     - +19.9 / +111.6 / +153.5 ps
+     - +6.3 / +72.5 / +104.5 ps
+   * - Hold slack, func, SS / TT / FF
+     - +16.1 / +9.7 / +4.3 ps
+     - +13.3 / +12.6 / +7.1 ps
+   * - Power, workload run, TT
+     - 79.3 mW (SRAMs 68.3)
+     - 87.1 mW (SRAMs 75.3)
+   * - Leakage, TT
+     - 1.42 mW
+     - 1.48 mW
+   * - Static IR drop, VDD / VSS
+     - 1.42% / 1.01%
+     - 1.55% / 1.54%
+   * - Cells, synthesized / placed
+     - 42,119 / 49,217
+     - 41,210 / 48,695
+   * - SLVT share (project's count)
+     - 13.3%
+     - 22.5%
+   * - Latents per cycle, workload run
+     - 8
+     - 8
+
+Build release 1.2 with ``make grade-1600``, which first builds releases 1.0
+and 1.1, since the grade takes its pins from release 1.1's DEF. ``make
+signoff`` signs off all three. Releases 1.0 and 1.1 rebuild from the same
+commit to their released DEFs (``make check-release-1.0`` and ``make
+check-release-1.1``).
+
+
 Release 1.1
 ===========
 

@@ -28,6 +28,9 @@ same netlist and tree, no decaps       final            +12.5        0         +
 release run, commit 42338cd            GDS, sign-off    +19.9        0         +4.3        0           0            8,877       *Sign-off runs*
 1.1 ECO layout, record run             GDS, sign-off    +19.9        0         +4.3        0           0            8,877       *Release 1.1 ECO*
 1.1 release run, commit 9f69d4d        GDS, sign-off    +19.9        0         +4.3        0           0            8,877       *Sign-off runs*
+1.6 GHz grade run 1, SRAM clock +90    GDS, sign-off    +7.7         0         +1.8        0           0            8,866       *1.6 GHz grade*
+1.6 GHz grade run 2, SRAM clock +30    GDS, sign-off    +3.3         0         +6.0        0           0            8,773       *1.6 GHz grade*
+1.6 GHz grade run 3, record run        GDS, sign-off    +6.3         0         +7.1        0           0            8,768       *1.6 GHz grade*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with
@@ -36,3 +39,7 @@ area leaves out fill, taps and decap. *Layout review* stands for *Layout review 
 block*, and *Release 1.1 ECO* for *Release 1.1 functional ECO*. The ECO's layout stage itself
 reached 0 router markers and 0 antenna violations, and changed no slack of the flow's own timer
 (setup +10.6 ps, hold +4.2 ps before and after, on the router's extraction).
+
+The grade's rows are at 625 ps. Runs 1 and 2 had partial sign-off runs (timing, electrical and
+the layout checks) that failed on the scan enable tree's slew, and run 1 broke the skew limit
+once the SRAM clock pins are counted; *1.6 GHz grade* stands for *1.6 GHz grade runs*.

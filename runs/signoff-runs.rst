@@ -171,9 +171,10 @@ mutants, control (%)        96.7, 95.0       96.7, 95.0
 
 The release 1.0 figures are those of its release run on commit 42338cd. The ECO's gates are in
 the ring domain, whose period is 20 ns. The functional slacks did not move. The worst setup slack
-of the shift mode fell by 0.9 ps; its worst reported path in both releases runs from the ring's
-``cfg_address[1]`` to the core's ``request_address[1]``, and the ECO changed the loads of ring
-node nets around it. The cause was not traced further.
+of the shift mode fell by 0.9 ps. That figure's path runs from ``rst_n`` to the ring node's core
+reset synchronizer, and the move comes from the choice of the register that the port budgets
+count from, not from a change of the path (*Release 1.1 functional ECO*, *Shift setup of
+release 1.1 (RR5)*).
 
 ``make signoff THREADS=6`` in a fresh clone of commit 9f69d4d, beside the project's other
 checkouts and with an empty build folder, then rebuilt release 1.0 from synthesis to GDS and the
@@ -192,3 +193,42 @@ Every figure of both runs equals the recorded one, and both routed DEFs came out
 equal to those of the release runs. ``make handoff`` in the same clone then wrote release 1.1's
 fifteen hand-off files in 5 minutes 5 seconds (1.3 GB under ``build/handoff``, 632 MB of it the
 sign-off's parasitics run), each stamped with commit 9f69d4d and no local change.
+
+
+Release 1.2
+===========
+
+The 1.6 GHz grade was signed off on the layout of its third run (*1.6 GHz grade runs*), built
+from commit 5e6b82a's sources. A whole run without ``--record`` passed every check but the
+record, which had no row yet (29 passed). The ``--record`` run then passed with 29 checks and
+wrote the grade's 18 figures to ``runs/signoff.csv``, committed as 5e6b82a. The ``--release`` run
+on that commit, ``signoff run signoff/rans_decoder_1600.toml --release -j 8``, took 26 minutes::
+
+    PASS  frozen       4 of 4 items passed, 118 s
+    PASS  slack        36 of 36 items passed, 195 s
+    PASS  drc          3 of 3 items passed, 998 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+==========================  ===================  ===================
+Figure                      Release 1.1          Release 1.2
+==========================  ===================  ===================
+clock period (ns)           0.68965              0.625
+setup, SS / TT / FF (ps)    +19.9/111.6/153.5    +6.3/72.5/104.5
+hold, SS / TT / FF (ps)     +16.1/9.7/4.3        +13.3/12.6/7.1
+setup, shift, SS (ps)       +401.9               +389.8
+power, TT (mW)              79.35                87.06
+IR drop, VDD / VSS (%)      1.42 / 1.01          1.55 / 1.54
+synthesized cells           42,119               41,210
+placed cells                49,217               48,695
+cell area (um2)             8,877                8,768
+wire length (um)            502,107              509,273
+bench cycles                64,178               70,143
+lines, branches (%)         99.70, 99.60         99.70, 99.60
+mutants, control (%)        96.7, 95.0           96.7, 95.0
+==========================  ===================  ===================
+
+The bench runs more core cycles at 625 ps, because the ring clock stays at 20 ns and the ring's
+configuration packets take more core cycles. The workload's throughput is 8 latents per cycle in
+both.
+
