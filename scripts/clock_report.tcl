@@ -10,19 +10,9 @@ if {$mode ne "func"} {
     read_sdc $constraints_dir/$mode.sdc
 }
 
-# Read the extracted parasitics. A routed block must have them, because estimates from the
-# placement would time wires that it does not have.
-if {[info exists ::env(SPEF)]} {
-    read_spef -corner $corner $::env(SPEF)
-} else {
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            puts "clock: FAIL, [$block getName] is routed and no SPEF was given"
-            exit 1
-        }
-    }
-    estimate_parasitics -placement
-}
+# Read the extracted parasitics, or estimate them on a placed block
+source [file join [file dirname [info script]] report_parasitics.tcl]
+read_report_parasitics clock [list $corner]
 set_propagated_clock [all_clocks]
 set stage place
 if {[info exists ::env(REPORT_STAGE)]} {

@@ -117,7 +117,7 @@ $(handoff_out)_%.lib: $(handoff_out)_%.spef $(handoff_views_inputs)
 
 # Stall report of the final layout, as make stall-report REPORT_STAGE=final writes it, on the
 # sign-off's parasitics
-$(handoff_stall_file): $(handoff_db) $(handoff_spefs) scripts/stall_report.tcl $(LAYOUT_COMMON)
+$(handoff_stall_file): $(handoff_db) $(handoff_spefs) scripts/stall_report.tcl scripts/report_parasitics.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(handoff_log)
 	STAGE_IN=$(abspath $(handoff_db)) SPEF=$(abspath $(handoff_out)_ss.spef) REPORT_STAGE=final \
 		REPORT_DIR=$(abspath $(HANDOFF_DIR)) $(PNR) $(PNR_FLAGS) scripts/stall_report.tcl \

@@ -2,22 +2,13 @@
 
 source $::env(FLOW_DIR)/open.tcl
 
-# Read the extracted parasitics of a routed block, or estimate from the placement
+# Read the extracted parasitics, or estimate them on a placed block
 set corner ss
 if {[info exists ::env(REPORT_CORNER)]} {
     set corner $::env(REPORT_CORNER)
 }
-if {[info exists ::env(SPEF)]} {
-    read_spef -corner $corner $::env(SPEF)
-} else {
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            puts "classes: FAIL, [$block getName] is routed and no SPEF was given"
-            exit 1
-        }
-    }
-    estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] report_parasitics.tcl]
+read_report_parasitics classes [list $corner]
 if {[info exists ::clock_tree_built]} {
     read_sdc $layout_sdc
 }

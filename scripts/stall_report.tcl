@@ -2,20 +2,9 @@
 
 source $::env(FLOW_DIR)/open.tcl
 
-# Read the extracted parasitics. A routed block must have them, because estimates from the
-# placement would time wires that it does not have.
-if {[info exists ::env(SPEF)]} {
-    read_spef -corner ss $::env(SPEF)
-    read_spef -corner ff $::env(SPEF)
-} else {
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            puts "stall: FAIL, [$block getName] is routed and no SPEF was given"
-            exit 1
-        }
-    }
-    estimate_parasitics -placement
-}
+# Read the extracted parasitics, or estimate them on a placed block
+source [file join [file dirname [info script]] report_parasitics.tcl]
+read_report_parasitics stall {ss ff}
 
 # Read the constraints again with wires, so the port budgets take the mean clock arrival as the
 # sign-off timer finds it
