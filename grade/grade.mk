@@ -62,3 +62,16 @@ grade-1600-own-checks: grade-1600
 grade-1600-signoff: grade-1600 eco-tb
 	$(MAKE) grade-1600-own-checks
 	signoff run signoff/$(DESIGN)_1600.toml --out build/grade1600/signoff/full
+
+# Further DRC draws on the grade's layout. With the whole run's own draw, these seeds reach every
+# window outside the SRAMs, the clock trunk's and the densest first. Run with make -j 2.
+GRADE_1600_DRC_SEEDS := 40 165082 277793 644293 292116 50942 253420 591180 541720 2929088 751639 \
+	364293 2170665 401057 148627 2766193 3655
+
+.PHONY: grade-1600-drc-draws grade-1600-drc-priority
+grade-1600-drc-draws:
+	$(MAKE) GRADE=1600 drc-draws DRC_SEEDS="$(GRADE_1600_DRC_SEEDS)"
+
+# Windows ranked by the clock trunk and by routed wire length
+grade-1600-drc-priority:
+	python3 scripts/drc_priority.py build/grade1600/layout/6_final.def
