@@ -275,6 +275,46 @@ a record of the project's runs, gives the figures.
        its report
 
 
+Review of release 1.1
+=====================
+
+The cases RR4 and RR5 come from a review of release 1.1 and are answered with
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR4
+     - 73 DRC windows outside the SRAMs were never checked on either released
+       layout, and every window of the grade's new layout was unchecked.
+     - medium
+     - On the grade's layout, seventeen further DRC draws with the whole
+       run's own checked all 357 windows outside the SRAMs, the clock trunk's
+       37 and the 20 densest among them, with no marker. The 51 windows left
+       lie wholly inside an SRAM. The released layouts are not changed, so
+       their 73 windows stay unchecked there.
+     - ``make grade-1600-drc-draws`` and its window report, *1.6 GHz grade
+       runs*, *DRC windows (RR4)*
+   * - RR5
+     - The shift mode's setup slack fell from +402.8 to +401.9 ps in an ECO of
+       16 nets, with no cause given.
+     - low
+     - Traced: the port budgets count from the register nearest the mean
+       clock arrival, averaged between early and late. The ECO's wires moved
+       the mean by 15 fs, which made another register the nearest, whose late
+       arrival is 0.96 ps later. No path of the block changed. Release 1.1 is
+       not changed.
+     - *Release 1.1 functional ECO*, *Shift setup of release 1.1 (RR5)*: both
+       releases timed with each run's own parasitics and constraints, and
+       with the reference registers swapped
+
+
 Review of the 1.6 GHz grade
 ===========================
 

@@ -114,3 +114,45 @@ Stall, arrival spread at SS       320.9 to 375.5 ps over 270 sinks
 Stall, worst setup slack at FF    +277.5 ps and more
 SLVT                              10,953 of 48,631 cells, 22.5%
 ================================  ==================================
+
+DRC windows (RR4)
+-----------------
+
+The sign-off's DRC checks a fifth of the die's 435 windows of about 9.7 x 9.4 um per run, and
+``--seed`` draws another fifth. On the grade's routed layout 78 windows lie wholly inside an SRAM,
+which the check takes as a black box, so 357 lie outside them. The whole run's own draw checked
+84 of those. Seventeen more draws (``make grade-1600-drc-draws``, two at a time with four cores
+each, 9 minutes 50 seconds to 11 minutes 24 seconds a draw) checked the rest. The seeds were
+chosen ahead of the draws, from a prediction of each seed's windows that is not part of the
+project, with the windows of the clock trunk and of the densest routing first (``make
+grade-1600-drc-priority`` ranks them from the DEF). Coverage is counted only from the draws that
+passed, by ``scripts/drc_windows.py`` on their window cuts::
+
+    windows checked by at least one run: 384 of 435
+    windows no run checked: 51
+      of which wholly inside a macro: 51 (of 78 such windows)
+
+================================================  ============
+Windows                                           Checked
+================================================  ============
+outside the SRAMs                                 357 of 357
+crossed by the clock trunk (three nets)           37 of 37
+20 with the most routed wire                      20 of 20
+with the global router's last overflow (c10r2)    checked by 13 draws
+inside an SRAM                                    27 of 78
+================================================  ============
+
+Every draw passed with no judged marker (``drc_violations`` 0 in all 18 runs), so nothing was
+fixed. Each draw also lists 53,000 to 57,000 markers of the 14 or 15 rules that stock blocks
+break too, which the sign-off does not judge and which were not reviewed here. Three predicted
+draws differed from the real one by one window at the edge of the draw; later seeds covered the
+windows that were missed.
+
+Hand-off
+--------
+
+``make handoff`` wrote the grade's set under ``build/handoff-1600``: the sign-off's parasitics
+check on the grade's configuration passed, all 52,731 SPEF nets were in the database, each
+resolved SDC timed the layout as its mode's constraints do (5,902 figures each), and the stall
+report on the sign-off's SS parasitics gave +37.2 ps. The slacks of its timing record against
+the sign-off are in *rANS latent decoder: integration notes*, *Release 1.2*.
