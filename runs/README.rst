@@ -31,6 +31,8 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 1.6 GHz grade run 1, SRAM clock +90    GDS, sign-off    +7.7         0         +1.8        0           0            8,866       *1.6 GHz grade*
 1.6 GHz grade run 2, SRAM clock +30    GDS, sign-off    +3.3         0         +6.0        0           0            8,773       *1.6 GHz grade*
 1.6 GHz grade run 3, record run        GDS, sign-off    +6.3         0         +7.1        0           0            8,768       *1.6 GHz grade*
+1.2 release run, commit 5e6b82a        GDS, sign-off    +6.3         0         +7.1        0           0            8,768       *Sign-off runs*
+1.2 clean checkout, make signoff       GDS, sign-off    +6.3         0         +7.1        0           0            8,768       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with

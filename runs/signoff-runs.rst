@@ -232,3 +232,23 @@ The bench runs more core cycles at 625 ps, because the ring clock stays at 20 ns
 configuration packets take more core cycles. The workload's throughput is 8 latents per cycle in
 both.
 
+
+``make signoff THREADS=8`` in a fresh clone of commit 5e6b82a (tag v1.2), beside the project's
+other checkouts, with an empty build folder and an empty HOME, then rebuilt and signed off all
+three releases in 45 minutes 5 seconds: release 1.0 from synthesis to GDS and the views, its own
+checks and whole sign-off, and its DEF check (``build/layout/6_final.def: OK``); the release 1.1
+ECO on that database, its own checks and whole sign-off, and its DEF check
+(``build/eco/layout/6_final.def: OK``); and the 1.6 GHz grade from synthesis to GDS, its own
+checks (floorplan and layout gates, stall, clock and SLVT reports, seven four-state reset runs,
+the scan shift, both equivalence proofs, all passed) and its whole sign-off::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ...
+    SIGNOFF PASS rans_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    ...
+    SIGNOFF PASS rans_decoder_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All 106 figures of the grade's run equal those of its release run, apart from the checks' run
+times, and the record check passed for each release. The three routed DEFs came out byte for byte
+equal to those of the release runs (the grade's sha256 begins 20003cae).

@@ -155,7 +155,9 @@ release's DEF, then builds the release 1.1 ECO on that database, runs its own ch
 whole sign-off, checks its DEF, and last builds the 1.6 GHz grade, runs its own checks and its
 whole sign-off. `make handoff` builds the full sets of releases 1.1 and 1.2 that chip
 integration receives, under `build/handoff` and `build/handoff-1600`, listed in *rANS latent
-decoder: integration notes*. A stage runs again only when the content of its inputs changes. Other
+decoder: integration notes*. In a fresh clone of the release 1.2 commit `make signoff` took 45
+minutes on eight threads, signed off all three releases with every figure equal to its release
+run's, and rebuilt all three DEFs byte for byte (*Sign-off runs*). A stage runs again only when the content of its inputs changes. Other
 targets:
 
 | Target | Result |
