@@ -26,6 +26,10 @@ What changes against release 1.1:
   by path by synthesis and timing repair.
 * The design repair of the flow also times the scan enable tree, whose slew
   the sign-off found over the limit in the first runs.
+* DRC: the whole run's draw and seventeen further draws checked all 357
+  windows outside the SRAMs with no marker (review finding RR4). The shift
+  slack move of release 1.1 is traced to the choice of the port budgets'
+  reference register (RR5).
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +65,22 @@ What changes against release 1.1:
    * - Latents per cycle, workload run
      - 8
      - 8
+
+Open or estimated in release 1.2:
+
+* Paths through the SRAMs, the power and the IR drop rest on the kit's
+  typical-only SRAM views and are estimates. The SRAMs are black boxes in DRC
+  and LVS.
+* The setup slack at SS is +6.3 ps, on a port path from ``latent_ready``.
+* The hand-off timing models read up to 3.3 ps more slack at SS than the
+  sign-off, because their resolved SDC counts the port budgets from another
+  register of the mean clock arrival (*rANS latent decoder: integration
+  notes*, *Release 1.2*).
+* The decaps' capacitance was measured on release 1.1 only.
+* The same two mutants as in release 1.1 survive, and the project's proofs
+  show both equal to the real lane at its outputs.
+* There is no metal fill, and a ring write answered 0x01 can still be lost to
+  a reset that begins within its handshake, as in release 1.1.
 
 Build release 1.2 with ``make grade-1600``, which first builds releases 1.0
 and 1.1, since the grade takes its pins from release 1.1's DEF. ``make
