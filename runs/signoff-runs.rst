@@ -252,3 +252,9 @@ the scan shift, both equivalence proofs, all passed) and its whole sign-off::
 All 106 figures of the grade's run equal those of its release run, apart from the checks' run
 times, and the record check passed for each release. The three routed DEFs came out byte for byte
 equal to those of the release runs (the grade's sha256 begins 20003cae).
+
+``make handoff THREADS=8`` in the same clone then wrote the fifteen hand-off files of release
+1.1 under ``build/handoff`` and those of release 1.2 under ``build/handoff-1600`` in 10 minutes
+23 seconds (1.3 GB each), every file stamped with commit 5e6b82a and no local change. The grade's
+timing record gave the same worst slacks as in the project's checkout (setup +9.38, +72.70 and
++104.69 ps at SS, TT and FF).
