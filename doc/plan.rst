@@ -1012,3 +1012,247 @@ The grade is judged at placement and at global route. Detailed routing starts
 only when placed timing is within 5% of the period (31 ps) and global routing
 has no overflow. The last misses are fixed on the routed database by the ECO
 stage.
+
+
+Spare cells (release 1.3)
+=========================
+
+Release 1.3 is release 1.2, the 1.6 GHz grade, with spare cells designed into
+its base layers, so that a logic fix found after the base layers are made can
+be made in the metal layers alone. Its function, RTL, testbench, limits,
+outline and pins are release 1.2's. Inside the outline the layout is new.
+
+Starting point
+--------------
+
+Release 1.2's synthesized netlist and its floorplan, macro places, pins, taps,
+power grid and scan insertion are all that release 1.3 needs before
+placement, since none of them depends on the spares. Release 1.3 therefore
+starts from release 1.2's scan-inserted floorplan, and its own flow begins at
+placement. Synthesis is release 1.2's, so the equivalence proofs and the
+sign-off's ``equiv`` check compare release 1.3's routed netlist with release
+1.2's synthesized netlist and RTL.
+
+Release 1.2's routed layout, timed at SS with its own extraction, has 28,292
+timed endpoints. Their setup slack at 625 ps is spread as follows (from the
+layout of the grade's release run, one SS session over every endpoint):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setup slack at SS
+     - Endpoints
+     - Share
+   * - under 20 ps
+     - 29
+     - 0.1%
+   * - 20 to 40 ps
+     - 202
+     - 0.7%
+   * - 40 to 75 ps
+     - 482
+     - 1.7%
+   * - 75 ps or more
+     - 27,579
+     - 97.5%
+
+A fix that passes through one spare gate costs its path the gate's delay and
+the detour of its wires. With the spare at a Manhattan distance D from the
+logic it joins, the fix adds about 2D of wire: out to the island and back.
+From the kit's SS Liberty and the flow's wire values (0.173 fF/um):
+
+* an SLVT NAND2x1, NOR2x1, AOI22x1 or OAI22x1 takes 14 to 18 ps at 1.4 fF and
+  4.0 to 4.3 ps for each further fF, and an SLVT AO22x1 24 ps and 4.4 ps/fF;
+* the wire from the spare to its load adds 0.173 D fF to the spare's load;
+* the wire from the upstream driver to the spare adds the same to the
+  driver's load, at 2.5 to 5 ps/fF for the x1 and x2 cells that drive most
+  nets here;
+* the wire's own RC delay is under 1 ps up to 30 um.
+
+At D = 14 um a fix through one SLVT gate then costs 14 to 18 ps of gate
+delay, about 10 ps on the spare's output and 6 to 12 ps on its input: 30 to
+40 ps. 99.2% of the endpoints have 40 ps or more. At D = 26 um a fix through
+the AO22 multiplexer costs about 24 + 20 + 22 = 66 ps, which 97.5% of the
+endpoints can take. These two distances are the plan's figures below.
+
+Mix
+---
+
+A logic fix in this design is most likely a gate on a control term, as in
+release 1.1's ECO: that fix took two inverters, an AND3 and an AO21 on the
+ring node's request flop. Here it would take two inverters, a NAND2 and a
+NOR2 (the AND3), and the AO22 with one input tied high (the AO21), all from
+one full island. A register on a path, or a one-bit flag added to a state
+machine, takes a flop. Each island therefore holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 14 28
+
+   * - Kind
+     - Kit cell
+     - Full island
+     - Small island
+     - Use
+   * - inverter
+     - ``INVx2_ASAP7_75t_SL``
+     - 2
+     - 1
+     - polarity, the multiplexer's select
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 0
+     - hold delay, a repeater on a longer new wire
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_SL``
+     - 1
+     - 1
+     - gating a control term
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_SL``
+     - 1
+     - 1
+     - gating a control term
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_SL``
+     - 1
+     - 1
+     - two-term condition; AOI21 with one input tied
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_SL``
+     - 1
+     - 1
+     - two-term condition; OAI21 with one input tied
+   * - multiplexer
+     - ``AO22x1_ASAP7_75t_SL``
+     - 1
+     - 0
+     - two-input multiplexer with the island's inverter on the select
+       (the kit has no MUX2 cell); AO21 with one input tied high
+   * - flop
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - 0
+     - a register on a path
+   * - tie high
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 0
+     - a constant 1 for a fix; unloaded until then
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 1
+     - ties every spare input of its island
+
+An island whose 24 x 24 um square around it held logic cells on 30% or more
+of its area at global placement gets a second inverter, NAND2 and NOR2, the
+most used kinds, so that the count follows the logic's density.
+
+Vt
+--
+
+The combinational spares are SLVT, the fastest flavour, so that a fix
+through one of them closes within the costs derived above. The buffer is
+LVT: it serves mostly as hold delay, where a slower cell is wanted, and as a
+repeater off the critical paths. The flop is LVT like the design's
+registers, so that its clock-to-output and hold match theirs. The ties are
+LVT, since they leak nothing and switch nothing. With about 700 SLVT spares
+the SLVT share rises by about 1.4 points against release 1.2's 22.5%, inside
+the cap of 28%.
+
+Placement
+---------
+
+Full islands stand on a square grid of 24 um pitch over the core, from
+12 um inside its lower left corner. Small islands stand at the centres of the
+grid's squares, so that the two together form a checkerboard of 17 um pitch
+along the diagonals. In Manhattan distance, which the router's wires follow,
+every point lies within 12 um of an island and within 24 um of a full
+island. An island point that falls on an SRAM or its halo is dropped. Then,
+while some logic cell lies further than the plan's distance from the nearest
+spare of a kind, a full or small island (as the kind needs) is added at that
+cell's place. The islands are thus as dense as the grid wherever there is
+logic, and follow the logic into the channels beside the SRAMs: the lanes'
+datapath, the hub, the output packer, the ring node and the configuration
+registers all lie under the grid.
+
+The figures that the spare-cell report holds, as the largest Manhattan
+distance from any logic cell's centre to the centre of the nearest spare of
+each kind, are:
+
+* inverter, NAND2, NOR2, AOI22 and OAI22 (full and small islands): at most
+  14 um, the grid's 12 um plus 2 um for legalization;
+* buffer, multiplexer, flop and tie high (full islands only): at most 26 um.
+
+The spares are created after global placement and scan stitching, before
+design repair, each island's cells abutting in one row at its point. The
+legalizer then moves the logic aside, and after legalization the spares are
+marked FIRM, so that later legalization (after the tree, hold repair and
+decap insertion) keeps the islands where they are.
+
+Ties, outputs and protection
+----------------------------
+
+* Every input of an island's spares is tied to the island's one
+  ``TIELOx1``, on one net of its own (at most 19 pins within about 5 um).
+  The flop's clock pin is the exception, below. A fix lifts a pin off the
+  tie net by metal alone.
+* Every spare output is left unloaded, the tie high's included.
+* The combinational spares, the ties and the tie nets are dont_touch, so
+  that design repair, timing repair and hold repair neither size, buffer nor
+  remove them. The flops are left free, since the tree builder stops on a
+  dont_touch sink; they have no timed path (D constant, output unloaded), so
+  repair has nothing to change on them. Filler and decap insertion fill only
+  free sites, and the spares are placed cells.
+* The spare-cell report checks all of this on the final layout.
+
+Clocking and scan
+-----------------
+
+The spare flops are on the core clock tree: their clock pins join ``clk``
+before the tree is built, so the tree builder balances them with the other
+sinks, and a fix that uses one needs no clock wiring and gets a balanced
+clock. About 45 flops join 12,740 registers (0.4% more sinks). At release
+1.2's 5.55 mW of clock power, that is about 0.02 mW, and the tree's skew and
+insertion delay stay within the figures of release 1.2 (27.5 ps and 252 to
+280 ps at SS), which the clock report measures with the spares among the
+sinks. The spare flops are not scan flops and join no chain: the chain count
+stays 20, and a register added by a fix is not scanned.
+
+Count and utilization
+---------------------
+
+The 24 um grid gives about 45 full and 45 small islands outside the SRAMs.
+With the second inverter, NAND2 and NOR2 in the dense islands, that is about
+850 spares and 90 tie-low cells: about 1.7% of release 1.2's 48,695 placed
+cells. The count follows from the distances, and the distances from the
+slack that a fix can spend; 1 to 2% is also what a block of this size
+usually carries. The spares take about 85 um2, 0.2 points of utilization in
+the fixed outline (release 1.2: 64.0% in the sign-off).
+
+Leakage at TT is about 5 nW an SLVT spare, some 4 uW in all, against release
+1.2's 1.48 mW.
+
+Metal-only fix
+--------------
+
+A fix is a stage of its own on release 1.3's routed database, like release
+1.1's ECO: it lifts the chosen spare pins off their tie nets, joins them to
+the logic, disconnects the logic pins that the fix replaces, and routes only
+the nets whose pins changed (incremental global route on the destroyed
+wires, then detailed route). It adds, removes, moves and resizes no cell,
+and swaps no Vt, and fillers and decaps stay. Its sign-off configuration has
+a ``[frozen]`` table against release 1.3's routed DEF that keeps
+``base_layers`` (the same cells in the same places, fill too), ``ports``,
+``pins``, ``pin_order`` and ``outline``. The wires and vias of M1 to M7 may
+change; M8 and M9 carry only the supply mesh and do not.
+
+Runs
+----
+
+Release 1.3 is judged at placement and at global route like release 1.2, and
+its SLVT share is given for every run with the spares counted. Detailed
+routing starts only with no overflow and placed timing within 31 ps.
