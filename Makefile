@@ -26,13 +26,27 @@ GRADE_LATE_FILES := flow/grade_$(GRADE)_route.tcl
 export FLOW_GRADE := $(GRADE)
 endif
 
-SYNTH_DIR := $(BUILD_DIR)/synth
+# Spare cells. SPARES=1 with a grade builds it with spare islands (release 1.3 for GRADE=1600)
+# under build/gradeNNNN-spares. Synthesis and the scan-inserted floorplan are the grade's, since
+# the spares come in at placement.
+SPARES ?=
+SOURCE_DIR := $(BUILD_DIR)
+ifneq ($(SPARES),)
+ifeq ($(GRADE),)
+$(error SPARES=1 needs a GRADE)
+endif
+BUILD_DIR := $(BUILD_DIR)-spares
+SPARE_FILES := flow/spares.tcl
+export FLOW_SPARES := 1
+endif
+
+SYNTH_DIR := $(SOURCE_DIR)/synth
 LAYOUT_DIR := $(BUILD_DIR)/layout
 SUMS := $(BUILD_DIR)/sums
 
 export FLOW_DIR := $(CURDIR)/flow
 export CONSTRAINTS_DIR := $(CURDIR)/constraints
-export RTL_DIR := $(CURDIR)/$(if $(GRADE),$(BUILD_DIR)/rtl,rtl)
+export RTL_DIR := $(CURDIR)/$(if $(GRADE),$(SOURCE_DIR)/rtl,rtl)
 export REPORT_DIR := $(CURDIR)/$(LAYOUT_DIR)/reports
 export PLATFORM_DIR LANES THREADS
 
@@ -75,7 +89,7 @@ pins_inputs = flow/pins.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_2_macros.odb $(GRAD
 taps_inputs = flow/taps.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_3_pins.odb
 grid_inputs = flow/grid.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_4_taps.odb
 scan_inputs = flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_5_grid.odb
-place_inputs = flow/place.tcl flow/stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_6_scan.odb
+place_inputs = flow/place.tcl flow/stitch.tcl $(SPARE_FILES) $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_6_scan.odb
 cts_inputs = flow/cts.tcl $(LATE_COMMON) $(LAYOUT_DIR)/3_place.odb
 decap_inputs = flow/decap.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_cts.odb
 route_inputs = flow/route.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_decap.odb
@@ -104,17 +118,18 @@ $(SUMS)/%.sum: FORCE
 	@{ sha256sum $($*_inputs); echo '$($*_settings)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
-# Synthesis
-$(NETLIST): $(SUMS)/synth.sum
-	@mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
-
 # Run one layout stage: script, database read, database written
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/logs $(REPORT_DIR)
 	STAGE_IN=$(CURDIR)/$(2) STAGE_OUT=$(CURDIR)/$(3) $(PNR) $(PNR_FLAGS) $(1) \
 		2>&1 | tee $(LAYOUT_DIR)/logs/$(basename $(notdir $(3))).log
 endef
+
+ifeq ($(SPARES),)
+# Synthesis
+$(NETLIST): $(SUMS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(SUMS)/floorplan.sum
 	$(call layout_stage,flow/floorplan.tcl,$(NETLIST),$@)
@@ -133,6 +148,16 @@ $(LAYOUT_DIR)/2_5_grid.odb: $(SUMS)/grid.sum
 
 $(LAYOUT_DIR)/2_6_scan.odb: $(SUMS)/scan.sum
 	$(call layout_stage,flow/scan.tcl,$(LAYOUT_DIR)/2_5_grid.odb,$@)
+
+else
+# The grade's synthesis and scan-inserted floorplan, copied when their content changes
+$(NETLIST) $(SOURCE_DIR)/layout/2_6_scan.odb &: FORCE
+	$(MAKE) --no-print-directory GRADE=$(GRADE) SPARES= scan
+
+$(LAYOUT_DIR)/2_6_scan.odb: $(SOURCE_DIR)/layout/2_6_scan.odb
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+endif
 
 $(LAYOUT_DIR)/3_place.odb: $(SUMS)/place.sum
 	$(call layout_stage,flow/place.tcl,$(LAYOUT_DIR)/2_6_scan.odb,$@)
@@ -234,7 +259,7 @@ clock-report:
 
 # Layout picture of the routed block, and the map of the decaps placed after the tree. A grade's
 # pictures take its name.
-IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))
+IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares)
 image: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout$(IMAGE_SUFFIX).png \
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl
@@ -260,7 +285,7 @@ check-layout: $(LAYOUT_DIR)/6_final.odb
 		$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl
 
 # Sign-off
-SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: ci signoff signoff-bench signoff-early own-checks

@@ -7,6 +7,11 @@ file mkdir $report_dir
 # Spread the cells for timing and routes
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Add the spare islands of a release that has them
+if {[info exists ::env(FLOW_SPARES)]} {
+    source $::env(FLOW_DIR)/spares.tcl
+}
+
 # Stitch the chains by location
 source $::env(FLOW_DIR)/stitch.tcl
 
@@ -21,9 +26,14 @@ repair_design -case_ports
 # depth, so that the clock tree starts from a netlist that meets its period
 repair_timing -setup
 
-# Legalize
+# Legalize, then hold the spare islands where they stand
 detailed_placement
 check_placement
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 estimate_parasitics -placement
 
 # Reports

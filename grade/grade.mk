@@ -3,12 +3,15 @@
 GRADES := 1600
 GRADE_PIN_SOURCE := build/eco/layout/6_final.def
 
-# Inside a grade's build: the patched RTL, and the released DEF that gives the pins
+# Inside a grade's build: the patched RTL, and the released DEF that gives the pins. A grade
+# with spares takes both from the grade's build.
 ifneq ($(GRADE),)
+export GRADE_PIN_DEF := $(CURDIR)/$(GRADE_PIN_SOURCE)
+endif
+ifeq ($(if $(GRADE),$(SPARES),x),)
 GRADE_RTL := $(BUILD_DIR)/rtl/.patched
 GRADE_PATCHES := eco/rtl.patch $(wildcard grade/rtl_$(GRADE).patch)
 GRADE_RTL_INPUTS := $(GRADE_PATCHES)
-export GRADE_PIN_DEF := $(CURDIR)/$(GRADE_PIN_SOURCE)
 
 grade_rtl_inputs = $(GRADE_PATCHES) $(RTL) $(wildcard rtl/models/*.sv)
 $(SUMS)/synth.sum: | $(GRADE_RTL)
