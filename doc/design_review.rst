@@ -397,3 +397,112 @@ gives the figures.
        routed DEF has it, and stops on any difference.
      - The pin stage's own comparison, the sign-off's frozen check
        (``ports``, ``pins``, ``pin_order``, ``outline``)
+
+
+Review of the spare cells
+=========================
+
+The spare-cell plan of release 1.3 (*rANS latent decoder: block plan*,
+*Spare cells (release 1.3)*) was reviewed before its first layout run by a
+reader who had only the specification, the limits of release 1.3 and that
+section. The plan was then changed as the last column but one says. The
+run record of release 1.3 (*Release 1.3 runs*) gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC1
+     - Release 1.1's ECO needs three inverters, not two: its own two, and one
+       to build the AND3 as NOR2(NAND2(a, b), NOT c). A full island held
+       two. The fix then runs through three gates (about 61 ps), which the
+       plan did not cost.
+     - medium
+     - Full islands hold three inverters. The plan costs the ECO's path
+       (ring domain, 20 ns) and says that fixes through several gates need
+       the slack for each.
+     - The spare-cell report's count by kind
+   * - SC2
+     - The fix cost was taken with fast drivers. A metal fix cannot resize
+       the driver: a flop's output at 5.9 ps/fF and its degraded slew give
+       about 54 ps at 14 um, not 30 to 40 ps, and the AO22's slowest arc is
+       29 ps. The slack table stopped at 75 ps.
+     - high
+     - The cost is derived again with the slowest allowed drivers, slew and
+       OCV (30 ps plus 1.8 ps/um), the slack table reaches 150 ps, and the
+       plan states the share of endpoints that each distance serves (97.5%
+       and 94.2%).
+     - The spare-cell report's distances against 19 and 33 um
+   * - SC3
+     - The grid left the core's edges uncovered: a point on the south edge
+       lay 24 um from the nearest island, beside the ring node and the
+       input registers.
+     - medium
+     - The small-island grid includes the core's edges, pulled inside, and
+       islands are added wherever a logic cell is still out of reach.
+     - The spare-cell report's distances, with the worst cell named
+   * - SC4
+     - The distance margin of 2 um was used up by the island's own length
+       (up to 5.2 um, so its end cells stand 2.6 um from its point) before
+       legalization moved anything.
+     - medium
+     - Islands are centred on their points, and the report's bounds are the
+       construction distance plus 3 um for the row and 1 um for
+       legalization. The report measures the final layout.
+     - The spare-cell report on the final layout
+   * - SC5
+     - A full island has 20 tied pins, 25 with the extra cells, not "at
+       most 19".
+     - low
+     - Counted again (21 and 26 with the third inverter). One tie-low cell
+       holds at most 24 pins, so the larger islands get two.
+     - The spare-cell report's tie check
+   * - SC6
+     - Every spare flop was on ``clk``, yet release 1.1's fix was in the
+       ring domain. A spare flop used there would add a crossing.
+     - medium
+     - The two full islands nearest the ring node hold a second flop on
+       ``ring_clk``, stitched into chain 19.
+     - The spare-cell report's count of ring flops, the sign-off's crossing
+       check
+   * - SC7
+     - A register added by a fix would not be scanned, against the full
+       scan of 20 chains.
+     - medium
+     - The spare flops are scan flops, stitched by location into the chains
+       of their clock. The chain count stays 20.
+     - The scan shift test through all 20 chains
+   * - SC8
+     - A fix that moves a logic pin to a spare leaves freed inputs
+       floating, and no tie cell can be added by metal alone.
+     - medium
+     - Every freed input goes to its island's tie-low or tie-high cell, or
+       back to its old driver. The report fails on any unconnected input.
+     - The spare-cell report's floating-input check
+   * - SC9
+     - The leakage was put at 4 uW. With inputs low, the SLVT spares take
+       4 to 10 nW each, about 7 uW.
+     - low
+     - Corrected. It is still under 1% of the block's leakage.
+     - The sign-off's power figures beside release 1.2's
+   * - SC10
+     - The plan did not say what the spare flops' clock is balanced to. Hung
+       on the clock gates' branch, they could read up to 90 ps from the
+       registers.
+     - medium
+     - They join the ungated ``clk`` net before the tree, so the tree
+       builder balances them with the registers.
+     - The clock report, with the spares among the sinks
+   * - SC11
+     - The dense rule, the point of an island (centre or corner), the cell
+       order and the fill-in distances could each be read two ways.
+     - low
+     - Stated: a 28 um square round the point, logic only, an island centred
+       on its point with a tie-low at each end, fill-in at 15 and 29 um
+       measured at global placement.
+     - The spare-cell report

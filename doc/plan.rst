@@ -1034,8 +1034,8 @@ sign-off's ``equiv`` check compare release 1.3's routed netlist with release
 1.2's synthesized netlist and RTL.
 
 Release 1.2's routed layout, timed at SS with its own extraction, has 28,292
-timed endpoints. Their setup slack at 625 ps is spread as follows (from the
-layout of the grade's release run, one SS session over every endpoint):
+timed endpoints. Their setup slack at 625 ps is spread as follows (one SS
+session over every endpoint of the grade's release layout):
 
 .. list-table::
    :header-rows: 1
@@ -1043,52 +1043,67 @@ layout of the grade's release run, one SS session over every endpoint):
 
    * - Setup slack at SS
      - Endpoints
-     - Share
+     - With at least this slack
    * - under 20 ps
      - 29
-     - 0.1%
-   * - 20 to 40 ps
-     - 202
-     - 0.7%
-   * - 40 to 75 ps
-     - 482
-     - 1.7%
-   * - 75 ps or more
-     - 27,579
+     - 100%
+   * - 20 to 50 ps
+     - 332
+     - 99.9%
+   * - 50 to 75 ps
+     - 352
+     - 98.7%
+   * - 75 to 100 ps
+     - 931
      - 97.5%
+   * - 100 to 150 ps
+     - 1,899
+     - 94.2%
+   * - 150 ps or more
+     - 24,749
+     - 87.5%
 
-A fix that passes through one spare gate costs its path the gate's delay and
+Cost of a fix
+-------------
+
+A fix that passes through a spare gate costs its path the gate's delay and
 the detour of its wires. With the spare at a Manhattan distance D from the
-logic it joins, the fix adds about 2D of wire: out to the island and back.
-From the kit's SS Liberty and the flow's wire values (0.173 fF/um):
+logic it joins, the fix adds about 2D of wire, out to the island and back. A
+metal-only fix cannot resize the driver ahead of the spare, so the cost is
+taken with the slowest drivers that the flow uses (no fractional drive
+strengths are allowed): a flop's output at 5.9 ps/fF at SS, whose slew at
+4 fF slows the spare itself to about 26 ps. From the kit's SS Liberty, the
+flow's wire values (0.173 fF/um, 32 ohm/um) and the 5% OCV:
 
-* an SLVT NAND2x1, NOR2x1, AOI22x1 or OAI22x1 takes 14 to 18 ps at 1.4 fF and
-  4.0 to 4.3 ps for each further fF, and an SLVT AO22x1 24 ps and 4.4 ps/fF;
-* the wire from the spare to its load adds 0.173 D fF to the spare's load;
-* the wire from the upstream driver to the spare adds the same to the
-  driver's load, at 2.5 to 5 ps/fF for the x1 and x2 cells that drive most
-  nets here;
-* the wire's own RC delay is under 1 ps up to 30 um.
+* a fix through one SLVT inverter, NAND2, NOR2, AOI22 or OAI22 costs about
+  30 ps plus 1.8 ps for each um of D;
+* a fix through the SLVT AO22 multiplexer costs about 35 ps (its slowest arc
+  is 29 ps) plus 1.8 ps for each um of D.
 
-At D = 14 um a fix through one SLVT gate then costs 14 to 18 ps of gate
-delay, about 10 ps on the spare's output and 6 to 12 ps on its input: 30 to
-40 ps. 99.2% of the endpoints have 40 ps or more. At D = 26 um a fix through
-the AO22 multiplexer costs about 24 + 20 + 22 = 66 ps, which 97.5% of the
-endpoints can take. These two distances are the plan's figures below.
+At the plan's distances below (19 um for the kinds in every island, 33 um
+for those in full islands only) that is about 64 ps and 95 ps. 97.5% of the
+endpoints have 75 ps or more, and 94.2% have 100 ps or more. A fix through
+several spares in series, such as release 1.1's below, costs each gate's
+delay, and fits where the path has the slack for it. A path that has not
+is a case for a base-layer change.
 
 Mix
 ---
 
 A logic fix in this design is most likely a gate on a control term, as in
 release 1.1's ECO: that fix took two inverters, an AND3 and an AO21 on the
-ring node's request flop. Here it would take two inverters, a NAND2 and a
-NOR2 (the AND3), and the AO22 with one input tied high (the AO21), all from
-one full island. A register on a path, or a one-bit flag added to a state
-machine, takes a flop. Each island therefore holds:
+ring node's request flop. Built from spares it takes two inverters, the AND3
+as NOR2(NAND2(a, b), NOT c) with a third inverter, and the AO21 as an AO22
+with B1 and B2 joined, all from one full island. The path from c through an
+inverter, the NOR2 and the AO22 costs about 61 ps of gate delay, which the
+ring domain's 20 ns period holds easily. A register on a path, or a one-bit
+flag added to a state machine, takes a flop, and a register with an enable
+takes the flop, the AO22 as a multiplexer and two inverters (the select, and
+QN back to Q). Each island therefore holds:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 14 14 28
+   :widths: 16 24 12 12 36
 
    * - Kind
      - Kit cell
@@ -1097,7 +1112,7 @@ machine, takes a flop. Each island therefore holds:
      - Use
    * - inverter
      - ``INVx2_ASAP7_75t_SL``
-     - 2
+     - 3
      - 1
      - polarity, the multiplexer's select
    * - buffer
@@ -1119,136 +1134,150 @@ machine, takes a flop. Each island therefore holds:
      - ``AOI22x1_ASAP7_75t_SL``
      - 1
      - 1
-     - two-term condition; AOI21 with one input tied
+     - two-term condition, or AOI21 with two inputs joined
    * - OAI22
      - ``OAI22x1_ASAP7_75t_SL``
      - 1
      - 1
-     - two-term condition; OAI21 with one input tied
+     - two-term condition, or OAI21 with two inputs joined
    * - multiplexer
      - ``AO22x1_ASAP7_75t_SL``
      - 1
      - 0
-     - two-input multiplexer with the island's inverter on the select
-       (the kit has no MUX2 cell); AO21 with one input tied high
+     - two-input multiplexer with an inverter on the select (the kit has
+       no MUX2 cell), or AO21 with two inputs joined
    * - flop
-     - ``DFFHQNx1_ASAP7_75t_L``
+     - ``SDFHx1_ASAP7_75t_L``
      - 1
      - 0
-     - a register on a path
+     - a register on a path, scanned like the design's own
    * - tie high
      - ``TIEHIx1_ASAP7_75t_L``
      - 1
      - 0
-     - a constant 1 for a fix; unloaded until then
+     - a constant 1 for a fix, unloaded until then
    * - tie low
      - ``TIELOx1_ASAP7_75t_L``
-     - 1
-     - 1
-     - ties every spare input of its island
+     - 1 or 2
+     - 1 or 2
+     - holds the island's spare inputs, at most 24 pins each
 
-An island whose 24 x 24 um square around it held logic cells on 30% or more
-of its area at global placement gets a second inverter, NAND2 and NOR2, the
-most used kinds, so that the count follows the logic's density.
+An island whose 28 x 28 um square around its point held logic cells on 30%
+or more of its area at global placement gets one more inverter, NAND2 and
+NOR2, the most used kinds, so that the count follows the logic's density.
+The spares do not count in that share. The two full islands nearest the ring
+node hold a second flop, clocked by ``ring_clk``, so that a fix in the ring
+domain needs no new crossing.
 
 Vt
 --
 
 The combinational spares are SLVT, the fastest flavour, so that a fix
 through one of them closes within the costs derived above. The buffer is
-LVT: it serves mostly as hold delay, where a slower cell is wanted, and as a
-repeater off the critical paths. The flop is LVT like the design's
-registers, so that its clock-to-output and hold match theirs. The ties are
-LVT, since they leak nothing and switch nothing. With about 700 SLVT spares
-the SLVT share rises by about 1.4 points against release 1.2's 22.5%, inside
-the cap of 28%.
+LVT, since it serves mostly as hold delay, where a slower cell is wanted.
+The flops are LVT like the design's registers, so that their clock-to-output
+and hold match. The ties are LVT, since they leak nothing and switch nothing.
+About 700 SLVT spares raise the SLVT share by about 1.2 points against
+release 1.2's 22.5%, inside the cap of 28%.
 
 Placement
 ---------
 
-Full islands stand on a square grid of 24 um pitch over the core, from
-12 um inside its lower left corner. Small islands stand at the centres of the
-grid's squares, so that the two together form a checkerboard of 17 um pitch
-along the diagonals. In Manhattan distance, which the router's wires follow,
-every point lies within 12 um of an island and within 24 um of a full
-island. An island point that falls on an SRAM or its halo is dropped. Then,
-while some logic cell lies further than the plan's distance from the nearest
-spare of a kind, a full or small island (as the kind needs) is added at that
-cell's place. The islands are thus as dense as the grid wherever there is
-logic, and follow the logic into the channels beside the SRAMs: the lanes'
-datapath, the hub, the output packer, the ring node and the configuration
-registers all lie under the grid.
+Small islands stand on a square grid of 28 um pitch over the core, its edges
+included, and full islands at the centres of the grid's squares. In
+Manhattan distance, which the router's wires follow, every point of the core
+then lies within 14 um of an island and within 28 um of a full island. An
+island point that falls on an SRAM is dropped, and a point on the core's
+edge is pulled inside it. Then, while some logic cell lies more than 15 um
+from an island or more than 29 um from a full island at global placement, an
+island of the missing kind is added at the free place nearest that cell.
+Cells that global placement left over an SRAM are not counted, since
+legalization moves them out. The islands are thus as dense as the grid
+wherever there is logic, and follow the logic into the channels beside the
+SRAMs. The lanes' datapath, the hub, the output packer, the ring node and
+the configuration registers all lie under the grid.
 
-The figures that the spare-cell report holds, as the largest Manhattan
-distance from any logic cell's centre to the centre of the nearest spare of
-each kind, are:
+Each island is one row of cells centred on its point, with a tie-low cell at
+each end, at most 6.5 um long. Its spares can thus stand up to 3 um from the
+point, and legalization can move them by about one more um. The figures that
+the spare-cell report holds, as the largest Manhattan distance from any
+logic cell's centre to the centre of the nearest spare of each kind, are:
 
-* inverter, NAND2, NOR2, AOI22 and OAI22 (full and small islands): at most
-  14 um, the grid's 12 um plus 2 um for legalization;
-* buffer, multiplexer, flop and tie high (full islands only): at most 26 um.
+* inverter, NAND2, NOR2, AOI22 and OAI22 (every island): at most 19 um;
+* buffer, multiplexer, flop and tie high (full islands only): at most 33 um.
 
-The spares are created after global placement and scan stitching, before
-design repair, each island's cells abutting in one row at its point. The
-legalizer then moves the logic aside, and after legalization the spares are
-marked FIRM, so that later legalization (after the tree, hold repair and
-decap insertion) keeps the islands where they are.
+The spares are created after global placement and before the scan chains
+are stitched, so that the spare flops join the chains by location. The
+legalizer then moves the logic aside, and after legalization every spare,
+the flops included, is marked FIRM, so that the legalization after the tree,
+hold repair and decap insertion keeps the islands where they are.
 
 Ties, outputs and protection
 ----------------------------
 
-* Every input of an island's spares is tied to the island's one
-  ``TIELOx1``, on one net of its own (at most 19 pins within about 5 um).
-  The flop's clock pin is the exception, below. A fix lifts a pin off the
-  tie net by metal alone.
-* Every spare output is left unloaded, the tie high's included.
+* Every input of an island's spares is tied to one of the island's
+  ``TIELOx1`` cells, on a net of its own with at most 24 pins, all within
+  the island's row. A full island has 21 such pins, and one with the extra
+  cells 26, so it gets a second tie. The flops' clock, scan enable and scan
+  input pins are the exception, below.
+* Every output of a combinational spare and of the tie high is left
+  unloaded. A spare flop's output drives only the next scan input of its
+  chain.
 * The combinational spares, the ties and the tie nets are dont_touch, so
   that design repair, timing repair and hold repair neither size, buffer nor
   remove them. The flops are left free, since the tree builder stops on a
-  dont_touch sink; they have no timed path (D constant, output unloaded), so
-  repair has nothing to change on them. Filler and decap insertion fill only
-  free sites, and the spares are placed cells.
-* The spare-cell report checks all of this on the final layout.
+  dont_touch sink. They have no timed path in the functional mode (D
+  constant), so repair has nothing to change on them, and the spare-cell
+  report checks their kit cell. Filler and decap insertion fill only free
+  sites, and the spares are placed cells.
+* The spare-cell report checks all of this on the final layout, and that no
+  input pin of any cell is left unconnected.
 
 Clocking and scan
 -----------------
 
-The spare flops are on the core clock tree: their clock pins join ``clk``
-before the tree is built, so the tree builder balances them with the other
-sinks, and a fix that uses one needs no clock wiring and gets a balanced
-clock. About 45 flops join 12,740 registers (0.4% more sinks). At release
-1.2's 5.55 mW of clock power, that is about 0.02 mW, and the tree's skew and
-insertion delay stay within the figures of release 1.2 (27.5 ps and 252 to
-280 ps at SS), which the clock report measures with the spares among the
-sinks. The spare flops are not scan flops and join no chain: the chain count
-stays 20, and a register added by a fix is not scanned.
+The spare flops are on the clock tree: their clock pins join the ungated
+``clk`` net (``ring_clk`` for the two ring flops) before the tree is built,
+so the tree builder balances them with the registers, and a fix that uses
+one needs no clock wiring. About 42 flops join 12,740 registers (0.3% more
+sinks), or about 0.02 mW of clock power, and the clock report measures skew
+and insertion delay with the spares among the sinks. The spare flops are
+scan flops: scan enable on ``scan_en``, D tied low, and stitched by location
+into the chains of their clock like the design's own flops. The chain count
+stays 20, each chain grows by two or three flops, and a register added by a
+fix is scanned. The scan shift test runs through the spares.
 
 Count and utilization
 ---------------------
 
-The 24 um grid gives about 45 full and 45 small islands outside the SRAMs.
-With the second inverter, NAND2 and NOR2 in the dense islands, that is about
-850 spares and 90 tie-low cells: about 1.7% of release 1.2's 48,695 placed
-cells. The count follows from the distances, and the distances from the
-slack that a fix can spend; 1 to 2% is also what a block of this size
-usually carries. The spares take about 85 um2, 0.2 points of utilization in
-the fixed outline (release 1.2: 64.0% in the sign-off).
+The 28 um grid, with the islands added for reach, gives about 40 full and 65
+small islands. With the extra inverter, NAND2 and NOR2 in the dense islands
+and the two ring flops, that is about 890 spares and 120 tie-low cells, or
+1.8% of the placed cells. The count follows from the distances, and the
+distances from the slack that a fix can spend. A 24 um grid would give
+1,210 spares, 2.4%, for about 7 ps less on each fix. The spares take about
+85 um2, 0.2 points of utilization in the fixed outline (release 1.2: 64.0%
+in the sign-off).
 
-Leakage at TT is about 5 nW an SLVT spare, some 4 uW in all, against release
-1.2's 1.48 mW.
+Leakage at TT is 4 to 10 nW an SLVT spare with its inputs low, about 7 uW in
+all, against release 1.2's 1.48 mW.
 
 Metal-only fix
 --------------
 
 A fix is a stage of its own on release 1.3's routed database, like release
-1.1's ECO: it lifts the chosen spare pins off their tie nets, joins them to
-the logic, disconnects the logic pins that the fix replaces, and routes only
-the nets whose pins changed (incremental global route on the destroyed
-wires, then detailed route). It adds, removes, moves and resizes no cell,
-and swaps no Vt, and fillers and decaps stay. Its sign-off configuration has
-a ``[frozen]`` table against release 1.3's routed DEF that keeps
+1.1's ECO. It lifts the chosen spare pins off their tie nets, joins them to
+the logic, and disconnects the logic pins that the fix replaces. Every pin
+that the fix frees goes to its island's tie-low or tie-high cell, or back to
+its old driver, so that no input is left floating. It then destroys the
+wires of every net whose pins changed, the tie nets included, and routes
+them again (incremental global route, then detailed route). It adds,
+removes, moves and resizes no cell, swaps no Vt, and leaves the fillers,
+decaps and supply wiring as they are. Its sign-off configuration has a
+``[frozen]`` table against release 1.3's routed DEF that keeps
 ``base_layers`` (the same cells in the same places, fill too), ``ports``,
-``pins``, ``pin_order`` and ``outline``. The wires and vias of M1 to M7 may
-change; M8 and M9 carry only the supply mesh and do not.
+``pins``, ``pin_order`` and ``outline``. Only signal wires and vias on M1 to
+M7 may change.
 
 Runs
 ----
