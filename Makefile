@@ -11,16 +11,15 @@ LANES ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Speed grade. GRADE=1600 builds the 1.6 GHz grade under build/grade1600, from release 1.1's
-# RTL, with its own constraints and settings.
+# RTL, with its own settings. The functional constraints are one file for every grade.
+FUNC_SDC := constraints/func.sdc
 GRADE ?=
 ifeq ($(GRADE),)
 BUILD_DIR := build
-FUNC_SDC := constraints/func.sdc
 GRADE_FILES :=
 GRADE_LATE_FILES :=
 else
 BUILD_DIR := build/grade$(GRADE)
-FUNC_SDC := constraints/func_$(GRADE).sdc
 GRADE_FILES := flow/grade_$(GRADE).tcl
 GRADE_LATE_FILES := flow/grade_$(GRADE)_route.tcl
 export FLOW_GRADE := $(GRADE)

@@ -2,8 +2,12 @@
 
 # Units are the library's: ps and fF
 
-# Core clock
-create_clock -name clk -period 689.65 [get_ports clk]
+# Core clock, 689.65 ps. A faster grade gives its own period in CLK_PERIOD_PS.
+set clk_period 689.65
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -73,15 +77,16 @@ set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan ports carry no data here, but the chains still load the scan inputs of the flops.
 # Give them the shift mode's share of the period, chain 19 on the ring clock.
+set scan_core_budget [expr {round(0.4 * $clk_period)}]
 set scan_core_in {}
 set scan_core_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
     lappend scan_core_in "scan_in\[$chain\]"
     lappend scan_core_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 276 [get_ports $scan_core_in]
+set_input_delay {*}$core -max $scan_core_budget [get_ports $scan_core_in]
 set_input_delay {*}$core -min 0 [get_ports $scan_core_in]
-set_output_delay {*}$core -max 276 [get_ports $scan_core_out]
+set_output_delay {*}$core -max $scan_core_budget [get_ports $scan_core_out]
 set_output_delay {*}$core -min 0 [get_ports $scan_core_out]
 set_input_delay {*}$ring -max 8000 [get_ports {scan_in[19]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[19]}]
@@ -92,13 +97,13 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
 
 # Kind, address and data from the ring node are held while its request crosses a two-flop
 # synchronizer, so one core period bounds their settling before the core can look at them.
-set_max_delay 689.65 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # A hold check between unrelated clocks has no meaning; the bound above keeps the crossing timed.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Acknowledge and status return to the ring node through its own synchronizers.
-set_max_delay 689.65 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # A hold check between unrelated clocks has no meaning; the bound above keeps the crossing timed.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
@@ -111,13 +116,13 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
 # The cluster asserts rst_n at any time, and only reset synchronizers of both domains take it.
-set_max_delay 689.65 -from [get_ports rst_n]
+set_max_delay $clk_period -from [get_ports rst_n]
 
 # rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asserted at any time, and only the ring reset synchronizer takes it.
-set_max_delay 689.65 -from [get_ports ring_rst_n]
+set_max_delay $clk_period -from [get_ports ring_rst_n]
 
 # ring_rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]

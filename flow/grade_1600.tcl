@@ -1,7 +1,7 @@
 # Settings of the 1.6 GHz grade
 
-# Constraints
-set func_sdc $constraints_dir/func_1600.sdc
+# Core clock period of the functional constraints, in ps
+set ::env(CLK_PERIOD_PS) 625
 
 # Floorplan: the outline and pins of release 1.1, so that the grade drops into its place
 set die_size {281.34 140.67}

@@ -33,6 +33,11 @@ endif
 check-release-1.1: $(ECO_FINAL).odb
 	sha256sum -c eco/release-1.1.sha256
 
+# Release 1.2's rebuilt layout, the 1.6 GHz grade, against its released DEF
+.PHONY: check-release-1.2
+check-release-1.2: grade-1600
+	sha256sum -c grade/release-1.2.sha256
+
 # A grade's layout, after release 1.1's, whose pins it takes
 .PHONY: $(addprefix grade-,$(GRADES))
 $(addprefix grade-,$(GRADES)): grade-%:

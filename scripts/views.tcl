@@ -10,11 +10,7 @@ file mkdir $views_dir $work_dir
 
 # Drop the driving cells from the constraints, or the timing model counts the clock port's
 # driver into every arc and the top reads hold too well
-set func_name func.sdc
-if {[info exists ::env(FLOW_GRADE)]} {
-    set func_name func_$::env(FLOW_GRADE).sdc
-}
-set source [open $::env(CONSTRAINTS_DIR)/$func_name]
+set source [open $::env(CONSTRAINTS_DIR)/func.sdc]
 set lines [split [read $source] "\n"]
 close $source
 set views_sdc $work_dir/func_views_$corner.sdc

@@ -13,7 +13,8 @@ gds = "build/grade1600/layout/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func_1600.sdc"]
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "625" }
 
 [[mode]]
 name = "shift"
