@@ -235,7 +235,7 @@ foreach island $islands {
         dict incr index $name
         set inst [odb::dbInst_create $block $master spare${number}_${name}[dict get $index $name]]
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
                 continue
             }
             set pin [$inst findITerm [$mterm getName]]
@@ -261,9 +261,9 @@ foreach island $islands {
     }
     set ties {}
     for {set first 0} {$first < [llength $tied]} {incr first $spare_tie_fanout} {
-        set tie_name spare${number}_tie_low[expr {[llength $ties] + 1}]
-        set tie_net [odb::dbNet_create $block $tie_name]
-        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] $tie_name]
+        set tie_number [expr {[llength $ties] + 1}]
+        set tie_net [odb::dbNet_create $block spare${number}_low$tie_number]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] spare${number}_tie_low$tie_number]
         [$tie findITerm L] connect $tie_net
         foreach pin [lrange $tied $first [expr {$first + $spare_tie_fanout - 1}]] {
             $pin connect $tie_net
