@@ -268,12 +268,22 @@ image: $(LAYOUT_DIR)/6_final.odb
 
 # Project checks that the sign-off command does not make
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 include tests/checks.mk
 include scripts/handoff.mk
 include tests/mutant_proofs/proofs.mk
 include eco/eco.mk
 include grade/grade.mk
 include tests/ring_model/ring_model.mk
+
+# Spare cells of a release that has them: count by kind and region, ties, loads, reach, and the
+# list of spares for a metal fix
+SPARE_REPORT_STAGE ?= 6_final
+.PHONY: spare-report
+spare-report: $(LAYOUT_DIR)/6_final.odb
+	python3 scripts/spare_report.py --def $(LAYOUT_DIR)/$(SPARE_REPORT_STAGE).def \
+		$(addprefix --lef ,$(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACRO_LEFS)) \
+		--report $(REPORT_DIR)/spare_report.txt --list $(REPORT_DIR)/spare_cells.csv
 
 # Layout gate: unconstrained endpoints, macros, supplies, unrouted nets, router markers and
 # slack, each allowed only where signoff/pending lists it
@@ -303,6 +313,7 @@ ci: signoff-bench
 	$(MAKE) equivalence
 	$(MAKE) ci-eco
 	$(MAKE) ci-grade
+	$(MAKE) ci-grade-spares
 
 own-checks: gds
 	$(MAKE) check-floorplan
@@ -319,7 +330,6 @@ own-checks: gds
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11
 DRC_CORES ?= 4
 DRC_DRAWS := $(addprefix $(SIGNOFF_OUT)/drc/seed,$(DRC_SEEDS))
-MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 .PHONY: drc-draws
 drc-draws: $(addsuffix /report.json,$(DRC_DRAWS))
@@ -333,7 +343,8 @@ $(SIGNOFF_OUT)/drc/seed%/report.json: $(LAYOUT_DIR)/6_final.gds
 	grep -q '^PASS  drc' $(@D).log
 
 # Full sign-off: every stage to GDS, the views, the sign-off command and the project's checks,
-# for release 1.0, then for the release 1.1 ECO on its routed layout, then for the 1.6 GHz grade
+# for release 1.0, then for the release 1.1 ECO on its routed layout, then for release 1.2, the
+# 1.6 GHz grade, and release 1.3, the grade with spare cells
 signoff: gds views
 	$(MAKE) own-checks
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
@@ -341,3 +352,5 @@ signoff: gds views
 	$(MAKE) eco-signoff
 	$(MAKE) check-release-1.1
 	$(MAKE) grade-1600-signoff
+	$(MAKE) check-release-1.2
+	$(MAKE) grade-1600-spares-signoff
