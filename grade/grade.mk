@@ -83,3 +83,35 @@ grade-1600-drc-draws:
 # Windows ranked by the clock trunk and by routed wire length
 grade-1600-drc-priority:
 	python3 scripts/drc_priority.py build/grade1600/layout/6_final.def
+
+# Release 1.3: the grade with spare islands, from the grade's scan-inserted floorplan
+.PHONY: grade-1600-spares ci-grade-spares grade-1600-spares-own-checks grade-1600-spares-signoff
+grade-1600-spares: grade-1600
+	$(MAKE) GRADE=1600 SPARES=1 gds
+
+# Continuous integration of release 1.3: its flow through routing, the early sign-off on its
+# placement, the floorplan and layout gates with the spare-cell report, and its layout's proof
+ci-grade-spares: grade-1600-spares
+	$(MAKE) GRADE=1600 SPARES=1 check-floorplan
+	$(MAKE) GRADE=1600 SPARES=1 signoff-early
+	$(MAKE) GRADE=1600 SPARES=1 check-layout
+	$(MAKE) GRADE=1600 SPARES=1 spare-report
+	$(MAKE) GRADE=1600 SPARES=1 equivalence-layout
+
+# Project checks of release 1.3's layout
+grade-1600-spares-own-checks: grade-1600-spares
+	$(MAKE) GRADE=1600 SPARES=1 check-floorplan
+	$(MAKE) GRADE=1600 SPARES=1 check-layout
+	$(MAKE) GRADE=1600 SPARES=1 spare-report
+	$(MAKE) GRADE=1600 SPARES=1 stall-report REPORT_STAGE=final
+	$(MAKE) GRADE=1600 SPARES=1 clock-report REPORT_STAGE=final
+	$(MAKE) GRADE=1600 SPARES=1 vt-share REPORT_STAGE=final
+	$(MAKE) GRADE=1600 SPARES=1 path-classes REPORT_STAGE=final
+	$(MAKE) GRADE=1600 SPARES=1 reset-xcheck CHECK_SOURCE=$(CURDIR)/build/grade1600
+	$(MAKE) GRADE=1600 SPARES=1 scan-shift
+	$(MAKE) GRADE=1600 SPARES=1 equivalence
+
+# Release 1.3's whole sign-off, on the testbench of release 1.1
+grade-1600-spares-signoff: grade-1600-spares eco-tb
+	$(MAKE) grade-1600-spares-own-checks
+	signoff run signoff/$(DESIGN)_1600_spares.toml --out build/grade1600-spares/signoff/full
