@@ -29,6 +29,7 @@ handoff_netlist_files := $(handoff_out).v $(handoff_out)_scan_chains.txt
 handoff_sdc_files := $(foreach mode,$(HANDOFF_MODES),$(handoff_out)_$(mode).sdc)
 handoff_view_files := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(corner).lib) $(handoff_out).lef
 handoff_stall_file := $(HANDOFF_DIR)/stall_report_final.txt
+handoff_spare_files := $(if $(SPARES),$(HANDOFF_DIR)/spare_cells.csv)
 
 # Commit of the sources, marked where tracked files differ from it
 handoff_commit = $$(git rev-parse HEAD)$$(GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no | grep -q . && echo ' with local changes')
@@ -41,13 +42,17 @@ endef
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
-# The 1.6 GHz grade's views beside release 1.1's
+# The views of release 1.2, the 1.6 GHz grade, and of release 1.3, the grade with spare cells,
+# beside release 1.1's
 ifeq ($(GRADE),)
-.PHONY: handoff-1600
-handoff: handoff-1600
+.PHONY: handoff-1600 handoff-1600-spares
+handoff: handoff-1600 handoff-1600-spares
 handoff-1600:
 	$(MAKE) GRADE=1600 HANDOFF_SOURCE=build/grade1600/layout HANDOFF_CONFIG=signoff/rans_decoder_1600.toml \
 		HANDOFF_DIR=build/handoff-1600 handoff
+handoff-1600-spares:
+	$(MAKE) GRADE=1600 SPARES=1 HANDOFF_SOURCE=build/grade1600-spares/layout \
+		HANDOFF_CONFIG=signoff/rans_decoder_1600_spares.toml HANDOFF_DIR=build/handoff-1600-spares handoff
 endif
 handoff-layout: $(handoff_layout_files)
 handoff-netlist: $(handoff_netlist_files)
@@ -74,13 +79,18 @@ $(handoff_out)_scan_chains.txt: $(handoff_out).v scripts/scan_chains.tcl tests/s
 		2>&1 | tee $(handoff_log)/scan_chains.log
 	$(call handoff_stamp,handoff-netlist,$@)
 
-# Parasitics of each corner as the sign-off extracts them, then checked against the database.
-# The run also times both modes, which takes about five minutes.
-$(handoff_spefs) &: $(HANDOFF_CONFIG) $(HANDOFF_SOURCE)/6_final.def $(handoff_db) scripts/signoff_parasitics.tcl \
-		scripts/spef_corners.tcl scripts/spef_read.tcl flow/settings.tcl
+# Parasitics of each corner as the sign-off extracts them, then checked against the database, and
+# the sign-off's worst slack of each mode and corner, which the resolved constraints are held to
+handoff_slack := $(handoff_log)/signoff_slack.txt
+$(handoff_spefs) $(handoff_slack) &: $(HANDOFF_CONFIG) $(HANDOFF_SOURCE)/6_final.def $(handoff_db) \
+		scripts/signoff_parasitics.tcl scripts/spef_corners.tcl scripts/spef_read.tcl flow/settings.tcl
 	@mkdir -p $(handoff_log)
-	signoff run $(HANDOFF_CONFIG) --only parasitics -j $(HANDOFF_SIGNOFF_CORES) --out $(handoff_rc) \
+	signoff run $(HANDOFF_CONFIG) --only parasitics,slack -j $(HANDOFF_SIGNOFF_CORES) --out $(handoff_rc) \
 		2>&1 | tee $(handoff_log)/signoff_rc.log
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+		[print(mode, corner.lower(), side, round(figures[f"{check}_slack_{mode}_{corner}_ns"] * 1000, 3)) \
+		for mode in ("func", "shift") for corner in ("SS", "TT", "FF") \
+		for side, check in (("max", "setup"), ("min", "hold"))]' $(handoff_rc)/report.json > $(handoff_slack)
 	tclsh scripts/signoff_parasitics.tcl $(handoff_rc) $(HANDOFF_SOURCE)/6_final.def $(handoff_out) \
 		"$(HANDOFF_CORNERS)" 2>&1 | tee $(handoff_log)/spef.log
 	$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/spef_corners.tcl 2>&1 | tee -a $(handoff_log)/spef.log
@@ -88,19 +98,28 @@ $(handoff_spefs) &: $(HANDOFF_CONFIG) $(HANDOFF_SOURCE)/6_final.def $(handoff_db
 
 # Constraints of each mode with the port budgets resolved, then read back without the helper
 # and compared with the mode's own constraints on the same layout
-$(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scripts/spef_read.tcl flow/settings.tcl $(handoff_spefs) \
-		$(handoff_db)
+$(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scripts/handoff_reference.tcl \
+		scripts/spef_read.tcl flow/settings.tcl $(handoff_spefs) $(handoff_slack) $(handoff_db)
 	@mkdir -p $(handoff_log)
+	for corner in $(HANDOFF_CORNERS); do \
+		REPORT_CORNER=$$corner LAYOUT_SDC=$(abspath $(if $(filter func,$*),$(FUNC_SDC),$<)) \
+			SPEF=$(abspath $(handoff_out))_$$corner.spef STAGE_IN=$(abspath $(handoff_db)) \
+			REFERENCE_OUT=$(abspath $(handoff_log))/reference_$*_$$corner.txt \
+			$(PNR) $(PNR_FLAGS) scripts/handoff_reference.tcl 2>&1 | tee $(handoff_log)/reference_$*_$$corner.log || exit 1; \
+	done
 	HANDOFF_MODE=$* SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_OUT=$(abspath $@) \
+		REFERENCE_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(abspath $(handoff_log))/reference_$*_$(corner).txt)" \
 		$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_$*.log
 	HANDOFF_MODE=$* SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_CHECK=$(abspath $@) \
+		SIGNOFF_SLACK=$(abspath $(handoff_slack)) \
 		$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_check_$*.log
 	$(call handoff_stamp,handoff-sdc,$@)
 
-# Liberty of each corner in a session of its own, from that corner's sign-off parasitics. The
-# slow corner's session also writes the abstract.
-handoff_views_inputs := $(handoff_db) scripts/views.tcl scripts/spef_read.tcl $(LAYOUT_COMMON)
+# Liberty of each corner in a session of its own, from that corner's sign-off parasitics and the
+# resolved functional constraints. The slow corner's session also writes the abstract.
+handoff_views_inputs := $(handoff_db) scripts/views.tcl scripts/spef_read.tcl $(LAYOUT_COMMON) $(handoff_out)_func.sdc
 handoff_liberty = VIEW_CORNER=$(1) REPORT_CORNER=$(1) VIEWS_DIR=$(abspath $(HANDOFF_DIR)) \
+	VIEWS_SDC=$(abspath $(handoff_out)_func.sdc) \
 	VIEWS_WORK_DIR=$(abspath $(handoff_log)) SPEF=$(abspath $(handoff_out)_$(1).spef) \
 	STAGE_IN=$(abspath $(handoff_db)) $(PNR) $(PNR_FLAGS) scripts/views.tcl 2>&1 | tee $(handoff_log)/views_$(1).log
 
@@ -124,9 +143,17 @@ $(handoff_stall_file): $(handoff_db) $(handoff_spefs) scripts/stall_report.tcl s
 		2>&1 | tee $(handoff_log)/stall.log
 	$(call handoff_stamp,handoff-stall,$@)
 
+# Spare cells for a metal fix: kind, kit cell, place and tie net of each, from the spare-cell report
+$(HANDOFF_DIR)/spare_cells.csv: $(handoff_out).def scripts/spare_report.py
+	@mkdir -p $(handoff_log)
+	python3 scripts/spare_report.py --def $< \
+		$(addprefix --lef ,$(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACRO_LEFS)) \
+		--report $(handoff_log)/spare_report.txt --list $@ 2>&1 | tee $(handoff_log)/spare_report.log
+	$(call handoff_stamp,handoff-spares,$@)
+
 # Manifest of every file with its view, corner or mode, target and commit
 $(HANDOFF_DIR)/MANIFEST.txt: $(handoff_layout_files) $(handoff_netlist_files) $(handoff_sdc_files) \
-		$(handoff_spefs) $(handoff_view_files) $(handoff_stall_file) scripts/handoff_manifest.tcl
+		$(handoff_spefs) $(handoff_view_files) $(handoff_stall_file) $(handoff_spare_files) scripts/handoff_manifest.tcl
 	tclsh scripts/handoff_manifest.tcl $@ $(HANDOFF_SOURCE) $(HANDOFF_CONFIG) $(DESIGN) \
 		"$(DESIGN).odb|routed database (the router's format)|-" \
 		"$(DESIGN).def|routed layout, DEF|-" \
@@ -137,4 +164,5 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(handoff_layout_files) $(handoff_netlist_files) $(
 		$(foreach corner,$(HANDOFF_CORNERS),"$(DESIGN)_$(corner).spef|parasitics of the sign-off, SPEF|$(corner)") \
 		$(foreach corner,$(HANDOFF_CORNERS),"$(DESIGN)_$(corner).lib|timing model, Liberty (func)|$(corner)") \
 		"$(DESIGN).lef|abstract, LEF|-" \
-		"stall_report_final.txt|stall report|ss, ff"
+		"stall_report_final.txt|stall report|ss, ff" \
+		$(if $(SPARES),"spare_cells.csv|spare cells for a metal fix, CSV|-")

@@ -58,7 +58,8 @@ proc read_parasitics {} {
     }
 }
 
-# Check a resolved file: read it without the helper and time the layout as before
+# Check a resolved file: read it without the helper, time the layout at every corner, and hold
+# each corner's worst setup and hold slack to the sign-off's. The same endpoints must be timed.
 if {[info exists ::env(SDC_CHECK)]} {
     set sdc $::env(SDC_CHECK)
     set handle [open $sdc]
@@ -83,27 +84,49 @@ if {[info exists ::env(SDC_CHECK)]} {
         lassign [split $line "\t"] key value
         dict set found $key $value
     }
-    set differences 0
+    set failures 0
     foreach key [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
-        set want nothing
-        set have nothing
-        if {[dict exists $expected $key]} {
-            set want [dict get $expected $key]
+        if {![dict exists $expected $key] || ![dict exists $found $key]} {
+            puts "sdc: FAIL, $key is timed with one of constraints/$mode_name and $sdc only"
+            incr failures
         }
-        if {[dict exists $found $key]} {
-            set have [dict get $found $key]
-        }
-        if {$want ne $have} {
-            if {[incr differences] <= 20} {
-                puts "sdc: $key: expected $want, found $have"
+    }
+    if {[dict get $found check_setup] ne [dict get $expected check_setup]} {
+        puts "sdc: FAIL, the timer's checks differ: [dict get $found check_setup]"
+        incr failures
+    }
+
+    # Compare each corner's worst slack with the sign-off's, in ps
+    set handle [open $::env(SIGNOFF_SLACK)]
+    set signoff [dict create]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        lassign $line slack_mode corner side value
+        dict set signoff $slack_mode $corner $side $value
+    }
+    close $handle
+    puts [format "sdc: %-6s %-5s %12s %12s %10s" corner check sign-off resolved difference]
+    foreach corner $corners {
+        foreach {side check} {max setup min hold} {
+            if {![dict exists $signoff $mode $corner $side]} {
+                puts "sdc: FAIL, the sign-off gives no $check slack of mode $mode at $corner"
+                incr failures
+                continue
+            }
+            set reference [dict get $signoff $mode $corner $side]
+            set resolved [tcl::mathfunc::min {*}[dict get $found "worst $corner $side"]]
+            set difference [expr {$resolved - $reference}]
+            puts [format "sdc: %-6s %-5s %12.3f %12.3f %+10.3f" $corner $check $reference $resolved $difference]
+            if {$difference > 0.0005} {
+                puts "sdc: FAIL, the resolved constraints read $check at $corner [format %.3f $difference] ps more optimistic than the sign-off"
+                incr failures
             }
         }
     }
-    if {$differences > 0} {
-        puts "sdc: FAIL, $sdc times the layout otherwise than constraints/$mode_name ($differences differences)"
+    if {$failures > 0} {
+        puts "sdc: FAIL ($failures)"
         exit 1
     }
-    puts "sdc: PASS, $sdc gives the same [dict size $found] slack and check figures as constraints/$mode_name"
+    puts "sdc: PASS, $sdc times the same [dict size $found] slack and check entries as constraints/$mode_name and reads no corner more optimistically than the sign-off"
     exit 0
 }
 
@@ -146,6 +169,91 @@ foreach line $lines {
     lappend kept $line
 }
 set text [join $kept "\n"]
+
+# Count the budgets of each clock from registers that are no earlier (input max, output min) or
+# no later (input min, output max) than the sign-off's reference at any corner. Each corner's
+# session picks its own reference, and one file must serve all corners.
+set arrivals [dict create]
+set references [dict create]
+foreach {corner path} $::env(REFERENCE_FILES) {
+    set handle [open $path]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        set fields [split $line "\t"]
+        switch [lindex $fields 0] {
+            reference {
+                dict set references [lindex $fields 1] $corner [lindex $fields 2]
+            }
+            arrival {
+                lassign $fields - clock pin early late
+                dict set arrivals $clock $pin $corner [list $early $late]
+            }
+        }
+    }
+    close $handle
+}
+set chosen [dict create]
+set header {}
+foreach clock [dict keys $references] {
+    foreach way {late early} {
+        set best ""
+        set best_excess 1e9
+        dict for {pin timing} [dict get $arrivals $clock] {
+            set excess 0.0
+            foreach corner $corners {
+                set reference [dict get $references $clock $corner]
+                if {![dict exists $timing $corner] || ![dict exists $arrivals $clock $reference $corner]} {
+                    set excess 1e9
+                    break
+                }
+                foreach here [dict get $timing $corner] there [dict get $arrivals $clock $reference $corner] {
+                    set gap [expr {$way eq "late" ? $here - $there : $there - $here}]
+                    if {$gap < 0} {
+                        set excess 1e9
+                    }
+                    set excess [expr {max($excess, $gap)}]
+                }
+            }
+            if {$excess < $best_excess || ($excess == $best_excess && $pin < $best)} {
+                set best $pin
+                set best_excess $excess
+            }
+        }
+        if {$best eq ""} {
+            puts "sdc: FAIL, no register of $clock is $way enough at every corner"
+            exit 1
+        }
+        dict set chosen $clock $way $best
+        lappend header [format "%s %s: %s, up to %.2f ps from the sign-off's references %s" $clock $way \
+            $best $best_excess [join [lmap corner $corners {dict get $references $clock $corner}] {, }]]
+        puts "sdc: [lindex $header end]"
+    }
+}
+set lines {}
+set replaced 0
+foreach line [split $text "\n"] {
+    if {[regexp {^(set_(input|output)_delay) .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{[^\}]+\}\]} $line \
+            -> command kind clock] && [dict exists $chosen $clock]} {
+        set sides [regexp -all -inline -- {-(?:max|min)\M} $line]
+        if {$sides eq ""} {
+            set sides {-max -min}
+            set line [regsub { -clock } $line { SIDE -clock }]
+        } else {
+            set line [regsub { -(max|min)\M} $line { SIDE}]
+        }
+        foreach side $sides {
+            set way [expr {($kind eq "input") == ($side eq "-max") ? "late" : "early"}]
+            set pin [dict get $chosen $clock $way]
+            set new [regsub {\ySIDE\y} $line $side]
+            set new [regsub {\-reference_pin \[get_pins \{[^\}]+\}\]} $new "-reference_pin \[get_pins \{$pin\}\]"]
+            lappend lines $new
+            incr replaced
+        }
+    } else {
+        lappend lines $line
+    }
+}
+set text [join $lines "\n"]
+puts "sdc: $replaced port delays count from the chosen registers"
 foreach corner $corners {
     if {[regexp -nocase "_${corner}_nldm" $text]} {
         puts "sdc: FAIL, the resolved constraints still name a library of the $corner corner"
@@ -155,8 +263,12 @@ foreach corner $corners {
 
 set handle [open $sdc w]
 puts $handle "# $design constraints, mode $mode, resolved on the final layout"
-puts $handle "# From constraints/$mode_name. Each port budget counts from the register clock pin"
-puts $handle "# nearest the mean clock arrival over the corners [join $corners {, }]."
+puts $handle "# From constraints/$mode_name. Each port budget counts from a register clock pin that is"
+puts $handle "# no earlier or no later, as the check needs, than the sign-off's reference at each of the"
+puts $handle "# corners [join $corners {, }]:"
+foreach line $header {
+    puts $handle "#   $line"
+}
 puts $handle "# Units are the libraries': ps and fF."
 puts $handle $text
 close $handle

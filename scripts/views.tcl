@@ -10,7 +10,11 @@ file mkdir $views_dir $work_dir
 
 # Drop the driving cells from the constraints, or the timing model counts the clock port's
 # driver into every arc and the top reads hold too well
-set source [open $::env(CONSTRAINTS_DIR)/func.sdc]
+set source_sdc $::env(CONSTRAINTS_DIR)/func.sdc
+if {[info exists ::env(VIEWS_SDC)]} {
+    set source_sdc $::env(VIEWS_SDC)
+}
+set source [open $source_sdc]
 set lines [split [read $source] "\n"]
 close $source
 set views_sdc $work_dir/func_views_$corner.sdc
