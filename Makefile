@@ -285,6 +285,11 @@ spare-report: $(LAYOUT_DIR)/6_final.odb
 		$(addprefix --lef ,$(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACRO_LEFS)) \
 		--report $(REPORT_DIR)/spare_report.txt --list $(REPORT_DIR)/spare_cells.csv
 
+# Power of the spare cells at TT, with the load of the spare flops' clock pins on the tree
+.PHONY: spare-power
+spare-power:
+	$(report_env) REPORT_CORNER=tt $(PNR) $(PNR_FLAGS) scripts/spare_power.tcl
+
 # Layout gate: unconstrained endpoints, macros, supplies, unrouted nets, router markers and
 # slack, each allowed only where signoff/pending lists it
 .PHONY: check-layout

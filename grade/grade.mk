@@ -103,6 +103,7 @@ grade-1600-spares-own-checks: grade-1600-spares
 	$(MAKE) GRADE=1600 SPARES=1 check-floorplan
 	$(MAKE) GRADE=1600 SPARES=1 check-layout
 	$(MAKE) GRADE=1600 SPARES=1 spare-report
+	$(MAKE) GRADE=1600 SPARES=1 spare-power REPORT_STAGE=final
 	$(MAKE) GRADE=1600 SPARES=1 stall-report REPORT_STAGE=final
 	$(MAKE) GRADE=1600 SPARES=1 clock-report REPORT_STAGE=final
 	$(MAKE) GRADE=1600 SPARES=1 vt-share REPORT_STAGE=final
