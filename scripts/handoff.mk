@@ -105,6 +105,7 @@ $(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scri
 		REPORT_CORNER=$$corner LAYOUT_SDC=$(abspath $(if $(filter func,$*),$(FUNC_SDC),$<)) \
 			SPEF=$(abspath $(handoff_out))_$$corner.spef STAGE_IN=$(abspath $(handoff_db)) \
 			REFERENCE_OUT=$(abspath $(handoff_log))/reference_$*_$$corner.txt \
+			SIGNOFF_SDC=$(abspath $(handoff_rc))/timing/$*/$$(echo $$corner | tr a-z A-Z)/effective.sdc \
 			$(PNR) $(PNR_FLAGS) scripts/handoff_reference.tcl 2>&1 | tee $(handoff_log)/reference_$*_$$corner.log || exit 1; \
 	done
 	HANDOFF_MODE=$* SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_OUT=$(abspath $@) \
