@@ -166,4 +166,4 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(handoff_layout_files) $(handoff_netlist_files) $(
 		$(foreach corner,$(HANDOFF_CORNERS),"$(DESIGN)_$(corner).lib|timing model, Liberty (func)|$(corner)") \
 		"$(DESIGN).lef|abstract, LEF|-" \
 		"stall_report_final.txt|stall report|ss, ff" \
-		$(if $(SPARES),"spare_cells.csv|spare cells for a metal fix, CSV|-")
+		$(if $(SPARES),"spare_cells.csv|spare cells for a metal fix (CSV)|-")
