@@ -256,8 +256,8 @@ clock-report:
 	done; \
 	exit $$status
 
-# Layout picture of the routed block, and the map of the decaps placed after the tree. A grade's
-# pictures take its name.
+# Layout picture of the routed block, the map of the decaps placed after the tree, and the map of
+# the spare islands of a release that has them. A grade's pictures take its name.
 IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares)
 image: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout$(IMAGE_SUFFIX).png \
@@ -265,6 +265,9 @@ image: $(LAYOUT_DIR)/6_final.odb
 	python3 scripts/decap_map.py $(LAYOUT_DIR)/4_decap.def doc/decap$(IMAGE_SUFFIX).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands.png \
+		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef)
 
 # Project checks that the sign-off command does not make
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
