@@ -35,6 +35,24 @@ rans_decoder_1600,setup_slack_ns,0.006319
 rans_decoder_1600,synth_cells,41210
 rans_decoder_1600,timed_endpoints,56528
 rans_decoder_1600,wire_length_um,509273
+rans_decoder_1600_spares,bench_cycles,70143
+rans_decoder_1600_spares,bench_latents_per_cycle,8
+rans_decoder_1600_spares,bench_workload_end_ns,43486.6
+rans_decoder_1600_spares,bench_workload_start_ns,39487.4
+rans_decoder_1600_spares,cell_area_um2,8778.92
+rans_decoder_1600_spares,core_area_um2,37771.7
+rans_decoder_1600_spares,die_area_um2,39576.1
+rans_decoder_1600_spares,excepted_endpoints,4228
+rans_decoder_1600_spares,exceptions,20
+rans_decoder_1600_spares,hold_slack_ns,0.006373
+rans_decoder_1600_spares,max_delays_ns,1.31465
+rans_decoder_1600_spares,multicycles,1
+rans_decoder_1600_spares,period_ns,0.625
+rans_decoder_1600_spares,power_mw,87.1305
+rans_decoder_1600_spares,setup_slack_ns,0.010806
+rans_decoder_1600_spares,synth_cells,41210
+rans_decoder_1600_spares,timed_endpoints,56612
+rans_decoder_1600_spares,wire_length_um,510967
 rans_decoder_eco,bench_cycles,64178
 rans_decoder_eco,bench_latents_per_cycle,8
 rans_decoder_eco,bench_workload_end_ns,43900
