@@ -100,7 +100,7 @@ $(handoff_spefs) $(handoff_slack) &: $(HANDOFF_CONFIG) $(HANDOFF_SOURCE)/6_final
 # every corner, then read back without the helper and held to the sign-off's slack
 $(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scripts/handoff_reference.tcl \
 		scripts/handoff_sdc_check.tcl scripts/handoff_timing.tcl scripts/spef_read.tcl flow/settings.tcl \
-		$(handoff_spefs) $(handoff_slack) $(handoff_db) $(handoff_out).def
+		$(handoff_spefs) $(handoff_slack) $(handoff_db)
 	@mkdir -p $(handoff_log)
 	for corner in $(HANDOFF_CORNERS); do \
 		REPORT_CORNER=$$corner LAYOUT_SDC=$(abspath $(if $(filter func,$*),$(FUNC_SDC),$<)) \
@@ -113,9 +113,8 @@ $(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scri
 		REFERENCE_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(abspath $(handoff_log))/reference_$*_$(corner).txt)" \
 		$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_$*.log
 	HANDOFF_MODE=$* SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_CHECK=$(abspath $@) \
-		SIGNOFF_SLACK=$(abspath $(handoff_slack)) DEF=$(abspath $(handoff_out).def) $(handoff_session) \
-		openroad -exit -no_init -no_splash -threads $(THREADS) scripts/handoff_sdc_check.tcl \
-		2>&1 | tee $(handoff_log)/sdc_check_$*.log
+		SIGNOFF_SLACK=$(abspath $(handoff_slack)) $(handoff_session) \
+		$(PNR) $(PNR_FLAGS) scripts/handoff_sdc_check.tcl 2>&1 | tee $(handoff_log)/sdc_check_$*.log
 	$(call handoff_stamp,handoff-sdc,$@)
 
 # Liberty of each corner in a session of its own, from that corner's sign-off parasitics and the
