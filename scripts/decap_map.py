@@ -42,6 +42,17 @@ def read_def(path):
     return units, [value / units for value in die], parts
 
 
+def boxes(parts, sizes, label):
+    """Each placed part with its width and height in um, turned with its orientation."""
+    for name, master, x, y, orient in parts:
+        if master not in sizes:
+            sys.exit(f"{label}: no LEF size for {master}")
+        w, h = sizes[master]
+        if orient in ("W", "E", "FW", "FE"):
+            w, h = h, w
+        yield name, master, x, y, w, h
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 
@@ -56,15 +67,11 @@ def write_png(path, width, height, pixels):
         out.write(chunk(b"IEND", b""))
 
 
-def main():
-    def_path, png_path, *lefs = sys.argv[1:]
-    sizes = read_sizes(lefs)
-    _, die, parts = read_def(def_path)
-    scale = 4.0
+def canvas(die, scale=4.0):
+    """A black picture of the die, four pixels to the um, and a function that fills a box in um."""
     width = int((die[2] - die[0]) * scale) + 1
     height = int((die[3] - die[1]) * scale) + 1
     pixels = [[0] * (3 * width) for _ in range(height)]
-    colours = {"sram": (90, 110, 140), "decap": (230, 60, 40), "trunk": (250, 220, 40), "cell": (45, 45, 45)}
 
     def fill(x, y, w, h, colour):
         x0, x1 = int((x - die[0]) * scale), int((x + w - die[0]) * scale + 0.999)
@@ -74,14 +81,19 @@ def main():
             for column in range(max(0, x0), min(width, max(x1, x0 + 1))):
                 line[3 * column:3 * column + 3] = colour
 
+    return width, height, pixels, fill
+
+
+def main():
+    def_path, png_path, *lefs = sys.argv[1:]
+    sizes = read_sizes(lefs)
+    _, die, parts = read_def(def_path)
+    width, height, pixels, fill = canvas(die)
+    colours = {"sram": (90, 110, 140), "decap": (230, 60, 40), "trunk": (250, 220, 40), "cell": (45, 45, 45)}
+
     counts = {"decap": 0, "sram": 0, "trunk": 0}
     layers = {"cell": [], "sram": [], "decap": [], "trunk": []}
-    for name, master, x, y, orient in parts:
-        if master not in sizes:
-            sys.exit(f"decap map: no LEF size for {master}")
-        w, h = sizes[master]
-        if orient in ("W", "E", "FW", "FE"):
-            w, h = h, w
+    for name, master, x, y, w, h in boxes(parts, sizes, "decap map"):
         if master.startswith("fakeram"):
             kind = "sram"
         elif master.startswith("DECAP"):

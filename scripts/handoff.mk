@@ -99,8 +99,7 @@ $(handoff_spefs) $(handoff_slack) &: $(HANDOFF_CONFIG) $(HANDOFF_SOURCE)/6_final
 # Constraints of each mode with the port budgets resolved from the sign-off's references of
 # every corner, then read back without the helper and held to the sign-off's slack
 $(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scripts/handoff_reference.tcl \
-		scripts/handoff_sdc_check.tcl scripts/handoff_timing.tcl scripts/spef_read.tcl flow/settings.tcl \
-		$(handoff_spefs) $(handoff_slack) $(handoff_db)
+		scripts/spef_read.tcl flow/settings.tcl $(handoff_spefs) $(handoff_slack) $(handoff_db)
 	@mkdir -p $(handoff_log)
 	for corner in $(HANDOFF_CORNERS); do \
 		REPORT_CORNER=$$corner LAYOUT_SDC=$(abspath $(if $(filter func,$*),$(FUNC_SDC),$<)) \
@@ -114,7 +113,7 @@ $(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scri
 		$(handoff_session) $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_$*.log
 	HANDOFF_MODE=$* SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_CHECK=$(abspath $@) \
 		SIGNOFF_SLACK=$(abspath $(handoff_slack)) $(handoff_session) \
-		$(PNR) $(PNR_FLAGS) scripts/handoff_sdc_check.tcl 2>&1 | tee $(handoff_log)/sdc_check_$*.log
+		$(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_check_$*.log
 	$(call handoff_stamp,handoff-sdc,$@)
 
 # Liberty of each corner in a session of its own, from that corner's sign-off parasitics and the

@@ -4,7 +4,7 @@
 import re
 import sys
 
-from decap_map import read_def, read_sizes, write_png
+from decap_map import boxes, canvas, read_def, read_sizes, write_png
 
 FULL_ONLY = ("buffer", "mux", "flop", "tie_high")
 SPARE_NAME = re.compile(r"spare(\d+)_([a-z_]+?)(\d+)$")
@@ -14,30 +14,14 @@ def main():
     def_path, png_path, *lefs = sys.argv[1:]
     sizes = read_sizes(lefs)
     _, die, parts = read_def(def_path)
-    scale = 4.0
-    width = int((die[2] - die[0]) * scale) + 1
-    height = int((die[3] - die[1]) * scale) + 1
-    pixels = [[0] * (3 * width) for _ in range(height)]
+    width, height, pixels, fill = canvas(die)
     colours = {"cell": (45, 45, 45), "sram": (90, 110, 140), "trunk": (250, 220, 40),
                "small": (60, 200, 90), "full": (240, 70, 200), "ring": (80, 200, 250)}
-
-    def fill(x, y, w, h, colour):
-        x0, x1 = int((x - die[0]) * scale), int((x + w - die[0]) * scale + 0.999)
-        y0, y1 = int((y - die[1]) * scale), int((y + h - die[1]) * scale + 0.999)
-        for row in range(max(0, y0), min(height, max(y1, y0 + 1))):
-            line = pixels[height - 1 - row]
-            for column in range(max(0, x0), min(width, max(x1, x0 + 1))):
-                line[3 * column:3 * column + 3] = colour
 
     # Sort the cells into layers, and each spare island into full or small by its kinds
     layers = {"cell": [], "sram": [], "trunk": []}
     islands = {}
-    for name, master, x, y, orient in parts:
-        if master not in sizes:
-            sys.exit(f"spare map: no LEF size for {master}")
-        w, h = sizes[master]
-        if orient in ("W", "E", "FW", "FE"):
-            w, h = h, w
+    for name, master, x, y, w, h in boxes(parts, sizes, "spare map"):
         spare = SPARE_NAME.match(name)
         if spare:
             island = islands.setdefault(int(spare.group(1)), {"boxes": [], "kinds": set()})
