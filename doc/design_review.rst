@@ -399,6 +399,53 @@ gives the figures.
        (``ports``, ``pins``, ``pin_order``, ``outline``)
 
 
+Review of release 1.2
+=====================
+
+The cases RR6 and RR7 come from a review of release 1.2 and are answered with
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR6
+     - The grade's hand-off read up to 3.3 ps more slack at SS than its
+       sign-off (setup +9.38 against +6.32 ps, hold +16.52 against
+       +13.25 ps). Its resolved SDC counted the port budgets from one register
+       of the mean arrival, chosen with all corners loaded, and the sign-off
+       from another whose late arrival is about 3 ps later.
+     - medium
+     - The hand-off reads the register that the sign-off counts from at each
+       corner out of the constraints that the sign-off resolved in the run
+       that extracts the hand-off's SPEF. Its resolved SDC counts each budget
+       from a register no earlier (input maximum, output minimum) or no later
+       (input minimum, output maximum) than those at every corner, and the
+       Liberty views are written from that file. Every corner's worst setup
+       and hold slack of both modes is then held to the sign-off's. The
+       views of releases 1.1, 1.2 and 1.3 were written again.
+     - ``make handoff``'s SDC check, which failed on release 1.2's former
+       SDC (setup +3.06 ps and hold +3.27 ps at SS over the sign-off)
+   * - RR7
+     - ``constraints/func_1600.sdc`` was ``constraints/func.sdc`` with seven
+       period-dependent lines changed, so a fix in one could miss the other.
+     - low
+     - One file for both periods: ``func.sdc`` takes the core period from
+       ``CLK_PERIOD_PS`` (689.65 ps unless set), and derives the clock, the
+       crossing and reset bounds and the scan port budget (0.4 of the period,
+       rounded) from it. The grade's settings and its sign-off mode set
+       625 ps.
+     - ``make check-release-1.0``, ``check-release-1.1`` and
+       ``check-release-1.2`` in an empty build (all three DEFs byte for byte
+       equal), and the sign-off's timing of release 1.2 from the one file
+       (every slack equal to the release run's)
+
+
 Review of the spare cells
 =========================
 

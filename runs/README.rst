@@ -33,6 +33,11 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 1.6 GHz grade run 3, record run        GDS, sign-off    +6.3         0         +7.1        0           0            8,768       *1.6 GHz grade*
 1.2 release run, commit 5e6b82a        GDS, sign-off    +6.3         0         +7.1        0           0            8,768       *Sign-off runs*
 1.2 clean checkout, make signoff       GDS, sign-off    +6.3         0         +7.1        0           0            8,768       *Sign-off runs*
+1.3 placement, 24 um spare grid        placement        -6.1         -11.1     -1.2                                             *Release 1.3*
+1.3 placement, 28 um spare grid        placement        -4.3         -7.9      -1.2                                             *Release 1.3*
+1.3 run 1, spare flops unclocked       final            +8.1         0         +6.4        0           0                        *Release 1.3*
+1.3 run 2, record run                  GDS, sign-off    +10.8        0         +6.4        0           0            8,779       *Release 1.3*
+1.3 release run, commit fd79682        GDS, sign-off    +10.8        0         +6.4        0           0            8,779       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with
@@ -45,3 +50,7 @@ reached 0 router markers and 0 antenna violations, and changed no slack of the f
 The grade's rows are at 625 ps. Runs 1 and 2 had partial sign-off runs (timing, electrical and
 the layout checks) that failed on the scan enable tree's slew, and run 1 broke the skew limit
 once the SRAM clock pins are counted; *1.6 GHz grade* stands for *1.6 GHz grade runs*.
+
+Release 1.3's rows are at 625 ps, with the spare cells. The placement rows compare the two grid
+pitches of the plan, and run 1 failed the layout gate and the sign-off's netlist read with the
+spare flops unclocked; *Release 1.3* stands for *Release 1.3 runs*.
