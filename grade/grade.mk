@@ -117,11 +117,13 @@ grade-1600-spares-signoff: grade-1600-spares eco-tb
 	$(MAKE) grade-1600-spares-own-checks
 	signoff run signoff/$(DESIGN)_1600_spares.toml --out build/grade1600-spares/signoff/full
 
-# Further DRC draws on release 1.3's layout: the grade's seeds, which with the whole run's own draw
-# reach every window outside the SRAMs in this outline. Run with make -j 3.
+# Further DRC draws on release 1.3's layout: the grade's seeds, then six more, since the draws
+# follow the layout and the grade's seeds left ten windows outside the SRAMs. Run with make -j 3.
+GRADE_1600_SPARES_DRC_SEEDS := $(GRADE_1600_DRC_SEEDS) 7 11 13 17 19 23
+
 .PHONY: grade-1600-spares-drc-draws grade-1600-spares-drc-priority
 grade-1600-spares-drc-draws:
-	$(MAKE) GRADE=1600 SPARES=1 drc-draws DRC_SEEDS="$(GRADE_1600_DRC_SEEDS)"
+	$(MAKE) GRADE=1600 SPARES=1 drc-draws DRC_SEEDS="$(GRADE_1600_SPARES_DRC_SEEDS)"
 
 # Windows ranked by the clock trunk and by routed wire length
 grade-1600-spares-drc-priority:
