@@ -13,6 +13,44 @@ decoder: block plan*. Every measured figure below comes from the sign-off run
 that the README's results table names, on the layout of that commit.
 
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with spare cells in its base layers for
+metal-only fixes. It has release 1.2's function and drops into release 1.2's
+place:
+
+* The outline, pin sides, pin positions, pin layers and pin order are release
+  1.2's, which the sign-off holds against release 1.2's routed DEF. The
+  supply pins are the same M9 straps, and the LEF abstract has the same pins.
+* Everything inside is new from placement on: cells, Vt, placement, clock
+  tree and routing. Replace the netlist, DEF, GDS, SPEF, SDC, Liberty and LEF
+  with release 1.3's, which ``make handoff`` writes under
+  ``build/handoff-1600-spares``.
+* The constraints are release 1.2's: ``constraints/func.sdc`` with
+  ``CLK_PERIOD_PS`` at 625, and ``constraints/shift.sdc``.
+* The 42 spare flops are scan flops in the chains, so each chain holds two or
+  three more flops than in release 1.2 (669 in chains 0 to 17, 659 in chain
+  18 and 73 in chain 19). Take the chain definition from release 1.3's
+  ``rans_decoder_scan_chains.txt``.
+* Insertion delay at SS is 252.5 to 282.6 ps at the registers (release 1.2:
+  252.3 to 279.8 ps), and the mean that the port budgets count from is
+  248.5 ps in the sign-off's clock check (release 1.2: 249.4 ps).
+* Power on the workload run is 87.1 mW at TT as in release 1.2, and the
+  static IR drop 1.29% on VDD and 1.23% on VSS.
+
+The hand-off adds ``spare_cells.csv``, the list of the 1,012 spare and tie
+cells that a metal fix picks from: for each, its island, the floorplan region
+of the island, the instance name, kind and kit cell with its Vt, its place
+(lower-left corner and centre, in um) and orientation, and the tie net of
+each input. ``make GRADE=1600 SPARES=1 spare-report`` writes the same list
+from the project's build, with the counts by kind and region. A fix must
+keep the base layers as they are (the same cells in the same places, fill
+too), lift only spare pins off their tie nets, and give every input that it
+frees a tie or its old driver (*rANS latent decoder: block plan*, *Spare
+cells (release 1.3)*, *Metal-only fix*).
+
+
 Release 1.2
 ===========
 
@@ -36,52 +74,16 @@ anew to close at 625 ps at SS. It drops into release 1.1's place:
   250.0 to 279.4 ps), and the mean that the port budgets count from is
   249.4 ps in the sign-off's clock check (release 1.1: 249.5 ps).
 
-The grade's views were written as release 1.1's were. Against the grade's
-release sign-off run, the hand-off's timing record reads:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
-
-   * - Corner
-     - Setup, sign-off
-     - Setup, hand-off
-     - Difference
-     - Hold, sign-off
-     - Hold, hand-off
-     - Difference
-   * - SS
-     - +6.32 ps
-     - +9.38 ps
-     - +3.06 ps
-     - +13.25 ps
-     - +16.52 ps
-     - +3.27 ps
-   * - TT
-     - +72.53 ps
-     - +72.70 ps
-     - +0.17 ps
-     - +12.65 ps
-     - +12.79 ps
-     - +0.14 ps
-   * - FF
-     - +104.51 ps
-     - +104.69 ps
-     - +0.18 ps
-     - +7.06 ps
-     - +7.06 ps
-     - +0.00 ps
-
-Unlike release 1.1's, the grade's views read up to 3.3 ps more slack at SS
-than the sign-off, so keep 3.3 ps in hand at SS when you time the block from
-its Liberty. The worst paths at SS are port paths (``latent_ready`` to the
-output packer's head clock gate, +6.3 ps in the sign-off), whose budgets count
-from one reference register with the mean clock arrival. The resolved SDC
-names ``u_config_regs.stage[5][8]``, and the sign-off chose
-``g_lane[2].u_lane.g_midpoint[22].entry[8]``. Both have the mean arrival when
-early and late are averaged, but their late arrivals, which setup reads,
-differ by about 3 ps. This is the same choice that moved release 1.1's shift
-slack (*rANS latent decoder: review findings*, RR5).
+The grade's views as released read up to 3.3 ps more slack at SS than its
+sign-off (setup +9.38 against +6.32 ps, hold +16.52 against +13.25 ps),
+because their resolved SDC counted the port budgets from
+``u_config_regs.stage[5][8]`` while the sign-off counted them from
+``g_lane[2].u_lane.g_midpoint[22].entry[8]``. Both have the mean arrival
+when early and late are averaged, but their late arrivals differ by about
+3 ps (*rANS latent decoder: review findings*, RR6). ``make handoff`` from
+release 1.3's commit replaces the SDC and Liberty files of releases 1.1 and
+1.2 with files that read no more slack than the sign-off (*Views*). Take
+those, not the ones written with release 1.2.
 
 
 Release 1.1
@@ -156,14 +158,15 @@ Views
 =====
 
 You build every view from a clean checkout with ``make handoff``, which runs
-the flow first where its results are missing. The files are written under
-``build/handoff`` and are not kept in the repository. ``MANIFEST.txt`` in the
-same folder lists each file with its size, make target and the commit it was
-made from. ``make handoff`` builds release 1.1's set from the ECO layout and
-its sign-off configuration. Give ``HANDOFF_SOURCE=build/layout
-HANDOFF_CONFIG=signoff/rans_decoder.toml`` for release 1.0's. The files of
-release 1.1 were made by ``make handoff`` on the layout of the release commit
-9f69d4d (*Release 1.1 functional ECO*, a record of the project's runs).
+the flow first where its results are missing. It writes release 1.1's set
+under ``build/handoff``, release 1.2's under ``build/handoff-1600`` and
+release 1.3's under ``build/handoff-1600-spares``. The files are not kept in
+the repository. ``MANIFEST.txt`` in each folder lists each file with its
+size, make target and the commit it was made from. Give
+``HANDOFF_SOURCE=build/layout HANDOFF_CONFIG=signoff/rans_decoder.toml`` for
+release 1.0's set. The files of all three releases were made by ``make
+handoff`` at release 1.3's commit 16dce63 (*Release 1.3 runs*, a record of
+the project's runs).
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +203,8 @@ release 1.1 were made by ``make handoff`` on the layout of the release commit
      - SS, TT, FF
      - ``handoff-spef``
    * - ``rans_decoder_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model, each written from that corner's SPEF in a session with
-       that corner alone
+     - timing model, each written from that corner's SPEF and the resolved
+       functional constraints in a session with that corner alone
      - SS, TT, FF, ``func``
      - ``handoff-views``
    * - ``rans_decoder.lef``
@@ -212,35 +215,48 @@ release 1.1 were made by ``make handoff`` on the layout of the release commit
      - every stall path's arrival and slack at its 270 sinks
      - SS, FF
      - ``handoff-stall``
+   * - ``spare_cells.csv`` (release 1.3)
+     - every spare and tie cell with its kind, kit cell, place and tie nets
+     -
+     - ``handoff``
 
-The hand-off SDC files are read back after they are written and must give the
-same slacks as the project's own constraints on the same layout. The timing
-models are written from the functional constraints without their driving
-cells, because the model would otherwise count the clock port's driver into
-every arc and hold at the chip would read too well.
+The hand-off SDC files resolve every port budget to a register clock pin, so
+that no helper script is needed to read them. The sign-off counts the budgets
+of each corner from the register nearest the mean clock arrival at that
+corner, which is another register at each corner. ``make handoff`` reads
+those registers from the constraints that the sign-off resolved in the run
+that extracts the hand-off's parasitics, and counts each budget from one
+register that is no earlier (input maximum, output minimum) or no later
+(input minimum, output maximum) than the sign-off's at every corner. The
+file is then read back without the helper, must time the same endpoints as
+the mode's own constraints, and its worst setup and hold slack at SS, TT and
+FF must not exceed the sign-off's by more than 0.05 ps, which allows for the
+router's timer (it reads release 1.1's worst hold path 0.023 ps above the
+sign-off's timer). The timing models are written from the resolved
+functional constraints without their driving cells, because the model would
+otherwise count the clock port's driver into every arc and hold at the chip
+would read too well. The models themselves are not timed against the
+sign-off.
 
 The SPEF files are the sign-off's own extraction. ``make handoff`` runs
-``signoff run`` with ``--only parasitics`` on the sign-off configuration that
-``HANDOFF_CONFIG`` names (``signoff/rans_decoder.toml`` unless you give
-another), keeps that run under ``logs/signoff-rc`` and copies its file of each
-corner unchanged. The run takes about five minutes, because the check also
-times both modes. When you set ``HANDOFF_SOURCE`` to another layout, you must
-set ``HANDOFF_CONFIG`` to the configuration of that layout. The hand-off stops
+``signoff run`` with ``--only parasitics,slack`` on the sign-off configuration
+that ``HANDOFF_CONFIG`` names, keeps that run under ``logs/signoff-rc`` and
+copies its file of each corner unchanged. The same run gives the sign-off's
+slack of each mode and corner, and the constraints that it resolved at each
+corner, which the SDC files are held to. When you set ``HANDOFF_SOURCE`` to
+another layout, you must set ``HANDOFF_CONFIG`` to the configuration of that
+layout. The hand-off stops
 if the run extracted another DEF than the one handed off, if a SPEF names a
 net that the database does not have, or if a net with loads has no
 parasitics at some corner. ASAP7 has one set of extraction rules, so the three
 SPEF files are equal.
 
-Read by OpenROAD's timer with the kit's Liberty, one corner at a time, release
-1.0's SPEF files gave the six signed-off slacks exactly (this was not repeated
-on release 1.1). The timing models and the hand-off's own timing record are
-written by the router's timer, which differs a little from the sign-off's.
-``make handoff`` with these rules recorded the worst slacks of the functional
-mode in ``logs/timing_func.txt``, on the DEF that the release 1.0 sign-off run
-judged and again on the ECO layout of release 1.1, with the same figures to
-0.01 ps. The slow model's minimum period for ``clk`` gives the same setup
-figure at SS. Against the release sign-off runs, whose figures are equal in
-both releases, they are:
+The timing record of the resolved functional constraints, taken by the
+router's timer with all three corners loaded, reads against the sign-off's
+figures as follows (``logs/sdc_check_func.log`` in each set, and
+``logs/sdc_check_shift.log`` for the shift mode):
+
+Release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -254,34 +270,105 @@ both releases, they are:
      - Hold, hand-off
      - Difference
    * - SS
-     - +19.94 ps
-     - +17.57 ps
-     - -2.37 ps
-     - +16.06 ps
-     - +16.08 ps
-     - +0.02 ps
+     - +19.938 ps
+     - +17.565 ps
+     - -2.373 ps
+     - +16.058 ps
+     - +16.081 ps
+     - +0.023 ps
    * - TT
-     - +111.55 ps
-     - +110.27 ps
-     - -1.29 ps
-     - +9.72 ps
-     - +9.73 ps
-     - +0.00 ps
+     - +111.552 ps
+     - +110.059 ps
+     - -1.493 ps
+     - +9.723 ps
+     - +9.725 ps
+     - +0.002 ps
    * - FF
-     - +153.50 ps
-     - +151.59 ps
-     - -1.91 ps
-     - +4.27 ps
-     - +4.28 ps
-     - +0.01 ps
+     - +153.496 ps
+     - +151.152 ps
+     - -2.344 ps
+     - +4.267 ps
+     - +4.275 ps
+     - +0.008 ps
 
-The views therefore read setup up to 2.4 ps worse than the sign-off. At SS
-the router's timer gives one AO33x2 arc on a CDF SRAM's address path 4.9 ps
-more delay than the sign-off's timer. At FF it resolves the port budgets to a
-register clock pin 2.6 ps later than the sign-off's. The files of release 1.0
-came from the router's own extraction, which gave +10.6 ps of setup at SS on
-the same layout.
+Release 1.2:
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - Setup, sign-off
+     - Setup, hand-off
+     - Difference
+     - Hold, sign-off
+     - Hold, hand-off
+     - Difference
+   * - SS
+     - +6.319 ps
+     - +6.317 ps
+     - -0.002 ps
+     - +13.252 ps
+     - +13.245 ps
+     - -0.007 ps
+   * - TT
+     - +72.528 ps
+     - +69.882 ps
+     - -2.646 ps
+     - +12.645 ps
+     - +9.931 ps
+     - -2.714 ps
+   * - FF
+     - +104.509 ps
+     - +102.059 ps
+     - -2.450 ps
+     - +7.061 ps
+     - +4.776 ps
+     - -2.285 ps
+
+Release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - Setup, sign-off
+     - Setup, hand-off
+     - Difference
+     - Hold, sign-off
+     - Hold, hand-off
+     - Difference
+   * - SS
+     - +10.806 ps
+     - +8.892 ps
+     - -1.914 ps
+     - +18.777 ps
+     - +16.004 ps
+     - -2.773 ps
+   * - TT
+     - +71.924 ps
+     - +71.808 ps
+     - -0.116 ps
+     - +10.557 ps
+     - +10.494 ps
+     - -0.063 ps
+   * - FF
+     - +105.365 ps
+     - +103.412 ps
+     - -1.953 ps
+     - +6.373 ps
+     - +4.991 ps
+     - -1.382 ps
+
+Release 1.1's worst setup paths read up to 2.4 ps worse in the router's
+timer, which gives one AO33x2 arc on a CDF SRAM's address path 4.9 ps more
+delay than the sign-off's timer, and its worst hold path, between two
+registers, 0.023 ps better. With the same file and parasitics OpenROAD, whose
+timer the sign-off uses, reads release 1.1's functional mode exactly as the
+sign-off at SS. In releases 1.2 and 1.3 the one register that serves every
+corner lies up to 2.7 ps from the sign-off's reference of some corner, so
+those corners read up to 2.8 ps less slack than the sign-off.
 
 Clocks and resets
 =================

@@ -2,6 +2,110 @@
 rANS latent decoder: release notes
 =========================================
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2, the 1.6 GHz grade, with spare cells in its base
+layers, so that a logic fix found after the base layers are made can be made
+in the metal layers alone. It is the layout of commit 16dce63. It has
+release 1.2's function, RTL, testbench, limits, outline and pins, and drops
+into the same place. Its whole sign-off run,
+``signoff run signoff/rans_decoder_1600_spares.toml --release``, ended in
+SIGNOFF PASS with ``signoff/pending`` empty.
+
+What changes against release 1.2:
+
+* 890 spare cells and 122 tie-low cells stand in 105 islands (40 full, 65
+  small) on a 28 um grid over the logic: SLVT inverters, NAND2, NOR2, AOI22,
+  OAI22 and AO22 (the multiplexer), LVT buffers and tie-high cells, and 42 LVT
+  scan flops on the clock tree, two of them on ``ring_clk`` beside the ring
+  node. Every logic cell has a spare of each kind within 31.3 um, and an
+  inverter, NAND2, NOR2, AOI22 and OAI22 within 16.3 um (*rANS latent decoder:
+  block plan*, *Spare cells (release 1.3)*). Every spare input is tied low in
+  its island, every combinational spare output is unloaded, and the spare
+  flops are stitched into the 20 scan chains.
+* The layout is new from placement on, from release 1.2's synthesis and
+  scan-inserted floorplan. The sign-off's frozen check holds the outline, pin
+  sides, pin positions and pin order against release 1.2's routed DEF.
+* ``make spare-report`` counts the spares by kind and region, checks their
+  ties, loads and reach against the plan, and writes the spare list that the
+  hand-off carries (``spare_cells.csv``).
+* The functional constraints are one file for both clock periods (review
+  finding RR7), and the hand-off's resolved SDC counts every port budget from
+  a register that reads no more slack than the sign-off's reference at any
+  corner, with the Liberty views written from it (RR6). The views of releases
+  1.1 and 1.2 are renewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure, sign-off
+     - Release 1.2
+     - Release 1.3
+   * - Setup slack, func, SS / TT / FF
+     - +6.3 / +72.5 / +104.5 ps
+     - +10.8 / +71.9 / +105.4 ps
+   * - Hold slack, func, SS / TT / FF
+     - +13.3 / +12.6 / +7.1 ps
+     - +18.8 / +10.6 / +6.4 ps
+   * - Scan shift setup, SS
+     - +389.8 ps
+     - +409.5 ps
+   * - Power, workload run, TT
+     - 87.06 mW
+     - 87.13 mW
+   * - Clock power, leakage, TT
+     - 5.55 mW, 1.48 mW
+     - 5.79 mW, 1.43 mW
+   * - Spare cells' own power, TT (project's count)
+     - none
+     - 0.099 mW, 92.7 uW of it in the spare flops' clocks, leakage 6.4 uW
+   * - Static IR drop, VDD / VSS
+     - 1.55% / 1.54%
+     - 1.29% / 1.23%
+   * - Cells, synthesized / placed
+     - 41,210 / 48,695
+     - 41,210 / 48,730
+   * - SLVT share (project's count)
+     - 22.5%
+     - 15.2%
+   * - Clock skew at SS, registers / with SRAMs
+     - 27.5 / 53.9 ps
+     - 30.2 / 51.7 ps
+   * - Stall worst slack, SS
+     - +34.9 ps
+     - +29.3 ps
+
+Open or estimated in release 1.3:
+
+* Paths through the SRAMs, the power and the IR drop rest on the kit's
+  typical-only SRAM views and are estimates. The SRAMs are black boxes in DRC
+  and LVS.
+* DRC runs on sampled windows. The whole run's draw and 23 further draws
+  checked 379 of the 435 windows with no judged marker, 130 of the 131 with
+  spare cells and 37 of the 38 on the clock trunk among them. Eight windows
+  outside the SRAMs were drawn by no run (one on the trunk, one with spare
+  cells), since the sign-off chooses each draw's windows (*Release 1.3
+  runs*).
+* A metal-only fix is planned, not yet tried on this layout: no fix stage and
+  no configuration for one exist. A fix through a spare costs about 30 ps plus
+  1.8 ps for each um of detour, which 97.5% of the endpoints can take within
+  the plan's distances.
+* The hand-off's timing record is taken by the router's timer, which reads
+  release 1.1's worst hold path 0.023 ps above the sign-off. The check of the
+  resolved SDC allows 0.05 ps for that. The Liberty views are written from the
+  checked SDC but are not themselves timed against the sign-off.
+* The same two mutants as in releases 1.1 and 1.2 survive, and the project's
+  proofs show both equal to the real lane at its outputs. There is no metal
+  fill, and a ring write answered 0x01 can still be lost to a reset that
+  begins within its handshake.
+
+Build release 1.3 with ``make grade-1600-spares``, which first builds releases
+1.0, 1.1 and 1.2. ``make signoff`` signs off all four, and
+``make check-release-1.2`` holds the rebuilt grade to release 1.2's DEF.
+
+
 Release 1.2
 ===========
 
@@ -72,10 +176,10 @@ Open or estimated in release 1.2:
   typical-only SRAM views and are estimates. The SRAMs are black boxes in DRC
   and LVS.
 * The setup slack at SS is +6.3 ps, on a port path from ``latent_ready``.
-* The hand-off timing models read up to 3.3 ps more slack at SS than the
-  sign-off, because their resolved SDC counts the port budgets from another
-  register of the mean clock arrival (*rANS latent decoder: integration
-  notes*, *Release 1.2*).
+* As released, the hand-off timing models read up to 3.3 ps more slack at SS
+  than the sign-off, because their resolved SDC counted the port budgets from
+  another register of the mean clock arrival. ``make handoff`` from release
+  1.3's commit writes them anew without that fault (RR6).
 * The decaps' capacitance was measured on release 1.1 only.
 * The same two mutants as in release 1.1 survive, and the project's proofs
   show both equal to the real lane at its outputs.

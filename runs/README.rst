@@ -38,6 +38,7 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 1.3 run 1, spare flops unclocked       final            +8.1         0         +6.4        0           0                        *Release 1.3*
 1.3 run 2, record run                  GDS, sign-off    +10.8        0         +6.4        0           0            8,779       *Release 1.3*
 1.3 release run, commit fd79682        GDS, sign-off    +10.8        0         +6.4        0           0            8,779       *Sign-off runs*
+1.3 release run, commit 16dce63        GDS, sign-off    +10.8        0         +6.4        0           0            8,779       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with

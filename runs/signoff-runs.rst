@@ -258,3 +258,57 @@ equal to those of the release runs (the grade's sha256 begins 20003cae).
 23 seconds (1.3 GB each), every file stamped with commit 5e6b82a and no local change. The grade's
 timing record gave the same worst slacks as in the project's checkout (setup +9.38, +72.70 and
 +104.69 ps at SS, TT and FF).
+
+
+Release 1.3
+===========
+
+Release 1.3, the grade with spare cells, was signed off on the layout of its second run
+(*Release 1.3 runs*). A whole run without ``--record`` passed every check but the record (29
+passed). The ``--record`` run then passed with 29 checks and wrote release 1.3's figures to
+``runs/signoff.csv``, committed as fd79682. A ``--release`` run on that commit passed with 30
+checks and record 20 of 20. The hand-off's reference registers and the release's documents were
+finished after it, so the release run was made again on commit 16dce63 (tag v1.3), with the same
+layout, ``signoff run signoff/rans_decoder_1600_spares.toml --release``, in 17 minutes while
+two DRC draws shared the machine::
+
+    PASS  frozen       4 of 4 items passed, 270 s
+    PASS  slack        36 of 36 items passed, 307 s
+    PASS  drc          3 of 3 items passed, 930 s
+    PASS  ir           2 of 2 items passed, 1021 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1600_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All 106 figures of the two release runs are equal, and the frozen check held the outline, pin
+sides, pin positions and pin order to release 1.2's routed DEF.
+
+==========================  ===================  ===================
+Figure                      Release 1.2          Release 1.3
+==========================  ===================  ===================
+setup, SS / TT / FF (ps)    +6.3/72.5/104.5      +10.8/71.9/105.4
+hold, SS / TT / FF (ps)     +13.3/12.6/7.1       +18.8/10.6/6.4
+setup, shift, SS (ps)       +389.8               +409.5
+power, TT (mW)              87.06                87.13
+IR drop, VDD / VSS (%)      1.55 / 1.54          1.29 / 1.23
+synthesized cells           41,210               41,210
+placed cells                48,695               48,730
+cell area (um2)             8,768                8,779
+wire length (um)            509,273              510,967
+==========================  ===================  ===================
+
+``make signoff THREADS=8`` in a fresh clone of commit 16dce63 (tag v1.3), beside the project's
+other checkouts, with an empty build folder and an empty HOME, rebuilt and signed off all four
+releases in 64 minutes 53 seconds, while two DRC draws of release 1.3 shared the machine::
+
+    SIGNOFF PASS rans_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    build/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/eco/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/grade1600/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3's own checks passed there too (spare-cell report, spare power, the scan shift through
+the 20 chains with the spare flops, the reset check, SLVT 15.2%, both equivalence proofs). Its
+routed DEF equals the release run's (sha256 ``c8f1ee4f``), and its 106 figures equal those of
+the release run but for the RTL simulation's run time.

@@ -150,3 +150,86 @@ on VDD and 1.23% on VSS, against the limit of 3%, with its worst point at a cloc
 hub instead of a leaf buffer in lane 4.
 
 The spare-power script failed on release 1.2's layout ("the layout holds no spare cells").
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of commit 802ec86, beside the project's other checkouts, with an
+empty HOME and eight threads for the flow, passed in 27 minutes 1 second, while two DRC draws of
+release 1.3 and a hand-off run shared the machine. Its release 1.3 steps built the layout from
+placement to GDS (the same DEF, sha256 ``c8f1ee4f``), and passed the floorplan and scan check,
+the early sign-off on the placed DEF, the layout gate, the spare-cell report and the equivalence
+proof of the routed netlist::
+
+    gate: PASS
+    spare-report: PASS
+    EQUIVALENCE PASS layout
+    real    27m1.071s
+
+Hand-off
+--------
+
+``make handoff THREADS=8`` in a fresh clone of commit 16dce63, after its ``make signoff``, wrote
+the sets of releases 1.1, 1.2 and 1.3 in 17 minutes 40 seconds (1.3 GB each), every file
+stamped with that commit and no local change. Release 1.3's set holds the sixteen files of the
+integration notes' table, the spare list among them. The sign-off's parasitics check passed on
+each configuration, and each resolved SDC passed its check in both modes (review finding RR6):
+the port budgets count from registers that read no more slack than the sign-off's reference at
+any corner. For release 1.3 the functional file reads, against the sign-off::
+
+    sdc: corner check     sign-off     resolved difference
+    sdc: ss     setup       10.806        8.892     -1.914
+    sdc: ss     hold        18.777       16.004     -2.773
+    sdc: tt     setup       71.924       71.808     -0.116
+    sdc: tt     hold        10.557       10.494     -0.063
+    sdc: ff     setup      105.365      103.412     -1.953
+    sdc: ff     hold         6.373        4.991     -1.382
+
+The check failed on release 1.2's SDC as released (setup +3.059 ps and hold +3.271 ps at SS over
+the sign-off). Release 1.1's functional file reads hold 0.023 ps above the sign-off at SS in the
+router's timer, within the check's allowance of 0.05 ps. OpenROAD, whose timer the sign-off
+uses, reads that file at SS exactly as the sign-off (setup 19.938 ps, hold 16.058 ps). The
+stall report on the sign-off's SS parasitics gave +32.6 ps.
+
+DRC windows
+-----------
+
+The sign-off's DRC checks 87 of the die's 435 windows a run, and ``--seed`` draws others. The
+whole release run's draw and the seventeen seeds of release 1.2 (``make
+grade-1600-spares-drc-draws``, two at a time with four cores each, 12 to 18 minutes a draw)
+checked 374 windows, but left ten outside the SRAMs that they had reached on release 1.2, since
+the sign-off chooses each draw's windows on the layout it reads. Six more seeds, three at a time,
+reached two of the ten. Coverage counts only passed draws (``scripts/drc_windows.py``)::
+
+    windows checked by at least one run: 379 of 435
+    windows no run checked: 56
+      of which wholly inside a macro: 48 (of 78 such windows)
+
+================================================  ============
+Windows                                           Checked
+================================================  ============
+outside the SRAMs                                 349 of 357
+holding spare cells                               130 of 131
+crossed by the clock trunk (three nets)           37 of 38
+inside an SRAM                                    30 of 78
+================================================  ============
+
+All 24 runs passed with no judged marker (``drc_violations`` 0), so nothing was fixed. Each draw
+also lists 53,000 to 56,000 markers of the 14 or 15 rules that stock blocks break too, which the
+sign-off does not judge and which were not reviewed here. The draws were run in the order of
+release 1.2's seeds, which ranked the clock trunk and the densest windows first, not the spare
+islands first. The windows outside the SRAMs that no run drew are below, with their standard
+cells other than fill, taps and decaps. The sign-off offers no way to ask for a window.
+
+==========  ==================  ==================  ==========================
+Window      x (um)              y (um)              Content
+==========  ==================  ==================  ==========================
+c1r6        9.7 to 19.4         56.3 to 65.6        21 cells
+c5r1        48.5 to 58.2        9.4 to 18.8         4 cells
+c6r1        58.2 to 67.9        9.4 to 18.8         fill, taps and decaps
+c8r7        77.6 to 87.3        65.6 to 75.0        1 cell, clock trunk wire
+c10r12      97.0 to 106.7       112.5 to 121.9      3 cells
+c14r9       135.8 to 145.5      84.4 to 93.8        28 cells, spare cells
+c17r1       164.9 to 174.6      9.4 to 18.8         11 cells
+c17r8       164.9 to 174.6      75.0 to 84.4        49 cells
+==========  ==================  ==================  ==========================

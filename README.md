@@ -1,46 +1,57 @@
 # Ittiri-RANS rANS latent decoder
 
-**Release 1.2** is the 1.6 GHz grade of release 1.1, the layout of commit 5e6b82a. It has
-release 1.1's function, RTL and testbench, and closes at 625 ps at SS in release 1.1's outline
-and pins, so that it drops into the same place of the codec cluster. Every other limit of the
-specification stands. The grade was laid out anew from synthesis at 625 ps; no RTL change was
-needed. Its whole sign-off run, `signoff run signoff/rans_decoder_1600.toml --release`, ended in
-SIGNOFF PASS with `signoff/pending` empty (*Sign-off runs*, a record of the project's runs).
-*rANS latent decoder: release notes* gives what each release holds and every open or estimated
-item.
+**Release 1.3** is release 1.2, the 1.6 GHz grade, with spare cells in its base layers, so that
+a logic fix found after the base layers are made can be made in the metal layers alone. It is the
+layout of commit 16dce63. It has release 1.2's function, RTL, testbench, limits, outline and
+pins, and drops into the same place of the codec cluster. 890 spare cells (inverters, NAND2,
+NOR2, AOI22, OAI22, AO22, buffers, tie-high cells and 42 scan flops on the clock tree) stand in
+105 islands on a 28 um grid over the logic, with their inputs tied low. Its whole sign-off run,
+`signoff run signoff/rans_decoder_1600_spares.toml --release`, ended in SIGNOFF PASS with
+`signoff/pending` empty (*Sign-off runs*, a record of the project's runs). *rANS latent decoder:
+release notes* gives what each release holds and every open or estimated item.
 
-**Release 1.1** (commit 9f69d4d) is release 1.0 with a functional ECO of the configuration ring,
-made on release 1.0's routed database: an answer of 0x01 on the ring always means that the packet
-was acted on (*rANS latent decoder: ports and registers*, Ring, *Packet length*). **Release 1.0**
-is the layout of commit 42338cd. Both stay as released: `make` rebuilds each to its released DEF
-(`make check-release-1.0`, `make check-release-1.1`). The ECO's RTL and bench changes are patches
-in `eco/`, which make applies to copies under `build/eco`, and the grade applies the same patch
-to its own copy under `build/grade1600`.
+**Release 1.2** (commit 5e6b82a) is the 1.6 GHz grade of release 1.1: release 1.1's function laid
+out anew to close at 625 ps at SS in release 1.1's outline and pins. **Release 1.1** (commit
+9f69d4d) is release 1.0 with a functional ECO of the configuration ring, made on release 1.0's
+routed database: an answer of 0x01 on the ring always means that the packet was acted on (*rANS
+latent decoder: ports and registers*, Ring, *Packet length*). **Release 1.0** is the layout of
+commit 42338cd. All three stay as released: `make` rebuilds each to its released DEF (`make
+check-release-1.0`, `check-release-1.1`, `check-release-1.2`). The ECO's RTL and bench changes are
+patches in `eco/`, which make applies to copies under `build/eco`, and the grade applies the same
+patch to its own copy under `build/grade1600`.
 
 | To build | Command | Result |
 | --- | --- | --- |
 | release 1.0 | `make gds views` | `build/layout/6_final.*` |
 | release 1.1 | `make eco-gds eco-layout` | `build/eco/layout/6_final.*`, from release 1.0's database |
 | release 1.2 | `make grade-1600` | `build/grade1600/layout/6_final.*`, after releases 1.0 and 1.1 |
-| all three, signed off | `make signoff` | the project's checks and the whole sign-off of each |
-| hand-off sets of 1.1 and 1.2 | `make handoff` | `build/handoff`, `build/handoff-1600` |
+| release 1.3 | `make grade-1600-spares` | `build/grade1600-spares/layout/6_final.*`, from release 1.2's synthesis and scan-inserted floorplan |
+| all four, signed off | `make signoff` | the project's checks and the whole sign-off of each |
+| hand-off sets of 1.1, 1.2 and 1.3 | `make handoff` | `build/handoff`, `build/handoff-1600`, `build/handoff-1600-spares` |
 
 This repository holds `rans_decoder`, the eight-lane interleaved rANS latent decoder of the
 learned-image-codec accelerator, hardened on ASAP7 as one flat block at 1.45 GHz (releases 1.0 and
-1.1) and at 1.6 GHz (release 1.2). The
+1.1) and at 1.6 GHz (releases 1.2 and 1.3). The
 hyperprior decoder sends one class and mean per lane and cycle, the block decodes a compressed
 stream of sixteen-bit words with ten rANS states per lane, and it returns eight int8 latents per
 cycle. The block holds eight CDF SRAMs (one per lane) and two stream buffers, and it is
 configured over a byte-wide ring shared by the four decoders of the chip.
 
-![Routed layout of release 1.2](doc/layout_1600.png)
+![Spare islands of release 1.3](doc/spare_islands.png)
 
-The picture shows the routed block of release 1.2 (281.34 x 140.67 um): the eight CDF macros
-flush with the north and south edges with their pins towards the hub, the two stream buffers in
-the hub column, and the routed clock tree from the southwest corner pin. The supply mesh, the
-signal wires, fill and decaps are left out. `make GRADE=1600 image` draws it and
-`doc/decap_1600.png`, the map of its decaps; `make image` draws release 1.0's (`doc/layout.png`,
-`doc/decap.png`), which release 1.1 shares at this scale.
+The map shows release 1.3's spare islands on its placed logic (grey) and SRAMs (blue), 281.34 x
+140.67 um: full islands in magenta, the two full islands with a flop on the ring clock in cyan,
+small islands in green, and the clock trunk's buffers in yellow. `make GRADE=1600 SPARES=1 image`
+draws it from the routed DEF, with the layout picture `doc/layout_1600_spares.png` and the decap
+map `doc/decap_1600_spares.png`.
+
+![Routed layout of release 1.3](doc/layout_1600_spares.png)
+
+The picture shows the routed block of release 1.3: the eight CDF macros flush with the north and
+south edges with their pins towards the hub, the two stream buffers in the hub column, and the
+routed clock tree from the southwest corner pin. The supply mesh, the signal wires, fill and
+decaps are left out. `make GRADE=1600 image` draws release 1.2's (`doc/layout_1600.png`) and
+`make image` release 1.0's (`doc/layout.png`), which release 1.1 shares at this scale.
 
 ![Area of the release 1.1 ECO](doc/eco.png)
 
@@ -50,35 +61,36 @@ ring node's request flop down to the ring pins on the south edge.
 
 ## Targets and results
 
-Every figure below comes from the release sign-off run of release 1.2 on the layout of commit
-5e6b82a, whose figures `runs/signoff.csv` records beside those of releases 1.0 and 1.1.
-Figures marked as the project's own come from `make grade-1600-own-checks` on the same layout
-(*1.6 GHz grade runs*). Paths through the SRAMs rest on the kit's typical-only SRAM views, so
-their slack, and the power and IR drop, are estimates. Release 1.1's figures are in
+Every figure below comes from the release sign-off run of release 1.3 on the layout of commit
+16dce63, whose figures `runs/signoff.csv` records beside those of releases 1.0 to 1.2. Figures
+marked as the project's own come from `make grade-1600-spares-own-checks` on the same layout
+(*Release 1.3 runs*). Paths through the SRAMs rest on the kit's typical-only SRAM views, so their
+slack, and the power and IR drop, are estimates. The figures of releases 1.1 and 1.2 are in
 *rANS latent decoder: release notes*.
 
-| Target | Limit | Result, release 1.2 | Source |
+| Target | Limit | Result, release 1.3 | Source |
 | --- | --- | --- | --- |
 | Clock | 625 ps (1.6 GHz) at SS, 0.63 V, 100 C | met | sign-off |
-| Setup slack, func, SS, 5% OCV, 20 ps uncertainty | >= 0 | +6.3 ps (TT +72.5, FF +104.5) | sign-off |
-| Hold slack, func, FF, 8 ps uncertainty | >= 0 | +7.1 ps | sign-off |
-| Hold slack, func, SS | >= 0 | +13.3 ps | sign-off |
-| Scan shift (100 MHz), setup and hold | >= 0 | +389.8 ps / +7.1 ps | sign-off |
+| Setup slack, func, SS, 5% OCV, 20 ps uncertainty | >= 0 | +10.8 ps (TT +71.9, FF +105.4) | sign-off |
+| Hold slack, func, FF, 8 ps uncertainty | >= 0 | +6.4 ps | sign-off |
+| Hold slack, func, SS | >= 0 | +18.8 ps | sign-off |
+| Scan shift (100 MHz), setup and hold | >= 0 | +409.5 ps / +6.4 ps | sign-off |
 | Input delay, stream and parameters | 310 ps and 275 ps | in the SDC, met | sign-off |
 | Output delay, latents | 345 ps | in the SDC, met | sign-off |
 | Ring ports | 8 ns of 20 ns | in the SDC, met | sign-off |
-| Clock insertion delay from the corner pin | <= 380 ps | 252.3 to 279.8 ps at the registers, 306.2 ps at the latest CDF SRAM, at SS (164.7 to 205.3 at FF) | own clock report |
-| Clock skew | <= 60 ps | 27.5 ps over the registers, 53.9 ps with the SRAM clock pins, at SS | own clock report |
-| Clock-pin slew at TT | <= 60 ps | 38.7 ps | sign-off |
-| SLVT share | <= 28% of cells | 22.5% (10,953 of 48,631) | own Vt report |
-| Static IR drop per rail | <= 3% | 1.55% (10.8 mV) on VDD, 1.54% on VSS, with 2.76 and 4.41 mW per SRAM | sign-off |
-| Power, sustained workload (run `workload`), func, TT | none | 87.1 mW: SRAMs 75.3, clock 5.6, registers 3.5, logic 2.7; leakage 1.5 mW | sign-off |
-| Utilization | outline of release 1.1 | 62.5% placed (own floorplan check), 64.0% in the final layout | own check, sign-off |
-| Die | release 1.1's, <= 39,580 um2 | 281.34 x 140.67 um, 39,576 um2; pins and pin order as release 1.1 | sign-off `frozen` |
-| Scan | 20 chains | 20 chains, each shifted in simulation with no CDF SRAM write | own scan check |
+| Clock insertion delay from the corner pin | <= 380 ps | 252.5 to 282.6 ps at the registers, 304.1 ps at the latest CDF SRAM, at SS (167.0 to 201.4 at FF) | own clock report |
+| Clock skew | <= 60 ps | 30.2 ps over the registers and spare flops, 51.7 ps with the SRAM clock pins, at SS | own clock report |
+| Clock-pin slew at TT | <= 60 ps | 38.5 ps | sign-off |
+| SLVT share | <= 28% of cells | 15.2% (7,393 of 48,504), spares counted | own Vt report |
+| Static IR drop per rail | <= 3% | 1.29% (9.0 mV) on VDD, 1.23% on VSS, with 2.76 and 4.41 mW per SRAM | sign-off |
+| Power, sustained workload (run `workload`), func, TT | none | 87.1 mW: SRAMs 75.3, clock 5.8, registers 3.6, logic 2.4; leakage 1.4 mW; the spares' own 0.1 mW | sign-off, own spare power |
+| Utilization | outline of release 1.2 | 62.8% placed (own floorplan check), 64.0% in the final layout | own check, sign-off |
+| Die | release 1.2's, <= 39,580 um2 | 281.34 x 140.67 um, 39,576 um2; pins and pin order as release 1.2 | sign-off `frozen` |
+| Scan | 20 chains | 20 chains with the spare flops, each shifted in simulation with no CDF SRAM write | own scan check |
+| Spare cells | 1 to 2% of the cells, the plan's mix and reach | 890 (1.83%) in 105 islands; every kind within 31.3 um of any logic cell (plan: 33), the five common kinds within 16.3 um (plan: 19) | own spare-cell report |
 | Sustained throughput | 8 latents per cycle | 8.00 | bench `workload` |
-| Stall worst slack over its 270 sinks | slack >= 0 | +34.9 ps at SS (arrival spread up to 375.5 ps); +277.5 ps at FF | own stall report |
-| Size | 85,000 cells planned (the specification: about 80,000 placed) | 41,210 synthesized, 48,695 placed | sign-off |
+| Stall worst slack over its 270 sinks | slack >= 0 | +29.3 ps at SS (arrival spread up to 354.6 ps); +281.7 ps at FF | own stall report |
+| Size | 85,000 cells planned (the specification: about 80,000 placed) | 41,210 synthesized, 48,730 placed | sign-off |
 
 The power figure is the sign-off's, on the activity of the bench's `workload` run at 625 ps, and
 it leaves out glitches and the decaps' leakage. The block has fewer cells than the
@@ -86,39 +98,51 @@ specification's estimate. The sizing parameter `LANES` is already at the top of 
 
 ## Status
 
-The block is signed off and released as 1.2, the 1.6 GHz grade. Its whole sign-off run passed at
-625 ps with every target of the specification met, the release bars passed with nothing open,
-and the project's own checks on its layout pass. Releases 1.0 and 1.1 were signed off the same
-way at 1.45 GHz and still rebuild to their released DEFs. The outline (die 281.34 x 140.67 um,
-core 277.02 x 136.35 um) is that of RTL freeze in all three. Since the freeze the RTL changed
+The block is signed off and released as 1.3, the 1.6 GHz grade with spare cells. Its whole
+sign-off run passed at 625 ps with every target of the specification met, the release bars
+passed with nothing open, and the project's own checks on its layout pass, the spare-cell report
+among them. Releases 1.0 and 1.1 were signed off the same way at 1.45 GHz, and release 1.2 at
+1.6 GHz, and all three still rebuild to their released DEFs. The outline (die 281.34 x 140.67 um,
+core 277.02 x 136.35 um) is that of RTL freeze in all four. Since the freeze the RTL changed
 three times, each for a stated reason: the CDF SRAM write enable is held off in scan shift
 (layout review LR1), the RTL's assertions wait for a reset of 16 cycles (code outside synthesis
 only), and, from release 1.1, the ring node acts on every packet that it answers 0x01
-(`eco/rtl.patch`). The grade changed no RTL.
+(`eco/rtl.patch`). Releases 1.2 and 1.3 changed no RTL.
 
-The findings of the layout review, of the review of release 1.0 (RR1 to RR5) and of the grade's
-plan (GR1 to GR7) are answered, each with a row of the review table in *rANS latent decoder:
-review findings*. Open items and known weaknesses:
+The findings of the layout review, of the reviews of releases 1.0 to 1.2 (RR1 to RR7), of the
+grade's plan (GR1 to GR7) and of the spare-cell plan (SC1 to SC11) are answered, each with a row
+of the review table in *rANS latent decoder: review findings*. Open items and known weaknesses:
 
-- DRC runs on sampled windows. On release 1.2 the whole run's draw and seventeen further draws
-  (`make grade-1600-drc-draws`) checked all 357 windows outside the SRAMs with no marker; the
-  51 left lie wholly inside an SRAM. On releases 1.0 and 1.1, 73 windows outside the SRAMs were
-  never checked (*Release 1.1 functional ECO* lists them).
+- DRC runs on sampled windows. On release 1.3 the whole run's draw and 23 further draws (`make
+  grade-1600-spares-drc-draws`) checked 379 of the die's 435 windows with no judged marker, among
+  them 130 of the 131 windows that hold spare cells and 37 of the 38 that the clock trunk crosses.
+  Eight windows outside the SRAMs were drawn by no run: c1r6, c5r1, c6r1, c8r7 (on the clock
+  trunk), c10r12, c14r9 (with spare cells), c17r1 and c17r8 (*Release 1.3 runs* gives their
+  places). The sign-off chooses each draw's windows, and release 1.2's seventeen seeds, which
+  reached every window of release 1.2, left ten windows here; six more seeds reached two of them.
+  On release 1.2 all 357 windows outside the SRAMs were checked, and on releases 1.0 and 1.1, 73
+  were never checked.
+- A metal-only fix through the spares is planned (*rANS latent decoder: block plan*, *Spare
+  cells (release 1.3)*) but has not been tried on the layout: the project has no fix stage or
+  configuration for one yet. A fix through one spare costs about 30 ps plus 1.8 ps for each um of
+  detour, and 97.5% of release 1.2's endpoints had the slack for the plan's distances. Seven islands at
+  the die's edges lie near port and repair buffers only and count under no unit in the report.
+- The hand-off's resolved SDC is checked in the router's timer, which reads release 1.1's worst
+  hold path 0.023 ps above the sign-off; the check allows 0.05 ps. The Liberty views are written
+  from the checked SDC and are not timed against the sign-off themselves. The views written with
+  release 1.2 read up to 3.3 ps more slack than its sign-off (RR6); take those of release 1.3's
+  commit.
 - The SRAMs have no layout of their own in the kit. The GDS holds them as empty cells, and DRC
   and LVS take them as black boxes at their LEF pins. Their timing views are typical only.
 - The sign-off's own proofs of the two surviving mutants (the Booth sign term of lane 6, the
   midpoint gate enable of lane 3) end undecided on the whole design, so it lists them as
   survivors. `make mutant-proofs` proves both equal to the real lane at its outputs
-  (*Mutant survivors of the first whole sign-off*). The same two survive in releases 1.1 and 1.2.
-- The grade's hand-off timing models read up to 3.3 ps more setup and hold slack at SS than its
-  sign-off (TT and FF within 0.2 ps), because the resolved SDC counts the port budgets from
-  another register of the mean clock arrival than the sign-off chose (*rANS latent decoder:
-  integration notes*). Release 1.1's read up to 2.4 ps less.
-- The grade meets setup at SS by 6.3 ps, where release 1.1 had 19.9 ps at 1.45 GHz. Its SLVT
-  share is 22.5% against the cap of 28%.
+  (*Mutant survivors of the first whole sign-off*). The same two survive in releases 1.1 to 1.3.
+- Release 1.3 meets setup at SS by 10.8 ps and release 1.2 by 6.3 ps, where release 1.1 had
+  19.9 ps at 1.45 GHz.
 - The decaps hold 36.6 pF at TT by the kit's transistor models in release 1.1 (`make
   decap-capacitance`), which reads an inverter's input 1.9 times below the kit's Liberty. The
-  grade's decaps were not measured.
+  decaps of releases 1.2 and 1.3 were not measured.
 - A ring write or commit answered 0x01 can still be lost to a ring or core reset that begins
   within its handshake; the master that asserts the reset sends it again.
 - The clock trunk uses a double-spacing rule. The plan asked for double width, which ASAP7's M6
@@ -144,26 +168,30 @@ same for release 1.1: the function checks on the patched RTL and bench, the ECO 
 routed database, its layout gate, the equivalence proofs of the patched synthesis and the ECO
 netlist, and the sign-off's frozen check. Last it checks release 1.1's DEF against the released
 one and runs the 1.6 GHz grade: its flow through detailed routing to GDS, the floorplan and scan
-check, the early sign-off on its placed DEF, its layout gate and its equivalence proofs.
-On this machine it took 19 minutes 51 seconds in a fresh clone of commit 6777841 with an empty
-HOME and eight threads for the flow, while two DRC draws of the grade shared the machine (12
-minutes 12 seconds on commit 9243c27, before the grade's steps).
+check, the early sign-off on its placed DEF, its layout gate and its equivalence proofs. Release
+1.3 follows: its flow from placement through detailed routing to GDS, the floorplan and scan
+check, the early sign-off on its placed DEF, its layout gate, the spare-cell report and the
+equivalence proof of its routed netlist. On this machine it took 27 minutes 1 second in a fresh clone of commit
+802ec86 with an empty HOME and eight threads for the flow, while two DRC draws of release 1.3 and
+a hand-off run shared the machine (19 minutes 51 seconds on commit 6777841, before release 1.3's
+steps).
 
 `make signoff` builds every stage of release 1.0 from a clean checkout to GDS and the views (LEF,
 Liberty for SS, TT and FF), runs the project's own checks and the whole sign-off, checks the
 release's DEF, then builds the release 1.1 ECO on that database, runs its own checks and its
-whole sign-off, checks its DEF, and last builds the 1.6 GHz grade, runs its own checks and its
-whole sign-off. `make handoff` builds the full sets of releases 1.1 and 1.2 that chip
-integration receives, under `build/handoff` and `build/handoff-1600`, listed in *rANS latent
-decoder: integration notes*. In a fresh clone of the release 1.2 commit `make signoff` took 45
-minutes on eight threads, signed off all three releases with every figure equal to its release
-run's, and rebuilt all three DEFs byte for byte (*Sign-off runs*). A stage runs again only when the content of its inputs changes. Other
-targets:
+whole sign-off, checks its DEF, then builds the 1.6 GHz grade, runs its own checks and its whole
+sign-off, checks its DEF against release 1.2's, and last builds release 1.3, runs its own checks
+and its whole sign-off. `make handoff` builds the full sets of releases 1.1, 1.2 and 1.3 that chip
+integration receives, under `build/handoff`, `build/handoff-1600` and
+`build/handoff-1600-spares`, listed in *rANS latent decoder: integration notes*. In a fresh clone of the release 1.3
+commit `make signoff` took 65 minutes on eight threads, while two DRC draws shared the machine,
+signed off all four releases, gave every figure of release 1.3 equal to its release run's, and
+rebuilt all four DEFs byte for byte (*Sign-off runs*). A stage runs again only when the content of its inputs changes. Other targets:
 
 | Target | Result |
 | --- | --- |
 | `make synth`, `place`, `cts`, `decap`, `route`, `final`, `gds`, `views` | the flow up to that stage, under `build/` |
-| `make handoff` | routed layout, GDS, scan netlist and chain definition, SDC per mode, SPEF and Liberty per corner, LEF, stall report |
+| `make handoff` | routed layout, GDS, scan netlist and chain definition, SDC per mode, SPEF and Liberty per corner, LEF, stall report, and release 1.3's spare list |
 | `make check-floorplan`, `check-layout` | floorplan and scan targets, and the layout gate |
 | `make clock-report`, `stall-report`, `vt-share`, `table-write-report` | insertion delay and skew, stall sinks, SLVT share, table-commit paths (`REPORT_STAGE=final`) |
 | `make reset-xcheck`, `scan-shift`, `equivalence` | four-state reset simulation, shift through every chain with the CDF write check, equivalence |
@@ -177,9 +205,13 @@ targets:
 | `make eco-drc-draws`, `eco-image` | release 1.1: DRC draws that reach every window the ECO touched, and the picture of the ECO's area |
 | `make ring-model`, `check-release-1.0`, `check-release-1.1` | the ring model's packet length cases for both releases, and the released DEFs against their records |
 | `make grade-1600`, `grade-1600-own-checks`, `grade-1600-signoff` | release 1.2: the grade's flow to GDS, its project checks, its whole sign-off |
-| `make GRADE=1600 TARGET` | any stage or check above on the grade, under `build/grade1600` (for example `path-classes REPORT_STAGE=final`) |
+| `make grade-1600-spares`, `grade-1600-spares-own-checks`, `grade-1600-spares-signoff` | release 1.3: its flow to GDS, its project checks, its whole sign-off |
+| `make GRADE=1600 TARGET`, `make GRADE=1600 SPARES=1 TARGET` | any stage or check above on release 1.2, under `build/grade1600`, or on release 1.3, under `build/grade1600-spares` (for example `path-classes REPORT_STAGE=final`) |
+| `make GRADE=1600 SPARES=1 spare-report`, `spare-power` | release 1.3: spares by kind and region, ties, loads and reach, and the spare list; the spares' power at TT (`REPORT_STAGE=final`) |
+| `make grade-1600-spares-drc-draws` | release 1.3: the DRC draws that with the whole run's reach every window outside the SRAMs (use `make -j 2`) |
+| `make check-release-1.2` | release 1.2's rebuilt DEF against its record |
 | `make path-classes` | worst setup slack of each path class of the plan (`REPORT_STAGE=final`) |
-| `make image` | the layout picture and the decap map (`GRADE=1600` for the grade's) |
+| `make image` | the layout picture and the decap map (`GRADE=1600` for release 1.2's; `GRADE=1600 SPARES=1` for release 1.3's, with the spare map) |
 | `python3 model/cycle_model.py` | the cycle model of the window (outside CI) |
 
 Required tools: the sign-off command `signoff`, OpenROAD with KLayout (pictures and the GDS
@@ -197,12 +229,12 @@ kit. The ASAP7 platform is taken from the installed flow (`$FLOW_HOME/platforms/
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `model/` | the bit-exact reference model, the cycle model of the window rules and the ring model of both releases |
 | `tests/` | bench cases written by the model, the reset and scan checks, the equivalence job, the mutant proofs |
-| `constraints/` | one SDC per mode (functional, scan shift), and the functional mode of the 1.6 GHz grade |
-| `flow/` | the layout stages, from floorplan to final database, and the grade's settings |
-| `scripts/` | the project's own checks and reports, the views, the hand-off set, the ECO's cone comparison and change list, the decap leakage and capacitance, the DRC window map and the pictures |
-| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO and of the 1.6 GHz grade, the locked limits and the open items |
+| `constraints/` | one SDC per mode (functional, scan shift); the functional one takes the grade's period from `CLK_PERIOD_PS` |
+| `flow/` | the layout stages, from floorplan to final database, the grade's settings and the spare islands |
+| `scripts/` | the project's own checks and reports, the spare-cell report, the views, the hand-off set and its reference registers, the ECO's cone comparison and change list, the decap leakage and capacitance, the DRC window map and the pictures |
+| `signoff/` | the sign-off configurations of releases 1.0 to 1.3 and the settings shared by the last two, the locked limits and the open items |
 | `eco/` | the release 1.1 ECO: the RTL and bench patches, its make include, design description and the released DEFs' checksums |
-| `grade/` | the 1.6 GHz grade: its make include and design description |
+| `grade/` | the 1.6 GHz grade and release 1.3: their make include, design description and release 1.2's DEF checksum |
 | `doc/` | the plan, the interface specification, the review table, the integration notes, the release notes and the pictures |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the in-house tools |
