@@ -1285,3 +1285,215 @@ Runs
 Release 1.3 is judged at placement and at global route like release 1.2, and
 its SLVT share is given for every run with the spares counted. Detailed
 routing starts only with no overflow and placed timing within 31 ps.
+
+Gated SRAM clocks (release 1.4)
+===============================
+
+Release 1.4 is release 1.3 with a clock gate in front of each SRAM's clock
+pin, enabled only in the cycles in which that macro must be read or written.
+Its function, testbench, limits, outline, pins, power grid and spare-cell
+plan are release 1.3's. The RTL change is a patch applied after the release
+1.1 patch to a copy of the RTL, so the RTL of releases 1.0 to 1.3 stays as
+released. Release 1.4 has its own synthesis, and is laid out at 625 ps with
+release 1.3's flow from the floorplan on.
+
+Where the power goes
+--------------------
+
+Release 1.3 takes 87.13 mW on the testbench's ``workload`` run at TT (its
+release sign-off run). The ten SRAMs take 75.28 mW of it. The sign-off adds
+the power that the specification assumes for each macro, and the kit's SRAM
+Liberty adds its own: an energy of 1.345 pJ on each rising and each falling
+edge of ``clk``, with no condition on ``ce_in``, so a macro draws
+1.345 pJ x 2 x 1.6 GHz = 4.30 mW whenever its clock runs, whether it is
+selected or not. Its other pins add under 0.01 mW.
+
+.. list-table:: SRAM power of release 1.3 (sign-off ``power/instances.tsv``, TT, ``workload`` run)
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Instance
+     - Liberty, dynamic
+     - Liberty, leakage
+     - Assumed
+     - Total
+   * - ``g_lane[0..7].u_lane.u_cdf_ram.u_macro`` (each)
+     - 4.304 mW
+     - 0.129 mW
+     - 2.76 mW
+     - 7.20 mW
+   * - ``u_stream_buffer.g_buffer[0].u_ram.u_macro``
+     - 4.304 mW
+     - 0.129 mW
+     - 4.41 mW
+     - 8.84 mW
+   * - ``u_stream_buffer.g_buffer[1].u_ram.u_macro``
+     - 4.304 mW
+     - 0.129 mW
+     - 4.41 mW
+     - 8.84 mW
+   * - All ten
+     - 43.04 mW
+     - 1.29 mW
+     - 30.90 mW
+     - 75.28 mW
+
+The ``workload`` run lasts 70,143 cycles (43.84 us at 625 ps). Most of it is
+the table load over the ring (63,180 cycles), during which the lanes have
+nothing to decode. The four frames of 1,500 symbols take 6,398 cycles at
+8.00 latents per cycle. Counted on release 1.3's RTL in that run
+(``make sram-activity``, which binds counters into every lane and into the
+stream buffer):
+
+.. list-table:: SRAM accesses in the ``workload`` run (70,143 cycles)
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Macro
+     - Written
+     - Read
+     - Read at a new address
+     - Cycles with no access
+   * - Each CDF SRAM
+     - 64
+     - 6,000 (symbol steps)
+     - 6,000
+     - 64,079 (91.4%)
+   * - Stream buffer 0
+     - 1,024
+     - 3,667
+     - 1,024
+     - 65,452 (93.3%)
+   * - Stream buffer 1
+     - 617
+     - 2,323
+     - 617
+     - 67,203 (95.8%)
+
+The lanes are held by the stall in none of these cycles: the run never
+throttles the stream or the output, and the table load happens between
+frames, where no step is issued. A CDF SRAM is nevertheless read in every
+cycle in release 1.3, because its ``ce_in`` is tied high and its clock is
+``clk``. A stream buffer is selected only for a write or a read, but it reads
+the beat at its pointer again in every cycle until the window takes it
+(2,643 and 1,706 such reads), and its clock runs throughout.
+
+Gate enables
+------------
+
+Each SRAM gets a ``clock_gate`` (ICG with test enable) inside its wrapper,
+``cdf_ram`` or ``stream_ram``, with ``scan_en`` on the test enable. The
+macro's ``ce_in`` and ``we_in`` stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Macro
+     - Gate enable
+     - Edges in the ``workload`` run
+   * - CDF SRAM of a lane
+     - ``table_write | (advance & step_kind == SYMBOL)``
+     - 6,064
+   * - Stream buffer ``b``
+     - ``ram_write[b] | (ram_read[b] & ~(read_done[b] & ~step))``
+     - 2,048 and 1,234
+
+The CDF SRAM's read at an edge is used only if the step entering P1 at that
+edge is a symbol step, since the P2 word register opens only for a symbol in
+P1 (the state load and drain steps never use the word). A commit's write is
+the other reason to clock it. Under a stall the gate is closed and the macro
+keeps the word that it read for P1's state. Release 1.3 reads P1's own entry
+again instead, which gives the same word, so the P1 address mux stays as it
+is and decides only the address of the edges that are clocked.
+
+The stream buffer reads the same address again only when the previous edge
+read the same memory and the pointer did not step (``read_done[b]`` high,
+``step`` low). That read is left out, and the macro holds its output.
+Nothing writes a buffer that is handed to the read side, so the held output
+is the beat at the pointer.
+
+Expected power
+--------------
+
+With the macros' Liberty power in proportion to their clocked edges, the
+``workload`` run gives 2.98 mW for the eight CDF SRAMs and 0.20 mW for the
+two stream buffers, in place of 43.04 mW. The ten gates, each with its
+clock pin on the tree, add about 0.02 mW. Release 1.4 should therefore read
+about 87.13 - 39.86 + 0.02 = 47.3 mW on the ``workload`` run, against the
+release's goal of 84.1 mW.
+
+Idle is measured with the block held for lack of parameters in the middle of
+a frame: ``stall_param`` is high, every lane is held, and the window and the
+beat register are full. Release 1.3 then still clocks all ten macros
+(43.0 mW) besides the ungated part of the tree and the leakage, about
+49 mW in all without the assumed SRAM power. Release 1.4 clocks none, for
+about 6 mW (the macros' leakage of 1.29 mW, the ungated tree and the logic's
+leakage). The project measures both releases the same way (``make
+idle-power``): the final netlist runs the idle case in the simulator, and
+the sign-off's power engine reads its activity with the release's extracted
+parasitics at TT. The assumed SRAM power is left out of both figures.
+
+Hazards
+-------
+
+Table write while the lanes are held
+  A commit is accepted only while the decoder is idle, and a frame ends with
+  ten drain steps, so P1 never holds a symbol step during a commit. The
+  commit's edge is clocked (``table_write`` is in the enable). Afterwards
+  the macro keeps whatever the write edge left on its output (unknown, in
+  the simulation model), where release 1.3 would read P1's entry again and
+  return the new data. Neither word is used, because the next clocked read
+  comes with the next symbol step. A simulation assertion holds that no
+  commit comes while P1 holds a symbol step, and that the word loaded into
+  P2 comes from the last clocked edge, which read P1's own entry and did not
+  write.
+
+Hold that begins or ends in any stage of the loop
+  The gate's enable takes ``advance`` from the lane's own ``stall_control``,
+  like the register groups' gates, so the stall closes the SRAM gate on the
+  same edge as it holds the P1 registers. On the edge that ends the stall,
+  P2's word register takes the held word and the gate opens for the step in
+  P0, if it is a symbol step. Directed tests start and end holds of one to
+  three cycles at each of the ten slots of the loop, from each of the three
+  stall sources, and compare every latent with the reference model.
+
+Stall fan-out
+  The stall now also reaches the eight CDF SRAM gates, one in each lane,
+  beside the lane's twelve group gates. The stall report covers every
+  endpoint behind each stall source, so it times the new enables at SS and
+  FF, and it counts them.
+
+Enable timing
+  Each gate's enable is timed to the gate's clock pin at 625 ps, with
+  setup at SS and hold at FF, as every other gate is. The CDF enable is the
+  stall's path to the lane's gates with one more OR for ``table_write``. The
+  stream buffer's enable comes from its own registers and the window's
+  ``beat_take``.
+
+Scan shift and resets
+  ``scan_en`` opens every gate in shift, and the CDF write stays held off by
+  ``scan_en`` in ``cdf_ram``. The scan shift test checks that no CDF SRAM is
+  written in shift. During a core reset the CDF enable is low (no commit,
+  no symbol step) and the stream buffer's is low (no read, no write). The
+  ring reset does not reach the gates. The four-state reset check runs with
+  the new enables among the signals that must be known after reset, and the
+  directed tests run each reset alone, both together, in mid-frame, and a
+  commit and a frame as the first accesses after each.
+
+SRAM output while its clock is stopped
+  With no edge, the macro's output holds. The project's simulation models
+  change their output only on an edge (unknown after an edge that does not
+  read), and the kit's behavioural model also acts only on an edge. The
+  Liberty has no arc from any pin but ``clk`` to ``rd_out``, so timing is
+  unchanged. Unknown outputs now come only in scan shift, where every gate
+  is open.
+
+Clock tree
+  The gate takes the SRAM's place on the tree. Its clock input is taken off
+  the net before the tree is built and hung on the register tree after it,
+  as the SRAM clock pin was in release 1.3, and the arrival is tuned at the
+  SRAM pin through the gate. An ICGx1 drives a 25 fF SRAM clock pin at about
+  200 ps of slew, so one clock buffer at the SRAM pin drives it. The clock
+  report's limits stand: skew at most 60 ps with the SRAM clock pins, and
+  insertion delay at most 380 ps at the latest SRAM.
