@@ -278,6 +278,7 @@ include tests/mutant_proofs/proofs.mk
 include eco/eco.mk
 include grade/grade.mk
 include tests/ring_model/ring_model.mk
+include tests/sram_activity/sram_activity.mk
 
 # Spare cells of a release that has them: count by kind and region, ties, loads, reach, and the
 # list of spares for a metal fix

@@ -16,6 +16,10 @@ GRADE_RTL_INPUTS := $(GRADE_PATCHES)
 grade_rtl_inputs = $(GRADE_PATCHES) $(RTL) $(wildcard rtl/models/*.sv)
 $(SUMS)/synth.sum: | $(GRADE_RTL)
 
+# Build the patched RTL alone
+.PHONY: grade-rtl
+grade-rtl: $(GRADE_RTL)
+
 $(GRADE_RTL): $(SUMS)/grade_rtl.sum
 	rm -rf $(BUILD_DIR)/rtl && mkdir -p $(BUILD_DIR)/rtl
 	cp -r rtl/. $(BUILD_DIR)/rtl/
