@@ -15,6 +15,7 @@ PNR_FLAGS := -exit -no_init -no_splash -threads $(THREADS)
 SIM := poppy
 SIM_RUN := $(SIM) sim
 SIM_TOP := --top
+SIM_DEFINE := +define+
 SIM_GATE_FLAGS := -nospecify
 
 # Equivalence
