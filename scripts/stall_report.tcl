@@ -35,6 +35,9 @@ set sources {
 # no stall sink.
 set failures 0
 set runs 0
+
+# The CDF SRAMs' own clock gates, where a release has them, must each be a sink of every source
+set sram_gates [lsort [lmap cell [get_cells -quiet *u_cdf_ram.u_clock_gate*] {get_full_name $cell}]]
 foreach corner {ss ff} {
     foreach {label register} $sources {
         set cell [get_cells "$register*"]
@@ -51,6 +54,7 @@ foreach corner {ss ff} {
         set kinds [dict create gate 0 sram 0 flop 0 port 0]
         set lines {}
         set negative 0
+        set gates_reached {}
         foreach path $paths {
             set pin [get_property $path endpoint]
             if {[get_property $pin lib_pin_name] eq "SI"} {
@@ -66,6 +70,7 @@ foreach corner {ss ff} {
                 set master [get_property $instance ref_name]
                 if {[string match ICG* $master]} {
                     set kind gate
+                    lappend gates_reached [get_full_name $instance]
                 } elseif {[string match fakeram* $master]} {
                     set kind sram
                 } else {
@@ -103,6 +108,15 @@ foreach corner {ss ff} {
         if {$negative > 0} {
             say [format "  FAIL: %d sinks with negative slack" $negative]
             incr failures
+        }
+        if {[llength $sram_gates] > 0} {
+            set missed [lmap gate $sram_gates {expr {$gate in $gates_reached ? [continue] : $gate}}]
+            say [format "  CDF SRAM clock gates reached: %d of %d" \
+                [expr {[llength $sram_gates] - [llength $missed]}] [llength $sram_gates]]
+            if {[llength $missed] > 0} {
+                say "  FAIL: not reached: [join $missed {, }]"
+                incr failures
+            }
         }
         puts $report "corner kind    arrival     slack  sink"
         foreach line [lsort -real -index 3 $lines] {

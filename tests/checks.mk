@@ -38,7 +38,7 @@ reset-xcheck: $(CELL_OPTIONS)
 		log=$(CHECKS_DIR)/reset_xcheck/start_$${start}_core_$${core}_ring_$${ring}.log; \
 		echo "reset-xcheck: run $$run"; \
 		$(SIM_RUN) -f $(CELL_OPTIONS) -f $(CHECKS_DIR)/reset_xcheck/rtl.f tests/reset_xcheck/reset_xcheck_tb.sv \
-			$(SIM_TOP) reset_xcheck_tb +start_ns=$$start +core_lag_ns=$$core +ring_lag_ns=$$ring 2>&1 | tee $$log \
+			$(if $(POWER),$(SIM_DEFINE)SRAM_CLOCK_GATES) $(SIM_TOP) reset_xcheck_tb +start_ns=$$start +core_lag_ns=$$core +ring_lag_ns=$$ring 2>&1 | tee $$log \
 			&& grep -q '^RESET-XCHECK PASS' $$log || { echo "reset-xcheck: run $$run failed, see $$log"; failed=1; }; \
 	done; \
 	exit $$failed

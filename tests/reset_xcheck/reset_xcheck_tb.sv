@@ -116,6 +116,27 @@ module reset_xcheck_tb;
     end
   end
 
+`ifdef SRAM_CLOCK_GATES
+  // Check the SRAM clock gates' enables in the middle of every clk cycle
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_cdf_gate
+    always @(negedge clk) begin
+      if (core_checking && $isunknown(dut.g_lane[lane].u_lane.u_cdf_ram.u_clock_gate.enable)) begin
+        fail($sformatf("the clock gate enable of lane %0d's CDF SRAM is %b", lane,
+          dut.g_lane[lane].u_lane.u_cdf_ram.u_clock_gate.enable));
+      end
+    end
+  end
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_stream_gate
+    always @(negedge clk) begin
+      if (core_checking && $isunknown(dut.u_stream_buffer.g_buffer[buffer].u_ram.u_clock_gate.enable)) begin
+        fail($sformatf("the clock gate enable of stream buffer %0d is %b", buffer,
+          dut.u_stream_buffer.g_buffer[buffer].u_ram.u_clock_gate.enable));
+      end
+    end
+  end
+`endif
+
   // Check the ring outputs in the middle of every ring_clk cycle
   always @(negedge ring_clk) begin
     if (ring_checking) begin
