@@ -39,6 +39,19 @@ SPARE_FILES := flow/spares.tcl
 export FLOW_SPARES := 1
 endif
 
+# Gated SRAM clocks. POWER=1 with a grade and spares builds it with the SRAM clock gate patch
+# (release 1.4 for GRADE=1600) under build/gradeNNNN-power, from its own synthesis through the
+# same floorplan, spare islands and later stages.
+POWER ?=
+ifneq ($(POWER),)
+ifeq ($(SPARES),)
+$(error POWER=1 needs SPARES=1 and a GRADE)
+endif
+BUILD_DIR := build/grade$(GRADE)-power
+SOURCE_DIR := $(BUILD_DIR)
+export FLOW_POWER := 1
+endif
+
 SYNTH_DIR := $(SOURCE_DIR)/synth
 LAYOUT_DIR := $(BUILD_DIR)/layout
 SUMS := $(BUILD_DIR)/sums
@@ -124,7 +137,7 @@ define layout_stage
 		2>&1 | tee $(LAYOUT_DIR)/logs/$(basename $(notdir $(3))).log
 endef
 
-ifeq ($(SPARES),)
+ifeq ($(SOURCE_DIR),$(BUILD_DIR))
 # Synthesis
 $(NETLIST): $(SUMS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
@@ -258,7 +271,7 @@ clock-report:
 
 # Layout picture of the routed block, the map of the decaps placed after the tree, and the map of
 # the spare islands of a release that has them. A grade's pictures take its name.
-IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares)
+IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(POWER),_power,$(if $(SPARES),_spares))
 image: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout$(IMAGE_SUFFIX).png \
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl
@@ -279,6 +292,8 @@ include eco/eco.mk
 include grade/grade.mk
 include tests/ring_model/ring_model.mk
 include tests/sram_activity/sram_activity.mk
+include tests/idle_power/idle_power.mk
+include tests/sram_gates/sram_gates.mk
 
 # Spare cells of a release that has them: count by kind and region, ties, loads, reach, and the
 # list of spares for a metal fix
@@ -303,7 +318,7 @@ check-layout: $(LAYOUT_DIR)/6_final.odb
 		$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl
 
 # Sign-off
-SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares).toml
+SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(POWER),_power,$(if $(SPARES),_spares)).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: ci signoff signoff-bench signoff-early own-checks
@@ -313,7 +328,9 @@ signoff-bench:
 signoff-early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/early
 
-# Continuous integration: the bench, then the flow at full size through routing and its gates
+# Continuous integration: the bench, then the flow at full size through routing and its gates,
+# for release 1.0, its ECO (release 1.1) and release 1.4. Releases 1.2 and 1.3 have not changed
+# since their release, so their flows run in make signoff alone.
 ci: signoff-bench
 	$(MAKE) gds
 	$(MAKE) check-floorplan
@@ -321,8 +338,7 @@ ci: signoff-bench
 	$(MAKE) check-layout
 	$(MAKE) equivalence
 	$(MAKE) ci-eco
-	$(MAKE) ci-grade
-	$(MAKE) ci-grade-spares
+	$(MAKE) ci-grade-power
 
 own-checks: gds
 	$(MAKE) check-floorplan
@@ -353,7 +369,8 @@ $(SIGNOFF_OUT)/drc/seed%/report.json: $(LAYOUT_DIR)/6_final.gds
 
 # Full sign-off: every stage to GDS, the views, the sign-off command and the project's checks,
 # for release 1.0, then for the release 1.1 ECO on its routed layout, then for release 1.2, the
-# 1.6 GHz grade, and release 1.3, the grade with spare cells
+# 1.6 GHz grade, release 1.3, the grade with spare cells, and release 1.4, the grade with gated
+# SRAM clocks, with the idle power of releases 1.3 and 1.4
 signoff: gds views
 	$(MAKE) own-checks
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
@@ -363,3 +380,6 @@ signoff: gds views
 	$(MAKE) grade-1600-signoff
 	$(MAKE) check-release-1.2
 	$(MAKE) grade-1600-spares-signoff
+	$(MAKE) check-release-1.3
+	$(MAKE) grade-1600-power-signoff
+	$(MAKE) idle-power

@@ -36,12 +36,17 @@ set_dont_touch [get_cells $port_buffers]
 set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off the clock net, or the tree builder gives them a macro tree of
-# their own that reaches them far ahead of the registers
+# their own that reaches them far ahead of the registers. An SRAM behind its own clock gate
+# comes off with the gate, by the gate's clock pin.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
-        lappend sram_clocks [list $inst [[$pin getNet] getName]]
+        set gate [[$pin getNet] getFirstOutput]
+        if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+            set pin [[$gate getInst] findITerm CLK]
+        }
+        lappend sram_clocks [list $inst [[$pin getNet] getName] $pin]
         $pin disconnect
     }
 }
@@ -111,16 +116,18 @@ set gate_pins {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] eq "NULL"} {
+            continue
+        }
         set box [$clock_pin getBBox]
         lappend gate_pins [list [$clock_pin getNet] [$box xCenter] [$box yCenter]]
     }
 }
 
 foreach entry $sram_clocks {
-    lassign $entry inst net_name
+    lassign $entry inst net_name pin
     set name [$inst getName]
-    set pin [$inst findITerm clk]
-    set box [$pin getBBox]
+    set box [[$inst findITerm clk] getBBox]
     set x [$box xCenter]
     set y [$box yCenter]
     set target $register_mean
@@ -144,6 +151,20 @@ foreach entry $sram_clocks {
         -location $location -buffer_name sram_clock -net_name sram_clock]
     set first [$block findInst [get_full_name $buffer]]
     set buffers 1
+
+    # Drive a gated SRAM's clock pin from a buffer beside it, since the gate alone gives it about
+    # 200 ps of slew, and tune the arrival from the gate's clock pin up
+    if {[$pin getInst] ne $inst} {
+        set gate_box [$pin getBBox]
+        set gate_location [list [expr {double([$gate_box xCenter]) / $dbu}] \
+            [expr {double([$gate_box yCenter]) / $dbu}]]
+        set buffer [insert_buffer -buffer_cell $sram_clock_buffer \
+            -load_pins [get_pins [[$pin getInst] getName]/CLK] \
+            -location $gate_location -buffer_name sram_clock -net_name sram_clock]
+        set first [$block findInst [get_full_name $buffer]]
+        set location $gate_location
+        estimate_parasitics -placement
+    }
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
 

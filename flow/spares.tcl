@@ -74,6 +74,21 @@ foreach inst [$block getInsts] {
         lappend logic $x $y [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
+
+# From release 1.4, count each input port as a logic cell of no area, since the clock tree step
+# puts back its buffer beside the pin, and keep common kinds 1 um closer than before, since the
+# clock tree's leaf buffers land at their sinks' centre, up to 5.4 um beyond their reach here
+if {[info exists ::env(FLOW_POWER)]} {
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT"} {
+            continue
+        }
+        set box [$port getBBox]
+        lappend logic [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] 0.0
+    }
+    set spare_reach_all 14.0
+}
 puts "spares: [expr {[llength $logic] / 3}] logic cells, [llength $keepouts] SRAM keep-outs"
 
 proc spare_free {x y} {
@@ -122,6 +137,29 @@ proc spare_cover {kind px py} {
         }
     }
 }
+
+# From release 1.4, put a small island at the core edge in each channel between two SRAMs, where
+# legalization crowds the cells that global placement left over the SRAMs
+if {[info exists ::env(FLOW_POWER)]} {
+    foreach first $keepouts {
+        foreach second $keepouts {
+            lassign $first ax0 ay0 ax1 ay1
+            lassign $second bx0 by0 bx1 by1
+            if {$bx0 - $ax1 < 3.0 || $bx0 - $ax1 > $spare_pitch || $by0 > $ay1 || $ay0 > $by1} {
+                continue
+            }
+            set x [expr {($ax1 + $bx0) / 2.0}]
+            foreach {edge y} [list [expr {max($ay0, $by0) - $core_y0}] [expr {$core_y0 + 1.0}] \
+                    [expr {$core_y1 - min($ay1, $by1)}] [expr {$core_y1 - 1.0}]] {
+                if {$edge < 5.0 && [spare_free $x $y]} {
+                    lappend islands [list small {*}[spare_clamp $x $y]]
+                    puts [format "spares: channel island at %.1f %.1f" {*}[spare_clamp $x $y]]
+                }
+            }
+        }
+    }
+}
+
 foreach island $islands {
     spare_cover {*}$island
 }
@@ -164,6 +202,13 @@ foreach {kind reach limit} {full reach_full spare_reach_full small reach_all spa
         set island [list $kind {*}$place]
         lappend islands $island
         spare_cover {*}$island
+
+        # Give up on a cell whose nearest free place is itself out of reach, such as a port pin
+        # beside an SRAM
+        if {[lindex [set $reach] $worst] > [set $limit]} {
+            puts "spares: the logic cell at [lrange $::logic [expr {3 * $worst}] [expr {3 * $worst + 1}]] stays out of reach"
+            lset $reach $worst 0.0
+        }
     }
 }
 puts "spares: [llength $islands] islands, [expr {[llength $islands] - $grid_count}] of them added for reach"

@@ -4,13 +4,13 @@ GRADES := 1600
 GRADE_PIN_SOURCE := build/eco/layout/6_final.def
 
 # Inside a grade's build: the patched RTL, and the released DEF that gives the pins. A grade
-# with spares takes both from the grade's build.
+# with spares takes both from the grade's build, and one with gated SRAM clocks patches its own.
 ifneq ($(GRADE),)
 export GRADE_PIN_DEF := $(CURDIR)/$(GRADE_PIN_SOURCE)
 endif
-ifeq ($(if $(GRADE),$(SPARES),x),)
+ifneq ($(and $(GRADE),$(filter $(BUILD_DIR),$(SOURCE_DIR))),)
 GRADE_RTL := $(BUILD_DIR)/rtl/.patched
-GRADE_PATCHES := eco/rtl.patch $(wildcard grade/rtl_$(GRADE).patch)
+GRADE_PATCHES := eco/rtl.patch $(wildcard grade/rtl_$(GRADE).patch) $(if $(POWER),eco/sram_clock_gates.patch)
 GRADE_RTL_INPUTS := $(GRADE_PATCHES)
 
 grade_rtl_inputs = $(GRADE_PATCHES) $(RTL) $(wildcard rtl/models/*.sv)
@@ -132,3 +132,52 @@ grade-1600-spares-drc-draws:
 # Windows ranked by the clock trunk and by routed wire length
 grade-1600-spares-drc-priority:
 	python3 scripts/drc_priority.py build/grade1600-spares/layout/6_final.def
+
+# Release 1.3's rebuilt layout against its released DEF
+.PHONY: check-release-1.3
+check-release-1.3: grade-1600-spares
+	sha256sum -c grade/release-1.3.sha256
+
+# Release 1.4: the grade with spare cells and gated SRAM clocks, from its own synthesis of the
+# patched RTL through release 1.3's floorplan, pins, grid and spare islands
+.PHONY: grade-1600-power ci-grade-power grade-1600-power-own-checks grade-1600-power-signoff
+grade-1600-power:
+	$(MAKE) eco-gds
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 gds
+
+# Continuous integration of release 1.4: its flow through routing, the early sign-off on its
+# placement, the floorplan and layout gates, the spare-cell report, the directed tests of the
+# gates and both equivalence proofs
+ci-grade-power: grade-1600-power
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 check-floorplan
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 signoff-early
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 check-layout
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 spare-report
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 equivalence
+	$(MAKE) sram-gates
+	$(MAKE) sram-gates-broken
+
+# Project checks of release 1.4's layout
+grade-1600-power-own-checks: grade-1600-power
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 check-floorplan
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 check-layout
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 spare-report
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 stall-report REPORT_STAGE=final
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 clock-report REPORT_STAGE=final
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 vt-share REPORT_STAGE=final
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 path-classes REPORT_STAGE=final
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 reset-xcheck CHECK_SOURCE=$(CURDIR)/build/grade1600-power
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 scan-shift
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 equivalence
+	$(MAKE) sram-gates
+	$(MAKE) sram-gates-broken
+
+# Release 1.4's whole sign-off, on the testbench of release 1.1
+grade-1600-power-signoff: grade-1600-power eco-tb
+	$(MAKE) grade-1600-power-own-checks
+	signoff run signoff/$(DESIGN)_1600_power.toml --out build/grade1600-power/signoff/full
+
+# Windows ranked by the clock trunk and by routed wire length
+.PHONY: grade-1600-power-drc-priority
+grade-1600-power-drc-priority:
+	python3 scripts/drc_priority.py build/grade1600-power/layout/6_final.def
