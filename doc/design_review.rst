@@ -553,3 +553,104 @@ run record of release 1.3 (*Release 1.3 runs*) gives the figures.
        on its point with a tie-low at each end, fill-in at 15 and 29 um
        measured at global placement.
      - The spare-cell report
+
+Review of the gated SRAM clocks
+===============================
+
+The plan of release 1.4 (*rANS latent decoder: block plan*, *Gated SRAM
+clocks (release 1.4)*) was reviewed before its first kept layout by a reader
+who had only the specification, the limits of release 1.4 and that section.
+The section was then changed as the last column but one says. The run record
+of release 1.4 (*Release 1.4 runs*) gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PG1
+     - The stream buffer's skip of a read at the same address was defined
+       by ``read_done`` and ``step`` without saying which edge's step and
+       which address a stepping edge presents. Under two of the four
+       readings a beat is taken twice and the next one is never read, or
+       the window waits forever.
+     - high
+     - The section states the look-ahead address, the cycle's own step and
+       ``read_done`` as the registered request, with the argument that the
+       held word is the pointer's. The RTL is built that way, and a
+       simulation assertion holds that every offered beat is the last
+       clocked read of the pointer's address.
+     - The testbench's twelve runs with that assertion on the RTL, and the
+       directed tests of long holds
+   * - PG2
+     - The CDF enable puts one more gate on the stall, the tightest path,
+       and the section gave no stall slack at 625 ps. The stream buffer
+       gates are stall sinks too, through ``beat_take``.
+     - medium
+     - The stall report fails unless every CDF SRAM gate is a sink of each
+       stall source, and it times all of them with the stream buffer gates.
+       Its figures are in the run record.
+     - The stall report at SS and FF
+   * - PG3
+     - An SRAM clock behind a gate and a pin buffer arrives two stages
+       later than a clock pin hung on a leaf, which could reach 370 to
+       410 ps at the far CDF SRAM and add hold on every SRAM input.
+     - medium
+     - The clock tree step tunes the arrival at the SRAM pin, through the
+       gate and its buffer, to the registers' mean (the CDF SRAMs by the
+       release's offset later), moving the gate's input up the tree or
+       adding buffers in front of it.
+     - The clock report's SRAM arrivals, skew and insertion delay
+   * - PG4
+     - Nothing failed if the goals were missed, and an idle figure from
+       activity that misses the gated clock pins would take the engine's
+       estimate of a gated clock and miss the idle goal.
+     - medium
+     - The power goal stands in the release's sign-off configuration. The
+       idle measurement fails unless release 1.4's figure is at most half
+       of release 1.3's, and unless its activity covers 95% of the pins and
+       every SRAM clock pin.
+     - The release sign-off, ``make idle-power``
+   * - PG5
+     - The workload's cycle count did not fit a table load at 50 MHz, and
+       the saving was not split between the table load and the frames.
+     - low
+     - The section gives the bench's ring clock (50 MHz) and packet count
+       (206), and the saving in the frames alone.
+     - ``make sram-activity``
+   * - PG6
+     - The rows of the SRAM power table did not add up to its totals.
+     - low
+     - The dynamic column includes the Liberty's switching part, and the
+       rows now add up.
+     - The sign-off's ``power/instances.tsv``
+   * - PG7
+     - The section said that unknown SRAM outputs come only in scan shift.
+       They also come after power-up and after a commit's write edge.
+     - low
+     - Corrected, with simulation assertions that neither the P2 word
+       register nor the window takes an unknown word.
+     - The four-state runs of the testbench and the directed tests
+   * - PG8
+     - The hold tests varied the slot of the loop, which the gate cannot
+       see, and missed the step kinds at the first and last held edge. An
+       enable without ``advance``, or a stream buffer enable without the
+       skip, passes every latent compare.
+     - low
+     - Directed holds at the step-kind boundaries, and a directed top that
+       looks at the SRAM clock pins and fails on an edge while the block is
+       idle, held or in reset.
+     - The directed tests and their runs on the versions without each fix
+   * - PG9
+     - Which stage's step kind enters the CDF enable, where the gate is
+       placed and how the idle window is set were open to more than one
+       reading.
+     - low
+     - Stated in the section: the step entering P0, the gate placed with
+       its driving logic and a buffer at the SRAM pin, and a window with the
+       stream input held off by a full buffer.
+     - The directed tests, the clock report and ``make idle-power``

@@ -1305,7 +1305,7 @@ release sign-off run). The ten SRAMs take 75.28 mW of it. The sign-off adds
 the power that the specification assumes for each macro, and the kit's SRAM
 Liberty adds its own: an energy of 1.345 pJ on each rising and each falling
 edge of ``clk``, with no condition on ``ce_in``, so a macro draws
-1.345 pJ x 2 x 1.6 GHz = 4.30 mW whenever its clock runs, whether it is
+1.345 pJ x 2 x 1.6 GHz = 4.304 mW whenever its clock runs, whether it is
 selected or not. Its other pins add under 0.01 mW.
 
 .. list-table:: SRAM power of release 1.3 (sign-off ``power/instances.tsv``, TT, ``workload`` run)
@@ -1318,32 +1318,33 @@ selected or not. Its other pins add under 0.01 mW.
      - Assumed
      - Total
    * - ``g_lane[0..7].u_lane.u_cdf_ram.u_macro`` (each)
-     - 4.304 mW
+     - 4.310 to 4.312 mW
      - 0.129 mW
      - 2.76 mW
      - 7.20 mW
    * - ``u_stream_buffer.g_buffer[0].u_ram.u_macro``
-     - 4.304 mW
+     - 4.305 mW
      - 0.129 mW
      - 4.41 mW
      - 8.84 mW
    * - ``u_stream_buffer.g_buffer[1].u_ram.u_macro``
-     - 4.304 mW
+     - 4.305 mW
      - 0.129 mW
      - 4.41 mW
      - 8.84 mW
    * - All ten
-     - 43.04 mW
+     - 43.09 mW
      - 1.29 mW
      - 30.90 mW
      - 75.28 mW
 
 The ``workload`` run lasts 70,143 cycles (43.84 us at 625 ps). Most of it is
-the table load over the ring (63,180 cycles), during which the lanes have
-nothing to decode. The four frames of 1,500 symbols take 6,398 cycles at
-8.00 latents per cycle. Counted on release 1.3's RTL in that run
-(``make sram-activity``, which binds counters into every lane and into the
-stream buffer):
+the table load over the ring, which runs at 50 MHz and carries the 32
+classes' tables in 206 packets (63,180 cycles). The lanes have nothing to
+decode then. The four frames of 1,500 symbols take 6,398 cycles at 8.00
+latents per cycle. Counted on release 1.3's RTL in that run (``make
+sram-activity``, which binds counters into every lane and into the stream
+buffer):
 
 .. list-table:: SRAM accesses in the ``workload`` run (70,143 cycles)
    :header-rows: 1
@@ -1383,7 +1384,8 @@ Gate enables
 
 Each SRAM gets a ``clock_gate`` (ICG with test enable) inside its wrapper,
 ``cdf_ram`` or ``stream_ram``, with ``scan_en`` on the test enable. The
-macro's ``ce_in`` and ``we_in`` stay as they are.
+macro's ``ce_in`` and ``we_in`` stay as they are, and so does every address
+mux.
 
 .. list-table::
    :header-rows: 1
@@ -1399,40 +1401,58 @@ macro's ``ce_in`` and ``we_in`` stay as they are.
      - ``ram_write[b] | (ram_read[b] & ~(read_done[b] & ~step))``
      - 2,048 and 1,234
 
-The CDF SRAM's read at an edge is used only if the step entering P1 at that
-edge is a symbol step, since the P2 word register opens only for a symbol in
-P1 (the state load and drain steps never use the word). A commit's write is
-the other reason to clock it. Under a stall the gate is closed and the macro
-keeps the word that it read for P1's state. Release 1.3 reads P1's own entry
-again instead, which gives the same word, so the P1 address mux stays as it
-is and decides only the address of the edges that are clocked.
+``step_kind`` is the step entering P0's registers at the edge, the lane's
+input from the parameter queue, and ``advance`` is the lane's own
+``~stall``. The CDF SRAM's read at an edge is used only if that step is a
+symbol step, since the P2 word register opens only for a symbol step in P1
+(the state load and drain steps never use the word). A commit's write is the
+other reason to clock it. Under a stall the gate is closed, and the macro
+keeps the word that it read for P1's step. Release 1.3 reads P1's own entry
+again instead, which gives the same word. The stall select of the address
+mux now matters only for a commit, which overrides it.
 
-The stream buffer reads the same address again only when the previous edge
-read the same memory and the pointer did not step (``read_done[b]`` high,
-``step`` low). That read is left out, and the macro holds its output.
-Nothing writes a buffer that is handed to the read side, so the held output
-is the beat at the pointer.
+In the stream buffer, ``step`` is the cycle's own step (the window's
+``beat_take``, or a discard), and the address presented at an edge is the
+look-ahead one: the next address when ``step`` is high, else the pointer.
+The pointer moves at the same edge. ``read_done[b]`` is the read request of
+buffer ``b`` at the previous edge, registered on ``clk`` and reset. When it
+is high and ``step`` is low, the address presented is the one requested at
+the previous edge, since the pointer then moved to that address or stayed on
+it. By induction over the edges that were skipped, the macro's output then
+holds that address's word, so the read is left out. A buffer that is handed
+to the read side is never written, so the held word stays valid. A
+simulation assertion holds that every offered beat comes from the last
+clocked read of the pointer's own address, and another that the window never
+takes an unknown beat.
 
 Expected power
 --------------
 
 With the macros' Liberty power in proportion to their clocked edges, the
 ``workload`` run gives 2.98 mW for the eight CDF SRAMs and 0.20 mW for the
-two stream buffers, in place of 43.04 mW. The ten gates, each with its
-clock pin on the tree, add about 0.02 mW. Release 1.4 should therefore read
-about 87.13 - 39.86 + 0.02 = 47.3 mW on the ``workload`` run, against the
-release's goal of 84.1 mW.
+two stream buffers, in place of 43.09 mW. The ten gates and the buffers in
+front of the SRAM clock pins add about 0.05 mW. Release 1.4 should therefore
+read about 87.13 - 39.91 + 0.05 = 47.3 mW on the ``workload`` run, against
+the release's goal of 84.1 mW, which its sign-off configuration holds. Most
+of the saving comes from the table load, in which the lanes are idle. In the
+frames alone the CDF SRAMs are clocked in 94% of the cycles, so there the
+gates save about 2 mW on them, and the stream buffers' share of clocked
+cycles falls from all to about a quarter.
 
 Idle is measured with the block held for lack of parameters in the middle of
-a frame: ``stall_param`` is high, every lane is held, and the window and the
-beat register are full. Release 1.3 then still clocks all ten macros
+a frame: ``stall_param`` is high, every lane is held, the window and the
+beat register are full, and the stream input is held off by a full buffer,
+so no SRAM is read or written. Release 1.3 then still clocks all ten macros
 (43.0 mW) besides the ungated part of the tree and the leakage, about
 49 mW in all without the assumed SRAM power. Release 1.4 clocks none, for
 about 6 mW (the macros' leakage of 1.29 mW, the ungated tree and the logic's
 leakage). The project measures both releases the same way (``make
 idle-power``): the final netlist runs the idle case in the simulator, and
 the sign-off's power engine reads its activity with the release's extracted
-parasitics at TT. The assumed SRAM power is left out of both figures.
+parasitics at TT. The assumed SRAM power is left out of both figures. The
+measurement fails if the activity covers under 95% of the pins or misses any
+SRAM clock pin, because the engine would otherwise give a gated clock the
+clock's rate scaled by an estimated enable.
 
 Hazards
 -------
@@ -1440,36 +1460,45 @@ Hazards
 Table write while the lanes are held
   A commit is accepted only while the decoder is idle, and a frame ends with
   ten drain steps, so P1 never holds a symbol step during a commit. The
+  output stall holds the drain, so the decoder is never idle while the lanes
+  are held, and a commit sent then is refused until they move. The
   commit's edge is clocked (``table_write`` is in the enable). Afterwards
   the macro keeps whatever the write edge left on its output (unknown, in
   the simulation model), where release 1.3 would read P1's entry again and
   return the new data. Neither word is used, because the next clocked read
-  comes with the next symbol step. A simulation assertion holds that no
-  commit comes while P1 holds a symbol step, and that the word loaded into
-  P2 comes from the last clocked edge, which read P1's own entry and did not
-  write.
+  comes with the next symbol step. Simulation assertions hold that no commit
+  comes while P1 holds a symbol step, that the word loaded into P2 comes from
+  the last clocked edge, which read P1's own entry and did not write, and
+  that it is known.
 
 Hold that begins or ends in any stage of the loop
   The gate's enable takes ``advance`` from the lane's own ``stall_control``,
   like the register groups' gates, so the stall closes the SRAM gate on the
   same edge as it holds the P1 registers. On the edge that ends the stall,
   P2's word register takes the held word and the gate opens for the step in
-  P0, if it is a symbol step. Directed tests start and end holds of one to
-  three cycles at each of the ten slots of the loop, from each of the three
-  stall sources, and compare every latent with the reference model.
+  P0, if it is a symbol step. What changes the gate's behaviour is the kind
+  of step in P0 and P1 at the first and the last held edge: the last load
+  step in P1 with the first symbol step in P0, two symbol steps, and the
+  last symbol step in P1 with the first drain step in P0. Directed tests
+  start and end holds of one to three cycles and longer at each of the ten
+  slots of the loop and at those boundaries, from each of the three stall
+  sources, and compare every latent with the reference model. The output
+  stall cannot hold the lanes for a single cycle in a frame, so its holds
+  start at two cycles.
 
 Stall fan-out
   The stall now also reaches the eight CDF SRAM gates, one in each lane,
-  beside the lane's twelve group gates. The stall report covers every
+  beside the lane's twelve group gates, and through the window's
+  ``beat_take`` the two stream buffer gates. The stall report covers every
   endpoint behind each stall source, so it times the new enables at SS and
-  FF, and it counts them.
+  FF, and it fails unless every CDF SRAM gate is among each source's sinks.
 
 Enable timing
   Each gate's enable is timed to the gate's clock pin at 625 ps, with
   setup at SS and hold at FF, as every other gate is. The CDF enable is the
-  stall's path to the lane's gates with one more OR for ``table_write``. The
-  stream buffer's enable comes from its own registers and the window's
-  ``beat_take``.
+  stall's path to the lane's gates with one more OR for ``table_write``.
+  The gate is placed with the logic that drives it, and a buffer at the
+  SRAM's clock pin drives the pin.
 
 Scan shift and resets
   ``scan_en`` opens every gate in shift, and the CDF write stays held off by
@@ -1483,17 +1512,45 @@ Scan shift and resets
 
 SRAM output while its clock is stopped
   With no edge, the macro's output holds. The project's simulation models
-  change their output only on an edge (unknown after an edge that does not
-  read), and the kit's behavioural model also acts only on an edge. The
-  Liberty has no arc from any pin but ``clk`` to ``rd_out``, so timing is
-  unchanged. Unknown outputs now come only in scan shift, where every gate
-  is open.
+  change their output only on an edge, and give an unknown output after an
+  edge that does not read. The kit's behavioural model also acts only on an
+  edge. The Liberty has no arc from any pin but ``clk`` to ``rd_out``, so
+  timing is unchanged. An unknown output now comes after power-up until the
+  first read, after a commit's write edge until the next symbol step, and in
+  scan shift, where every gate is open. The assertions above hold that no
+  register takes such a word in functional operation.
 
 Clock tree
   The gate takes the SRAM's place on the tree. Its clock input is taken off
   the net before the tree is built and hung on the register tree after it,
   as the SRAM clock pin was in release 1.3, and the arrival is tuned at the
-  SRAM pin through the gate. An ICGx1 drives a 25 fF SRAM clock pin at about
-  200 ps of slew, so one clock buffer at the SRAM pin drives it. The clock
-  report's limits stand: skew at most 60 ps with the SRAM clock pins, and
-  insertion delay at most 380 ps at the latest SRAM.
+  SRAM pin through the gate and its pin buffer, to the registers' mean
+  arrival (the CDF SRAMs later by the release's CDF clock offset). An ICGx1
+  alone would drive a 25 fF SRAM clock pin at about 200 ps of slew, hence
+  the pin buffer. The clock report measures each SRAM pin's arrival through
+  the gate, and its limits stand: skew at most 60 ps with the SRAM clock
+  pins, and insertion delay at most 380 ps at the latest SRAM.
+
+Checks of the gating
+  A second directed top looks inside the block: with the block idle, held
+  for lack of parameters or in reset, no SRAM clock pin toggles, and in scan
+  shift every SRAM clock pin toggles in every cycle with no CDF write. It is
+  the test that sees an enable that opens too often, such as one without
+  ``advance`` or without the stream buffer's skip, which no latent compare
+  can see.
+
+Spare cells
+-----------
+
+Release 1.4 keeps release 1.3's spare-cell plan, its mix, grid, ties,
+clocking and bounds, with three changes to where the islands go. The first
+layout of release 1.4 missed the spare-cell report's bounds at three cells
+that did not exist, or stood elsewhere, when the islands were placed: an
+input port's buffer, which the clock tree step puts back beside the pin
+(33.4 to 37.2 um from the full-island kinds, against 33 um), a leaf buffer of
+the clock tree (19.1 to 20.4 um from the common kinds, against 19 um), and
+output buffers pushed to the foot of the channel between two CDF SRAMs. So
+each input port counts as a logic cell when the islands are placed, the
+common kinds are placed within 14 um instead of 15 um, and a small island
+stands at the core edge in each channel between two SRAMs. Release 1.3's
+layout does not change, since these apply from release 1.4 on.
