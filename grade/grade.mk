@@ -177,7 +177,20 @@ grade-1600-power-signoff: grade-1600-power eco-tb
 	$(MAKE) grade-1600-power-own-checks
 	signoff run signoff/$(DESIGN)_1600_power.toml --out build/grade1600-power/signoff/full
 
-# Windows ranked by the clock trunk and by routed wire length
+# Windows ranked by the SRAM clock gates and their pin buffers, the spare islands, the clock trunk
+# and routed wire length
 .PHONY: grade-1600-power-drc-priority
 grade-1600-power-drc-priority:
-	python3 scripts/drc_priority.py build/grade1600-power/layout/6_final.def
+	python3 scripts/drc_priority.py build/grade1600-power/layout/6_final.def \
+		--first 'sram_gates=u_clock_gate|^sram_clock' --first 'spares=^spare'
+
+# Further DRC draws on release 1.4's layout, chosen ahead of the draws so that, with the whole
+# run's own draw, the windows of the SRAM clock gates come first (824 3925 4720), then those of
+# the spare islands and the clock trunk, then every other window outside the SRAMs. Run with
+# make -j 3.
+GRADE_1600_POWER_DRC_SEEDS := 824 3925 4720 5749 2305 3851 1809 5729 2154 2672 2428 5939 4841 4468 \
+	1488 257 752 1146 482 1103 1678 1730 308 3100 3970 4189 698 4892
+
+.PHONY: grade-1600-power-drc-draws
+grade-1600-power-drc-draws:
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 drc-draws DRC_SEEDS="$(GRADE_1600_POWER_DRC_SEEDS)"

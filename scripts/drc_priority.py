@@ -66,12 +66,13 @@ def read_def(path):
     units = int(units.group(1))
     die = [int(value) / units for value in die.groups()]
 
-    # Find the trunk cells and where they sit
-    cells = {}
-    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+    # Find the trunk cells and where they sit, and keep every placed cell for the classes asked first
+    cells, placed = {}, {}
+    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                  section(text, "COMPONENTS"), re.M):
+        placed[name] = (int(x) / units, int(y) / units)
         if TRUNK.match(name):
-            cells[name] = (int(x) / units, int(y) / units)
+            cells[name] = placed[name]
     if not cells:
         fail(f"no placed clock_trunk_* cell in {path}")
 
@@ -92,7 +93,7 @@ def read_def(path):
         fail(f"no signal net in {path}")
     if len(trunk_nets) < len(cells):
         fail(f"found {len(trunk_nets)} nets driven by the {len(cells)} clock_trunk_* cells")
-    return die, cells, nets, trunk_nets
+    return die, cells, nets, trunk_nets, placed
 
 
 def main():
@@ -101,10 +102,13 @@ def main():
     parser.add_argument("--columns", type=int, default=29)
     parser.add_argument("--rows", type=int, default=15)
     parser.add_argument("--top", type=int, help="print only the first windows of the ranking")
+    parser.add_argument("--first", action="append", default=[], metavar="LABEL=REGEX",
+                        help="rank the windows that hold a cell whose name matches REGEX ahead of the trunk, "
+                             "in the order given")
     arguments = parser.parse_args()
 
     print(f"drc priority: reading {arguments.def_path}")
-    die, cells, nets, trunk_nets = read_def(arguments.def_path)
+    die, cells, nets, trunk_nets, placed = read_def(arguments.def_path)
     step_x = (die[2] - die[0]) / arguments.columns
     step_y = (die[3] - die[1]) / arguments.rows
 
@@ -132,15 +136,36 @@ def main():
     print(f"drc priority: {len(nets)} signal nets, {sum(wire.values()):.0f} um of wire")
     print(f"drc priority: {len(cells)} trunk cells driving {', '.join(trunk_nets)}, over {len(trunk)} windows")
 
-    # Rank trunk windows first, then by wire length
+    # Find the windows of each class asked first
+    classes = []
+    for entry in arguments.first:
+        label, _, pattern = entry.partition("=")
+        if not pattern:
+            fail(f"--first {entry} is not LABEL=REGEX")
+        windows = {(column(x), row(y)) for name, (x, y) in placed.items() if re.search(pattern, name)}
+        if not windows:
+            fail(f"no placed cell matches {pattern} for {label}")
+        matched = sum(1 for name in placed if re.search(pattern, name))
+        print(f"drc priority: {label}: {matched} cells over {len(windows)} windows")
+        classes.append((label, windows))
+
+    def first_class(window):
+        for place, (_, windows) in enumerate(classes):
+            if window in windows:
+                return place
+        return len(classes)
+
+    # Rank the classes asked first, then the trunk windows, then by wire length
     by_wire = sorted(wire, key=lambda window: -wire[window])
     wire_rank = {window: place + 1 for place, window in enumerate(by_wire)}
-    ranked = sorted(wire, key=lambda window: (window not in trunk, -wire[window]))
-    print(f"{'rank':>4}  {'window':<7} {'x um':>13}  {'y um':>13}  {'trunk':<5} {'wire um':>8}  {'by wire':>7}")
+    ranked = sorted(wire, key=lambda window: (first_class(window), window not in trunk, -wire[window]))
+    labels = [label for label, _ in classes]
+    print(f"{'rank':>4}  {'window':<7} {'x um':>13}  {'y um':>13}  {'class':<12} {'trunk':<5} {'wire um':>8}  {'by wire':>7}")
     for place, (c, r) in enumerate(ranked[:arguments.top], 1):
         x0, y0 = die[0] + c * step_x, die[1] + r * step_y
+        kind = labels[first_class((c, r))] if first_class((c, r)) < len(labels) else "-"
         print(f"{place:>4}  {f'c{c}r{r}':<7} {x0:6.1f}-{x0 + step_x:<6.1f}  {y0:6.1f}-{y0 + step_y:<6.1f}  "
-              f"{'yes' if (c, r) in trunk else '-':<5} {wire[c, r]:8.1f}  {wire_rank[c, r]:>7}")
+              f"{kind:<12} {'yes' if (c, r) in trunk else '-':<5} {wire[c, r]:8.1f}  {wire_rank[c, r]:>7}")
 
 
 if __name__ == "__main__":
