@@ -595,3 +595,234 @@ What the chip must provide
 * ``scan_en``, ``scan_in`` and ``scan_out`` taken to the test controller, with
   ``scan_en`` at 0 in functional mode,
 * the supply at the M9 straps, and no signal routing over the block.
+
+
+Timing views against flat timing
+================================
+
+Each corner's Liberty model is timed against the routed block before the
+hand-off is complete. ``make handoff`` times the model as one cell in a
+wrapper with the resolved functional constraints, and the routed database with
+the same corner's sign-off SPEF and the same constraints, both in the router's
+timer. It compares the worst setup and hold slack of every port with a budget.
+If any port reads more than 1.0 ps more slack in the model than in flat
+timing, the hand-off stops without writing ``MANIFEST.txt``. The 1.0 ps
+allows for the rounding and interpolation of the model's tables. The result of
+each set is in ``logs/liberty_check.txt``, and ``make
+handoff-liberty-check`` runs the same comparison on a finished set without
+remaking any file.
+
+As the router writes them, the models read too much hold slack at the inputs
+with long nets. A model pin carries the whole input net as one lumped
+capacitance, so the driving cell is slower into it than into the real wire,
+whose far end the wire's resistance shields. The wire's own delay is already
+inside the pin's hold check, and the model counts part of the input delay
+twice. In release 1.3 at SS, input pins below 5 fF read -0.60 to +0.54 ps
+against flat timing, pins of 10 to 15 fF +1.39 to +7.01 ps, and the five pins
+above 15 fF +3.42 to +7.37 ps (``stream_tdata[37]``, 19.7 fF). In all, 161
+port checks of release 1.3 exceeded the tolerance, every one a hold check at
+an input. In release 1.2 ``stream_tvalid`` also read 1.15 ps (TT) and
+1.61 ps (FF) too much setup slack. Its pin is 1.4 fF, and the cause of that
+excess was not found.
+
+The hand-off therefore pads the models. After a corner's model is written,
+the comparison runs on it, and every input pin that reads more slack in the
+model than flat gets the excess plus 0.5 ps added to every value of that
+check's constraint tables (``setup_rising`` or ``hold_rising`` and their
+falling forms), rounded up to 0.01 ps. Each padded pin then reads at least
+0.5 ps less slack than flat timing. The 0.5 ps covers the input slew of the
+chip's driver, which the constraints set to zero. With 40 and 80 ps there, no
+input of the padded release 1.3 models read more than 0.12 ps above flat
+timing at SS. Outputs are not padded. They read at most 0.51 ps more hold
+slack than flat timing, inside the tolerance. Each set keeps the models as
+written under ``logs/liberty_raw``, and lists every padded pin with its
+excess and padding in ``logs/liberty_hold_padding.txt`` and
+``logs/liberty_setup_padding.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Release
+     - Corner
+     - Hold, pins padded
+     - Hold, largest padding
+     - Setup, pins padded
+     - Setup, largest padding
+   * - 1.1
+     - SS
+     - 173
+     - 9.53 ps
+     - 101
+     - 0.99 ps
+   * - 1.1
+     - TT
+     - 157
+     - 7.91 ps
+     - 106
+     - 0.94 ps
+   * - 1.1
+     - FF
+     - 152
+     - 6.52 ps
+     - 113
+     - 0.96 ps
+   * - 1.2
+     - SS
+     - 159
+     - 7.28 ps
+     - 116
+     - 0.97 ps
+   * - 1.2
+     - TT
+     - 154
+     - 6.98 ps
+     - 115
+     - 1.65 ps
+   * - 1.2
+     - FF
+     - 152
+     - 5.77 ps
+     - 120
+     - 2.11 ps
+   * - 1.3
+     - SS
+     - 158
+     - 7.87 ps
+     - 117
+     - 0.97 ps
+   * - 1.3
+     - TT
+     - 153
+     - 7.04 ps
+     - 117
+     - 0.90 ps
+   * - 1.3
+     - FF
+     - 147
+     - 5.78 ps
+     - 121
+     - 0.94 ps
+
+Release 1.3 reads as follows, in ps. Model is each group's worst slack in the
+model as the router wrote it, and flat its worst slack in flat timing with the
+budgets counted from the clock edge, as the model counts them. Excess is the
+most that one port of the group reads above flat timing, before and after the
+padding. The reset inputs have no hold check.
+
+SS:
+
+===================  ======  ==========  ==========  =======  =======
+Port group           Check   Model       Flat        Excess   Padded
+===================  ======  ==========  ==========  =======  =======
+``latent_in``        setup   8.466       8.892       -0.426   -0.426
+``latent_in``        hold    33.626      34.923      -1.297   -1.297
+``latent_out``       setup   3.830       4.627       -0.750   -0.750
+``latent_out``       hold    54.817      54.511      +0.465   +0.465
+``param_in``         setup   22.836      22.431      +0.448   -0.073
+``param_in``         hold    47.350      47.881      +1.849   -0.036
+``param_out``        setup   44.263      45.028      -0.765   -0.765
+``param_out``        hold    108.580     108.160     +0.420   +0.420
+``reset_in``         setup   341.737     342.931     +0.064   -0.506
+``ring_in``          setup   11407.523   11407.436   +0.088   -0.041
+``ring_in``          hold    37.877      38.038      -0.155   -0.155
+``ring_out``         setup   11801.016   11801.423   -0.369   -0.369
+``ring_out``         hold    106.820     106.721     +0.102   +0.102
+``scan_core_in``     setup   121.187     120.730     +0.457   -0.105
+``scan_core_in``     hold    58.609      58.188      +0.827   -0.009
+``scan_core_out``    setup   68.727      69.447      -0.720   -0.720
+``scan_core_out``    hold    44.333      43.962      +0.500   +0.500
+``scan_ring_in``     setup   11864.073   11863.985   +0.088   -0.502
+``scan_ring_in``     hold    45.079      45.244      -0.165   -0.165
+``scan_ring_out``    setup   11844.185   11844.489   -0.304   -0.304
+``scan_ring_out``    hold    90.011      89.907      +0.104   +0.104
+``stream_in``        setup   26.533      26.296      +0.466   -0.282
+``stream_in``        hold    15.597      16.004      +7.367   -0.259
+``stream_out``       setup   47.043      47.952      -0.909   -0.909
+``stream_out``       hold    114.106     113.612     +0.494   +0.494
+===================  ======  ==========  ==========  =======  =======
+
+TT:
+
+===================  ======  ==========  ==========  =======  =======
+Port group           Check   Model       Flat        Excess   Padded
+===================  ======  ==========  ==========  =======  =======
+``latent_in``        setup   71.275      71.808      -0.533   -0.533
+``latent_in``        hold    21.033      21.234      -0.201   -0.201
+``latent_out``       setup   72.237      73.041      -0.784   -0.784
+``latent_out``       hold    33.676      33.441      +0.367   +0.367
+``param_in``         setup   110.209     109.996     +0.367   -0.088
+``param_in``         hold    24.008      24.539      +1.988   -0.014
+``param_out``        setup   122.734     123.779     -1.045   -1.045
+``param_out``        hold    71.568      71.236      +0.332   +0.332
+``reset_in``         setup   405.684     406.648     +0.044   -0.506
+``ring_in``          setup   11601.285   11601.227   +0.058   -0.065
+``ring_in``          hold    19.747      19.865      -0.115   -0.115
+``ring_out``         setup   11861.703   11861.962   -0.259   -0.259
+``ring_out``         hold    67.765      67.724      +0.043   +0.043
+``scan_core_in``     setup   197.063     196.681     +0.382   -0.099
+``scan_core_in``     hold    29.848      29.482      +0.904   -0.067
+``scan_core_out``    setup   147.922     148.954     -0.779   -0.779
+``scan_core_out``    hold    23.779      23.392      +0.404   +0.404
+``scan_ring_in``     setup   11901.760   11901.703   +0.057   -0.504
+``scan_ring_in``     hold    25.292      25.411      -0.119   -0.119
+``scan_ring_out``    setup   11886.834   11887.104   -0.270   -0.270
+``scan_ring_out``    hold    57.591      57.549      +0.042   +0.042
+``stream_in``        setup   97.869      97.676      +0.395   -0.182
+``stream_in``        hold    10.087      10.494      +6.538   -0.305
+``stream_out``       setup   115.882     116.937     -1.055   -1.055
+``stream_out``       hold    76.296      76.070      +0.226   +0.226
+===================  ======  ==========  ==========  =======  =======
+
+FF:
+
+===================  ======  ==========  ==========  =======  =======
+Port group           Check   Model       Flat        Excess   Padded
+===================  ======  ==========  ==========  =======  =======
+``latent_in``        setup   102.940     103.412     -0.472   -0.472
+``latent_in``        hold    10.655      10.750      -0.095   -0.095
+``latent_out``       setup   111.112     111.778     -0.657   -0.657
+``latent_out``       hold    20.510      20.184      +0.424   +0.424
+``param_in``         setup   151.095     150.869     +0.407   -0.019
+``param_in``         hold    9.065       9.570       +1.764   -0.009
+``param_out``        setup   166.421     167.322     -0.901   -0.901
+``param_out``        hold    49.131      48.855      +0.276   +0.276
+``reset_in``         setup   440.958     441.933     +0.033   -0.507
+``ring_in``          setup   11705.910   11705.858   +0.052   -0.047
+``ring_in``          hold    10.986      11.085      -0.088   -0.088
+``ring_out``         setup   11895.950   11896.180   -0.227   -0.227
+``ring_out``         hold    45.317      45.239      +0.082   +0.082
+``scan_core_in``     setup   236.136     235.724     +0.414   -0.028
+``scan_core_in``     hold    12.596      12.324      +0.728   -0.123
+``scan_core_out``    setup   194.025     194.797     -0.671   -0.671
+``scan_core_out``    hold    11.670      11.233      +0.437   +0.437
+``scan_ring_in``     setup   11921.222   11921.170   +0.052   -0.509
+``scan_ring_in``     hold    15.434      15.532      -0.098   -0.098
+``scan_ring_out``    setup   11911.014   11911.237   -0.223   -0.223
+``scan_ring_out``    hold    38.963      38.883      +0.080   +0.080
+``stream_in``        setup   135.287     135.026     +0.431   -0.100
+``stream_in``        hold    4.435       4.991       +5.275   -0.320
+``stream_out``       setup   155.196     156.067     -0.871   -0.871
+``stream_out``       hold    53.205      52.960      +0.245   +0.245
+===================  ======  ==========  ==========  =======  =======
+
+The model's delay arcs carry no on-chip variation. The comparison keeps the
+constraints' derates (0.95 early and 1.05 late on cell and net delays) in the
+wrapper, and only with them does the model match flat timing. Without them,
+585 port checks of release 1.3 exceed the tolerance, the outputs by up to
+23.7 ps (setup of ``scan_out[17]`` at SS) and the inputs by up to 1.3 ps. You
+must therefore apply the block's derates of 0.95 early and 1.05 late to the
+model's arcs, as the block's constraints do.
+
+The padding is measured with the ``BUFx4_ASAP7_75t_L`` driver that *Port
+timing* requires at every input. A stronger driver loses less to the lumped
+capacitance. With ``BUFx12f_ASAP7_75t_L`` the models as written read at most
+4.87 ps too much hold slack at SS, and the padded models pass. A weaker driver
+loses more, and ``BUFx2_ASAP7_75t_L`` leaves ``stream_tdata[37]`` 1.74 ps
+above flat timing after the padding.
+
+The figures come from ``make handoff`` of each set with the padding above
+(``logs/liberty_raw/liberty_check_ss.txt`` and its TT and FF files for the
+models as written, ``logs/liberty_check.txt`` after the padding). The slew,
+driver and derate figures come from side runs of the same two sessions on
+release 1.3's set, with the constraints changed in that one respect.

@@ -42,17 +42,20 @@ endef
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
-# The views of release 1.2, the 1.6 GHz grade, and of release 1.3, the grade with spare cells,
-# beside release 1.1's
+# The views of release 1.2, the 1.6 GHz grade, of release 1.3, the grade with spare cells, and of
+# release 1.4, the grade with gated SRAM clocks, beside release 1.1's
 ifeq ($(GRADE),)
-.PHONY: handoff-1600 handoff-1600-spares
-handoff: handoff-1600 handoff-1600-spares
+.PHONY: handoff-1600 handoff-1600-spares handoff-1600-power
+handoff: handoff-1600 handoff-1600-spares handoff-1600-power
 handoff-1600:
 	$(MAKE) GRADE=1600 HANDOFF_SOURCE=build/grade1600/layout HANDOFF_CONFIG=signoff/rans_decoder_1600.toml \
 		HANDOFF_DIR=build/handoff-1600 handoff
 handoff-1600-spares:
 	$(MAKE) GRADE=1600 SPARES=1 HANDOFF_SOURCE=build/grade1600-spares/layout \
 		HANDOFF_CONFIG=signoff/rans_decoder_1600_spares.toml HANDOFF_DIR=build/handoff-1600-spares handoff
+handoff-1600-power:
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 HANDOFF_SOURCE=build/grade1600-power/layout \
+		HANDOFF_CONFIG=signoff/rans_decoder_1600_power.toml HANDOFF_DIR=build/handoff-1600-power handoff
 endif
 handoff-layout: $(handoff_layout_files)
 handoff-netlist: $(handoff_netlist_files)
@@ -118,22 +121,57 @@ $(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scri
 
 # Liberty of each corner in a session of its own, from that corner's sign-off parasitics and the
 # resolved functional constraints. The slow corner's session also writes the abstract.
-handoff_views_inputs := $(handoff_db) scripts/views.tcl scripts/spef_read.tcl $(LAYOUT_COMMON) $(handoff_out)_func.sdc
-handoff_liberty = VIEW_CORNER=$(1) REPORT_CORNER=$(1) VIEWS_DIR=$(abspath $(HANDOFF_DIR)) \
+handoff_views_inputs := $(handoff_db) scripts/views.tcl scripts/spef_read.tcl $(LAYOUT_COMMON) $(handoff_out)_func.sdc \
+	$(handoff_out).odb $(handoff_out).v scripts/liberty_check.tcl scripts/liberty_compare.tcl scripts/liberty_padding.py
+liberty_raw_dir := $(handoff_log)/liberty_raw
+handoff_liberty = VIEW_CORNER=$(1) REPORT_CORNER=$(1) VIEWS_DIR=$(abspath $(liberty_raw_dir)) \
 	VIEWS_SDC=$(abspath $(handoff_out)_func.sdc) \
 	VIEWS_WORK_DIR=$(abspath $(handoff_log)) SPEF=$(abspath $(handoff_out)_$(1).spef) \
 	STAGE_IN=$(abspath $(handoff_db)) $(PNR) $(PNR_FLAGS) scripts/views.tcl 2>&1 | tee $(handoff_log)/views_$(1).log
 
+# Raise the setup and hold checks of the input pins that read more slack in the model than flat.
+# A model pin carries its whole net as one capacitance, so the driver into it is slower than into
+# the real wire, while the wire's delay already sits in the pin's checks, and long input nets read
+# several ps too much hold slack. Each pin and check gets its excess and LIBERTY_PAD_ALLOWANCE ps,
+# which keeps it below flat timing when the chip's driver sees an input slew (zero in the SDC).
+LIBERTY_PAD_ALLOWANCE ?= 0.5
+define handoff_padding
+	$(call liberty_check_session,$(1),flat,$(liberty_raw_dir)) SPEF=$(abspath $(handoff_out))_$(1).spef \
+		STAGE_IN=$(abspath $(handoff_out)).odb $(PNR) $(PNR_FLAGS) scripts/liberty_check.tcl \
+		2>&1 | tee $(liberty_raw_dir)/flat_$(1).log
+	$(call liberty_check_session,$(1),model,$(liberty_raw_dir)) CHECK_LIBERTY=$(abspath $(liberty_raw_dir))/$(DESIGN)_$(1).lib \
+		CHECK_NETLIST=$(abspath $(handoff_out).v) CHECK_REFERENCE=$(abspath $(liberty_raw_dir))/flat_$(1).txt \
+		$(PNR) $(PNR_FLAGS) scripts/liberty_check.tcl 2>&1 | tee $(liberty_raw_dir)/model_$(1).log
+	rm -f $(liberty_raw_dir)/liberty_check_$(1).txt
+	tclsh scripts/liberty_compare.tcl $(notdir $(HANDOFF_DIR))-raw $(liberty_raw_dir)/liberty_check_$(1).txt \
+		$(LIBERTY_CHECK_TOLERANCE) $(1) $(liberty_raw_dir)/flat_$(1).txt $(liberty_raw_dir)/model_$(1).txt \
+		> $(liberty_raw_dir)/compare_$(1).log 2>&1 || test -s $(liberty_raw_dir)/liberty_check_$(1).txt
+	python3 scripts/liberty_padding.py pad --corner $(1) --raw $(liberty_raw_dir)/$(DESIGN)_$(1).lib \
+		--flat $(liberty_raw_dir)/flat_$(1).txt --model $(liberty_raw_dir)/model_$(1).txt \
+		--allowance $(LIBERTY_PAD_ALLOWANCE) --out $(handoff_out)_$(1).lib --table $(liberty_raw_dir)/padding_$(1).txt \
+		2>&1 | tee $(liberty_raw_dir)/padding_$(1).log
+endef
+
 $(handoff_out)_ss.lib $(handoff_out).lef &: $(handoff_out)_ss.spef $(handoff_views_inputs) scripts/check_abstract.tcl
-	@mkdir -p $(handoff_log)
+	@mkdir -p $(liberty_raw_dir)
 	$(call handoff_liberty,ss)
+	mv $(liberty_raw_dir)/$(DESIGN).lef $(handoff_out).lef
 	tclsh scripts/check_abstract.tcl $(handoff_out).lef $(ABSTRACT_SUPPLY_LAYER) 2>&1 | tee $(handoff_log)/abstract.log
+	$(call handoff_padding,ss)
 	$(call handoff_stamp,handoff-views,$(handoff_out)_ss.lib $(handoff_out).lef)
 
 $(handoff_out)_%.lib: $(handoff_out)_%.spef $(handoff_views_inputs)
-	@mkdir -p $(handoff_log)
+	@mkdir -p $(liberty_raw_dir)
 	$(call handoff_liberty,$*)
+	$(call handoff_padding,$*)
 	$(call handoff_stamp,handoff-views,$@)
+
+# Padded pins of every corner, a table for each check
+liberty_padding := $(foreach check,hold setup,$(handoff_log)/liberty_$(check)_padding.txt)
+$(liberty_padding): $(handoff_log)/liberty_%_padding.txt: $(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(corner).lib) \
+		scripts/liberty_padding.py
+	python3 scripts/liberty_padding.py table --set $(notdir $(HANDOFF_DIR)) --check $* --allowance $(LIBERTY_PAD_ALLOWANCE) \
+		--out $@ $(foreach corner,$(HANDOFF_CORNERS),$(liberty_raw_dir)/padding_$(corner).txt)
 
 # Stall report of the final layout, as make stall-report REPORT_STAGE=final writes it, on the
 # sign-off's parasitics
@@ -152,9 +190,12 @@ $(HANDOFF_DIR)/spare_cells.csv: $(handoff_out).def scripts/spare_report.py
 		--report $(handoff_log)/spare_report.txt --list $@ 2>&1 | tee $(handoff_log)/spare_report.log
 	$(call handoff_stamp,handoff-spares,$@)
 
-# Manifest of every file with its view, corner or mode, target and commit
+# Manifest of every file with its view, corner or mode, target and commit, once the Liberty
+# check has passed
+liberty_check_stamp := $(handoff_log)/liberty_check.passed
 $(HANDOFF_DIR)/MANIFEST.txt: $(handoff_layout_files) $(handoff_netlist_files) $(handoff_sdc_files) \
-		$(handoff_spefs) $(handoff_view_files) $(handoff_stall_file) $(handoff_spare_files) scripts/handoff_manifest.tcl
+		$(handoff_spefs) $(handoff_view_files) $(handoff_stall_file) $(handoff_spare_files) $(liberty_check_stamp) \
+		scripts/handoff_manifest.tcl
 	tclsh scripts/handoff_manifest.tcl $@ $(HANDOFF_SOURCE) $(HANDOFF_CONFIG) $(DESIGN) \
 		"$(DESIGN).odb|routed database (the router's format)|-" \
 		"$(DESIGN).def|routed layout, DEF|-" \
@@ -167,3 +208,46 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(handoff_layout_files) $(handoff_netlist_files) $(
 		"$(DESIGN).lef|abstract, LEF|-" \
 		"stall_report_final.txt|stall report|ss, ff" \
 		$(if $(SPARES),"spare_cells.csv|spare cells for a metal fix (CSV)|-")
+
+# Liberty models timed against the flat layout
+
+# Each corner's model is timed as one cell in a wrapper with the resolved functional budgets, and
+# the routed database of the set with that corner's parasitics and the same constraints, one
+# session a side and corner. The check fails where a port reads more slack in the model than
+# flat, beyond LIBERTY_CHECK_TOLERANCE ps for the rounding and interpolation of the model's tables.
+# make handoff-liberty-check reads the files of HANDOFF_DIR only, so that it never starts the flow
+# in the layout folders.
+.PHONY: handoff-liberty-check
+LIBERTY_CHECK_TOLERANCE ?= 1.0
+liberty_check_dir := $(handoff_log)/liberty_check
+liberty_check_inputs := $(handoff_out).odb $(handoff_out).v $(handoff_out)_func.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(corner).spef $(handoff_out)_$(corner).lib)
+liberty_check_session = CHECK_CORNER=$(1) CHECK_SIDE=$(2) CHECK_SDC=$(abspath $(handoff_out)_func.sdc) \
+	CHECK_OUT=$(abspath $(3))/$(2)_$(1).txt
+
+define liberty_check_run
+	@rm -f $(liberty_check_stamp)
+	@for file in $(liberty_check_inputs); do \
+		test -s $$file || { echo "liberty-check: FAIL, $$file is missing: run make handoff first"; exit 1; }; \
+	done
+	@mkdir -p $(liberty_check_dir)
+	rm -f $(liberty_check_dir)/*.txt $(handoff_log)/liberty_check.txt
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call liberty_check_session,$$corner,flat,$(liberty_check_dir)) SPEF=$(abspath $(handoff_out))_$$corner.spef \
+			STAGE_IN=$(abspath $(handoff_out)).odb $(PNR) $(PNR_FLAGS) scripts/liberty_check.tcl \
+			2>&1 | tee $(liberty_check_dir)/flat_$$corner.log || exit 1; \
+		$(call liberty_check_session,$$corner,model,$(liberty_check_dir)) CHECK_LIBERTY=$(abspath $(handoff_out))_$$corner.lib \
+			CHECK_NETLIST=$(abspath $(handoff_out).v) CHECK_REFERENCE=$(abspath $(liberty_check_dir))/flat_$$corner.txt \
+			$(PNR) $(PNR_FLAGS) scripts/liberty_check.tcl 2>&1 | tee $(liberty_check_dir)/model_$$corner.log || exit 1; \
+	done
+	tclsh scripts/liberty_compare.tcl $(notdir $(HANDOFF_DIR)) $(handoff_log)/liberty_check.txt $(LIBERTY_CHECK_TOLERANCE) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(liberty_check_dir)/flat_$(corner).txt $(liberty_check_dir)/model_$(corner).txt) \
+		2>&1 | tee $(handoff_log)/liberty_check.log
+	touch $(liberty_check_stamp)
+endef
+
+$(liberty_check_stamp): $(liberty_check_inputs) $(liberty_padding) scripts/liberty_check.tcl scripts/liberty_compare.tcl
+	$(liberty_check_run)
+
+handoff-liberty-check:
+	$(liberty_check_run)
