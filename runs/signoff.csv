@@ -35,6 +35,24 @@ rans_decoder_1600,setup_slack_ns,0.006319
 rans_decoder_1600,synth_cells,41210
 rans_decoder_1600,timed_endpoints,56528
 rans_decoder_1600,wire_length_um,509273
+rans_decoder_1600_power,bench_cycles,70143
+rans_decoder_1600_power,bench_latents_per_cycle,8
+rans_decoder_1600_power,bench_workload_end_ns,43486.6
+rans_decoder_1600_power,bench_workload_start_ns,39487.4
+rans_decoder_1600_power,cell_area_um2,8937.58
+rans_decoder_1600_power,core_area_um2,37771.7
+rans_decoder_1600_power,die_area_um2,39576.1
+rans_decoder_1600_power,excepted_endpoints,4228
+rans_decoder_1600_power,exceptions,20
+rans_decoder_1600_power,hold_slack_ns,0.007677
+rans_decoder_1600_power,max_delays_ns,1.31465
+rans_decoder_1600_power,multicycles,1
+rans_decoder_1600_power,period_ns,0.625
+rans_decoder_1600_power,power_mw,47.2722
+rans_decoder_1600_power,setup_slack_ns,0.006459
+rans_decoder_1600_power,synth_cells,41708
+rans_decoder_1600_power,timed_endpoints,56632
+rans_decoder_1600_power,wire_length_um,499770
 rans_decoder_1600_spares,bench_cycles,70143
 rans_decoder_1600_spares,bench_latents_per_cycle,8
 rans_decoder_1600_spares,bench_workload_end_ns,43486.6
