@@ -278,7 +278,7 @@ image: $(LAYOUT_DIR)/6_final.odb
 	python3 scripts/decap_map.py $(LAYOUT_DIR)/4_decap.def doc/decap$(IMAGE_SUFFIX).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands.png \
+	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands$(if $(POWER),_power).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef)
 

@@ -446,6 +446,50 @@ release 1.3.
        (every slack equal to the release run's)
 
 
+Review of release 1.3
+=====================
+
+The cases RR8 and RR9 come from a review of release 1.3 and are answered with
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR8
+     - The hand-off's Liberty views were written from the checked SDC, but no
+       check timed the models themselves, so an error in an arc, a check or
+       a pin capacitance would reach chip integration unseen. Timed as one
+       cell in a wrapper, release 1.3's models read up to 7.4 ps more hold
+       slack than the flat routed timing at input ports with long nets,
+       since a model pin lumps its whole net.
+     - medium
+     - ``make handoff`` times each corner's model in a wrapper with the
+       resolved budgets against the flat routed timing of every port, pads
+       the input checks that read more slack by their excess and 0.5 ps,
+       and stops unless every port then reads at most 1.0 ps more slack than
+       flat timing. The integration notes give the comparison and state the
+       derates that the chip must apply to the models' arcs.
+     - The check on the sets of releases 1.1 to 1.4, and its failures on a
+       model with a setup table 5 ps too small and on padding 2 ps too small
+   * - RR9
+     - Release 1.3's further DRC draws ran in release 1.2's seed order, not
+       with the spare islands first, and eight windows outside the SRAMs
+       stayed undrawn, one on the clock trunk and one with spare cells.
+     - low
+     - The window ranking takes the classes of cells that a release changed
+       ahead of the trunk. Release 1.4's seeds were chosen before the draws
+       to reach the windows of the SRAM clock gates first, then those of the
+       spare islands and the trunk, then every other window outside the
+       SRAMs.
+     - ``make grade-1600-power-drc-draws`` and its window map in the run
+       record of release 1.4
+
 Review of the spare cells
 =========================
 

@@ -13,6 +13,41 @@ decoder: block plan*. Every measured figure below comes from the sign-off run
 that the README's results table names, on the layout of that commit.
 
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with each SRAM's clock behind a clock gate, which
+cuts the block's power on the workload run from 87.1 mW to 47.3 mW at TT and,
+with the block held for lack of parameters, from 50.3 mW to 7.2 mW (the
+specification's assumed SRAM power left out). It has release 1.3's function
+and drops into release 1.3's place:
+
+* The outline, pin sides, pin positions, pin layers and pin order are release
+  1.3's, which the sign-off holds against release 1.3's routed DEF, and the
+  LEF abstract has the same pins.
+* Everything inside is new from synthesis on. Replace the netlist, DEF, GDS,
+  SPEF, SDC, Liberty, LEF, stall report and spare list with release 1.4's,
+  which ``make handoff`` writes under ``build/handoff-1600-power``.
+* The constraints are release 1.3's, and so is the port timing. Each SRAM
+  clock gate is timed like any other clock gate of the block, so the SDC has
+  no new line.
+* The chains hold 669 flops (chains 0 to 17), 659 (chain 18) and 73 (chain
+  19), as in release 1.3, and the 42 spare flops are in them. Take the chain
+  definition from release 1.4's ``rans_decoder_scan_chains.txt``.
+* The SRAM clock gates open on ``scan_en``, so the SRAMs are clocked in every
+  shift cycle as before, and no CDF SRAM is written in shift.
+* Insertion delay at SS is 249.2 to 283.6 ps at the registers and 298.9 ps
+  at the latest SRAM clock pin, and the mean that the port budgets count from
+  is 252.6 ps in the sign-off's clock check (release 1.3: 248.5 ps).
+* The static IR drop is 1.38% on the worst rail.
+* The spare list (``spare_cells.csv``) holds 1,094 spare and tie cells in
+  119 islands, four of them at the core edge in the channels between the CDF
+  SRAMs.
+* The Liberty views are padded at the inputs where the model would read more
+  slack than flat timing (*Timing views against flat timing*). The chip must
+  apply the block's cell-delay derates to the model's arcs.
+
+
 Release 1.3
 ===========
 

@@ -2,6 +2,103 @@
 rANS latent decoder: release notes
 =========================================
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with each SRAM's clock behind a clock gate,
+enabled only in the cycles in which that macro is read or written. It is the
+layout of commit 3b38117. It has release 1.3's function, testbench, limits,
+outline and pins, and drops into the same place. Its whole sign-off run,
+``signoff run signoff/rans_decoder_1600_power.toml --release``, ended in
+SIGNOFF PASS with ``signoff/pending`` empty.
+
+What changes against release 1.3:
+
+* Each CDF SRAM is clocked only for a commit's write or for a symbol step's
+  read, and each stream buffer only for a write or a read at a new address,
+  through a clock gate (ICG with test enable) in its wrapper. The change is
+  ``eco/sram_clock_gates.patch``, which make applies after the release 1.1
+  patch to a copy of the RTL (*rANS latent decoder: block plan*, *Gated SRAM
+  clocks (release 1.4)*).
+* Power on the workload run falls from 87.13 mW to 47.27 mW, and with the
+  block held for lack of parameters from 50.30 mW to 7.17 mW (``make
+  idle-power``, the specification's assumed SRAM power left out).
+* The block is synthesized again and laid out with release 1.3's scripts and
+  settings, with three changes to where the spare islands go: input ports
+  count as logic, the common kinds stand within 14 um, and each channel
+  between two CDF SRAMs has an island at the core edge (*Release 1.4 runs*).
+* Directed tests of the gates' hazards (``make sram-gates``) run as an extra
+  bench of the release's sign-off, and each was seen to fail on a copy of the
+  RTL without its fix (``make sram-gates-broken``).
+* The hand-off's Liberty views are timed against the flat routed timing of
+  their ports, and padded where they would read more slack (review finding
+  RR8). The DRC draws go to the windows of the SRAM clock gates first, then
+  the spare islands and the clock trunk (RR9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure, sign-off
+     - Release 1.3
+     - Release 1.4
+   * - Setup slack, func, SS / TT / FF
+     - +10.8 / +71.9 / +105.4 ps
+     - +6.5 / +74.0 / +105.0 ps
+   * - Hold slack, func, SS / TT / FF
+     - +18.8 / +10.6 / +6.4 ps
+     - +21.6 / +15.0 / +7.7 ps
+   * - Scan shift setup, SS
+     - +409.5 ps
+     - +390.1 ps
+   * - Power, workload run, TT
+     - 87.13 mW
+     - 47.27 mW
+   * - SRAMs in that power (assumed part 30.90 mW)
+     - 75.28 mW
+     - 35.42 mW
+   * - Idle power, held for lack of parameters (project's count)
+     - 50.30 mW
+     - 7.17 mW
+   * - Clock power, leakage, TT
+     - 5.79 mW, 1.43 mW
+     - 5.66 mW, 1.46 mW
+   * - Static IR drop, worst rail
+     - 1.29%
+     - 1.38%
+   * - Cells, synthesized / placed
+     - 41,210 / 48,730
+     - 41,708 / 50,039
+   * - SLVT share (project's count)
+     - 15.2%
+     - 19.3%
+   * - Clock skew at SS, registers / with SRAMs
+     - 30.2 / 51.7 ps
+     - 34.3 / 49.7 ps
+   * - Stall worst slack, SS
+     - +29.3 ps
+     - +41.1 ps
+
+Open or estimated in release 1.4:
+
+* Paths through the SRAMs, the power and the IR drop rest on the kit's
+  typical-only SRAM views and are estimates. The SRAMs are black boxes in DRC
+  and LVS.
+* DRC_STATUS
+* A mutant of a gate enable that only opens a gate too often changes no
+  output, so the sign-off's testbench cannot catch it. The directed top that
+  watches the SRAM clock pins catches each such change that was tried, but
+  it is not a sign-off bench.
+* A metal-only fix is still planned, not tried, and the same two mutants as
+  in the earlier releases survive. There is no metal fill, and a ring write
+  answered 0x01 can still be lost to a reset that begins within its
+  handshake.
+
+Build release 1.4 with ``make grade-1600-power``, which first builds releases
+1.0 and 1.1 for the pins. ``make signoff`` signs off all five, and ``make
+check-release-1.3`` holds the rebuilt release 1.3 to its released DEF.
+
+
 Release 1.3
 ===========
 

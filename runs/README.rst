@@ -39,6 +39,14 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 1.3 run 2, record run                  GDS, sign-off    +10.8        0         +6.4        0           0            8,779       *Release 1.3*
 1.3 release run, commit fd79682        GDS, sign-off    +10.8        0         +6.4        0           0            8,779       *Sign-off runs*
 1.3 release run, commit 16dce63        GDS, sign-off    +10.8        0         +6.4        0           0            8,779       *Sign-off runs*
+1.4 run 1, spare reach missed          GDS, sign-off    +5.6         0         +8.1        0           0            8,980       *Release 1.4*
+1.4 trial, every port, 14 um           GDS              +2.1         0         +1.9        0           0                        *Release 1.4*
+1.4 trial, input ports, 14 um          GDS              +5.2         0         +6.9        0           0                        *Release 1.4*
+1.4 trial, input nets kept short       route, stopped   -49.2                                                                   *Release 1.4*
+1.4 trial, port buffers first, 14 um   GDS              +3.1         0         -2.6        0           0                        *Release 1.4*
+1.4 trial, SRAM channels, 15 um        GDS              +0.4         0         -0.1        0           0                        *Release 1.4*
+1.4 run 2, record run                  GDS, sign-off    +6.5         0         +7.7        0           0            8,938       *Release 1.4*
+1.4 release run, commit 3b38117        GDS, sign-off    +6.5         0         +7.7        0           0            8,938       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with
@@ -55,3 +63,8 @@ once the SRAM clock pins are counted; *1.6 GHz grade* stands for *1.6 GHz grade 
 Release 1.3's rows are at 625 ps, with the spare cells. The placement rows compare the two grid
 pitches of the plan, and run 1 failed the layout gate and the sign-off's netlist read with the
 spare flops unclocked; *Release 1.3* stands for *Release 1.3 runs*.
+
+Release 1.4's rows are at 625 ps, with the SRAM clock gates. Run 1 failed the spare-cell
+report's reach, and the trials placed the spare islands in scratch folders to find the rules
+that the release layout (run 2) uses. The trial with short input nets stopped at global routing
+on the ``latent_ready`` path after the clock tree. *Release 1.4* stands for *Release 1.4 runs*.

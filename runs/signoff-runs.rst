@@ -312,3 +312,39 @@ Release 1.3's own checks passed there too (spare-cell report, spare power, the s
 the 20 chains with the spare flops, the reset check, SLVT 15.2%, both equivalence proofs). Its
 routed DEF equals the release run's (sha256 ``c8f1ee4f``), and its 106 figures equal those of
 the release run but for the RTL simulation's run time.
+
+Release 1.4
+===========
+
+Release 1.4, the grade with spare cells and gated SRAM clocks, was signed off on the layout of its
+second run (*Release 1.4 runs*). The ``--record`` run passed with 29 checks and wrote release
+1.4's figures to ``runs/signoff.csv``, committed as 3b38117 (tag v1.4). The ``--release`` run on
+that commit, ``signoff run signoff/rans_decoder_1600_power.toml --release``, took 23 minutes 40
+seconds at ``-j 6`` while two DRC draws shared the machine::
+
+    PASS  frozen       4 of 4 items passed, 159 s
+    PASS  slack        36 of 36 items passed, 318 s
+    PASS  power        4 of 4 items passed
+    PASS  drc          3 of 3 items passed, 1225 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1600_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The goals include the release's own, ``power_mw`` at most 84.1 mW (47.27 mW), and the frozen
+check held the outline, pin sides, pin positions and pin order to release 1.3's routed DEF. The
+106 figures of the record and release runs are equal but for the RTL simulation's run time.
+
+==========================  ===================  ===================
+Figure                      Release 1.3          Release 1.4
+==========================  ===================  ===================
+setup, SS / TT / FF (ps)    +10.8/71.9/105.4     +6.5/74.0/105.0
+hold, SS / TT / FF (ps)     +18.8/10.6/6.4       +21.6/15.0/7.7
+setup, shift, SS (ps)       +409.5               +390.1
+power, TT (mW)              87.13                47.27
+SRAMs in it (mW)            75.28                35.42
+IR drop, worst rail (%)     1.29                 1.38
+synthesized cells           41,210               41,708
+placed cells                48,730               50,039
+cell area (um2)             8,779                8,938
+wire length (um)            510,967              499,770
+==========================  ===================  ===================
