@@ -738,6 +738,24 @@ excess and padding in ``logs/liberty_hold_padding.txt`` and
      - 5.78 ps
      - 121
      - 0.94 ps
+   * - 1.4
+     - SS
+     - 171
+     - 8.16 ps
+     - 107
+     - 0.98 ps
+   * - 1.4
+     - TT
+     - 161
+     - 7.32 ps
+     - 109
+     - 0.93 ps
+   * - 1.4
+     - FF
+     - 160
+     - 6.07 ps
+     - 112
+     - 0.95 ps
 
 Release 1.3 reads as follows, in ps. Model is each group's worst slack in the
 model as the router wrote it, and flat its worst slack in flat timing with the
@@ -858,6 +876,8 @@ above flat timing after the padding.
 
 The figures come from ``make handoff`` of each set with the padding above
 (``logs/liberty_raw/liberty_check_ss.txt`` and its TT and FF files for the
-models as written, ``logs/liberty_check.txt`` after the padding). The slew,
+models as written, ``logs/liberty_check.txt`` after the padding). The set of
+release 1.4 passed the check in the same way after its padding, with no port
+of any corner more than 1.0 ps above flat timing. The slew,
 driver and derate figures come from side runs of the same two sessions on
 release 1.3's set, with the constraints changed in that one respect.
