@@ -110,7 +110,15 @@ idle power, held for lack of parameters     50.30 mW         7.17 mW
 
 The stall now reaches the eight CDF SRAM gates (the report counts 8 of 8 for each source) and,
 through the window's ``beat_take``, the two stream buffer gates, whose enable is the worst stall
-sink at SS. The idle figures are ``make idle-power`` on each release's final netlist with the
+sink at SS. The report's new requirement failed, as it must, on a copy of the placed database in
+which lane 0's CDF SRAM gate took its enable from a tie cell::
+
+    CDF SRAM clock gates reached: 7 of 8
+    FAIL: not reached: g_lane[0].u_lane.u_cdf_ram.u_clock_gate.u_cell
+
+and the reset check's new enables failed on a copy of the RTL in which the CDF gate's enable also
+took an unreset register (``RESET-XCHECK FAIL at 163.447 ns: the clock gate enable of lane 0's
+CDF SRAM is x``). The idle figures are ``make idle-power`` on each release's final netlist with the
 parasitics of its release sign-off run at TT, the specification's SRAM power left out::
 
     idle-power: release 1.3 50.298 mW, release 1.4 7.168 mW, ratio 0.143
