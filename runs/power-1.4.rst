@@ -82,8 +82,11 @@ Run 2: the release layout
 
 Run 2 is the fifth row in the project's build folder: 119 islands (40 full, 79 small) with 960
 spares and 134 tie-low cells, 1.92% of the 50,039 standard cells, routed with +5.0 ps setup and
-+7.8 ps hold, no router violation, and a DEF equal to that of the scratch run (sha256
-``d535c06b``). ``make grade-1600-power-own-checks`` passed: utilization 63.0% in the floorplan check,
++7.8 ps hold, and a DEF equal to that of the scratch run (sha256 ``d535c06b``). The global
+router's last iteration left one track of overflow on one edge, as release 1.3's did, and detailed
+routing ended with no violation. The layout picture (``doc/layout_1600_power.png``) shows the same
+macro places and clock trunk as release 1.3's, and the spare map the four channel islands at the
+north and south edges. ``make grade-1600-power-own-checks`` passed: utilization 63.0% in the floorplan check,
 20 chains whole, the layout gate, the spare-cell report (every kind within 30.7 um, the five
 common kinds within 15.9 um), the stall report, the clock report, SLVT 19.3%, the path classes
 (worst ``p0_address`` +5.0 ps), the four-state reset check (7 runs, the ten SRAM gate enables
