@@ -348,3 +348,25 @@ placed cells                48,730               50,039
 cell area (um2)             8,779                8,938
 wire length (um)            510,967              499,770
 ==========================  ===================  ===================
+
+``make signoff THREADS=8`` in a fresh clone of commit 3b38117 (tag v1.4), beside the project's
+other checkouts, with an empty build folder and an empty HOME, rebuilt and signed off all five
+releases in 89 minutes 2 seconds, while two DRC draws of release 1.4 shared the machine::
+
+    SIGNOFF PASS rans_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    build/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/eco/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/grade1600/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/grade1600-spares/layout/6_final.def: OK
+    sram-gates: 0 failed
+    sram-gates-broken: 0 variants not caught
+    SIGNOFF PASS rans_decoder_1600_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    idle-power: release 1.3 50.298 mW, release 1.4 7.168 mW, ratio 0.143
+    idle-power: PASS
+
+Release 1.4's own checks passed there too, its routed DEF equals the release run's (sha256
+``d535c06b``), and its 106 figures equal those of the release run but for the RTL simulation's
+run time.

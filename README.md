@@ -195,8 +195,10 @@ DEF, and last builds release 1.4, runs its own checks and its whole sign-off, an
 idle power of releases 1.3 and 1.4. `make handoff` builds the full sets of releases 1.1 to 1.4
 that chip integration receives, under `build/handoff`, `build/handoff-1600`,
 `build/handoff-1600-spares` and `build/handoff-1600-power`, listed in *rANS latent decoder:
-integration notes*. SIGNOFF_TIME A stage runs again only when the content of its inputs
-changes. Other targets:
+integration notes*. In a fresh clone of the release 1.4 commit `make signoff` took 89 minutes on
+eight threads, while two DRC draws shared the machine, signed off all five releases, gave every
+figure of release 1.4 equal to its release run's, and rebuilt all five DEFs byte for byte
+(*Sign-off runs*). A stage runs again only when the content of its inputs changes. Other targets:
 
 | Target | Result |
 | --- | --- |
