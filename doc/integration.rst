@@ -270,8 +270,9 @@ router's timer (it reads release 1.1's worst hold path 0.023 ps above the
 sign-off's timer). The timing models are written from the resolved
 functional constraints without their driving cells, because the model would
 otherwise count the clock port's driver into every arc and hold at the chip
-would read too well. The models themselves are not timed against the
-sign-off.
+would read too well. Each model is then timed against the flat routed timing
+of its ports, and padded where it would read more slack (*Timing views
+against flat timing*).
 
 The SPEF files are the sign-off's own extraction. ``make handoff`` runs
 ``signoff run`` with ``--only parasitics,slack`` on the sign-off configuration
