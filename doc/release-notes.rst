@@ -84,7 +84,11 @@ Open or estimated in release 1.4:
 * Paths through the SRAMs, the power and the IR drop rest on the kit's
   typical-only SRAM views and are estimates. The SRAMs are black boxes in DRC
   and LVS.
-* DRC_STATUS
+* DRC runs on sampled windows. The release run's draw and 28 further draws,
+  the windows of the SRAM clock gates first, then the spare islands and the
+  clock trunk, checked every window outside the SRAMs (396 of 435 in all) with
+  no judged marker. Window c16r6, over stream buffer 1 and under the trunk's
+  M6 and M7 wires, was drawn by no run.
 * A mutant of a gate enable that only opens a gate too often changes no
   output, so the sign-off's testbench cannot catch it. The directed top that
   watches the SRAM clock pins catches each such change that was tried, but

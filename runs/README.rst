@@ -47,6 +47,7 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 1.4 trial, SRAM channels, 15 um        GDS              +0.4         0         -0.1        0           0                        *Release 1.4*
 1.4 run 2, record run                  GDS, sign-off    +6.5         0         +7.7        0           0            8,938       *Release 1.4*
 1.4 release run, commit 3b38117        GDS, sign-off    +6.5         0         +7.7        0           0            8,938       *Sign-off runs*
+1.4 clean checkout, make signoff       GDS, sign-off    +6.5         0         +7.7        0           0            8,938       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with

@@ -189,3 +189,37 @@ The CDF SRAMs now draw their clock energy in the 6,064 cycles of the run in whic
 a symbol step or written by a commit, 8.6% of the plan's 4.304 mW, and the stream buffers in the
 cycles of a write or of a read at a new address. The plan's estimate was 47.3 mW, and the release
 reads 47.27 mW against the goal of 84.1 mW, which the sign-off judges.
+
+DRC windows
+-----------
+
+The sign-off's DRC checks 87 of the die's 435 windows a run, chosen from the layout and the seed.
+The 28 seeds of ``make grade-1600-power-drc-draws`` were chosen before the draws, from a
+prediction of each seed's windows that is not part of the project, so that with the release run's
+own draw they reach the windows that release 1.4 changed first: the 20 windows that hold an SRAM
+clock gate or an SRAM pin buffer, then the 137 with spare cells and the 43 that the clock trunk
+crosses (``make grade-1600-power-drc-priority``), then every other window outside the SRAMs. The
+draws ran two at a time with four cores each, 11 to 17 minutes a draw, in 3 hours 22 minutes in
+all while the release run, CI and ``make signoff`` shared the machine. Two of the first ten draws
+differed from the prediction by one window at the edge of the draw, and later draws covered both.
+Every draw passed with no judged marker (``drc_violations`` 0), each beside 53,006 to 57,311
+markers of the rules that stock blocks break too, which the sign-off does not judge and which
+were not reviewed here. ``scripts/drc_windows.py`` on the window cuts of the 29 runs::
+
+    windows checked by at least one run: 396 of 435
+    windows no run checked: 39
+      of which wholly inside a macro: 39 (of 78 such windows)
+
+==============================================  ==============  =====================
+Windows                                         Checked         Complete after
+==============================================  ==============  =====================
+with an SRAM clock gate or SRAM pin buffer      20 of 20        the third draw
+with spare cells                                137 of 137      the twelfth draw
+crossed by the clock trunk                      42 of 43        (c16r6 not drawn)
+outside the SRAMs                               357 of 357      the last draw
+wholly inside an SRAM                           39 of 78
+==============================================  ==============  =====================
+
+Window c16r6 (155.2 to 164.9 um, 56.3 to 65.6 um) lies wholly over stream buffer 1, which the
+check takes as a black box at its LEF pins, and holds the trunk's M6 and M7 wires above it. No
+draw reached it, nor 38 other windows over the SRAMs.

@@ -121,7 +121,14 @@ grade's plan (GR1 to GR7), of the spare-cell plan (SC1 to SC11) and of the SRAM 
 (PG1 to PG9) are answered, each with a row of the review table in *rANS latent decoder: review
 findings*. Open items and known weaknesses:
 
-- DRC_README_STATUS
+- DRC runs on sampled windows. On release 1.4 the release run's draw and 28 further draws (`make
+  grade-1600-power-drc-draws`), chosen before the draws, checked 396 of the die's 435 windows
+  with no judged marker: every one of the 357 windows outside the SRAMs, the 20 windows of the SRAM
+  clock gates by the third draw, and the 137 with spare cells by the twelfth. Of the 43 windows
+  that the clock trunk crosses, c16r6 was drawn by no run. It lies wholly over stream buffer 1,
+  which the check takes as a black box, with the trunk's M6 and M7 wires above it, as do the
+  other 38 undrawn windows over SRAMs. On releases 1.0 and 1.1, 73 windows were never checked,
+  and on release 1.3 eight outside the SRAMs (*Release 1.3 runs*).
 - A mutant of an SRAM gate enable that only opens a gate too often changes no output, so the
   sign-off's testbench and its extra bench of directed tests cannot catch it, and the sign-off
   does not try survivors on a design of this size. The directed top `sram_clock_tb`, which
