@@ -370,3 +370,13 @@ releases in 89 minutes 2 seconds, while two DRC draws of release 1.4 shared the 
 Release 1.4's own checks passed there too, its routed DEF equals the release run's (sha256
 ``d535c06b``), and its 106 figures equal those of the release run but for the RTL simulation's
 run time.
+
+``make handoff THREADS=8`` in the same clone then wrote the sets of releases 1.1 to 1.4 in 24
+minutes 25 seconds. Every file of the four manifests is stamped with commit 3b38117 and no local
+change, each resolved SDC passed its check against the sign-off's slack, and each set's Liberty
+models passed their timing against the flat layout after the padding::
+
+    liberty-check: PASS, handoff, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
+    liberty-check: PASS, handoff-1600, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
+    liberty-check: PASS, handoff-1600-spares, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
+    liberty-check: PASS, handoff-1600-power, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat

@@ -204,7 +204,8 @@ that chip integration receives, under `build/handoff`, `build/handoff-1600`,
 `build/handoff-1600-spares` and `build/handoff-1600-power`, listed in *rANS latent decoder:
 integration notes*. In a fresh clone of the release 1.4 commit `make signoff` took 89 minutes on
 eight threads, while two DRC draws shared the machine, signed off all five releases, gave every
-figure of release 1.4 equal to its release run's, and rebuilt all five DEFs byte for byte
+figure of release 1.4 equal to its release run's, and rebuilt all five DEFs byte for byte, and
+`make handoff` there wrote the four sets in 24 minutes, every file stamped with that commit
 (*Sign-off runs*). A stage runs again only when the content of its inputs changes. Other targets:
 
 | Target | Result |
