@@ -136,9 +136,11 @@ findings*. Open items and known weaknesses:
   sram-gates-broken`), but it is not a sign-off bench.
 - The hand-off's Liberty views read up to 9.5 ps too much hold slack at input ports with long
   nets as written, because a model pin lumps its whole net. The hand-off pads those checks and
-  stops unless every port then reads no more slack than flat timing (*rANS latent decoder:
+  stops if any port then reads more than 1.0 ps more slack than flat timing (*rANS latent decoder:
   integration notes*, *Timing views against flat timing*). The chip must apply the block's
   cell-delay derates to the models' arcs.
+- Release 1.4's static IR drop reads 1.38% on the worst rail, above release 1.3's 1.29%,
+  although its power is lower. The cause was not traced. The limit is 3%.
 - A metal-only fix through the spares is planned (*rANS latent decoder: block plan*, *Spare
   cells (release 1.3)*) but has not been tried on the layout: the project has no fix stage or
   configuration for one yet. A fix through one spare costs about 30 ps plus 1.8 ps for each um of
