@@ -43,7 +43,11 @@ set_keep_hierarchy -all -min_size 100 -across
 set rtl_files [lsort [glob $::env(RTL_DIR)/*.sv]]
 read_rtl -top $design -parameter LANES=$lanes $rtl_files
 
-# Constraints of the functional mode
+# Constraints of the functional mode. Synthesis times the slow corner alone, so under the
+# kit-scaled SRAM derates (release 1.5 on) it takes their SS row.
+if {[info exists ::env(SRAM_DERATES)] && $::env(SRAM_DERATES) eq "kit"} {
+    set ::env(SRAM_DERATE_CORNER) SS
+}
 read_sdc -read_dir /opt/signoff $func_sdc
 
 # Map. A speed grade maps at the highest effort, which builds twice and keeps the faster.
