@@ -294,6 +294,7 @@ include tests/ring_model/ring_model.mk
 include tests/sram_activity/sram_activity.mk
 include tests/idle_power/idle_power.mk
 include tests/sram_gates/sram_gates.mk
+include scripts/sram_corners.mk
 
 # Spare cells of a release that has them: count by kind and region, ties, loads, reach, and the
 # list of spares for a metal fix

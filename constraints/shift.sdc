@@ -23,12 +23,44 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAMs have only a typical view, so they get twice the derate of the cells. Their setup
-# and hold times grow by it in both checks.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
-set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
-set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+# The SRAMs have only a typical view. Releases 1.0 to 1.4 give them twice the derate of the
+# cells at every corner: their delays 10% either way, and their setup and hold times 10% longer.
+# From release 1.5 on (SRAM_DERATES = kit), each corner takes the derates that the block plan
+# (Timing plan, Corners and derates) scales from the kit's own flops and buffers, none weaker
+# than 10%. The table is the output of scripts/sram_scaling.py, held to it by make
+# check-sram-derates: late and early delay, setup (late check) and hold (early check).
+set sram_kit_derates {
+    SS {1.61 0.90 2.04 1.92}
+    TT {1.10 0.90 1.10 1.10}
+    FF {1.10 0.66 1.15 1.24}
+}
+set sram_derate_set {1.10 0.90 1.10 1.10}
+if {[info exists ::env(SRAM_DERATES)] && $::env(SRAM_DERATES) eq "kit"} {
+    # The timer holds one derate for all corners of a session, so a session of one corner
+    # (the sign-off's, a report's, a view's, synthesis at SS) takes that corner's row. The
+    # layout flow times SS and FF in one session: it reads SRAM views scaled by these rows for
+    # each corner (scripts/sram_views.py) and marks them, and then keeps 10% on top here.
+    set sram_corner ""
+    foreach name {SIGNOFF_CORNER SRAM_DERATE_CORNER REPORT_CORNER VIEW_CORNER} {
+        if {[info exists ::env($name)] && $::env($name) ne ""} {
+            set sram_corner [string toupper $::env($name)]
+            break
+        }
+    }
+    if {$sram_corner ne ""} {
+        if {![dict exists $sram_kit_derates $sram_corner]} {
+            error "SRAM derates: no row for corner $sram_corner"
+        }
+        set sram_derate_set [dict get $sram_kit_derates $sram_corner]
+    } elseif {![info exists ::sram_scaled_views] || !$::sram_scaled_views} {
+        error "SRAM derates: a session of several corners needs the scaled SRAM views"
+    }
+}
+lassign $sram_derate_set sram_late sram_early sram_setup sram_hold
+set_timing_derate -early -cell_delay $sram_early [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -late -cell_delay $sram_late [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -early -cell_check $sram_hold [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -late -cell_check $sram_setup [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
 
 # Shift is on for the whole mode: every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

@@ -625,10 +625,111 @@ Corners and derates
 
 Setup and hold are checked at SS with 5% OCV derate, and hold also at FF. The
 clock uncertainty is 20 ps for setup and 8 ps for hold. The SRAMs have only a
-typical view, so they get a 10% derate (clock to output 240 ps, setup and hold
-55 ps). Well-repeated wire costs about 0.5 ps/um at SS. LVT is the default Vt,
-SLVT is used only where a path needs it, and RVT where leakage can be saved.
-SLVT is limited to 28% of the cells by the specification.
+typical view, so releases 1.0 to 1.4 give them a 10% derate at every corner
+(clock to output 240 ps, setup and hold 55 ps). Well-repeated wire costs about
+0.5 ps/um at SS. LVT is the default Vt, SLVT is used only where a path needs
+it, and RVT where leakage can be saved. SLVT is limited to 28% of the cells by
+the specification.
+
+The 10% has no derivation. From release 1.5 on, the SRAMs' timing at SS and FF
+is scaled from the kit's own cells, as below. TT keeps the 10%, since the view
+is the SRAM's own typical one.
+
+SRAM scaling from the kit (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sram-scaling`` (``scripts/sram_scaling.py``) reads the kit's Liberty at
+SS, TT and FF for the flops DFFHQNx1, x2 and x3 and the buffers BUFx2, BUFx4
+and BUFx6f, each in LVT, RVT and SLVT. For every table point inside a box of
+operating conditions it takes the ratio of the corner's value to the typical
+one:
+
+* clock to output: the flops' CLK to QN, rise and fall, and the buffers' delay,
+  which stands for the SRAM's decoder and drivers;
+* setup: the flops' setup, rise and fall, and the buffers' delay;
+* hold: the flops' hold, rise and fall.
+
+A setup or hold value under 10 ps at TT gives no ratio. Such a value is the
+difference of two internal delays, and its ratio says nothing about a 50 ps
+check. The box covers the SRAM pins of the routed releases: clock slew 15 to
+45 ps, data slew 8 to 120 ps, read-data load 0.5 to 6 fF. Both timed layouts
+(releases 1.1 and 1.4, sign-off parasitics, SS/TT/FF, ``make sram-box``) lie
+inside it, with two exceptions in each: write data reaches 419 ps (1.1) and
+430 ps (1.4) at SS. Those are 72 fF nets that fan out to four CDF SRAMs, and
+no limit holds them, because the SRAM views put no max_transition on their
+pins. Release 1.5's flow therefore gives every SRAM input a 110 ps limit, and
+``make sram-box`` holds its layout to the box.
+
+Each kind takes its worst ratio. The late derate is the greatest ratio times
+1.05 and the early one the least ratio times 0.95, both rounded outward. No
+derate is weaker than the 10% of releases 1.0 to 1.4: late delay at least 1.10,
+early delay at most 0.90, setup and hold checks at least 1.10.
+
+.. list-table:: SRAM derates, from ``make sram-scaling``
+   :header-rows: 1
+   :widths: 18 22 12 12 12 12
+
+   * - Arc
+     - Ratio to TT, SS / FF
+     - SS derate
+     - FF derate
+     - SS value (ps)
+     - FF value (ps)
+   * - Clock to output, late
+     - 1.531 / 0.843
+     - 1.61
+     - 1.10 (floor)
+     - 351
+     - 240
+   * - Clock to output, early
+     - 1.211 / 0.702
+     - 0.90 (ceiling)
+     - 0.66
+     - 196
+     - 144
+   * - Setup (late check)
+     - 1.939 / 1.087
+     - 2.04
+     - 1.15
+     - 102
+     - 57.5
+   * - Hold (early check)
+     - 1.822 / 1.180
+     - 1.92
+     - 1.24
+     - 96
+     - 62
+
+At TT every value stays at 240/196 ps and 55 ps. The greatest clock-to-output
+ratio at SS is DFFHQNx3 (RVT) at 15 ps clock slew and 6 fF. The greatest setup
+ratio is DFFHQNx1 (LVT) at 120 ps data slew, and the greatest hold ratio is
+DFFHQNx2 (RVT) at 120 ps data slew. The least ratio at FF is DFFHQNx3 (RVT)
+at 15 ps clock slew. The scaling leaves the SRAM's output transition at its
+typical table (about 9 ps at the read loads of at most 6 fF). A 1.5 times
+slower edge at SS would add about 2 ps in the first cell, and the read paths
+keep over 100 ps (section *SRAM timing at the corners (release 1.5)*).
+
+The constraints (``func.sdc`` and ``shift.sdc``) carry the table as
+``sram_kit_derates``, held to the script's output by ``make
+check-sram-derates``. ``SRAM_DERATES = kit`` selects it, and releases 1.0 to
+1.4 run without it, so their constraints time exactly as before. The timer
+holds one derate for all the corners of a session, so:
+
+* A session of one corner takes that corner's row. This covers each of the
+  sign-off's sessions (``SIGNOFF_CORNER``), every project report
+  (``REPORT_CORNER``), each hand-off view (``VIEW_CORNER``) and synthesis, which
+  times SS alone (``SRAM_DERATE_CORNER``).
+* The layout flow times SS and FF in one session. It reads SRAM views scaled
+  to each corner (``scripts/sram_views.py``, copies in the build folder) and
+  keeps the 10% on top. The scaling makes the binding side of each arc exact:
+  at SS the late clock to output (351 ps), setup (102 ps) and hold (96 ps); at
+  FF the early clock to output (144 ps), setup (57.5 ps) and hold (62 ps).
+  The other two sides read 287 ps (SS early, against 196) and 176 ps (FF late,
+  against 240) in the flow. They bound only hold through the read data at SS
+  and setup at FF, which keep over 100 ps in every release, and the sign-off
+  times them exactly.
+* A session of several corners without the scaled views stops with an error
+  (the hand-off's constraint read-back, for one).
 
 State loop
 ----------
@@ -1554,3 +1655,207 @@ each input port counts as a logic cell when the islands are placed, the
 common kinds are placed within 14 um instead of 15 um, and a small island
 stands at the core edge in each channel between two SRAMs. Release 1.3's
 layout does not change, since these apply from release 1.4 on.
+
+
+SRAM timing at the corners (release 1.5)
+========================================
+
+Releases 1.0 to 1.4 under the kit's scaling
+-------------------------------------------
+
+``make sram-retime`` times the routed layout of each release through its SRAM
+pins at SS and FF (``scripts/sram_paths.tcl``, the flow's timer, one corner a
+session). Each release is timed twice, under the 10% and under the table
+above. The parasitics are those that the sign-off extracted from each
+released DEF: for 1.1 to 1.4 the hand-off's copies, whose DEF the hand-off
+checks, and for 1.0 a sign-off extraction of its own
+(``signoff run ... --only parasitics``). Classes: address, enables (``we_in``,
+``ce_in``), write data and read data, each for the CDF SRAMs and the stream
+buffers, and the enables of the SRAM clock gates (release 1.4).
+
+.. list-table:: Worst slack (ps), 10% derates -> kit-scaled derates, ``make sram-retime``
+   :header-rows: 1
+   :widths: 10 20 17 17 17 17
+
+   * - Release
+     - Class
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - 1.0, 1.1
+     - CDF address
+     - 17.6 -> **-29.4**
+     - 282.1 -> 279.6
+     - 103.2 -> 62.2
+     - 17.6 -> 10.6
+   * - 1.0, 1.1
+     - stream write data
+     - 75.3 -> 28.3
+     - 338.0 -> 335.5
+     - 108.5 -> 67.5
+     - 19.5 -> 12.5
+   * - 1.0, 1.1
+     - CDF read data
+     - 335.6 -> 224.4
+     - 372.0 -> 372.0
+     - 173.6 -> 173.6
+     - 176.4 -> 124.1
+   * - 1.2
+     - CDF address
+     - 19.2 -> **-27.8**
+     - 252.9 -> 250.4
+     - 108.9 -> 67.9
+     - 15.0 -> 8.0
+   * - 1.2
+     - stream enable
+     - 29.2 -> **-17.8**
+     - 262.3 -> 259.8
+     - 98.3 -> 57.3
+     - 20.2 -> 13.2
+   * - 1.2
+     - stream address
+     - 33.2 -> **-13.8**
+     - 265.6 -> 263.1
+     - 92.1 -> 51.1
+     - 17.9 -> 10.9
+   * - 1.3
+     - CDF address
+     - 13.2 -> **-33.8**
+     - 245.5 -> 243.0
+     - 106.5 -> 65.5
+     - 22.1 -> 15.1
+   * - 1.3
+     - stream enable
+     - 45.6 -> **-1.4**
+     - 282.0 -> 279.5
+     - 100.7 -> 59.7
+     - 23.2 -> 16.2
+   * - 1.3
+     - stream write data
+     - 67.7 -> 20.7
+     - 298.4 -> 295.9
+     - 105.4 -> 64.4
+     - 12.2 -> 5.2
+   * - 1.4
+     - CDF address
+     - 12.8 -> **-34.2**
+     - 228.1 -> 225.6
+     - 95.1 -> 54.1
+     - 17.4 -> 10.4
+   * - 1.4
+     - stream address
+     - 34.0 -> **-13.0**
+     - 260.0 -> 257.5
+     - 96.6 -> 55.6
+     - 22.2 -> 15.2
+   * - 1.4
+     - stream write data
+     - 90.5 -> 43.5
+     - 291.0 -> 288.5
+     - 76.0 -> 35.0
+     - 13.5 -> 6.5
+   * - 1.4
+     - CDF read data
+     - 277.8 -> 166.7
+     - 309.3 -> 309.3
+     - 143.8 -> 143.8
+     - 157.8 -> 105.5
+   * - 1.4
+     - SRAM clock gate enable
+     - 27.4 -> 27.4
+     - 278.0 -> 278.0
+     - 185.8 -> 185.8
+     - 85.4 -> 85.4
+
+The table gives, for each release, the classes that bind. The full table of
+every class is the output of ``make sram-retime`` (``runs/sram-corners-1.5.rst``).
+Every input class loses 47 ps of setup at SS (setup 55 to 102 ps) and 41 ps
+of hold (55 to 96 ps), and 2.5 ps of setup and 7 ps of hold at FF. Read data
+loses 111 ps of setup at SS (clock to output 240 to 351 ps) and 52 ps of hold
+at FF (196 to 144 ps). The clock gates' enables end at kit cells and do not
+change.
+
+Under the kit's scaling, every release misses setup at SS on the CDF SRAM
+address: release 1.1 at the specification's 1.45 GHz by 29.4 ps, and the
+1.6 GHz releases by 27.8 to 34.2 ps. Releases 1.2 and 1.4 miss on the stream
+buffer address too, and 1.2 and 1.3 on its enables. Hold holds everywhere: the
+least is +5.2 ps at FF (release 1.3, stream write data) and +35.0 ps at SS
+(release 1.4, stream write data). The read paths keep over 100 ps at both
+corners. Releases 1.0 to 1.4 keep their constraints and their released DEFs;
+the release notes carry these figures as a note on each release's SRAM timing.
+
+The worst CDF address path of release 1.4 at SS (kit-scaled derates, slack
+-34.2 ps):
+
+* it starts at ``u_param_queue.g_lane[2].lane_class[0]``, 271.6 ps after the
+  edge, and crosses a fanout-34 inverter (52.8 ps at 96 ps slew) and ten levels
+  of AO/OA logic;
+* it passes a 33 ps hold buffer (``hold15203``), placed where the table-write
+  address path, which is short, joins it;
+* the SRAM's clock arrives 262.4 ps after the edge through its gate, with
+  23.7 ps of reconvergence credit, and the SRAM needs 102 ps of setup.
+
+The worst stream-buffer address path (-13.0 ps) starts at
+``u_stream_buffer.pointer_buffer``, which has a fanout of 15, and passes a
+46 ps hold buffer (``hold12209``). In the clock report at SS, the CDF SRAM
+clocks arrive 3.5 ps before to 31.8 ps after the registers' mean and the stream
+buffers' 4.4 and 6.5 ps before it. The skew with the SRAMs is 49.7 ps, against
+the limit of 60.
+
+Closing the SRAM paths in release 1.5
+-------------------------------------
+
+Release 1.5 is release 1.4's patched RTL, floorplan, pins, power grid and
+spare-cell plan, with its own synthesis under the kit-scaled derates (the SS
+row) and the flow's scaled SRAM views. The levers, in order:
+
+1. The flow's own repair under the new constraints. It sees the 102 ps setup
+   from synthesis on, which it did not at release 1.4, where the CDF address
+   kept +5.0 ps. It can upsize and split the fanout-34 decode and use SLVT in
+   the address cone, since SLVT stands at 19.3% of the 28% allowed.
+2. Hold buffers off the critical branch. The hold fix belongs on the short
+   table-write branch of the address mux and on the stream pointer's short
+   fan-out, not after the join. The FF hold of 62 ps and the SS hold of 96 ps
+   still need delay there. At release 1.4 the short branch has 10.4 ps at FF.
+3. SRAM clock arrival. A later SRAM clock gives the address its time back at
+   the cost of the read path, which keeps over 100 ps at SS. The skew limit
+   with the SRAM pins (60 ps) leaves about 10 ps above release 1.4's latest
+   SRAM. The stream buffers, which arrive early, can move later by about 30 ps
+   within the limit.
+4. Placement of the address cone beside its SRAM, where the layout picture and
+   the path show a long wire.
+
+The budget is 34.2 ps for the CDF address and 13.0 ps for the stream address,
+with about 10 ps of margin for the change from global route to sign-off.
+Release 1.4 shows 2 ps between the flow's routed slack and the sign-off's. If
+three attempts in layout leave the CDF address class negative, the class needs
+an RTL change: a registered address select, so that the SRAM's address leaves
+a register. Such a change goes into a new patch after release 1.4's, with this
+section as its reason and directed tests.
+
+Hazards:
+
+* The timer holds one derate for all corners of a session (above); a session
+  of several corners without the scaled views stops.
+* The sign-off's constraint check asks for at least 10% on an instance with
+  only a typical view; whether it takes a larger derate (2.04, over the
+  timer's warning at 2) is seen at the first sign-off run. If it refuses, the
+  larger derates stay in the flow and the item stands in ``signoff/pending``
+  with a reason that starts with 'tool:'.
+* Hold at FF on the SRAM inputs rises by 7 ps, and the gated SRAM clocks'
+  arrival moves with the gate. The clock report holds the arrival of every
+  SRAM clock pin within the skew limit.
+* Scan shift: ``shift.sdc`` carries the same table. Shift paths do not enter
+  the SRAMs, but the SRAM inputs are timed in shift mode, at the same hold.
+* The hand-off reads the constraints back with every corner loaded. Under the
+  kit's scaling it must read them a corner a session, and each corner's
+  Liberty model is timed against flat timing with that corner's derates, at
+  both clocks.
+* The one exception that ends at an SRAM pin, the CDF write data's hold
+  multicycle, rests on the staging word being held a cycle before and after
+  each commit. Its reason does not depend on the SRAM timing, and a hold
+  check of 96 ps is far inside the cycle that it grants.
+* One layout signs off at 1.6 GHz and at 1.45 GHz. The port budgets are
+  absolute in both sets of limits; only the scan ports' budget (0.4 of the
+  period) and the period move.
