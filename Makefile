@@ -52,6 +52,22 @@ SOURCE_DIR := $(BUILD_DIR)
 export FLOW_POWER := 1
 endif
 
+# SRAM timing scaled from the kit. SRAM_CORNERS=1 with POWER=1 builds release 1.4's design under
+# the constraints' kit-scaled SRAM derates (release 1.5 for GRADE=1600) under
+# build/gradeNNNN-sram-corners, from its own synthesis, with the SRAM views scaled to each corner
+# for the flow's sessions of two corners.
+SRAM_CORNERS ?=
+ifneq ($(SRAM_CORNERS),)
+ifeq ($(POWER),)
+$(error SRAM_CORNERS=1 needs POWER=1, SPARES=1 and a GRADE)
+endif
+BUILD_DIR := build/grade$(GRADE)-sram-corners
+SOURCE_DIR := $(BUILD_DIR)
+export SRAM_DERATES := kit
+export SRAM_VIEWS_DIR := $(CURDIR)/$(BUILD_DIR)/sram_views
+SRAM_VIEW_FILES := $(SRAM_VIEWS_DIR)/SS/fakeram7_64x256.lib
+endif
+
 SYNTH_DIR := $(SOURCE_DIR)/synth
 LAYOUT_DIR := $(BUILD_DIR)/layout
 SUMS := $(BUILD_DIR)/sums
@@ -64,7 +80,7 @@ export PLATFORM_DIR LANES THREADS
 
 RTL := $(sort $(wildcard rtl/*.sv))
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-LAYOUT_COMMON := flow/open.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_FILES)
+LAYOUT_COMMON := flow/open.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_FILES) $(SRAM_VIEW_FILES)
 LATE_COMMON := $(LAYOUT_COMMON) flow/route_settings.tcl $(GRADE_LATE_FILES)
 VIEWS_DIR := $(LAYOUT_DIR)/views
 
@@ -125,10 +141,15 @@ $(SUMS)/fill.sum: | $(LAYOUT_DIR)/5_eco.odb
 $(SUMS)/final.sum: | $(LAYOUT_DIR)/5_fill.odb
 
 # Rewrite a stage's sum only when it differs, so that its time moves only with the content
-$(SUMS)/%.sum: FORCE
+$(SUMS)/%.sum: FORCE | $(SRAM_VIEW_FILES)
 	@mkdir -p $(@D)
 	@{ sha256sum $($*_inputs); echo '$($*_settings)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+# SRAM views scaled to each corner, from the constraints' table of kit-scaled derates
+$(SRAM_VIEW_FILES): $(FUNC_SDC) scripts/sram_views.py
+	python3 scripts/sram_views.py --sdc $(FUNC_SDC) --out $(SRAM_VIEWS_DIR) \
+		$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Run one layout stage: script, database read, database written
 define layout_stage
@@ -271,14 +292,14 @@ clock-report:
 
 # Layout picture of the routed block, the map of the decaps placed after the tree, and the map of
 # the spare islands of a release that has them. A grade's pictures take its name.
-IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(POWER),_power,$(if $(SPARES),_spares))
+IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares)))
 image: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout$(IMAGE_SUFFIX).png \
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl
 	python3 scripts/decap_map.py $(LAYOUT_DIR)/4_decap.def doc/decap$(IMAGE_SUFFIX).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands$(if $(POWER),_power).png \
+	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power)).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef)
 

@@ -10,7 +10,7 @@ if {[info exists ::env(REPORT_CORNER)]} {
 }
 define_corners {*}$corners
 foreach corner $corners {
-    foreach lib [concat [corner_libs [string toupper $corner]] $macro_libs] {
+    foreach lib [concat [corner_libs [string toupper $corner]] [sram_views $corner [llength $corners]]] {
         read_liberty -corner $corner $lib
     }
 }

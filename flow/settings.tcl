@@ -18,6 +18,19 @@ set stream_macro fakeram_256x128
 set macro_lefs [list $platform/lef/$cdf_macro.lef $platform/lef/$stream_macro.lef]
 set macro_libs [list $platform/lib/NLDM/$cdf_macro.lib $platform/lib/NLDM/$stream_macro.lib]
 
+# SRAM views of one corner in a session of several. From release 1.5 on (SRAM_DERATES = kit),
+# such a session reads copies scaled to the corner (scripts/sram_views.py, in SRAM_VIEWS_DIR),
+# and marks it, so that the constraints keep 10% on top; a session of one corner reads the kit's
+# views, and the constraints give that corner's derates.
+proc sram_views {corner session_corners} {
+    if {[info exists ::env(SRAM_DERATES)] && $::env(SRAM_DERATES) eq "kit" && $session_corners > 1} {
+        set ::sram_scaled_views 1
+        set folder $::env(SRAM_VIEWS_DIR)/[string toupper $corner]
+        return [list $folder/$::cdf_macro.lib $folder/$::stream_macro.lib]
+    }
+    return $::macro_libs
+}
+
 # Liberty files of one corner (SS or FF) for every flavour
 proc corner_libs {corner} {
     set files {}
