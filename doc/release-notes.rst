@@ -2,6 +2,38 @@
 rANS latent decoder: release notes
 =========================================
 
+Each release is a commit of the project's main branch. The repository has no
+tags, so you name a release by its commit.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 10 14 20 56
+
+   * - Release
+     - Commit
+     - Clock
+     - Design
+   * - 1.0
+     - 42338cd
+     - 1.45 GHz
+     - the block as specified
+   * - 1.1
+     - 9f69d4d
+     - 1.45 GHz
+     - release 1.0 with a functional ECO of the configuration ring (a write answered 0x01 is always performed)
+   * - 1.2
+     - 5e6b82a
+     - 1.6 GHz
+     - release 1.1's RTL laid out for the 1.6 GHz grade
+   * - 1.3
+     - 16dce63
+     - 1.6 GHz
+     - release 1.2 with spare cells
+   * - 1.4
+     - 3b38117
+     - 1.6 GHz
+     - release 1.3 with gated SRAM clocks
+
 Release 1.4
 ===========
 
@@ -413,7 +445,7 @@ cell that they report. Where the two releases differ, both are given.
      - none
      - 79.3 mW, of which the SRAMs 68.3 mW and leakage 1.4 mW
    * - Size
-     - 85,000 cells planned
+     - 42,155 cells planned at the first synthesis (the specification's estimate: about 80,000 placed; ceiling 85,000)
      - 1.1: 42,119 synthesized, 49,217 placed; 1.0: 42,123 and 49,215
    * - ECO, cells added and nets rerouted
      - 4 and 16 at most (goals of the patch)

@@ -233,7 +233,7 @@ configuration packets take more core cycles. The workload's throughput is 8 late
 both.
 
 
-``make signoff THREADS=8`` in a fresh clone of commit 5e6b82a (tag v1.2), beside the project's
+``make signoff THREADS=8`` in a fresh clone of commit 5e6b82a (release 1.2), beside the project's
 other checkouts, with an empty build folder and an empty HOME, then rebuilt and signed off all
 three releases in 45 minutes 5 seconds: release 1.0 from synthesis to GDS and the views, its own
 checks and whole sign-off, and its DEF check (``build/layout/6_final.def: OK``); the release 1.1
@@ -268,7 +268,7 @@ Release 1.3, the grade with spare cells, was signed off on the layout of its sec
 passed). The ``--record`` run then passed with 29 checks and wrote release 1.3's figures to
 ``runs/signoff.csv``, committed as fd79682. A ``--release`` run on that commit passed with 30
 checks and record 20 of 20. The hand-off's reference registers and the release's documents were
-finished after it, so the release run was made again on commit 16dce63 (tag v1.3), with the same
+finished after it, so the release run was made again on commit 16dce63 (release 1.3), with the same
 layout, ``signoff run signoff/rans_decoder_1600_spares.toml --release``, in 17 minutes while
 two DRC draws shared the machine::
 
@@ -296,7 +296,7 @@ cell area (um2)             8,768                8,779
 wire length (um)            509,273              510,967
 ==========================  ===================  ===================
 
-``make signoff THREADS=8`` in a fresh clone of commit 16dce63 (tag v1.3), beside the project's
+``make signoff THREADS=8`` in a fresh clone of commit 16dce63 (release 1.3), beside the project's
 other checkouts, with an empty build folder and an empty HOME, rebuilt and signed off all four
 releases in 64 minutes 53 seconds, while two DRC draws of release 1.3 shared the machine::
 
@@ -318,7 +318,7 @@ Release 1.4
 
 Release 1.4, the grade with spare cells and gated SRAM clocks, was signed off on the layout of its
 second run (*Release 1.4 runs*). The ``--record`` run passed with 29 checks and wrote release
-1.4's figures to ``runs/signoff.csv``, committed as 3b38117 (tag v1.4). The ``--release`` run on
+1.4's figures to ``runs/signoff.csv``, committed as 3b38117 (release 1.4). The ``--release`` run on
 that commit, ``signoff run signoff/rans_decoder_1600_power.toml --release``, took 23 minutes 40
 seconds at ``-j 6`` while two DRC draws shared the machine::
 
@@ -349,7 +349,7 @@ cell area (um2)             8,779                8,938
 wire length (um)            510,967              499,770
 ==========================  ===================  ===================
 
-``make signoff THREADS=8`` in a fresh clone of commit 3b38117 (tag v1.4), beside the project's
+``make signoff THREADS=8`` in a fresh clone of commit 3b38117 (release 1.4), beside the project's
 other checkouts, with an empty build folder and an empty HOME, rebuilt and signed off all five
 releases in 89 minutes 2 seconds, while two DRC draws of release 1.4 shared the machine::
 

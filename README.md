@@ -93,7 +93,7 @@ SRAM views, so their slack, and the power and IR drop, are estimates. The figure
 | Spare cells | 1 to 2% of the cells, the plan's mix and reach | 960 (1.92%) in 119 islands; every kind within 30.7 um of any logic cell (plan: 33), the five common kinds within 15.9 um (plan: 19) | own spare-cell report |
 | Sustained throughput | 8 latents per cycle | 8.00 | bench `workload` |
 | Stall worst slack over its 280 sinks, the SRAM gates among them | slack >= 0 | +41.1 ps at SS; +268.0 ps at FF | own stall report |
-| Size | 85,000 cells planned (the specification: about 80,000 placed) | 41,708 synthesized, 50,039 placed | sign-off |
+| Size | 42,155 cells planned, as corrected at the first synthesis (the specification's estimate: about 80,000 placed; the limits' ceiling: 85,000) | 41,708 synthesized, 50,039 placed | sign-off |
 
 The power figure is the sign-off's, on the activity of the bench's `workload` run at 625 ps, and
 it leaves out glitches and the decaps' leakage. Most of the workload run is the table load over
@@ -190,7 +190,7 @@ layout gate, the spare-cell report, its equivalence proofs, the directed tests o
 gates and their runs on the copies without each fix. Releases 1.2 and 1.3 have not changed since
 their release, so their flows moved out of CI into `make signoff`, which builds them from a clean
 checkout and holds them to their released DEFs. On this machine CI took 22 minutes 8 seconds in a
-fresh clone of commit 3b38117 (tag v1.4) with an empty HOME and eight threads for the flow, while
+fresh clone of commit 3b38117 (release 1.4) with an empty HOME and eight threads for the flow, while
 two DRC draws of release 1.4 and release 1.4's hand-off run shared the machine, and its release
 1.4 DEF equalled the release run's (27 minutes 1 second on commit 802ec86, with releases 1.2 and
 1.3 in CI).
