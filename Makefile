@@ -64,6 +64,7 @@ endif
 BUILD_DIR := build/grade$(GRADE)-sram-corners
 SOURCE_DIR := $(BUILD_DIR)
 export SRAM_DERATES := kit
+export FLOW_SRAM_CORNERS := 1
 export SRAM_VIEWS_DIR := $(CURDIR)/$(BUILD_DIR)/sram_views
 SRAM_VIEW_FILES := $(SRAM_VIEWS_DIR)/SS/fakeram7_64x256.lib
 endif

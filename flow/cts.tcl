@@ -197,6 +197,44 @@ foreach entry $sram_clocks {
 }
 detailed_placement
 
+# Move the large clock buffers out of the rail ends beside the SRAMs (release 1.5 on). A row
+# that ends at an SRAM's halo has its last via stack about 5 um short of its end, so a buffer
+# there draws its current along a rail fed from one side only: it set the worst IR drop of
+# releases 1.3 and 1.4.
+if {[info exists ::env(FLOW_SRAM_CORNERS)]} {
+    set rail_end [expr {round($rail_end_keepout * $dbu)}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match {BUFx1[26]f*} $master] && ![string match BUFx24* $master]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] != $y || $x < [$box xMin] || $x + $width > [$box xMax]} {
+                continue
+            }
+            set target $x
+            if {[$box xMin] > [$core xMin] && $x - [$box xMin] < $rail_end} {
+                set target [expr {[$box xMin] + $rail_end}]
+            } elseif {[$box xMax] < [$core xMax] && [$box xMax] - $x - $width < $rail_end} {
+                set target [expr {[$box xMax] - $rail_end - $width}]
+            }
+            if {$target != $x} {
+                $inst setLocation $target $y
+                incr moved
+                puts [format "cts: %s (%s) moved %.2f um off a rail end" [$inst getName] $master \
+                    [expr {($target - $x) / double($dbu)}]]
+            }
+            break
+        }
+    }
+    puts "cts: $moved large clock buffers moved off rail ends"
+    detailed_placement
+}
+
 # Time the tree: clocks propagate, and the port budgets follow the mean arrival. Later stages
 # see the mark on the database and do the same.
 odb::dbBoolProperty_create $block clock_tree_built 1

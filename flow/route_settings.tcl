@@ -19,6 +19,10 @@ set clock_max_slew 60
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set cdf_clock_delay 30
 
+# Length of a row's end beside an SRAM, past its last via stack, that the large clock buffers
+# keep out of (release 1.5 on)
+set rail_end_keepout 5.4
+
 # Timing repair
 set repair_design_options {}
 set repair_timed_ports {}
