@@ -194,3 +194,65 @@ GRADE_1600_POWER_DRC_SEEDS := 824 3925 4720 5749 2305 3851 1809 5729 2154 2672 2
 .PHONY: grade-1600-power-drc-draws
 grade-1600-power-drc-draws:
 	$(MAKE) GRADE=1600 SPARES=1 POWER=1 drc-draws DRC_SEEDS="$(GRADE_1600_POWER_DRC_SEEDS)"
+
+# Release 1.4's rebuilt layout against its released DEF
+.PHONY: check-release-1.4
+check-release-1.4: grade-1600-power
+	sha256sum -c grade/release-1.4.sha256
+
+# Release 1.5: release 1.4's design under the kit-scaled SRAM derates, from its own synthesis
+# through release 1.4's floorplan, pins, grid and spare islands. One layout is signed off at
+# 1.6 GHz and at the specification's 1.45 GHz.
+SRAM_CORNERS_FLAGS := GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1
+.PHONY: grade-1600-sram-corners ci-grade-sram-corners grade-1600-sram-corners-own-checks
+.PHONY: grade-1600-sram-corners-signoff grade-1450-sram-corners-signoff
+grade-1600-sram-corners:
+	$(MAKE) eco-gds
+	$(MAKE) $(SRAM_CORNERS_FLAGS) gds
+
+# Continuous integration of release 1.5: its flow through routing, the early sign-off on its
+# placement, the floorplan and layout gates, the spare-cell report, the SRAM pins' box, the
+# directed tests of the SRAM clock gates and both equivalence proofs
+ci-grade-sram-corners: grade-1600-sram-corners
+	$(MAKE) $(SRAM_CORNERS_FLAGS) check-floorplan
+	$(MAKE) $(SRAM_CORNERS_FLAGS) signoff-early
+	$(MAKE) $(SRAM_CORNERS_FLAGS) check-layout
+	$(MAKE) $(SRAM_CORNERS_FLAGS) spare-report
+	$(MAKE) $(SRAM_CORNERS_FLAGS) sram-box SRAM_SPEF=build/grade1600-sram-corners/layout/6_final.spef
+	$(MAKE) check-sram-derates
+	$(MAKE) $(SRAM_CORNERS_FLAGS) equivalence
+	$(MAKE) sram-gates
+	$(MAKE) sram-gates-broken
+
+# Project checks of release 1.5's layout, at 1.6 GHz and, where the period counts, at 1.45 GHz
+grade-1600-sram-corners-own-checks: grade-1600-sram-corners
+	$(MAKE) $(SRAM_CORNERS_FLAGS) check-floorplan
+	$(MAKE) $(SRAM_CORNERS_FLAGS) check-layout
+	$(MAKE) $(SRAM_CORNERS_FLAGS) spare-report
+	$(MAKE) $(SRAM_CORNERS_FLAGS) stall-report REPORT_STAGE=final
+	mkdir -p build/grade1600-sram-corners/layout/reports/1450
+	$(MAKE) $(SRAM_CORNERS_FLAGS) stall-report REPORT_STAGE=final REPORT_CLK_PERIOD_PS=689.65 \
+		REPORT_DIR=$(CURDIR)/build/grade1600-sram-corners/layout/reports/1450
+	$(MAKE) $(SRAM_CORNERS_FLAGS) clock-report REPORT_STAGE=final
+	$(MAKE) $(SRAM_CORNERS_FLAGS) vt-share REPORT_STAGE=final
+	$(MAKE) $(SRAM_CORNERS_FLAGS) path-classes REPORT_STAGE=final
+	$(MAKE) $(SRAM_CORNERS_FLAGS) sram-box SRAM_SPEF=build/grade1600-sram-corners/signoff/full-1600/parasitics/@CORNER@.spef
+	$(MAKE) $(SRAM_CORNERS_FLAGS) sram-paths SRAM_LABEL=1.5-1600 \
+		SRAM_SPEF=build/grade1600-sram-corners/signoff/full-1600/parasitics/@CORNER@.spef
+	$(MAKE) $(SRAM_CORNERS_FLAGS) sram-paths SRAM_LABEL=1.5-1450 REPORT_CLK_PERIOD_PS=689.65 \
+		SRAM_SPEF=build/grade1600-sram-corners/signoff/full-1600/parasitics/@CORNER@.spef
+	$(MAKE) check-sram-derates
+	$(MAKE) $(SRAM_CORNERS_FLAGS) reset-xcheck CHECK_SOURCE=$(CURDIR)/build/grade1600-sram-corners
+	$(MAKE) $(SRAM_CORNERS_FLAGS) scan-shift
+	$(MAKE) $(SRAM_CORNERS_FLAGS) equivalence
+	$(MAKE) sram-gates
+	$(MAKE) sram-gates-broken
+
+# Release 1.5's whole sign-off at both clocks, on the testbench of release 1.1. The 1.45 GHz run
+# takes the same DEF and GDS.
+grade-1600-sram-corners-signoff: grade-1600-sram-corners eco-tb
+	signoff run signoff/$(DESIGN)_1600_sram_corners.toml --out build/grade1600-sram-corners/signoff/full-1600
+	$(MAKE) grade-1600-sram-corners-own-checks
+
+grade-1450-sram-corners-signoff: grade-1600-sram-corners eco-tb
+	signoff run signoff/$(DESIGN)_1450_sram_corners.toml --out build/grade1600-sram-corners/signoff/full-1450
