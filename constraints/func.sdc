@@ -34,9 +34,9 @@ set_timing_derate -late -net_delay 1.05
 # than 10%. The table is the output of scripts/sram_scaling.py, held to it by make
 # check-sram-derates: late and early delay, setup (late check) and hold (early check).
 set sram_kit_derates {
-    SS {1.61 0.90 2.04 1.92}
+    SS {1.70 0.90 1.70 1.70}
     TT {1.10 0.90 1.10 1.10}
-    FF {1.10 0.66 1.15 1.24}
+    FF {1.10 0.63 1.10 1.10}
 }
 set sram_derate_set {1.10 0.90 1.10 1.10}
 if {[info exists ::env(SRAM_DERATES)] && $::env(SRAM_DERATES) eq "kit"} {

@@ -640,30 +640,31 @@ SRAM scaling from the kit (release 1.5)
 
 ``make sram-scaling`` (``scripts/sram_scaling.py``) reads the kit's Liberty at
 SS, TT and FF for the flops DFFHQNx1, x2 and x3 and the buffers BUFx2, BUFx4
-and BUFx6f, each in LVT, RVT and SLVT. For every table point inside a box of
-operating conditions it takes the ratio of the corner's value to the typical
-one:
+and BUFx6f, each in the four flavours LVT, RVT, SLVT and SRAM. It compares
+each corner with TT over a box of operating conditions that covers the SRAM
+pins: clock slew 15 to 45 ps, data slew 8 to 120 ps, read-data load 0.5 to
+6 fF. The grid of the box is the kit's own table points inside it plus its
+edges, interpolated bilinearly. An edge outside a table (0.5 fF, below the
+tables' 0.72 fF) is clamped to the table's first point, never extrapolated.
+The buffers are read over clock and data slews (15 to 120 ps).
 
-* clock to output: the flops' CLK to QN, rise and fall, and the buffers' delay,
-  which stands for the SRAM's decoder and drivers;
-* setup: the flops' setup, rise and fall, and the buffers' delay;
-* hold: the flops' hold, rise and fall.
+* Clock to output takes the ratio at every grid point of the flops' CLK to QN,
+  rise and fall, and of the buffers' delay, which stands for the SRAM's decoder
+  and drivers.
+* Setup and hold of a flop are differences of internal delays, and their
+  tables run from about -15 to +40 ps. A ratio at one point near zero can take
+  any value. Each table therefore gets one scale, the least-squares fit of its
+  corner values to its typical ones over the grid (sum of TT times corner over
+  sum of TT squared). A table whose typical values have an RMS under 10 ps over
+  the grid gives no fit.
+* A check is never scaled by less than the clock to output of its corner,
+  because the SRAM's setup and hold are delays of its own periphery.
 
-A setup or hold value under 10 ps at TT gives no ratio. Such a value is the
-difference of two internal delays, and its ratio says nothing about a 50 ps
-check. The box covers the SRAM pins of the routed releases: clock slew 15 to
-45 ps, data slew 8 to 120 ps, read-data load 0.5 to 6 fF. Both timed layouts
-(releases 1.1 and 1.4, sign-off parasitics, SS/TT/FF, ``make sram-box``) lie
-inside it, with two exceptions in each: write data reaches 419 ps (1.1) and
-430 ps (1.4) at SS. Those are 72 fF nets that fan out to four CDF SRAMs, and
-no limit holds them, because the SRAM views put no max_transition on their
-pins. Release 1.5's flow therefore gives every SRAM input a 110 ps limit, and
-``make sram-box`` holds its layout to the box.
-
-Each kind takes its worst ratio. The late derate is the greatest ratio times
-1.05 and the early one the least ratio times 0.95, both rounded outward. No
-derate is weaker than the 10% of releases 1.0 to 1.4: late delay at least 1.10,
-early delay at most 0.90, setup and hold checks at least 1.10.
+Each kind takes its worst ratio over the cells, flavours and tables. The late
+derate is the greatest ratio times 1.05 and the early one the least ratio
+times 0.95, both rounded outward to 0.01. No derate is weaker than the 10% of
+releases 1.0 to 1.4: late delay at least 1.10, early delay at most 0.90,
+setup and hold checks at least 1.10.
 
 .. list-table:: SRAM derates, from ``make sram-scaling``
    :header-rows: 1
@@ -676,60 +677,87 @@ early delay at most 0.90, setup and hold checks at least 1.10.
      - SS value (ps)
      - FF value (ps)
    * - Clock to output, late
-     - 1.531 / 0.843
-     - 1.61
+     - 1.615 / 0.843
+     - 1.70
      - 1.10 (floor)
-     - 351
+     - 371
      - 240
    * - Clock to output, early
-     - 1.211 / 0.702
+     - 1.211 / 0.668
      - 0.90 (ceiling)
-     - 0.66
+     - 0.63
      - 196
-     - 144
+     - 137
    * - Setup (late check)
-     - 1.939 / 1.087
-     - 2.04
-     - 1.15
-     - 102
-     - 57.5
+     - 1.615 (fit 1.595) / 0.845
+     - 1.70
+     - 1.10 (floor)
+     - 85
+     - 55
    * - Hold (early check)
-     - 1.822 / 1.180
-     - 1.92
-     - 1.24
-     - 96
-     - 62
+     - 1.615 (fit 1.475) / 0.874
+     - 1.70
+     - 1.10 (floor)
+     - 85
+     - 55
 
 At TT every value stays at 240/196 ps and 55 ps. The greatest clock-to-output
-ratio at SS is DFFHQNx3 (RVT) at 15 ps clock slew and 6 fF. The greatest setup
-ratio is DFFHQNx1 (LVT) at 120 ps data slew, and the greatest hold ratio is
-DFFHQNx2 (RVT) at 120 ps data slew. The least ratio at FF is DFFHQNx3 (RVT)
-at 15 ps clock slew. The scaling leaves the SRAM's output transition at its
-typical table (about 9 ps at the read loads of at most 6 fF). A 1.5 times
-slower edge at SS would add about 2 ps in the first cell, and the read paths
-keep over 100 ps (section *SRAM timing at the corners (release 1.5)*).
+ratio at SS, and the least at FF, is DFFHQNx3 in the SRAM flavour at 15 ps
+clock slew and 6 fF. The greatest setup fit at SS is DFFHQNx1 (RVT, rise, RMS
+13.3 ps), and the greatest hold fit DFFHQNx1 (SRAM flavour, fall, RMS
+19.3 ps). Both lie under the clock-to-output ratio, which therefore sets the
+SS checks. The fits move little with the RMS floor. Between 8 and 12 ps the
+greatest setup fit at SS stays 1.595, and the hold fit stays 1.475 from 6 to
+14 ps. Only a floor of 6 ps lifts the setup fit above the clock-to-output
+ratio, to 1.698, which would give a setup of 89.5 ps in place of 85.
+
+An earlier form of this method took the check ratios point by point, above a
+10 ps floor on the typical value, over LVT to SLVT alone. It gave setup 102 ps
+and hold 96 ps at SS. The worst points had typical values just above the
+floor, and a floor of 8 or 11 ps moved the setup from 89.5 to 104.5 ps, so that
+form was dropped. It also left out the kit's SRAM flavour, which sets the
+clock to output (371 ps, against 351 without it).
+
+The scaling leaves the SRAM's output transition at its typical table (about
+9 ps at the read loads of at most 6 fF). A 1.6 times slower edge at SS would
+add about 2 ps in the first cell, and the read paths keep over 80 ps at SS in
+every release (section *SRAM timing at the corners (release 1.5)*). The
+scaling rests on cells of the kit that stand in for the SRAM, so every slack
+through an SRAM pin stays an estimate.
+
+Both timed layouts (releases 1.1 and 1.4, sign-off parasitics, SS/TT/FF,
+``make sram-box``) lie inside the box, with two exceptions in each. Write data
+reaches 419 ps (1.1) and 430 ps (1.4) at SS on 72 fF nets that fan out to four
+CDF SRAMs. The SRAM views carry a ``default_max_transition`` of 227 ps, but the
+timer applies that default to output pins only, so no limit held these nets,
+and their timing lies beyond the SRAM tables' last slew (227 ps). Release 1.5's
+flow gives every SRAM input a limit of 110 ps, and ``make sram-box`` holds its
+layout to the box at every corner.
 
 The constraints (``func.sdc`` and ``shift.sdc``) carry the table as
 ``sram_kit_derates``, held to the script's output by ``make
 check-sram-derates``. ``SRAM_DERATES = kit`` selects it, and releases 1.0 to
-1.4 run without it, so their constraints time exactly as before. The timer
-holds one derate for all the corners of a session, so:
+1.4 run without it, so their constraints time exactly as before. The sign-off
+asks for at least 10% on an instance with only a typical view and takes a
+larger derate (*signoff help limits*, ``typical_view_derate_percent``). The
+timer holds one derate for all the corners of a session, so:
 
 * A session of one corner takes that corner's row. This covers each of the
-  sign-off's sessions (``SIGNOFF_CORNER``), every project report
-  (``REPORT_CORNER``), each hand-off view (``VIEW_CORNER``) and synthesis, which
-  times SS alone (``SRAM_DERATE_CORNER``).
+  sign-off's sessions (``SIGNOFF_CORNER`` of SS, TT or FF), every project
+  report (``REPORT_CORNER``), each hand-off view (``VIEW_CORNER``) and
+  synthesis, which times SS alone (``SRAM_DERATE_CORNER``). A corner name
+  without a row stops the constraints with an error.
 * The layout flow times SS and FF in one session. It reads SRAM views scaled
-  to each corner (``scripts/sram_views.py``, copies in the build folder) and
-  keeps the 10% on top. The scaling makes the binding side of each arc exact:
-  at SS the late clock to output (351 ps), setup (102 ps) and hold (96 ps); at
-  FF the early clock to output (144 ps), setup (57.5 ps) and hold (62 ps).
-  The other two sides read 287 ps (SS early, against 196) and 176 ps (FF late,
-  against 240) in the flow. They bound only hold through the read data at SS
-  and setup at FF, which keep over 100 ps in every release, and the sign-off
-  times them exactly.
-* A session of several corners without the scaled views stops with an error
-  (the hand-off's constraint read-back, for one).
+  to each corner (``scripts/sram_views.py``, copies in the build folder,
+  rounded outward to 1 fs) and keeps the 10% on top. The scaling makes the
+  binding side of each arc exact: at SS the late clock to output (371 ps),
+  setup (85 ps) and hold (85 ps); at FF the early clock to output (137 ps),
+  setup and hold (55 ps). The other two sides read 303 ps (SS early, against
+  196) and 168 ps (FF late, against 240) in the flow. They bound only hold
+  through the read data at SS and setup at FF, which keep over 90 ps in every
+  release, and the sign-off times them exactly. The scaled copies never reach
+  the sign-off, whose configurations name the kit's views.
+* A session of several corners without the scaled views stops with an error.
 
 State loop
 ----------
@@ -1669,9 +1697,17 @@ session). Each release is timed twice, under the 10% and under the table
 above. The parasitics are those that the sign-off extracted from each
 released DEF: for 1.1 to 1.4 the hand-off's copies, whose DEF the hand-off
 checks, and for 1.0 a sign-off extraction of its own
-(``signoff run ... --only parasitics``). Classes: address, enables (``we_in``,
-``ce_in``), write data and read data, each for the CDF SRAMs and the stream
-buffers, and the enables of the SRAM clock gates (release 1.4).
+(``signoff run ... --only parasitics``). Releases 1.0 and 1.1 read alike to
+0.5 ps, because the ECO of release 1.1 touched no SRAM path. The classes are:
+
+* address, enables (``we_in``, ``ce_in``), write data and read data, each for
+  the CDF SRAMs and for the stream buffers;
+* the enables of the SRAM clock gates (release 1.4);
+* the stall, from its three source registers to every SRAM address and enable
+  pin and SRAM clock gate.
+
+All these slacks are estimates, since the SRAM timing is scaled through the
+kit's cells.
 
 .. list-table:: Worst slack (ps), 10% derates -> kit-scaled derates, ``make sram-retime``
    :header-rows: 1
@@ -1685,82 +1721,76 @@ buffers, and the enables of the SRAM clock gates (release 1.4).
      - Hold FF
    * - 1.0, 1.1
      - CDF address
-     - 17.6 -> **-29.4**
-     - 282.1 -> 279.6
-     - 103.2 -> 62.2
-     - 17.6 -> 10.6
+     - 17.6 -> **-12.4**
+     - 282.1 -> 282.1
+     - 103.2 -> 73.2
+     - 17.6 -> 17.6
    * - 1.0, 1.1
-     - stream write data
-     - 75.3 -> 28.3
-     - 338.0 -> 335.5
-     - 108.5 -> 67.5
-     - 19.5 -> 12.5
+     - stall
+     - 56.4 -> 26.4
+     - 334.1 -> 334.1
+     - 120.5 -> 90.5
+     - 28.4 -> 28.4
    * - 1.0, 1.1
      - CDF read data
-     - 335.6 -> 224.4
+     - 335.6 -> 204.8
      - 372.0 -> 372.0
      - 173.6 -> 173.6
-     - 176.4 -> 124.1
+     - 176.4 -> 117.6
    * - 1.2
      - CDF address
-     - 19.2 -> **-27.8**
-     - 252.9 -> 250.4
-     - 108.9 -> 67.9
-     - 15.0 -> 8.0
+     - 19.2 -> **-10.8**
+     - 252.9 -> 252.9
+     - 108.9 -> 78.9
+     - 15.0 -> 15.0
    * - 1.2
      - stream enable
-     - 29.2 -> **-17.8**
-     - 262.3 -> 259.8
-     - 98.3 -> 57.3
-     - 20.2 -> 13.2
+     - 29.2 -> **-0.8**
+     - 262.3 -> 262.3
+     - 98.3 -> 68.3
+     - 20.2 -> 20.2
    * - 1.2
-     - stream address
-     - 33.2 -> **-13.8**
-     - 265.6 -> 263.1
-     - 92.1 -> 51.1
-     - 17.9 -> 10.9
+     - stall
+     - 43.6 -> 13.6
+     - 278.5 -> 278.5
+     - 114.9 -> 84.9
+     - 22.5 -> 22.5
    * - 1.3
      - CDF address
-     - 13.2 -> **-33.8**
-     - 245.5 -> 243.0
-     - 106.5 -> 65.5
-     - 22.1 -> 15.1
-   * - 1.3
-     - stream enable
-     - 45.6 -> **-1.4**
-     - 282.0 -> 279.5
-     - 100.7 -> 59.7
-     - 23.2 -> 16.2
+     - 13.2 -> **-16.8**
+     - 245.5 -> 245.5
+     - 106.5 -> 76.5
+     - 22.1 -> 22.1
    * - 1.3
      - stream write data
-     - 67.7 -> 20.7
-     - 298.4 -> 295.9
-     - 105.4 -> 64.4
-     - 12.2 -> 5.2
+     - 67.7 -> 37.7
+     - 298.4 -> 298.4
+     - 105.4 -> 75.4
+     - 12.2 -> 12.2
    * - 1.4
      - CDF address
-     - 12.8 -> **-34.2**
-     - 228.1 -> 225.6
-     - 95.1 -> 54.1
-     - 17.4 -> 10.4
+     - 12.8 -> **-17.2**
+     - 228.1 -> 228.1
+     - 95.1 -> 65.1
+     - 17.4 -> 17.4
    * - 1.4
      - stream address
-     - 34.0 -> **-13.0**
-     - 260.0 -> 257.5
-     - 96.6 -> 55.6
-     - 22.2 -> 15.2
+     - 34.0 -> 4.0
+     - 260.0 -> 260.0
+     - 96.6 -> 66.6
+     - 22.2 -> 22.2
    * - 1.4
-     - stream write data
-     - 90.5 -> 43.5
-     - 291.0 -> 288.5
-     - 76.0 -> 35.0
-     - 13.5 -> 6.5
+     - stall
+     - 43.8 -> 19.5
+     - 269.6 -> 269.6
+     - 121.1 -> 91.1
+     - 33.8 -> 33.8
    * - 1.4
-     - CDF read data
-     - 277.8 -> 166.7
-     - 309.3 -> 309.3
-     - 143.8 -> 143.8
-     - 157.8 -> 105.5
+     - stream read data
+     - 213.4 -> 82.6
+     - 292.9 -> 292.9
+     - 185.4 -> 185.4
+     - 176.4 -> 117.5
    * - 1.4
      - SRAM clock gate enable
      - 27.4 -> 27.4
@@ -1768,25 +1798,27 @@ buffers, and the enables of the SRAM clock gates (release 1.4).
      - 185.8 -> 185.8
      - 85.4 -> 85.4
 
-The table gives, for each release, the classes that bind. The full table of
-every class is the output of ``make sram-retime`` (``runs/sram-corners-1.5.rst``).
-Every input class loses 47 ps of setup at SS (setup 55 to 102 ps) and 41 ps
-of hold (55 to 96 ps), and 2.5 ps of setup and 7 ps of hold at FF. Read data
-loses 111 ps of setup at SS (clock to output 240 to 351 ps) and 52 ps of hold
-at FF (196 to 144 ps). The clock gates' enables end at kit cells and do not
-change.
+The table gives the classes that bind. The full table of every class is in
+the run record *Release 1.5 runs*. Every input class loses 30 ps of setup and
+of hold at SS (55 to 85 ps), and nothing at FF, where both checks stay at
+55 ps. Read data loses 131 ps of setup at SS (clock to output 240 to 371 ps)
+and 59 ps of hold at FF (196 to 137 ps). The clock gates' enables end at kit
+cells and do not change.
 
 Under the kit's scaling, every release misses setup at SS on the CDF SRAM
-address: release 1.1 at the specification's 1.45 GHz by 29.4 ps, and the
-1.6 GHz releases by 27.8 to 34.2 ps. Releases 1.2 and 1.4 miss on the stream
-buffer address too, and 1.2 and 1.3 on its enables. Hold holds everywhere: the
-least is +5.2 ps at FF (release 1.3, stream write data) and +35.0 ps at SS
-(release 1.4, stream write data). The read paths keep over 100 ps at both
-corners. Releases 1.0 to 1.4 keep their constraints and their released DEFs;
+address: release 1.1 at the specification's 1.45 GHz by 12.4 ps, and the
+1.6 GHz releases by 10.8 to 17.2 ps. Release 1.2 misses on a stream buffer
+enable too (-0.8 ps). Hold holds everywhere: the least is +12.2 ps at FF
+(release 1.3, stream write data) and +46.0 ps at SS (release 1.4, stream write
+data). The stall keeps 13.6 ps or more at SS, and the read paths 82.6 ps or
+more. Releases 1.0 to 1.4 keep their constraints and their released DEFs, and
 the release notes carry these figures as a note on each release's SRAM timing.
 
-The worst CDF address path of release 1.4 at SS (kit-scaled derates, slack
--34.2 ps):
+At 1.45 GHz the layouts of the 1.6 GHz grade have 64.65 ps more on every
+setup path, so release 1.4's layout would meet the CDF address there with
++47.5 ps. The miss at the specification's clock is release 1.1's alone.
+
+The worst CDF address path of release 1.4 at SS (slack -17.2 ps):
 
 * it starts at ``u_param_queue.g_lane[2].lane_class[0]``, 271.6 ps after the
   edge, and crosses a fanout-34 inverter (52.8 ps at 96 ps slew) and ten levels
@@ -1794,14 +1826,20 @@ The worst CDF address path of release 1.4 at SS (kit-scaled derates, slack
 * it passes a 33 ps hold buffer (``hold15203``), placed where the table-write
   address path, which is short, joins it;
 * the SRAM's clock arrives 262.4 ps after the edge through its gate, with
-  23.7 ps of reconvergence credit, and the SRAM needs 102 ps of setup.
+  23.7 ps of reconvergence credit, and the SRAM needs 85 ps of setup.
 
-The worst stream-buffer address path (-13.0 ps) starts at
+The worst stream-buffer address path (+4.0 ps) starts at
 ``u_stream_buffer.pointer_buffer``, which has a fanout of 15, and passes a
-46 ps hold buffer (``hold12209``). In the clock report at SS, the CDF SRAM
-clocks arrive 3.5 ps before to 31.8 ps after the registers' mean and the stream
-buffers' 4.4 and 6.5 ps before it. The skew with the SRAMs is 49.7 ps, against
-the limit of 60.
+46 ps hold buffer (``hold12209``). In release 1.4's clock report at SS (route
+stage, *Release 1.4 runs*), the CDF SRAM clocks arrive 3.5 ps before to 31.8 ps
+after the registers' mean and the stream buffers' 4.4 and 6.5 ps before it.
+The skew with the SRAMs is 49.7 ps, against the limit of 60.
+
+The flow read this CDF address class at +5.0 ps on its own extraction (run 2
+of *Release 1.4 runs*), where the sign-off's extraction gives +12.8 ps under
+the 10%. Over the whole design the flow's and the sign-off's worst setup
+differed by 1.5 ps (+5.0 against +6.5), so the class sits where the two
+extractions differ most.
 
 Closing the SRAM paths in release 1.5
 -------------------------------------
@@ -1810,52 +1848,70 @@ Release 1.5 is release 1.4's patched RTL, floorplan, pins, power grid and
 spare-cell plan, with its own synthesis under the kit-scaled derates (the SS
 row) and the flow's scaled SRAM views. The levers, in order:
 
-1. The flow's own repair under the new constraints. It sees the 102 ps setup
-   from synthesis on, which it did not at release 1.4, where the CDF address
-   kept +5.0 ps. It can upsize and split the fanout-34 decode and use SLVT in
-   the address cone, since SLVT stands at 19.3% of the 28% allowed.
+1. The flow's own repair under the new constraints. It sees the 85 ps setup
+   from synthesis on, which it did not at release 1.4. It can upsize and split
+   the fanout-34 decode and use SLVT in the address cone, since SLVT stood at
+   19.3% of the 28% allowed in release 1.4.
 2. Hold buffers off the critical branch. The hold fix belongs on the short
    table-write branch of the address mux and on the stream pointer's short
-   fan-out, not after the join. The FF hold of 62 ps and the SS hold of 96 ps
-   still need delay there. At release 1.4 the short branch has 10.4 ps at FF.
-3. SRAM clock arrival. A later SRAM clock gives the address its time back at
-   the cost of the read path, which keeps over 100 ps at SS. The skew limit
-   with the SRAM pins (60 ps) leaves about 10 ps above release 1.4's latest
-   SRAM. The stream buffers, which arrive early, can move later by about 30 ps
-   within the limit.
+   fan-out, not after the join. The flow's hold repair picks its own place, so
+   each kept layout is read for hold buffers on the worst address paths. If
+   they remain, the short branches get explicit delay ahead of hold repair.
+   The hold margin at the SRAM inputs must stay at least 6 ps at FF, for the
+   4 to 6 ps by which a chip's flat timing reads hold worse than the block.
+3. SRAM clock arrival, capped at 5 ps later than release 1.4's CDF SRAM
+   clocks. A later SRAM clock gives the address its time back at the cost of
+   the read path, but the skew with the SRAM pins (49.7 of 60 ps) leaves
+   little, and the later clock eats FF hold on the same pins. The launching
+   ``lane_class`` registers may be clocked earlier instead.
 4. Placement of the address cone beside its SRAM, where the layout picture and
    the path show a long wire.
 
-The budget is 34.2 ps for the CDF address and 13.0 ps for the stream address,
-with about 10 ps of margin for the change from global route to sign-off.
-Release 1.4 shows 2 ps between the flow's routed slack and the sign-off's. If
-three attempts in layout leave the CDF address class negative, the class needs
-an RTL change: a registered address select, so that the SRAM's address leaves
-a register. Such a change goes into a new patch after release 1.4's, with this
-section as its reason and directed tests.
+The budget at SS is 17.2 ps for the CDF address, 0.8 ps for the stream enable
+and the stream address's 4.0 ps kept, each with about 10 ps of margin for the
+flow-to-sign-off difference above. The stall to the SRAM address pins has
+13.6 to 26.4 ps in the released layouts. Levers 1, 2 and 4 do not reach it,
+because the stall is a broadcast across the block, so the stall report and the
+stall class of ``make sram-paths`` are read at SS and FF for every kept
+layout.
+
+If three attempts in layout leave the CDF address class negative, the class
+needs an RTL change. The address reads the state's slot through the midpoint
+compare, so it lies inside each state's loop of ten cycles, and a registered
+address must replace a stage's register, not add one. Such a change goes into
+a new patch after release 1.4's, with this section as its reason, directed
+tests and the sustained-workload run (8 latents a cycle).
 
 Hazards:
 
-* The timer holds one derate for all corners of a session (above); a session
-  of several corners without the scaled views stops.
-* The sign-off's constraint check asks for at least 10% on an instance with
-  only a typical view; whether it takes a larger derate (2.04, over the
-  timer's warning at 2) is seen at the first sign-off run. If it refuses, the
-  larger derates stay in the flow and the item stands in ``signoff/pending``
-  with a reason that starts with 'tool:'.
-* Hold at FF on the SRAM inputs rises by 7 ps, and the gated SRAM clocks'
-  arrival moves with the gate. The clock report holds the arrival of every
-  SRAM clock pin within the skew limit.
+* The timer holds one derate for all corners of a session (above). A session
+  of several corners without the scaled views stops, and so does a corner
+  without a row.
+* Hold at FF on the SRAM inputs does not change (55 ps). The gated SRAM
+  clocks' arrival moves with the gate, and the clock report holds every SRAM
+  clock pin within the skew limit at SS, TT and FF.
 * Scan shift: ``shift.sdc`` carries the same table. Shift paths do not enter
-  the SRAMs, but the SRAM inputs are timed in shift mode, at the same hold.
+  the SRAMs, but the SRAM inputs are timed in shift mode, at the same checks.
+  With the clock gates' test enable at 1, the flow's timer passes no edge
+  through an SRAM clock gate, so the flow leaves those SRAM pins untimed in
+  shift mode. The sign-off times them.
 * The hand-off reads the constraints back with every corner loaded. Under the
-  kit's scaling it must read them a corner a session, and each corner's
-  Liberty model is timed against flat timing with that corner's derates, at
-  both clocks.
-* The one exception that ends at an SRAM pin, the CDF write data's hold
-  multicycle, rests on the staging word being held a cycle before and after
-  each commit. Its reason does not depend on the SRAM timing, and a hold
-  check of 96 ps is far inside the cycle that it grants.
-* One layout signs off at 1.6 GHz and at 1.45 GHz. The port budgets are
-  absolute in both sets of limits; only the scan ports' budget (0.4 of the
-  period) and the period move.
+  kit's scaling it reads them a corner a session and writes one resolved SDC
+  for each mode and corner. Each corner's Liberty model is timed against flat
+  timing with that corner's derates, at both clocks. No port's arc crosses an
+  SRAM, since every port is registered, so the comparison does not exercise
+  the SRAM derates, and the integration notes carry the table and the rule of
+  one corner a session for the chip's own flat timing.
+* The one exception that ends at an SRAM pin is the CDF write data's hold
+  multicycle. In the functional mode it rests on the staging word being held a
+  cycle before and after each commit (a testbench assertion). In shift it rests
+  on ``scan_en`` holding every CDF SRAM write enable low (the scan shift check
+  asserts it). Neither reason depends on the SRAM timing, and a hold check of
+  85 ps is far inside the cycle that the exception grants. No exception starts
+  at an SRAM output or ends at an SRAM clock gate.
+* One layout signs off at 1.6 GHz and at 1.45 GHz. The two sets of limits
+  differ in the functional period (0.625 and 0.68965 ns), the SRAM power that
+  they assume, and the sign-off's bars that follow the period (the window of
+  port registers about the mean, 31.25 and 34.5 ps). The port budgets and the
+  shift mode are the same in both. The project's own budget for the scan ports
+  in the functional mode is 0.4 of the period (250 and 276 ps).

@@ -13,12 +13,23 @@ Report: the SRAM scaling and releases 1.0 to 1.4 under it
 (``build/sram_corners/sram_scaling.txt``)::
 
     box: clock slew 15.0-45.0 ps, data slew 8.0-120.0 ps, read-data load 0.50-6.00 fF
-    clock_to_output  SS: ratio 1.211 to 1.531 over 612 points; least BUFx6f_ASAP7_75t_SL A->Y cell_fall at (120.0, 2.88), greatest DFFHQNx3_ASAP7_75t_R CLK->QN cell_fall at (15.0, 6.0)
-    clock_to_output  FF: ratio 0.702 to 0.843 over 612 points; least DFFHQNx3_ASAP7_75t_R CLK->QN cell_fall at (15.0, 5.76), greatest BUFx6f_ASAP7_75t_SL A->Y cell_fall at (120.0, 2.88)
-    setup            SS: ratio 0.891 to 1.939 over 403 points; least DFFHQNx1_ASAP7_75t_SL setup_rising fall_constraint at (80.0, 20.0), greatest DFFHQNx1_ASAP7_75t_L setup_rising rise_constraint at (120.0, 20.0)
-    setup            FF: ratio 0.557 to 1.087 over 403 points; least DFFHQNx1_ASAP7_75t_L setup_rising rise_constraint at (80.0, 15.0), greatest DFFHQNx2_ASAP7_75t_L setup_rising fall_constraint at (80.0, 15.0)
-    hold             SS: ratio 1.059 to 1.822 over 205 points; least DFFHQNx1_ASAP7_75t_SL hold_rising fall_constraint at (20.0, 15.0), greatest DFFHQNx2_ASAP7_75t_R hold_rising fall_constraint at (120.0, 40.0)
-    hold             FF: ratio 0.595 to 1.180 over 205 points; least DFFHQNx2_ASAP7_75t_R hold_rising fall_constraint at (20.0, 20.0), greatest DFFHQNx2_ASAP7_75t_R hold_rising fall_constraint at (120.0, 40.0)
+    clock to output SS: ratio 1.211 to 1.615 over 816 points; least BUFx6f_ASAP7_75t_SL A->Y cell_fall at (120.0 ps, 2.88 fF), greatest DFFHQNx3_ASAP7_75t_SRAM CLK->QN cell_fall at (15.0 ps, 6.00 fF)
+    clock to output FF: ratio 0.668 to 0.843 over 816 points; least DFFHQNx3_ASAP7_75t_SRAM CLK->QN cell_fall at (15.0 ps, 6.00 fF), greatest BUFx6f_ASAP7_75t_SL A->Y cell_fall at (120.0 ps, 2.88 fF)
+    setup           SS: greatest fit 1.595 (DFFHQNx1_ASAP7_75t_R setup_rising rise_constraint, RMS 13.3 ps over 24 points, 9 of 24 tables fitted); taken 1.615
+                    SS: greatest fit by RMS floor, 6 ps: 1.698, 8 ps: 1.595, 10 ps: 1.595, 12 ps: 1.595, 14 ps: 1.498
+    setup           FF: greatest fit 0.845 (DFFHQNx1_ASAP7_75t_SRAM setup_rising fall_constraint, RMS 10.2 ps over 24 points, 9 of 24 tables fitted); taken 0.845
+                    FF: greatest fit by RMS floor, 6 ps: 1.006, 8 ps: 0.845, 10 ps: 0.845, 12 ps: 0.680, 14 ps: 0.680
+    hold            SS: greatest fit 1.475 (DFFHQNx1_ASAP7_75t_SRAM hold_rising fall_constraint, RMS 19.3 ps over 24 points, 15 of 24 tables fitted); taken 1.615
+                    SS: greatest fit by RMS floor, 6 ps: 1.475, 8 ps: 1.475, 10 ps: 1.475, 12 ps: 1.475, 14 ps: 1.475
+    hold            FF: greatest fit 0.874 (DFFHQNx2_ASAP7_75t_SL hold_rising fall_constraint, RMS 16.0 ps over 24 points, 15 of 24 tables fitted); taken 0.874
+                    FF: greatest fit by RMS floor, 6 ps: 0.874, 8 ps: 0.874, 10 ps: 0.874, 12 ps: 0.874, 14 ps: 0.874
+
+A first form of the method took the check ratios point by point over LVT to SLVT, above a 10 ps floor on
+the typical value. It gave SS derates of 1.61 on clock to output, 2.04 on setup and 1.92 on hold, and FF
+derates of 0.66 early, 1.15 on setup and 1.24 on hold (commit e26728a). The review of the plan's section
+showed that its worst points sat just above the floor, so that the floor set the result. The method now fits
+one scale to each check table and includes the SRAM flavour (*rANS latent decoder: review findings*, *Review
+of the SRAM corner scaling*).
 
 ``make sram-box`` on release 1.1 (``LAYOUT_DIR=build/eco/layout``) and release 1.4, with the
 parasitics of the hand-off (the sign-off's extraction of each released DEF), at SS, TT and FF::
@@ -41,74 +52,79 @@ SRAMs, with slews that no limit holds, since the SRAM views put no max_transitio
 pins. Release 1.5's flow gives every SRAM input a 110 ps limit in its scaled views.
 
 ``make sram-retime`` timed releases 1.0 to 1.4 through their SRAM pins at SS and FF, under the
-10% and under the kit-scaled derates (``build/sram_corners/retime.txt``, 54 s on four threads)::
+10% and under the kit-scaled derates (``build/sram_corners/retime.txt``, about a minute on three threads)::
 
     Worst slack (ps) through the SRAM pins: 10% derates of releases 1.0-1.4 -> kit-scaled derates
     release class                       setup SS          setup FF           hold SS           hold FF
-    1.0     cdf_address           17.6 ->  -29.4   282.1 ->  279.6   103.2 ->   62.2    17.6 ->   10.6
-    1.0     cdf_enable           176.7 ->  129.7   393.6 ->  391.1   189.6 ->  148.6    65.2 ->   58.2
-    1.0     cdf_write_data       122.3 ->   75.3   354.6 ->  352.1   725.8 ->  684.8   676.1 ->  669.1
-    1.0     cdf_read_data        335.6 ->  224.4   372.0 ->  372.0   173.6 ->  173.6   176.4 ->  124.1
-    1.0     stream_address        80.7 ->   33.7   327.1 ->  324.6   104.9 ->   63.9    22.0 ->   15.0
-    1.0     stream_enable         82.6 ->   35.6   328.3 ->  325.8    99.5 ->   58.5    24.3 ->   17.3
-    1.0     stream_write_data     75.3 ->   28.3   338.0 ->  335.5   108.5 ->   67.5    19.5 ->   12.5
-    1.0     stream_read_data     279.3 ->  168.1   357.3 ->  357.3   190.6 ->  190.6   183.4 ->  131.1
+    1.0     cdf_address           17.6 ->  -12.4   282.1 ->  282.1   103.2 ->   73.2    17.6 ->   17.6
+    1.0     cdf_enable           176.7 ->  146.7   393.6 ->  393.6   189.6 ->  159.6    65.2 ->   65.2
+    1.0     cdf_write_data       122.3 ->   92.3   354.6 ->  354.6   725.8 ->  695.8   676.1 ->  676.1
+    1.0     cdf_read_data        335.6 ->  204.8   372.0 ->  372.0   173.6 ->  173.6   176.4 ->  117.6
+    1.0     stream_address        80.7 ->   50.7   327.1 ->  327.1   104.9 ->   74.9    22.0 ->   22.0
+    1.0     stream_enable         82.6 ->   52.6   328.3 ->  328.3    99.5 ->   69.5    24.3 ->   24.3
+    1.0     stream_write_data     75.3 ->   45.3   338.0 ->  338.0   108.5 ->   78.5    19.5 ->   19.5
+    1.0     stream_read_data     279.3 ->  148.5   357.3 ->  357.3   190.6 ->  190.6   183.4 ->  124.6
     1.0     gate_enable              - ->      -       - ->      -       - ->      -       - ->      -
-    1.1     cdf_address           17.6 ->  -29.4   282.1 ->  279.6   103.2 ->   62.2    17.6 ->   10.6
-    1.1     cdf_enable           176.7 ->  129.7   393.6 ->  391.1   189.6 ->  148.6    65.2 ->   58.2
-    1.1     cdf_write_data       122.3 ->   75.3   354.6 ->  352.1   725.8 ->  684.8   676.1 ->  669.1
-    1.1     cdf_read_data        335.6 ->  224.4   372.0 ->  372.0   173.6 ->  173.6   176.4 ->  124.1
-    1.1     stream_address        80.7 ->   33.7   327.1 ->  324.6   104.9 ->   63.9    22.0 ->   15.0
-    1.1     stream_enable         82.6 ->   35.6   328.3 ->  325.8    99.5 ->   58.5    24.3 ->   17.3
-    1.1     stream_write_data     75.3 ->   28.3   338.0 ->  335.5   108.5 ->   67.5    19.5 ->   12.5
-    1.1     stream_read_data     279.4 ->  168.2   357.3 ->  357.3   190.5 ->  190.5   183.4 ->  131.1
+    1.0     stall                 56.4 ->   26.4   334.1 ->  334.1   120.5 ->   90.5    28.4 ->   28.4
+    1.1     cdf_address           17.6 ->  -12.4   282.1 ->  282.1   103.2 ->   73.2    17.6 ->   17.6
+    1.1     cdf_enable           176.7 ->  146.7   393.6 ->  393.6   189.6 ->  159.6    65.2 ->   65.2
+    1.1     cdf_write_data       122.3 ->   92.3   354.6 ->  354.6   725.8 ->  695.8   676.1 ->  676.1
+    1.1     cdf_read_data        335.6 ->  204.8   372.0 ->  372.0   173.6 ->  173.6   176.4 ->  117.6
+    1.1     stream_address        80.7 ->   50.7   327.1 ->  327.1   104.9 ->   74.9    22.0 ->   22.0
+    1.1     stream_enable         82.6 ->   52.6   328.3 ->  328.3    99.5 ->   69.5    24.3 ->   24.3
+    1.1     stream_write_data     75.3 ->   45.3   338.0 ->  338.0   108.5 ->   78.5    19.5 ->   19.5
+    1.1     stream_read_data     279.4 ->  148.6   357.3 ->  357.3   190.5 ->  190.5   183.4 ->  124.5
     1.1     gate_enable              - ->      -       - ->      -       - ->      -       - ->      -
-    1.2     cdf_address           19.2 ->  -27.8   252.9 ->  250.4   108.9 ->   67.9    15.0 ->    8.0
-    1.2     cdf_enable           181.4 ->  134.4   359.5 ->  357.0   129.5 ->   88.5    32.7 ->   25.7
-    1.2     cdf_write_data       113.2 ->   66.2   265.6 ->  263.1   632.1 ->  591.1   592.8 ->  585.8
-    1.2     cdf_read_data        278.7 ->  167.5   309.7 ->  309.7   173.7 ->  173.7   177.6 ->  125.3
-    1.2     stream_address        33.2 ->  -13.8   265.6 ->  263.1    92.1 ->   51.1    17.9 ->   10.9
-    1.2     stream_enable         29.2 ->  -17.8   262.3 ->  259.8    98.3 ->   57.3    20.2 ->   13.2
-    1.2     stream_write_data     64.4 ->   17.4   289.1 ->  286.6    96.6 ->   55.6    13.5 ->    6.5
-    1.2     stream_read_data     220.7 ->  109.5   285.2 ->  285.2   191.1 ->  191.1   187.1 ->  134.8
+    1.1     stall                 56.4 ->   26.4   334.1 ->  334.1   121.0 ->   91.0    28.7 ->   28.7
+    1.2     cdf_address           19.2 ->  -10.8   252.9 ->  252.9   108.9 ->   78.9    15.0 ->   15.0
+    1.2     cdf_enable           181.4 ->  151.4   359.5 ->  359.5   129.5 ->   99.5    32.7 ->   32.7
+    1.2     cdf_write_data       113.2 ->   83.2   265.6 ->  265.6   632.1 ->  602.1   592.8 ->  592.8
+    1.2     cdf_read_data        278.7 ->  147.9   309.7 ->  309.7   173.7 ->  173.7   177.6 ->  118.7
+    1.2     stream_address        33.2 ->    3.2   265.6 ->  265.6    92.1 ->   62.1    17.9 ->   17.9
+    1.2     stream_enable         29.2 ->   -0.8   262.3 ->  262.3    98.3 ->   68.3    20.2 ->   20.2
+    1.2     stream_write_data     64.4 ->   34.4   289.1 ->  289.1    96.6 ->   66.6    13.5 ->   13.5
+    1.2     stream_read_data     220.7 ->   89.9   285.2 ->  285.2   191.1 ->  191.1   187.1 ->  128.3
     1.2     gate_enable              - ->      -       - ->      -       - ->      -       - ->      -
-    1.3     cdf_address           13.2 ->  -33.8   245.5 ->  243.0   106.5 ->   65.5    22.1 ->   15.1
-    1.3     cdf_enable           162.6 ->  115.6   349.0 ->  346.5   115.8 ->   74.8    27.9 ->   20.9
-    1.3     cdf_write_data        96.1 ->   49.1   281.5 ->  279.0   615.2 ->  574.2   584.3 ->  577.3
-    1.3     cdf_read_data        271.5 ->  160.3   306.9 ->  306.9   173.7 ->  173.7   181.5 ->  129.2
-    1.3     stream_address        48.0 ->    1.0   276.8 ->  274.3   103.3 ->   62.3    19.9 ->   12.9
-    1.3     stream_enable         45.6 ->   -1.4   282.0 ->  279.5   100.7 ->   59.7    23.2 ->   16.2
-    1.3     stream_write_data     67.7 ->   20.7   298.4 ->  295.9   105.4 ->   64.4    12.2 ->    5.2
-    1.3     stream_read_data     239.4 ->  128.2   297.0 ->  297.0   184.5 ->  184.5   183.3 ->  130.9
+    1.2     stall                 43.6 ->   13.6   278.5 ->  278.5   114.9 ->   84.9    22.5 ->   22.5
+    1.3     cdf_address           13.2 ->  -16.8   245.5 ->  245.5   106.5 ->   76.5    22.1 ->   22.1
+    1.3     cdf_enable           162.6 ->  132.6   349.0 ->  349.0   115.8 ->   85.8    27.9 ->   27.9
+    1.3     cdf_write_data        96.1 ->   66.1   281.5 ->  281.5   615.2 ->  585.2   584.3 ->  584.3
+    1.3     cdf_read_data        271.5 ->  140.7   306.9 ->  306.9   173.7 ->  173.7   181.5 ->  122.7
+    1.3     stream_address        48.0 ->   18.0   276.8 ->  276.8   103.3 ->   73.3    19.9 ->   19.9
+    1.3     stream_enable         45.6 ->   15.6   282.0 ->  282.0   100.7 ->   70.7    23.2 ->   23.2
+    1.3     stream_write_data     67.7 ->   37.7   298.4 ->  298.4   105.4 ->   75.4    12.2 ->   12.2
+    1.3     stream_read_data     239.4 ->  108.6   297.0 ->  297.0   184.5 ->  184.5   183.3 ->  124.4
     1.3     gate_enable              - ->      -       - ->      -       - ->      -       - ->      -
-    1.4     cdf_address           12.8 ->  -34.2   228.1 ->  225.6    95.1 ->   54.1    17.4 ->   10.4
-    1.4     cdf_enable           173.6 ->  126.6   352.1 ->  349.6   125.7 ->   84.7    30.7 ->   23.7
-    1.4     cdf_write_data        91.1 ->   44.1   284.9 ->  282.4   649.9 ->  608.9   602.8 ->  595.8
-    1.4     cdf_read_data        277.8 ->  166.7   309.3 ->  309.3   143.8 ->  143.8   157.8 ->  105.5
-    1.4     stream_address        34.0 ->  -13.0   260.0 ->  257.5    96.6 ->   55.6    22.2 ->   15.2
-    1.4     stream_enable        108.0 ->   61.0   295.5 ->  293.0    91.2 ->   50.2    23.5 ->   16.5
-    1.4     stream_write_data     90.5 ->   43.5   291.0 ->  288.5    76.0 ->   35.0    13.5 ->    6.5
-    1.4     stream_read_data     213.4 ->  102.3   292.9 ->  292.9   185.4 ->  185.4   176.4 ->  124.1
+    1.3     stall                 45.8 ->   15.8   283.9 ->  283.9   137.1 ->  107.1    31.4 ->   31.4
+    1.4     cdf_address           12.8 ->  -17.2   228.1 ->  228.1    95.1 ->   65.1    17.4 ->   17.4
+    1.4     cdf_enable           173.6 ->  143.6   352.1 ->  352.1   125.7 ->   95.7    30.7 ->   30.7
+    1.4     cdf_write_data        91.1 ->   61.1   284.9 ->  284.9   649.9 ->  619.9   602.8 ->  602.8
+    1.4     cdf_read_data        277.8 ->  147.0   309.3 ->  309.3   143.8 ->  143.8   157.8 ->   99.0
+    1.4     stream_address        34.0 ->    4.0   260.0 ->  260.0    96.6 ->   66.6    22.2 ->   22.2
+    1.4     stream_enable        108.0 ->   78.0   295.5 ->  295.5    91.2 ->   61.2    23.5 ->   23.5
+    1.4     stream_write_data     90.5 ->   60.5   291.0 ->  291.0    76.0 ->   46.0    13.5 ->   13.5
+    1.4     stream_read_data     213.4 ->   82.6   292.9 ->  292.9   185.4 ->  185.4   176.4 ->  117.5
     1.4     gate_enable           27.4 ->   27.4   278.0 ->  278.0   185.8 ->  185.8    85.4 ->   85.4
-    
+    1.4     stall                 43.8 ->   19.5   269.6 ->  269.6   121.1 ->   91.1    33.8 ->   33.8
+
     Worst class under the kit-scaled derates
-    1.0     hold  FF:    10.6 ps (cdf_address)
-    1.0     hold  SS:    58.5 ps (stream_enable)
-    1.0     setup FF:   279.6 ps (cdf_address)
-    1.0     setup SS:   -29.4 ps (cdf_address)
-    1.1     hold  FF:    10.6 ps (cdf_address)
-    1.1     hold  SS:    58.5 ps (stream_enable)
-    1.1     setup FF:   279.6 ps (cdf_address)
-    1.1     setup SS:   -29.4 ps (cdf_address)
-    1.2     hold  FF:     6.5 ps (stream_write_data)
-    1.2     hold  SS:    51.1 ps (stream_address)
-    1.2     setup FF:   250.4 ps (cdf_address)
-    1.2     setup SS:   -27.8 ps (cdf_address)
-    1.3     hold  FF:     5.2 ps (stream_write_data)
-    1.3     hold  SS:    59.7 ps (stream_enable)
-    1.3     setup FF:   243.0 ps (cdf_address)
-    1.3     setup SS:   -33.8 ps (cdf_address)
-    1.4     hold  FF:     6.5 ps (stream_write_data)
-    1.4     hold  SS:    35.0 ps (stream_write_data)
-    1.4     setup FF:   225.6 ps (cdf_address)
-    1.4     setup SS:   -34.2 ps (cdf_address)
+    1.0     hold  FF:    17.6 ps (cdf_address)
+    1.0     hold  SS:    69.5 ps (stream_enable)
+    1.0     setup FF:   282.1 ps (cdf_address)
+    1.0     setup SS:   -12.4 ps (cdf_address)
+    1.1     hold  FF:    17.6 ps (cdf_address)
+    1.1     hold  SS:    69.5 ps (stream_enable)
+    1.1     setup FF:   282.1 ps (cdf_address)
+    1.1     setup SS:   -12.4 ps (cdf_address)
+    1.2     hold  FF:    13.5 ps (stream_write_data)
+    1.2     hold  SS:    62.1 ps (stream_address)
+    1.2     setup FF:   252.9 ps (cdf_address)
+    1.2     setup SS:   -10.8 ps (cdf_address)
+    1.3     hold  FF:    12.2 ps (stream_write_data)
+    1.3     hold  SS:    70.7 ps (stream_enable)
+    1.3     setup FF:   245.5 ps (cdf_address)
+    1.3     setup SS:   -16.8 ps (cdf_address)
+    1.4     hold  FF:    13.5 ps (stream_write_data)
+    1.4     hold  SS:    46.0 ps (stream_write_data)
+    1.4     setup FF:   228.1 ps (cdf_address)
+    1.4     setup SS:   -17.2 ps (cdf_address)

@@ -2,7 +2,8 @@
 #
 # Classes: address, enables, write data (paths that end at the SRAM inputs), read data (paths
 # through the SRAM outputs), each for the CDF SRAMs and the stream buffers, and the enables of
-# the SRAM clock gates where the release has them. One corner a session (REPORT_CORNER), with
+# the SRAM clock gates where the release has them, and the stall's paths to the SRAM address,
+# enables and clock gates. One corner a session (REPORT_CORNER), with
 # the sign-off's parasitics in SPEF. Writes REPORT_DIR/sram_paths_LABEL_CORNER.tsv, LABEL from
 # SRAM_PATHS_LABEL (default: the stage).
 
@@ -49,7 +50,15 @@ set classes [list \
     stream_enable  to      [sram_pins $stream {we_in ce_in}] \
     stream_write_data to   [sram_pins $stream wd_in*] \
     stream_read_data through [sram_pins $stream rd_out*] \
-    gate_enable    to      $gates]
+    gate_enable    to      $gates \
+    stall          stall   [concat [sram_pins [concat $cdf $stream] {addr_in* we_in ce_in}] $gates]]
+
+# The stall registers, whose paths to the SRAM inputs and clock gates cross the block
+set stall_registers [get_cells -quiet {u_refill_window.stall_window* u_param_queue.stall_param* u_latent_packer.stall_output*}]
+if {[llength $stall_registers] == 0} {
+    puts "sram-paths: FAIL, no stall register found"
+    exit 1
+}
 
 set out [open $::env(REPORT_DIR)/sram_paths_${label}_$corner.tsv w]
 puts $out "class\tpins\tsetup_ps\thold_ps\tworst_setup_path\tworst_hold_path"
@@ -66,8 +75,13 @@ foreach {class how pins} $classes {
     set result [list $class [llength $pins]]
     set worst {}
     foreach delay {max min} {
-        set paths [find_timing_paths -path_delay $delay -$how $pins -group_path_count 100000 \
-            -endpoint_path_count 1 -unique_paths_to_endpoint]
+        if {$how eq "stall"} {
+            set paths [find_timing_paths -path_delay $delay -from $stall_registers -to $pins \
+                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        } else {
+            set paths [find_timing_paths -path_delay $delay -$how $pins -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint]
+        }
         set slack ""
         set where "-"
         foreach path $paths {

@@ -25,7 +25,7 @@ import re
 import sys
 
 CORNERS = ("SS", "TT", "FF")
-FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 FLOPS = ["DFFHQNx1", "DFFHQNx2", "DFFHQNx3"]
 BUFFERS = ["BUFx2", "BUFx4", "BUFx6f"]
 OCV = 0.05
@@ -204,8 +204,8 @@ def main():
     parser.add_argument("--load-ff", type=float, nargs=2, default=[0.5, 6.0])
     parser.add_argument("--report")
     parser.add_argument("--check-floor-ps", type=float, default=10.0,
-                        help="setup and hold values under this at TT give no ratio (a negative or "
-                             "near-zero check scales without meaning)")
+                        help="a setup or hold table whose typical values have a smaller RMS over the box "
+                             "gives no fit")
     args = parser.parse_args()
     box = {"clock": args.clock_slew_ps, "data": args.data_slew_ps, "load": args.load_ff}
     if args.conditions:
@@ -238,8 +238,10 @@ def main():
             texts[key] = read_text(library_file(args.lib_dir, group, FLAVOURS[flavour], corner))
         return texts[key]
 
-    kinds = {"clock_to_output": [], "setup": [], "hold": []}
-    lines = []
+    # Clock to output: the ratio at every point of the box, for the flops' CLK to QN and the
+    # buffers' delay, which stand for the SRAM's decoder and drivers
+    delays = []
+    fits = {"setup": [], "hold": []}
     for flavour in FLAVOURS:
         for flop in FLOPS:
             cell = f"{flop}_ASAP7_75t_{flavour}"
@@ -248,14 +250,22 @@ def main():
             idx1, idx2, _ = tabs["TT"]["cell_rise"]
             found = ratios(tabs, points(idx1, clock["slew_min_ps"], clock["slew_max_ps"]),
                            points(idx2, load["load_min_ff"], load["load_max_ff"]))
-            kinds["clock_to_output"] += [(corner, cell, "CLK->QN") + r for corner in found for r in found[corner]]
+            delays += [(corner, cell, "CLK->QN") + r for corner in found for r in found[corner]]
+
+            # Setup and hold: one scale for each table, fitted over the box
             for check, kind in (("setup_rising", "setup"), ("hold_rising", "hold")):
                 tabs = {c: arc(text("SEQ", flavour, c), cell, "D", "CLK", check, ["rise_constraint", "fall_constraint"])
                         for c in CORNERS}
-                idx1, idx2, _ = tabs["TT"]["rise_constraint"]
-                found = ratios(tabs, points(idx1, data_low, data_high),
-                               points(idx2, clock["slew_min_ps"], clock["slew_max_ps"]))
-                kinds[kind] += [(corner, cell, check) + r for corner in found for r in found[corner]]
+                for name in ("rise_constraint", "fall_constraint"):
+                    idx1, idx2, _ = tabs["TT"][name]
+                    grid = list(itertools.product(points(idx1, data_low, data_high),
+                                                  points(idx2, clock["slew_min_ps"], clock["slew_max_ps"])))
+                    typical = [lookup(*tabs["TT"][name], x, y) for x, y in grid]
+                    rms = math.sqrt(sum(v * v for v in typical) / len(typical))
+                    for corner in ("SS", "FF"):
+                        value = [lookup(*tabs[corner][name], x, y) for x, y in grid]
+                        scale = sum(t * v for t, v in zip(typical, value)) / sum(t * t for t in typical)
+                        fits[kind].append((corner, cell, f"{check} {name}", scale, rms, len(grid)))
         for buffer in BUFFERS:
             cell = f"{buffer}_ASAP7_75t_{flavour}"
             tabs = {c: arc(text("INVBUF", flavour, c), cell, "Y", "A", "combinational", ["cell_rise", "cell_fall"])
@@ -263,32 +273,43 @@ def main():
             idx1, idx2, _ = tabs["TT"]["cell_rise"]
             found = ratios(tabs, points(idx1, clock["slew_min_ps"], data_high),
                            points(idx2, load["load_min_ff"], load["load_max_ff"]))
-            # A buffer's delay stands for the SRAM's own periphery: its ratio counts for clock to
-            # output and for setup, both paths through the decoder and drivers
-            for kind in ("clock_to_output", "setup"):
-                kinds[kind] += [(corner, cell, "A->Y") + r for corner in found for r in found[corner]]
+            delays += [(corner, cell, "A->Y") + r for corner in found for r in found[corner]]
 
     derates = []
-    for kind, entries in kinds.items():
+    lines = []
+    delay_high = {}
+    for corner in ("SS", "FF"):
+        rows = [e for e in delays if e[0] == corner]
+        high = max(rows, key=lambda e: e[3])
+        low = min(rows, key=lambda e: e[3])
+        delay_high[corner] = high[3]
+        derates.append((corner, "cell_delay", "late", max(FLOOR_LATE, high[3] * (1 + OCV)), high))
+        derates.append((corner, "cell_delay", "early", min(CEIL_EARLY, low[3] * (1 - OCV)), low))
+        lines.append(f"clock to output {corner}: ratio {low[3]:.3f} to {high[3]:.3f} over {len(rows)} points; "
+                     f"least {low[1]} {low[2]} {low[6]} at ({low[7]:.1f} ps, {low[8]:.2f} fF), "
+                     f"greatest {high[1]} {high[2]} {high[6]} at ({high[7]:.1f} ps, {high[8]:.2f} fF)")
+
+    # A table whose typical values stay near zero over the box scales without meaning, so it
+    # gives no fit. A check is never scaled by less than the clock to output of its corner, since
+    # the SRAM's setup and hold are delays of its own periphery.
+    for kind, entries in fits.items():
         for corner in ("SS", "FF"):
-            rows = [e for e in entries if e[0] == corner]
-            if kind != "clock_to_output":
-                rows = [e for e in rows if e[4] >= args.check_floor_ps]
+            rows = [e for e in entries if e[0] == corner and e[4] >= args.check_floor_ps]
             if not rows:
-                fail(f"no ratio for {kind} at {corner}")
+                fail(f"no {kind} table above {args.check_floor_ps} ps RMS at {corner}")
             high = max(rows, key=lambda e: e[3])
-            low = min(rows, key=lambda e: e[3])
-            if kind == "clock_to_output":
-                late = max(FLOOR_LATE, high[3] * (1 + OCV))
-                early = min(CEIL_EARLY, low[3] * (1 - OCV))
-                derates.append((corner, "cell_delay", "late", late, high))
-                derates.append((corner, "cell_delay", "early", early, low))
-            else:
-                value = max(FLOOR_LATE, high[3] * (1 + OCV))
-                derates.append((corner, "cell_check", "late" if kind == "setup" else "early", value, high))
-            lines.append(f"{kind:16s} {corner}: ratio {low[3]:.3f} to {high[3]:.3f} over {len(rows)} points; "
-                         f"least {low[1]} {low[2]} {low[6]} at ({low[7]:.1f}, {low[8] if low[8] is None else round(low[8], 2)}), "
-                         f"greatest {high[1]} {high[2]} {high[6]} at ({high[7]:.1f}, {high[8] if high[8] is None else round(high[8], 2)})")
+            ratio = max(high[3], delay_high[corner])
+            side = "late" if kind == "setup" else "early"
+            derates.append((corner, "cell_check", side, max(FLOOR_LATE, ratio * (1 + OCV)), high))
+            lines.append(f"{kind:15s} {corner}: greatest fit {high[3]:.3f} ({high[1]} {high[2]}, RMS {high[4]:.1f} ps "
+                         f"over {high[5]} points, {len(rows)} of {len([e for e in entries if e[0] == corner])} tables "
+                         f"fitted); taken {ratio:.3f}")
+            # Sensitivity of the fit to the RMS floor
+            spread = []
+            for floor in (6.0, 8.0, 10.0, 12.0, 14.0):
+                kept = [e[3] for e in entries if e[0] == corner and e[4] >= floor]
+                spread.append(f"{floor:.0f} ps: {max(kept):.3f}" if kept else f"{floor:.0f} ps: none")
+            lines.append(f"{'':15s} {corner}: greatest fit by RMS floor, " + ", ".join(spread))
 
     # TT keeps the present derates: its view is the SRAM's own
     derates += [("TT", "cell_delay", "late", FLOOR_LATE, None), ("TT", "cell_delay", "early", CEIL_EARLY, None),

@@ -16,6 +16,7 @@ flow's repair keeps the data slews inside the box over which the derates were de
 usage: sram_views.py --sdc FUNC.sdc --out DIR [--max-transition-ns T] LIB...
 """
 import argparse
+import math
 import os
 import re
 import sys
@@ -54,10 +55,16 @@ def factors(row, corner):
     return {"delay": delay, "setup": row["setup"] / PRESENT["setup"], "hold": row["hold"] / PRESENT["hold"]}
 
 
+def outward(value, factor):
+    """Round away from the typical value, so that rounding never makes a view optimistic."""
+    step = 1e-6
+    return math.ceil(value / step - 1e-6) * step if factor >= 1.0 else math.floor(value / step + 1e-6) * step
+
+
 def scale_values(body, factor):
     def scale_row(match):
         numbers = [float(v) for v in match.group(1).split(",")]
-        return '"' + ", ".join(f"{v * factor:.4f}" for v in numbers) + '"'
+        return '"' + ", ".join(f"{outward(v * factor, factor):.6f}" for v in numbers) + '"'
     def scale_block(match):
         return match.group(1) + re.sub(r"\"([^\"]*)\"", scale_row, match.group(2)) + match.group(3)
     return re.sub(r"(values\s*\()([^)]*)(\))", scale_block, body)
