@@ -341,7 +341,7 @@ check-layout: $(LAYOUT_DIR)/6_final.odb
 		$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl
 
 # Sign-off
-SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(POWER),_power,$(if $(SPARES),_spares)).toml
+SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares))).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: ci signoff signoff-bench signoff-early own-checks
@@ -352,7 +352,7 @@ signoff-early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: the bench, then the flow at full size through routing and its gates,
-# for release 1.0, its ECO (release 1.1) and release 1.4. Releases 1.2 and 1.3 have not changed
+# for release 1.0, its ECO (release 1.1) and release 1.5. Releases 1.2 to 1.4 have not changed
 # since their release, so their flows run in make signoff alone.
 ci: signoff-bench
 	$(MAKE) gds
@@ -361,7 +361,7 @@ ci: signoff-bench
 	$(MAKE) check-layout
 	$(MAKE) equivalence
 	$(MAKE) ci-eco
-	$(MAKE) ci-grade-power
+	$(MAKE) ci-grade-sram-corners
 
 own-checks: gds
 	$(MAKE) check-floorplan
@@ -392,8 +392,9 @@ $(SIGNOFF_OUT)/drc/seed%/report.json: $(LAYOUT_DIR)/6_final.gds
 
 # Full sign-off: every stage to GDS, the views, the sign-off command and the project's checks,
 # for release 1.0, then for the release 1.1 ECO on its routed layout, then for release 1.2, the
-# 1.6 GHz grade, release 1.3, the grade with spare cells, and release 1.4, the grade with gated
-# SRAM clocks, with the idle power of releases 1.3 and 1.4
+# 1.6 GHz grade, release 1.3, the grade with spare cells, release 1.4, the grade with gated SRAM
+# clocks, and release 1.5, its layout under the kit-scaled SRAM timing at 1.6 GHz and 1.45 GHz,
+# with the idle power of releases 1.3 to 1.5
 signoff: gds views
 	$(MAKE) own-checks
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
@@ -405,4 +406,8 @@ signoff: gds views
 	$(MAKE) grade-1600-spares-signoff
 	$(MAKE) check-release-1.3
 	$(MAKE) grade-1600-power-signoff
+	$(MAKE) check-release-1.4
+	$(MAKE) grade-1600-sram-corners-signoff
+	$(MAKE) grade-1450-sram-corners-signoff
 	$(MAKE) idle-power
+	$(MAKE) idle-power-1.5

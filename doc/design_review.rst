@@ -698,3 +698,220 @@ of release 1.4 (*Release 1.4 runs*) gives the figures.
        its driving logic and a buffer at the SRAM pin, and a window with the
        stream input held off by a full buffer.
      - The directed tests, the clock report and ``make idle-power``
+
+Review of release 1.4
+=====================
+
+The cases RR10 to RR13 come from a review of release 1.4 and are answered with
+release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR10
+     - The SRAMs have only typical views, and every release timed them at SS
+       and FF with a 10% derate that the plan never derived. The kit's own
+       flop is 1.4 to 1.6 times slower at SS than at TT.
+     - medium
+     - The plan derives the SRAM derates of each corner from the kit's flops
+       and buffers (*Timing plan*, *Corners and derates*) and times releases
+       1.0 to 1.4 under them. Every release misses the CDF SRAM address at SS
+       by 10.8 to 17.2 ps. Release 1.5 is laid out and signed off under the
+       new derates.
+     - ``make sram-scaling``, ``make check-sram-derates``, ``make
+       sram-retime`` and the sign-off runs of release 1.5 at both clocks
+   * - RR11
+     - Release 1.4's static IR drop rose from 1.29% to 1.38% while its power
+       fell by 40 mW, and no one had said why.
+     - low
+     - The worst node of releases 1.3 and 1.4 is a BUFx12f or BUFx16f clock
+       buffer in the last 5 um of a row that ends at an SRAM's halo, past the
+       rail's last via stack, where the rail is fed from one side only. The
+       rise comes from the modelled rail resistance at one such spot, not
+       from the SRAM clock gates. Release 1.5's tree step moves those buffers
+       5.4 um in from the row's end.
+     - The IR reports of releases 1.3, 1.4 and 1.5, compared in *Release 1.5
+       runs*
+   * - RR12
+     - The README gave the limits' ceiling of 85,000 cells as the planned
+       size, twice the 42,155 cells to which the plan corrected its estimate
+       at the first synthesis.
+     - low
+     - The README and the release notes give the corrected plan, the
+       specification's estimate and the ceiling, each as such.
+     - The README's table of targets
+   * - RR13
+     - The README and the run records named tags that exist in one checkout
+       only, since only the main branch reaches the project's repository.
+     - low
+     - Each release is named by its commit, and the release notes keep one
+       table of the releases and their commits.
+     - The release notes' table of releases
+
+Review of the SRAM corner scaling
+=================================
+
+The plan of release 1.5 (*rANS latent decoder: block plan*, *Timing plan*,
+*Corners and derates*, and *SRAM timing at the corners (release 1.5)*) was
+reviewed before its first kept layout by a reader who had only the
+specification, the limits of the 1.45 GHz block and of the 1.6 GHz grade, and
+those sections. The sections were then changed as the column Fix says. The
+run record of release 1.5 (*Release 1.5 runs*) gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC1
+     - The setup and hold derates came from table points whose typical value
+       lay just above the method's 10 ps floor, so the floor set them. A
+       floor of 11 ps gave a setup of 89.5 ps at SS and one of 8 ps gave
+       104.5 ps, against the 102 ps of the table, and the CDF address's miss
+       moved with it.
+     - high
+     - Each check table gets one least-squares scale over the box, a table
+       with an RMS under 10 ps at TT gives none, and no check scales by less
+       than the corner's clock to output. The report gives the greatest fit
+       for RMS floors of 6 to 14 ps. Between 8 and 14 ps the taken setup and
+       hold ratios do not move.
+     - ``make sram-scaling`` and its sensitivity lines
+   * - SC2
+     - The section said "every table point inside the box", which does not
+       reproduce the table; the box's edges were interpolated and its lowest
+       load lay below the kit's tables.
+     - medium
+     - The section states the grid (table points inside the box plus its
+       edges, bilinear), the clamp at a table's first point and the buffers'
+       slew axis.
+     - The section and ``scripts/sram_scaling.py``
+   * - SC3
+     - The kit's SRAM flavour was left out without a reason. With it, SS clock
+       to output is 371 ps, not 351.
+     - medium
+     - The four flavours are read. The SRAM flavour's DFFHQNx3 now sets the
+       clock to output at both corners.
+     - ``make sram-scaling``
+   * - SC4
+     - The stall reaches the CDF SRAM address pins and lost the same setup
+       there, but no table gave its slack, and levers inside a lane do not
+       reach a broadcast.
+     - high
+     - ``make sram-paths`` times a stall class, from the three stall sources
+       to every SRAM address, enable and clock gate, for every release. The
+       stall report of release 1.5 runs at SS and FF at both clocks.
+     - ``make sram-retime``, and the stall report and stall class of release
+       1.5
+   * - SC5
+     - The RTL fallback, a registered address select, could add a cycle to
+       each state's loop of ten.
+     - medium
+     - The section allows only a change that replaces a stage's register, with
+       the sustained-workload run as its check.
+     - Not needed: release 1.5 closes in layout
+   * - SC6
+     - Nothing kept hold repair off the critical branch. At release 1.4 a hold
+       buffer after the join took 33 ps of the CDF address path and 46 ps of
+       the stream address path, and the hold checks grow at SS.
+     - high
+     - Each kept layout is read for hold buffers on its worst address paths,
+       and the SRAM inputs must keep at least 6 ps of hold at FF.
+     - ``make sram-paths`` on release 1.5 and its worst paths in *Release 1.5
+       runs*
+   * - SC7
+     - Moving the SRAM clocks 10 ps later would take the skew to 59.7 of
+       60 ps and eat the FF hold of the address.
+     - medium
+     - The lever is capped at 5 ps, and the clock report gives the skew with
+       the SRAM pins at SS, TT and FF.
+     - The clock report of release 1.5
+   * - SC8
+     - The section misstated how the two sets of limits differ, and did not
+       say that the miss at 1.45 GHz is release 1.1's alone.
+     - medium
+     - Corrected: the period, the assumed SRAM power and the period-relative
+       bars differ. Release 1.4's layout would meet the CDF address at
+       1.45 GHz with +47.5 ps.
+     - The section
+   * - SC9
+     - The section left open whether the sign-off takes a derate above 10%.
+       Its own help says that the 10% is a least value.
+     - low
+     - The section cites the help. The sign-off's constraint checks of
+       release 1.5 pass with the kit's table.
+     - The sign-off runs of release 1.5
+   * - SC10
+     - An unset or unknown corner name could fall back to another row
+       silently.
+     - medium
+     - The constraints stop on a corner without a row, and on a session of
+       several corners without the scaled views.
+     - Both stops, seen on a session with ``SIGNOFF_CORNER=XX`` and on one of
+       two corners with the kit's views (*Release 1.5 runs*)
+   * - SC11
+     - The flow's scaled views were rounded to 0.1 ps, which made some checks
+       0.3 ps optimistic.
+     - low
+     - The copies round outward to 1 fs.
+     - ``scripts/sram_views.py``
+   * - SC12
+     - The hand-off reads the constraints with every corner loaded, which the
+       new derates do not allow, and the integration notes did not say how a
+       chip must time the block's SRAMs.
+     - medium
+     - The hand-off writes one resolved SDC for each mode and corner, from a
+       session of that corner, and times each corner's model against flat
+       timing with that corner's derates. The integration notes carry the
+       table and the rule of one corner a session. No port's arc crosses an
+       SRAM.
+     - ``make handoff`` for release 1.5 at both clocks
+   * - SC13
+     - With the clock gates' test enable at 1, the flow's timer leaves the
+       SRAM pins untimed in shift mode.
+     - low
+     - Stated in the section: the sign-off times them. The write data's
+       hold multicycle in shift rests on the write enables held low.
+     - The sign-off's shift mode
+   * - SC14
+     - The section reviewed only exceptions that end at SRAM pins.
+     - low
+     - It states that none starts at an SRAM output or ends at an SRAM clock
+       gate.
+     - The constraints
+   * - SC15
+     - The write data of releases 1.1 and 1.4 reaches 430 ps of slew, past
+       the SRAM tables' last point, because the timer applies the views'
+       default limit to outputs only.
+     - low
+     - Release 1.5's flow limits every SRAM input to 110 ps, and ``make
+       sram-box`` holds the layout to the box. The release notes say that
+       the earlier releases' write-data timing is extrapolated.
+     - ``make sram-box`` on release 1.5
+   * - SC16
+     - The budget left out the stream enable.
+     - low
+     - Added.
+     - ``make sram-paths`` on release 1.5
+   * - SC17
+     - Several figures named no run, the slacks were not marked as estimates,
+       and the run record was cited by its file.
+     - low
+     - Corrected in the section.
+     - The section
+   * - SC18
+     - Release 1.4's CDF address read +5.0 ps in the flow and +12.8 ps in the
+       re-timing under the 10%.
+     - low
+     - The section names both extractions. The flow's extraction differs most
+       on that class.
+     - The section

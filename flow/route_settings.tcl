@@ -29,6 +29,12 @@ set repair_timed_ports {}
 set setup_margin 5
 set hold_margin 5
 
+# Release 1.5 repairs setup to 10 ps, since its SRAM and port paths read up to 8 ps less slack in
+# the sign-off's extraction than in the flow's.
+if {[info exists ::env(FLOW_SRAM_CORNERS)]} {
+    set setup_margin 10
+}
+
 # Global route: share of each layer's tracks kept back from the global router
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.25}
 

@@ -236,11 +236,11 @@ grade-1600-sram-corners-own-checks: grade-1600-sram-corners
 	$(MAKE) $(SRAM_CORNERS_FLAGS) clock-report REPORT_STAGE=final
 	$(MAKE) $(SRAM_CORNERS_FLAGS) vt-share REPORT_STAGE=final
 	$(MAKE) $(SRAM_CORNERS_FLAGS) path-classes REPORT_STAGE=final
-	$(MAKE) $(SRAM_CORNERS_FLAGS) sram-box SRAM_SPEF=build/grade1600-sram-corners/signoff/full-1600/parasitics/@CORNER@.spef
+	$(MAKE) $(SRAM_CORNERS_FLAGS) sram-box SRAM_SPEF=build/grade1600-sram-corners/signoff/full/parasitics/@CORNER@.spef
 	$(MAKE) $(SRAM_CORNERS_FLAGS) sram-paths SRAM_LABEL=1.5-1600 \
-		SRAM_SPEF=build/grade1600-sram-corners/signoff/full-1600/parasitics/@CORNER@.spef
+		SRAM_SPEF=build/grade1600-sram-corners/signoff/full/parasitics/@CORNER@.spef
 	$(MAKE) $(SRAM_CORNERS_FLAGS) sram-paths SRAM_LABEL=1.5-1450 REPORT_CLK_PERIOD_PS=689.65 \
-		SRAM_SPEF=build/grade1600-sram-corners/signoff/full-1600/parasitics/@CORNER@.spef
+		SRAM_SPEF=build/grade1600-sram-corners/signoff/full/parasitics/@CORNER@.spef
 	$(MAKE) check-sram-derates
 	$(MAKE) $(SRAM_CORNERS_FLAGS) reset-xcheck CHECK_SOURCE=$(CURDIR)/build/grade1600-sram-corners
 	$(MAKE) $(SRAM_CORNERS_FLAGS) scan-shift
@@ -251,7 +251,7 @@ grade-1600-sram-corners-own-checks: grade-1600-sram-corners
 # Release 1.5's whole sign-off at both clocks, on the testbench of release 1.1. The 1.45 GHz run
 # takes the same DEF and GDS.
 grade-1600-sram-corners-signoff: grade-1600-sram-corners eco-tb
-	signoff run signoff/$(DESIGN)_1600_sram_corners.toml --out build/grade1600-sram-corners/signoff/full-1600
+	signoff run signoff/$(DESIGN)_1600_sram_corners.toml --out build/grade1600-sram-corners/signoff/full
 	$(MAKE) grade-1600-sram-corners-own-checks
 
 grade-1450-sram-corners-signoff: grade-1600-sram-corners eco-tb

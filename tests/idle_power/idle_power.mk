@@ -1,4 +1,4 @@
-# Idle power of releases 1.3 and 1.4, held for lack of parameters
+# Idle power of releases 1.3 to 1.5, held for lack of parameters
 
 IDLE_POWER_DIR := build/checks/idle_power
 IDLE_BASE := grade1600-spares
@@ -39,3 +39,10 @@ $(IDLE_RUNS): idle-power-%: $(CELL_OPTIONS)
 		IDLE_SDC=constraints/func.sdc IDLE_REPORT=$(IDLE_POWER_DIR)/$*/report.txt CLK_PERIOD_PS=625 \
 		$(POWER_ENGINE) -no_splash -exit scripts/idle_power.tcl 2>&1 | tee $(IDLE_POWER_DIR)/$*/power.log
 	grep -q '^idle-power: PASS' $(IDLE_POWER_DIR)/$*/power.log
+
+# Idle power of release 1.5 at 1.6 GHz, held to release 1.4's 7.168 mW plus 5%
+IDLE_LIMIT_1.5_MW := 7.53
+.PHONY: idle-power-1.5
+idle-power-1.5:
+	$(MAKE) idle-power-grade1600-sram-corners IDLE_RELEASES=grade1600-sram-corners
+	tclsh tests/idle_power/limit.tcl $(IDLE_POWER_DIR)/grade1600-sram-corners/report.txt $(IDLE_LIMIT_1.5_MW) 1.5
