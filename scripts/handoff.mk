@@ -27,6 +27,18 @@ handoff_session = STAGE_IN=$(abspath $(handoff_db)) SPEF_FILES="$(handoff_spef_l
 handoff_layout_files := $(addprefix $(handoff_out),.odb .def .gds)
 handoff_netlist_files := $(handoff_out).v $(handoff_out)_scan_chains.txt
 handoff_sdc_files := $(foreach mode,$(HANDOFF_MODES),$(handoff_out)_$(mode).sdc)
+
+# Under the kit-scaled SRAM derates (release 1.5) the timer holds one SRAM derate for all corners
+# of a session, so each mode's constraints are resolved and checked a corner at a time, into one
+# file per mode and corner, and each corner's Liberty is written with its own file.
+handoff_kit := $(filter kit,$(SRAM_DERATES))
+handoff_sdc_entries := $(foreach mode,$(HANDOFF_MODES),"$(DESIGN)_$(mode).sdc|constraints, resolved SDC|$(mode)")
+ifneq ($(handoff_kit),)
+handoff_sdc_files := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(mode)_$(corner).sdc))
+handoff_sdc_entries := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	"$(DESIGN)_$(mode)_$(corner).sdc|constraints, resolved SDC|$(mode), $(corner)"))
+endif
+handoff_func_sdc = $(handoff_out)_func$(if $(handoff_kit),_$(1)).sdc
 handoff_view_files := $(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(corner).lib) $(handoff_out).lef
 handoff_stall_file := $(HANDOFF_DIR)/stall_report_final.txt
 handoff_spare_files := $(if $(SPARES),$(HANDOFF_DIR)/spare_cells.csv)
@@ -42,11 +54,12 @@ endef
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
-# The views of release 1.2, the 1.6 GHz grade, of release 1.3, the grade with spare cells, and of
-# release 1.4, the grade with gated SRAM clocks, beside release 1.1's
+# The views of release 1.2, the 1.6 GHz grade, of release 1.3, the grade with spare cells, of
+# release 1.4, the grade with gated SRAM clocks, and of release 1.5, the grade under the kit-scaled
+# SRAM derates at both of its clocks, beside release 1.1's
 ifeq ($(GRADE),)
-.PHONY: handoff-1600 handoff-1600-spares handoff-1600-power
-handoff: handoff-1600 handoff-1600-spares handoff-1600-power
+.PHONY: handoff-1600 handoff-1600-spares handoff-1600-power handoff-1600-sram-corners handoff-1450-sram-corners
+handoff: handoff-1600 handoff-1600-spares handoff-1600-power handoff-1600-sram-corners handoff-1450-sram-corners
 handoff-1600:
 	$(MAKE) GRADE=1600 HANDOFF_SOURCE=build/grade1600/layout HANDOFF_CONFIG=signoff/rans_decoder_1600.toml \
 		HANDOFF_DIR=build/handoff-1600 handoff
@@ -56,6 +69,17 @@ handoff-1600-spares:
 handoff-1600-power:
 	$(MAKE) GRADE=1600 SPARES=1 POWER=1 HANDOFF_SOURCE=build/grade1600-power/layout \
 		HANDOFF_CONFIG=signoff/rans_decoder_1600_power.toml HANDOFF_DIR=build/handoff-1600-power handoff
+handoff-1600-sram-corners:
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 HANDOFF_SOURCE=build/grade1600-sram-corners/layout \
+		HANDOFF_CONFIG=signoff/rans_decoder_1600_sram_corners.toml HANDOFF_DIR=build/handoff-1600-sram-corners handoff
+
+# Release 1.5 is signed off at 1.45 GHz too, on the same layout. The layout's reports and views then
+# time the functional mode at that clock. The set follows the 1.6 GHz one, so that two makes never
+# bring the shared layout up to date at once.
+handoff-1450-sram-corners: handoff-1600-sram-corners
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 REPORT_CLK_PERIOD_PS=689.65 \
+		HANDOFF_SOURCE=build/grade1600-sram-corners/layout HANDOFF_CONFIG=signoff/rans_decoder_1450_sram_corners.toml \
+		HANDOFF_DIR=build/handoff-1450-sram-corners handoff
 endif
 handoff-layout: $(handoff_layout_files)
 handoff-netlist: $(handoff_netlist_files)
@@ -102,7 +126,7 @@ $(handoff_spefs) $(handoff_slack) &: $(HANDOFF_CONFIG) $(HANDOFF_SOURCE)/6_final
 # Constraints of each mode with the port budgets resolved from the sign-off's references of
 # every corner, then read back without the helper and held to the sign-off's slack
 $(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scripts/handoff_reference.tcl \
-		scripts/spef_read.tcl flow/settings.tcl $(handoff_spefs) $(handoff_slack) $(handoff_db)
+		scripts/sram_derates.tcl scripts/spef_read.tcl flow/settings.tcl $(handoff_spefs) $(handoff_slack) $(handoff_db)
 	@mkdir -p $(handoff_log)
 	for corner in $(HANDOFF_CORNERS); do \
 		REPORT_CORNER=$$corner LAYOUT_SDC=$(abspath $(if $(filter func,$*),$(FUNC_SDC),$<)) \
@@ -119,13 +143,39 @@ $(handoff_out)_%.sdc: constraints/%.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl scri
 		$(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_check_$*.log
 	$(call handoff_stamp,handoff-sdc,$@)
 
+# Constraints of each mode and corner under the kit-scaled SRAM derates: the port budgets count
+# from the sign-off's references of that corner, and every session loads that corner alone, so
+# that the constraints take its row of the derates
+ifneq ($(handoff_kit),)
+handoff_sdc_mode = $(firstword $(subst _, ,$*))
+handoff_sdc_corner = $(lastword $(subst _, ,$*))
+handoff_corner_session = REPORT_CORNER=$(handoff_sdc_corner) STAGE_IN=$(abspath $(handoff_db)) \
+	SPEF_FILES="$(handoff_sdc_corner) $(abspath $(handoff_out))_$(handoff_sdc_corner).spef"
+$(handoff_sdc_files): $(handoff_out)_%.sdc: constraints/func.sdc constraints/shift.sdc $(FUNC_SDC) scripts/handoff_sdc.tcl \
+		scripts/handoff_reference.tcl scripts/sram_derates.tcl scripts/spef_read.tcl flow/settings.tcl $(GRADE_FILES) \
+		$(handoff_spefs) $(handoff_slack) $(handoff_db)
+	@mkdir -p $(handoff_log)
+	REPORT_CORNER=$(handoff_sdc_corner) SPEF=$(abspath $(handoff_out))_$(handoff_sdc_corner).spef \
+		LAYOUT_SDC=$(abspath $(if $(filter func,$(handoff_sdc_mode)),$(FUNC_SDC),constraints/$(handoff_sdc_mode).sdc)) \
+		STAGE_IN=$(abspath $(handoff_db)) REFERENCE_OUT=$(abspath $(handoff_log))/reference_$*.txt \
+		SIGNOFF_SDC=$(abspath $(handoff_rc))/timing/$(handoff_sdc_mode)/$$(echo $(handoff_sdc_corner) | tr a-z A-Z)/effective.sdc \
+		$(PNR) $(PNR_FLAGS) scripts/handoff_reference.tcl 2>&1 | tee $(handoff_log)/reference_$*.log
+	HANDOFF_MODE=$(handoff_sdc_mode) SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_OUT=$(abspath $@) \
+		REFERENCE_FILES="$(handoff_sdc_corner) $(abspath $(handoff_log))/reference_$*.txt" \
+		$(handoff_corner_session) $(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_$*.log
+	HANDOFF_MODE=$(handoff_sdc_mode) SLACK_RECORD=$(abspath $(handoff_log))/timing_$*.txt SDC_CHECK=$(abspath $@) \
+		SIGNOFF_SLACK=$(abspath $(handoff_slack)) $(handoff_corner_session) \
+		$(PNR) $(PNR_FLAGS) scripts/handoff_sdc.tcl 2>&1 | tee $(handoff_log)/sdc_check_$*.log
+	$(call handoff_stamp,handoff-sdc,$@)
+endif
+
 # Liberty of each corner in a session of its own, from that corner's sign-off parasitics and the
 # resolved functional constraints. The slow corner's session also writes the abstract.
-handoff_views_inputs := $(handoff_db) scripts/views.tcl scripts/spef_read.tcl $(LAYOUT_COMMON) $(handoff_out)_func.sdc \
+handoff_views_inputs := $(handoff_db) scripts/views.tcl scripts/spef_read.tcl scripts/sram_derates.tcl $(LAYOUT_COMMON) \
 	$(handoff_out).odb $(handoff_out).v scripts/liberty_check.tcl scripts/liberty_compare.tcl scripts/liberty_padding.py
 liberty_raw_dir := $(handoff_log)/liberty_raw
 handoff_liberty = VIEW_CORNER=$(1) REPORT_CORNER=$(1) VIEWS_DIR=$(abspath $(liberty_raw_dir)) \
-	VIEWS_SDC=$(abspath $(handoff_out)_func.sdc) \
+	VIEWS_SDC=$(abspath $(call handoff_func_sdc,$(1))) \
 	VIEWS_WORK_DIR=$(abspath $(handoff_log)) SPEF=$(abspath $(handoff_out)_$(1).spef) \
 	STAGE_IN=$(abspath $(handoff_db)) $(PNR) $(PNR_FLAGS) scripts/views.tcl 2>&1 | tee $(handoff_log)/views_$(1).log
 
@@ -152,7 +202,8 @@ define handoff_padding
 		2>&1 | tee $(liberty_raw_dir)/padding_$(1).log
 endef
 
-$(handoff_out)_ss.lib $(handoff_out).lef &: $(handoff_out)_ss.spef $(handoff_views_inputs) scripts/check_abstract.tcl
+$(handoff_out)_ss.lib $(handoff_out).lef &: $(handoff_out)_ss.spef $(call handoff_func_sdc,ss) $(handoff_views_inputs) \
+		scripts/check_abstract.tcl
 	@mkdir -p $(liberty_raw_dir)
 	$(call handoff_liberty,ss)
 	mv $(liberty_raw_dir)/$(DESIGN).lef $(handoff_out).lef
@@ -160,7 +211,7 @@ $(handoff_out)_ss.lib $(handoff_out).lef &: $(handoff_out)_ss.spef $(handoff_vie
 	$(call handoff_padding,ss)
 	$(call handoff_stamp,handoff-views,$(handoff_out)_ss.lib $(handoff_out).lef)
 
-$(handoff_out)_%.lib: $(handoff_out)_%.spef $(handoff_views_inputs)
+$(handoff_out)_%.lib: $(handoff_out)_%.spef $(call handoff_func_sdc,%) $(handoff_views_inputs)
 	@mkdir -p $(liberty_raw_dir)
 	$(call handoff_liberty,$*)
 	$(call handoff_padding,$*)
@@ -202,7 +253,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(handoff_layout_files) $(handoff_netlist_files) $(
 		"$(DESIGN).gds|layout with the kit's cells, GDS|-" \
 		"$(DESIGN).v|scan-inserted routed netlist|-" \
 		"$(DESIGN)_scan_chains.txt|scan chains, shift order and polarity|shift" \
-		$(foreach mode,$(HANDOFF_MODES),"$(DESIGN)_$(mode).sdc|constraints, resolved SDC|$(mode)") \
+		$(handoff_sdc_entries) \
 		$(foreach corner,$(HANDOFF_CORNERS),"$(DESIGN)_$(corner).spef|parasitics of the sign-off, SPEF|$(corner)") \
 		$(foreach corner,$(HANDOFF_CORNERS),"$(DESIGN)_$(corner).lib|timing model, Liberty (func)|$(corner)") \
 		"$(DESIGN).lef|abstract, LEF|-" \
@@ -220,9 +271,10 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(handoff_layout_files) $(handoff_netlist_files) $(
 .PHONY: handoff-liberty-check
 LIBERTY_CHECK_TOLERANCE ?= 1.0
 liberty_check_dir := $(handoff_log)/liberty_check
-liberty_check_inputs := $(handoff_out).odb $(handoff_out).v $(handoff_out)_func.sdc \
+liberty_check_inputs := $(handoff_out).odb $(handoff_out).v \
+	$(if $(handoff_kit),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_func_sdc,$(corner))),$(handoff_out)_func.sdc) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_out)_$(corner).spef $(handoff_out)_$(corner).lib)
-liberty_check_session = CHECK_CORNER=$(1) CHECK_SIDE=$(2) CHECK_SDC=$(abspath $(handoff_out)_func.sdc) \
+liberty_check_session = CHECK_CORNER=$(1) CHECK_SIDE=$(2) CHECK_SDC=$(abspath $(call handoff_func_sdc,$(1))) \
 	CHECK_OUT=$(abspath $(3))/$(2)_$(1).txt
 
 define liberty_check_run
@@ -246,7 +298,8 @@ define liberty_check_run
 	touch $(liberty_check_stamp)
 endef
 
-$(liberty_check_stamp): $(liberty_check_inputs) $(liberty_padding) scripts/liberty_check.tcl scripts/liberty_compare.tcl
+$(liberty_check_stamp): $(liberty_check_inputs) $(liberty_padding) scripts/liberty_check.tcl scripts/liberty_compare.tcl \
+		scripts/sram_derates.tcl
 	$(liberty_check_run)
 
 handoff-liberty-check:

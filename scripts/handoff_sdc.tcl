@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source [file join [file dirname [info script]] spef_read.tcl]
+source [file join [file dirname [info script]] sram_derates.tcl]
 set mode $::env(HANDOFF_MODE)
 set mode_sdc $constraints_dir/$mode.sdc
 if {$mode eq "func"} {
@@ -11,8 +12,14 @@ set mode_name [file tail $mode_sdc]
 set spef_files $::env(SPEF_FILES)
 set record_file $::env(SLACK_RECORD)
 
-# Load every corner
+# Load every corner. Under the kit-scaled SRAM derates the constraints hold one corner's row, so
+# the session must load that corner alone.
 set corners [dict keys $spef_files]
+set kit [expr {[info exists ::env(SRAM_DERATES)] && $::env(SRAM_DERATES) eq "kit"}]
+if {$kit && [llength $corners] != 1} {
+    puts "sdc: FAIL, under the kit-scaled SRAM derates a session loads one corner, not [join $corners {, }]"
+    exit 1
+}
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib [concat [corner_libs [string toupper $corner]] $macro_libs] {
@@ -52,6 +59,19 @@ proc timing_summary {} {
     return [join [lmap key [lsort [dict keys $found]] {string cat $key "\t" [dict get $found $key]}] "\n"]
 }
 
+# Hold the SRAM derates of resolved constraints to the corner's row of the mode's table
+proc check_sram_derates {text} {
+    set corner [lindex $::corners 0]
+    if {[catch {sram_derates_check $text $::mode_sdc $corner [list $::cdf_macro $::stream_macro]} result]} {
+        foreach line [split $result "\n"] {
+            puts "sdc: FAIL, $line"
+        }
+        return 0
+    }
+    puts "sdc: SRAM derates [join $result { }] (late, early, setup, hold), row [string toupper $corner] of constraints/$::mode_name"
+    return 1
+}
+
 proc read_parasitics {} {
     dict for {corner path} $::spef_files {
         read_checked_spef $corner $path
@@ -72,6 +92,10 @@ if {[info exists ::env(SDC_CHECK)]} {
     puts "sdc: timing the layout with $sdc"
     read_sdc $sdc
     read_parasitics
+    set failures 0
+    if {$kit && ![check_sram_derates $text]} {
+        incr failures
+    }
     set found [dict create]
     foreach line [split [timing_summary] "\n"] {
         lassign [split $line "\t"] key value
@@ -86,7 +110,6 @@ if {[info exists ::env(SDC_CHECK)]} {
         dict set expected $key $value
     }
     close $handle
-    set failures 0
     foreach key [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
         if {![dict exists $expected $key] || ![dict exists $found $key]} {
             puts "sdc: FAIL, $key is timed with one of the mode's constraints and $sdc only"
@@ -198,6 +221,12 @@ foreach {corner path} $::env(REFERENCE_FILES) {
     }
     close $handle
 }
+
+# A file of one corner, under the kit-scaled SRAM derates, could count from the sign-off's own
+# reference. With it, the router's timer read release 1.5's worst port paths at SS 0.079 ps (func)
+# and 0.161 ps (shift) above the sign-off's setup slack, beyond the check's allowance, so the
+# budgets count from registers at least 0.25 ps beyond the reference instead.
+set reference_margin [expr {$kit ? 0.25 : 0.0}]
 set chosen [dict create]
 set header {}
 foreach clock [dict keys $references] {
@@ -214,7 +243,7 @@ foreach clock [dict keys $references] {
                 }
                 foreach here [dict get $timing $corner] there [dict get $arrivals $clock $reference $corner] {
                     set gap [expr {$way eq "late" ? $here - $there : $there - $here}]
-                    if {$gap < 0} {
+                    if {$gap < $reference_margin} {
                         set excess 1e9
                     }
                     set excess [expr {max($excess, $gap)}]
@@ -267,12 +296,22 @@ foreach corner $corners {
         exit 1
     }
 }
+if {$kit && ![check_sram_derates $text]} {
+    exit 1
+}
 
 set handle [open $sdc w]
-puts $handle "# $design constraints, mode $mode, resolved on the final layout"
-puts $handle "# From constraints/$mode_name. Each port budget counts from a register clock pin that is"
-puts $handle "# no earlier or no later, as the check needs, than the sign-off's reference at each of the"
-puts $handle "# corners [join $corners {, }]:"
+if {$kit} {
+    puts $handle "# $design constraints, mode $mode, corner $corners, resolved on the final layout"
+    puts $handle "# From constraints/$mode_name with row [string toupper $corners] of its kit-scaled SRAM derates, for"
+    puts $handle "# timing at that corner alone. Each port budget counts from a register clock pin that is at"
+    puts $handle "# least $reference_margin ps later or earlier, as the check needs, than the sign-off's reference at that corner:"
+} else {
+    puts $handle "# $design constraints, mode $mode, resolved on the final layout"
+    puts $handle "# From constraints/$mode_name. Each port budget counts from a register clock pin that is"
+    puts $handle "# no earlier or no later, as the check needs, than the sign-off's reference at each of the"
+    puts $handle "# corners [join $corners {, }]:"
+}
 foreach line $header {
     puts $handle "#   $line"
 }

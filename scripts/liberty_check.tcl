@@ -29,6 +29,19 @@ if {$command ne ""} {
     exit 1
 }
 
+# Under the kit-scaled SRAM derates, check that the constraints hold this corner's row
+if {[info exists ::env(SRAM_DERATES)] && $::env(SRAM_DERATES) eq "kit"} {
+    source $::env(FLOW_DIR)/settings.tcl
+    source [file join [file dirname [info script]] sram_derates.tcl]
+    if {[catch {sram_derates_check [join $commands "\n"] $func_sdc $corner [list $cdf_macro $stream_macro]} result]} {
+        foreach line [split $result "\n"] {
+            puts "liberty-check: FAIL, $corner, [file tail $sdc_file]: $line"
+        }
+        exit 1
+    }
+    puts "liberty-check: $corner, SRAM derates [join $result { }] in [file tail $sdc_file], row [string toupper $corner] of func.sdc"
+}
+
 # Group every port with a budget. Each port delay must count from a register clock pin, since
 # the model has no pins inside and its session moves the budgets onto the clock edge.
 set group_patterns {

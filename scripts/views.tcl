@@ -33,6 +33,21 @@ source [file join [file dirname [info script]] spef_read.tcl]
 read_checked_spef $corner $::env(SPEF)
 read_sdc $views_sdc
 
+# Check that resolved constraints under the kit-scaled SRAM derates hold this corner's row
+if {[info exists ::env(VIEWS_SDC)] && [info exists ::env(SRAM_DERATES)] && $::env(SRAM_DERATES) eq "kit"} {
+    source [file join [file dirname [info script]] sram_derates.tcl]
+    set handle [open $source_sdc]
+    set resolved [read $handle]
+    close $handle
+    if {[catch {sram_derates_check $resolved $func_sdc $corner [list $cdf_macro $stream_macro]} result]} {
+        foreach line [split $result "\n"] {
+            puts "views: FAIL, $line"
+        }
+        exit 1
+    }
+    puts "views: $corner SRAM derates [join $result { }] from [file tail $source_sdc]"
+}
+
 # Write the corner's Liberty, and the abstract once
 puts "views: writing the $corner timing model"
 write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
