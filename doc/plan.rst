@@ -642,8 +642,8 @@ SRAM scaling from the kit (release 1.5)
 SS, TT and FF for the flops DFFHQNx1, x2 and x3 and the buffers BUFx2, BUFx4
 and BUFx6f, each in the four flavours LVT, RVT, SLVT and SRAM. It compares
 each corner with TT over a box of operating conditions that covers the SRAM
-pins: clock slew 15 to 45 ps, data slew 8 to 120 ps, read-data load 0.5 to
-6 fF. The grid of the box is the kit's own table points inside it plus its
+pins: clock slew 15 to 45 ps, data slew 4 to 120 ps, read-data load 0.5 to
+8 fF. The grid of the box is the kit's own table points inside it plus its
 edges, interpolated bilinearly. An edge outside a table (0.5 fF, below the
 tables' 0.72 fF) is clamped to the table's first point, never extrapolated.
 The buffers are read over clock and data slews (15 to 120 ps).
@@ -677,7 +677,7 @@ setup and hold checks at least 1.10.
      - SS value (ps)
      - FF value (ps)
    * - Clock to output, late
-     - 1.615 / 0.843
+     - 1.617 / 0.843
      - 1.70
      - 1.10 (floor)
      - 371
@@ -689,13 +689,13 @@ setup and hold checks at least 1.10.
      - 196
      - 137
    * - Setup (late check)
-     - 1.615 (fit 1.595) / 0.845
+     - 1.617 (fit 1.589) / 0.843 (fit 0.815)
      - 1.70
      - 1.10 (floor)
      - 85
      - 55
    * - Hold (early check)
-     - 1.615 (fit 1.475) / 0.874
+     - 1.617 (fit 1.468) / 0.874
      - 1.70
      - 1.10 (floor)
      - 85
@@ -703,13 +703,13 @@ setup and hold checks at least 1.10.
 
 At TT every value stays at 240/196 ps and 55 ps. The greatest clock-to-output
 ratio at SS, and the least at FF, is DFFHQNx3 in the SRAM flavour at 15 ps
-clock slew and 6 fF. The greatest setup fit at SS is DFFHQNx1 (RVT, rise, RMS
+clock slew and 8 fF. The greatest setup fit at SS is DFFHQNx1 (RVT, rise, RMS
 13.3 ps), and the greatest hold fit DFFHQNx1 (SRAM flavour, fall, RMS
-19.3 ps). Both lie under the clock-to-output ratio, which therefore sets the
+19.6 ps). Both lie under the clock-to-output ratio, which therefore sets the
 SS checks. The fits move little with the RMS floor. Between 8 and 12 ps the
-greatest setup fit at SS stays 1.595, and the hold fit stays 1.475 from 6 to
+greatest setup fit at SS stays 1.589, and the hold fit stays 1.468 from 6 to
 14 ps. Only a floor of 6 ps lifts the setup fit above the clock-to-output
-ratio, to 1.698, which would give a setup of 89.5 ps in place of 85.
+ratio, to 1.688, which would give a setup of 89 ps in place of 85.
 
 An earlier form of this method took the check ratios point by point, above a
 10 ps floor on the typical value, over LVT to SLVT alone. It gave setup 102 ps
@@ -719,14 +719,18 @@ form was dropped. It also left out the kit's SRAM flavour, which sets the
 clock to output (371 ps, against 351 without it).
 
 The scaling leaves the SRAM's output transition at its typical table (about
-9 ps at the read loads of at most 6 fF). A 1.6 times slower edge at SS would
+9 ps at the read loads of at most 8 fF). A 1.6 times slower edge at SS would
 add about 2 ps in the first cell, and the read paths keep over 80 ps at SS in
 every release (section *SRAM timing at the corners (release 1.5)*). The
 scaling rests on cells of the kit that stand in for the SRAM, so every slack
 through an SRAM pin stays an estimate.
 
-Both timed layouts (releases 1.1 and 1.4, sign-off parasitics, SS/TT/FF,
-``make sram-box``) lie inside the box, with two exceptions in each. Write data
+The box was first set at 8 ps and 6 fF. Release 1.5's layout has an address
+pin driven at 4.5 ps at FF and read loads up to 5.9 fF, so the box was
+widened to 4 ps and 8 fF, which leaves every derate as it was. Both released
+layouts timed for the plan (releases 1.1 and 1.4, sign-off parasitics,
+SS/TT/FF, ``make sram-box``) lie inside the box, with two exceptions in each.
+Write data
 reaches 419 ps (1.1) and 430 ps (1.4) at SS on 72 fF nets that fan out to four
 CDF SRAMs. The SRAM views carry a ``default_max_transition`` of 227 ps, but the
 timer applies that default to output pins only, so no limit held these nets,

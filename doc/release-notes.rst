@@ -134,6 +134,15 @@ Build release 1.4 with ``make grade-1600-power``, which first builds releases
 1.0 and 1.1 for the pins. ``make signoff`` signs off all five, and ``make
 check-release-1.3`` holds the rebuilt release 1.3 to its released DEF.
 
+SRAM timing under the kit's scaling. Timed with the SRAM derates that release
+1.5 derives from the kit's own cells (*rANS latent decoder: block plan*,
+*Corners and derates*), on its released layout and sign-off parasitics,
+release 1.4 misses setup at SS on the CDF SRAM address by 17.2 ps (+12.8 ps
+under the 10%), and keeps +4.0 ps on the stream buffer address and +19.5 ps on
+the stall to the SRAM pins. Hold holds, the least +13.5 ps at FF. Its
+write-data nets reach 430 ps of slew at SS, past the SRAM tables' last point,
+so their timing is extrapolated. Take release 1.5 in its place.
+
 
 Release 1.3
 ===========
@@ -238,6 +247,11 @@ Build release 1.3 with ``make grade-1600-spares``, which first builds releases
 1.0, 1.1 and 1.2. ``make signoff`` signs off all four, and
 ``make check-release-1.2`` holds the rebuilt grade to release 1.2's DEF.
 
+SRAM timing under the kit's scaling. Under release 1.5's SRAM derates,
+release 1.3 misses setup at SS on the CDF SRAM address by 16.8 ps, and keeps
++15.6 ps on the stream buffer enable. Hold holds, the least +12.2 ps at FF.
+Take release 1.5 in its place.
+
 
 Release 1.2
 ===========
@@ -325,6 +339,11 @@ signoff`` signs off all three. Releases 1.0 and 1.1 rebuild from the same
 commit to their released DEFs (``make check-release-1.0`` and ``make
 check-release-1.1``).
 
+SRAM timing under the kit's scaling. Under release 1.5's SRAM derates,
+release 1.2 misses setup at SS on the CDF SRAM address by 10.8 ps and on a
+stream buffer enable by 0.8 ps. Hold holds, the least +13.5 ps at FF. Take
+release 1.5 in its place.
+
 
 Release 1.1
 ===========
@@ -362,6 +381,12 @@ Build release 1.1 with ``make eco-gds eco-layout``, which first builds release
 still rebuilds from the same commit with ``make gds views``, to the DEF of its
 release run (``make check-release-1.0``).
 
+SRAM timing under the kit's scaling. Under release 1.5's SRAM derates,
+release 1.1 misses setup at SS on the CDF SRAM address by 12.4 ps at
+1.45 GHz. Hold holds, the least +17.6 ps at FF. Its write-data nets reach
+419 ps of slew at SS, past the SRAM tables' last point. At 1.45 GHz take
+release 1.5, which is signed off at that clock too.
+
 
 Release 1.0
 ===========
@@ -388,6 +413,10 @@ The release holds:
 * the project's own checks (floorplan and scan, layout gate, clock, stall
   and Vt reports, four-state reset check, scan shift with the CDF write check,
   equivalence, mutant proofs, decap leakage, DRC draws).
+
+SRAM timing under the kit's scaling. Release 1.0's SRAM paths read as release
+1.1's: setup at SS on the CDF SRAM address misses by 12.4 ps under release
+1.5's SRAM derates.
 
 
 Targets and measured figures

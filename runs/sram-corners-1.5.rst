@@ -9,19 +9,20 @@ unless a line says sign-off.
 Report: the SRAM scaling and releases 1.0 to 1.4 under it
 ---------------------------------------------------------
 
-``make sram-scaling`` gave the derates of the plan's table. Its report
+``make sram-scaling`` gave the derates of the plan's table, over the box as widened after run 4 (data
+slew from 4 ps, read load to 8 fF), which left every derate as it was. Its report
 (``build/sram_corners/sram_scaling.txt``)::
 
-    box: clock slew 15.0-45.0 ps, data slew 8.0-120.0 ps, read-data load 0.50-6.00 fF
-    clock to output SS: ratio 1.211 to 1.615 over 816 points; least BUFx6f_ASAP7_75t_SL A->Y cell_fall at (120.0 ps, 2.88 fF), greatest DFFHQNx3_ASAP7_75t_SRAM CLK->QN cell_fall at (15.0 ps, 6.00 fF)
-    clock to output FF: ratio 0.668 to 0.843 over 816 points; least DFFHQNx3_ASAP7_75t_SRAM CLK->QN cell_fall at (15.0 ps, 6.00 fF), greatest BUFx6f_ASAP7_75t_SL A->Y cell_fall at (120.0 ps, 2.88 fF)
-    setup           SS: greatest fit 1.595 (DFFHQNx1_ASAP7_75t_R setup_rising rise_constraint, RMS 13.3 ps over 24 points, 9 of 24 tables fitted); taken 1.615
-                    SS: greatest fit by RMS floor, 6 ps: 1.698, 8 ps: 1.595, 10 ps: 1.595, 12 ps: 1.595, 14 ps: 1.498
-    setup           FF: greatest fit 0.845 (DFFHQNx1_ASAP7_75t_SRAM setup_rising fall_constraint, RMS 10.2 ps over 24 points, 9 of 24 tables fitted); taken 0.845
-                    FF: greatest fit by RMS floor, 6 ps: 1.006, 8 ps: 0.845, 10 ps: 0.845, 12 ps: 0.680, 14 ps: 0.680
-    hold            SS: greatest fit 1.475 (DFFHQNx1_ASAP7_75t_SRAM hold_rising fall_constraint, RMS 19.3 ps over 24 points, 15 of 24 tables fitted); taken 1.615
-                    SS: greatest fit by RMS floor, 6 ps: 1.475, 8 ps: 1.475, 10 ps: 1.475, 12 ps: 1.475, 14 ps: 1.475
-    hold            FF: greatest fit 0.874 (DFFHQNx2_ASAP7_75t_SL hold_rising fall_constraint, RMS 16.0 ps over 24 points, 15 of 24 tables fitted); taken 0.874
+    box: clock slew 15.0-45.0 ps, data slew 4.0-120.0 ps, read-data load 0.50-8.00 fF
+    clock to output SS: ratio 1.211 to 1.617 over 816 points; least BUFx6f_ASAP7_75t_SL A->Y cell_fall at (120.0 ps, 2.88 fF), greatest DFFHQNx3_ASAP7_75t_SRAM CLK->QN cell_fall at (15.0 ps, 8.00 fF)
+    clock to output FF: ratio 0.668 to 0.843 over 816 points; least DFFHQNx3_ASAP7_75t_SRAM CLK->QN cell_fall at (15.0 ps, 8.00 fF), greatest BUFx6f_ASAP7_75t_SL A->Y cell_fall at (120.0 ps, 2.88 fF)
+    setup           SS: greatest fit 1.589 (DFFHQNx1_ASAP7_75t_R setup_rising rise_constraint, RMS 13.3 ps over 24 points, 9 of 24 tables fitted); taken 1.617
+                    SS: greatest fit by RMS floor, 6 ps: 1.688, 8 ps: 1.589, 10 ps: 1.589, 12 ps: 1.589, 14 ps: 1.499
+    setup           FF: greatest fit 0.815 (DFFHQNx1_ASAP7_75t_SRAM setup_rising fall_constraint, RMS 10.6 ps over 24 points, 9 of 24 tables fitted); taken 0.843
+                    FF: greatest fit by RMS floor, 6 ps: 1.004, 8 ps: 0.815, 10 ps: 0.815, 12 ps: 0.680, 14 ps: 0.680
+    hold            SS: greatest fit 1.468 (DFFHQNx1_ASAP7_75t_SRAM hold_rising fall_constraint, RMS 19.6 ps over 24 points, 15 of 24 tables fitted); taken 1.617
+                    SS: greatest fit by RMS floor, 6 ps: 1.468, 8 ps: 1.468, 10 ps: 1.468, 12 ps: 1.468, 14 ps: 1.468
+    hold            FF: greatest fit 0.874 (DFFHQNx2_ASAP7_75t_SL hold_rising fall_constraint, RMS 15.9 ps over 24 points, 15 of 24 tables fitted); taken 0.874
                     FF: greatest fit by RMS floor, 6 ps: 0.874, 8 ps: 0.874, 10 ps: 0.874, 12 ps: 0.874, 14 ps: 0.874
 
 A first form of the method took the check ratios point by point over LVT to SLVT, above a 10 ps floor on
@@ -128,3 +129,88 @@ pins. Release 1.5's flow gives every SRAM input a 110 ps limit in its scaled vie
     1.4     hold  SS:    46.0 ps (stream_write_data)
     1.4     setup FF:   228.1 ps (cdf_address)
     1.4     setup SS:   -17.2 ps (cdf_address)
+
+Both constraint stops were seen on release 1.4's layout. A report session with
+``SIGNOFF_CORNER=XX`` ended in ``Error: func.sdc, 62 SRAM derates: no row for corner XX``, and a
+session of SS and FF that read the kit's SRAM views ended in ``SRAM derates: a session of several
+corners needs the scaled SRAM views``. ``make check-sram-derates`` failed on a copy of ``func.sdc``
+with one hold derate changed (1.92 to 1.91): ``sram-derates: FAIL, the constraints' SRAM derates
+differ from the derivation``.
+
+Layout runs
+-----------
+
+``make GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 gds`` builds release 1.5 under
+``build/grade1600-sram-corners``: a synthesis of release 1.4's patched RTL under the SS row of the
+derates, then release 1.4's floorplan, pins, grid, scan and spare-cell plan, with the scaled SRAM
+views in the flow's sessions of two corners. On eight threads it takes about two minutes.
+
+.. list-table:: Layout runs of release 1.5 (the flow's timer; sign-off where named)
+   :header-rows: 1
+   :widths: 8 30 16 16 16 14
+
+   * - Run
+     - Change
+     - Global route (setup/hold, ps)
+     - Routed
+     - Final
+     - Sign-off setup/hold
+   * - 1
+     - first table (SS 1.61/2.04/1.92)
+     - +3.1/+8.2
+     - +12.3/+1.1
+     - +12.3/+3.6
+     - not run
+   * - 2
+     - large clock buffers off the rail ends (RR11)
+     - +2.0/+8.4
+     - +10.8/+1.9
+     - +10.8/+1.0
+     - +13.4/+3.4 (whole run, trial)
+   * - 3
+     - fitted table (SS 1.70/1.70/1.70, FF 0.63 early)
+     - +6.8/+5.6
+     - +3.6/+4.7
+     - +0.6/+7.6
+     - +1.9/+7.7 (slack only)
+   * - 4
+     - setup repaired to 10 ps
+     - +10.5/+6.7
+     - +7.1/+6.3
+     - +2.8/+9.0
+     - +3.7/+8.5 (slack only)
+
+Run 1 closed every SRAM class under the first table. Timed a corner at a time on the flow's
+extraction (``make sram-paths``), the CDF address kept +12.2 ps and the stream address +16.8 ps at
+SS, and the least SRAM input hold at FF was +18.2 ps. The flow's own repair, which now saw the
+SRAM's setup from synthesis on, did the work: no RTL change and no SRAM clock offset was needed.
+The clock report at SS on the routed layout read a skew of 37.6 ps with the SRAM clock pins.
+
+Run 2 added the tree step's move of the large clock buffers off the rail ends beside the SRAMs
+(27 buffers moved). Its whole sign-off run, ``build/grade1600-sram-corners/signoff/run2-1600``,
+passed 29 checks and failed only the record, which had no row yet. Its static IR drop was
+0.684% (4.79 mV), against 1.38% in release 1.4, and its power 47.16 mW. The constraint checks of
+that run read the table of run 3, which was changed while it ran, and passed with it.
+
+Run 3 is the first layout under the fitted table. The flow's repair saw 17 ps less SRAM setup
+than in run 2, and its synthesis and placement came out with less room on the input ports: the
+sign-off's timing kept +1.9 ps, on ``param_data[6]`` into ``u_param_queue.g_entry[2].data[6]``.
+That path carries six hold buffers (about 250 ps at SS) between the port and its register, since
+its capture clock arrives 28 ps after the reference register of the port budgets at FF, and the
+flow's repair in its two-corner session fixes that hold with a wide margin. At FF a corner at a
+time the same kind of path keeps 36.8 ps of hold.
+
+Run 4 repairs setup to 10 ps in place of 5 in the flow (release 1.5 only). The sign-off's timing
+kept +3.7 ps of setup, again on ``param_data[54]``, and +8.5 ps of hold. Rebuilt from the
+committed flow, its DEF is ``20309f02`` and is the release layout.
+
+The first run of the project's checks on run 4 stopped at ``make sram-box``: an address pin of a CDF
+SRAM is driven at 4.47 ps of slew at FF, below the box's first edge of 8 ps::
+
+    box address        4.47 to   59.25 ps, box 8 to 120: OUTSIDE
+    sram-scaling: FAIL, the SRAM pins' address lie outside the box of the derivation
+
+The box was widened to 4 ps of data slew, and its read load to 8 fF, above the 5.94 fF that run 4
+reaches. The derates stayed as they were (SS clock to output 1.617 in place of 1.615, rounded to
+the same 1.70), so the constraints and the layout did not change, and the check then passed.
+
