@@ -17,6 +17,24 @@ rans_decoder,setup_slack_ns,0.019938
 rans_decoder,synth_cells,42123
 rans_decoder,timed_endpoints,56528
 rans_decoder,wire_length_um,502047
+rans_decoder_1450_sram_corners,bench_cycles,64178
+rans_decoder_1450_sram_corners,bench_latents_per_cycle,8
+rans_decoder_1450_sram_corners,bench_workload_end_ns,43900
+rans_decoder_1450_sram_corners,bench_workload_start_ns,39487.4
+rans_decoder_1450_sram_corners,cell_area_um2,9193.08
+rans_decoder_1450_sram_corners,core_area_um2,37771.7
+rans_decoder_1450_sram_corners,die_area_um2,39576.1
+rans_decoder_1450_sram_corners,excepted_endpoints,4228
+rans_decoder_1450_sram_corners,exceptions,20
+rans_decoder_1450_sram_corners,hold_slack_ns,0.008506
+rans_decoder_1450_sram_corners,max_delays_ns,0.68965
+rans_decoder_1450_sram_corners,multicycles,1
+rans_decoder_1450_sram_corners,period_ns,0.68965
+rans_decoder_1450_sram_corners,power_mw,43.82
+rans_decoder_1450_sram_corners,setup_slack_ns,0.068327
+rans_decoder_1450_sram_corners,synth_cells,41303
+rans_decoder_1450_sram_corners,timed_endpoints,56636
+rans_decoder_1450_sram_corners,wire_length_um,511676
 rans_decoder_1600,bench_cycles,70143
 rans_decoder_1600,bench_latents_per_cycle,8
 rans_decoder_1600,bench_workload_end_ns,43486.6
@@ -71,6 +89,24 @@ rans_decoder_1600_spares,setup_slack_ns,0.010806
 rans_decoder_1600_spares,synth_cells,41210
 rans_decoder_1600_spares,timed_endpoints,56612
 rans_decoder_1600_spares,wire_length_um,510967
+rans_decoder_1600_sram_corners,bench_cycles,70143
+rans_decoder_1600_sram_corners,bench_latents_per_cycle,8
+rans_decoder_1600_sram_corners,bench_workload_end_ns,43486.6
+rans_decoder_1600_sram_corners,bench_workload_start_ns,39487.4
+rans_decoder_1600_sram_corners,cell_area_um2,9193.08
+rans_decoder_1600_sram_corners,core_area_um2,37771.7
+rans_decoder_1600_sram_corners,die_area_um2,39576.1
+rans_decoder_1600_sram_corners,excepted_endpoints,4228
+rans_decoder_1600_sram_corners,exceptions,20
+rans_decoder_1600_sram_corners,hold_slack_ns,0.008506
+rans_decoder_1600_sram_corners,max_delays_ns,1.31465
+rans_decoder_1600_sram_corners,multicycles,1
+rans_decoder_1600_sram_corners,period_ns,0.625
+rans_decoder_1600_sram_corners,power_mw,47.5454
+rans_decoder_1600_sram_corners,setup_slack_ns,0.003677
+rans_decoder_1600_sram_corners,synth_cells,41303
+rans_decoder_1600_sram_corners,timed_endpoints,56636
+rans_decoder_1600_sram_corners,wire_length_um,511676
 rans_decoder_eco,bench_cycles,64178
 rans_decoder_eco,bench_latents_per_cycle,8
 rans_decoder_eco,bench_workload_end_ns,43900
