@@ -256,3 +256,13 @@ grade-1600-sram-corners-signoff: grade-1600-sram-corners eco-tb
 
 grade-1450-sram-corners-signoff: grade-1600-sram-corners eco-tb
 	signoff run signoff/$(DESIGN)_1450_sram_corners.toml --out build/grade1600-sram-corners/signoff/full-1450
+
+# Further DRC draws on release 1.5's layout, chosen ahead of the draws so that, with the whole run's
+# own draw, the windows of the clock buffers moved off the rail ends come first (the first two
+# seeds), then every other window outside the SRAMs. Run with make -j 3.
+GRADE_1600_SRAM_CORNERS_DRC_SEEDS := 5819 30 4566 1272 88 3878 4591 3694 309 408 1512 5018 2511 2557 1018 \
+	4405 3362 482 1177 1935 77 263 702 2730
+
+.PHONY: grade-1600-sram-corners-drc-draws
+grade-1600-sram-corners-drc-draws:
+	$(MAKE) $(SRAM_CORNERS_FLAGS) drc-draws DRC_SEEDS="$(GRADE_1600_SRAM_CORNERS_DRC_SEEDS)"
