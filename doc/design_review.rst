@@ -773,7 +773,7 @@ run record of release 1.5 (*Release 1.5 runs*) gives the figures.
      - Severity
      - Fix
      - Covered by
-   * - SC1
+   * - SD1
      - The setup and hold derates came from table points whose typical value
        lay just above the method's 10 ps floor, so the floor set them. A
        floor of 11 ps gave a setup of 89.5 ps at SS and one of 8 ps gave
@@ -786,7 +786,7 @@ run record of release 1.5 (*Release 1.5 runs*) gives the figures.
        for RMS floors of 6 to 14 ps. Between 8 and 14 ps the taken setup and
        hold ratios do not move.
      - ``make sram-scaling`` and its sensitivity lines
-   * - SC2
+   * - SD2
      - The section said "every table point inside the box", which does not
        reproduce the table; the box's edges were interpolated and its lowest
        load lay below the kit's tables.
@@ -795,14 +795,14 @@ run record of release 1.5 (*Release 1.5 runs*) gives the figures.
        edges, bilinear), the clamp at a table's first point and the buffers'
        slew axis.
      - The section and ``scripts/sram_scaling.py``
-   * - SC3
+   * - SD3
      - The kit's SRAM flavour was left out without a reason. With it, SS clock
        to output is 371 ps, not 351.
      - medium
      - The four flavours are read. The SRAM flavour's DFFHQNx3 now sets the
        clock to output at both corners.
      - ``make sram-scaling``
-   * - SC4
+   * - SD4
      - The stall reaches the CDF SRAM address pins and lost the same setup
        there, but no table gave its slack, and levers inside a lane do not
        reach a broadcast.
@@ -812,14 +812,14 @@ run record of release 1.5 (*Release 1.5 runs*) gives the figures.
        stall report of release 1.5 runs at SS and FF at both clocks.
      - ``make sram-retime``, and the stall report and stall class of release
        1.5
-   * - SC5
+   * - SD5
      - The RTL fallback, a registered address select, could add a cycle to
        each state's loop of ten.
      - medium
      - The section allows only a change that replaces a stage's register, with
        the sustained-workload run as its check.
      - Not needed: release 1.5 closes in layout
-   * - SC6
+   * - SD6
      - Nothing kept hold repair off the critical branch. At release 1.4 a hold
        buffer after the join took 33 ps of the CDF address path and 46 ps of
        the stream address path, and the hold checks grow at SS.
@@ -828,14 +828,14 @@ run record of release 1.5 (*Release 1.5 runs*) gives the figures.
        and the SRAM inputs must keep at least 6 ps of hold at FF.
      - ``make sram-paths`` on release 1.5 and its worst paths in *Release 1.5
        runs*
-   * - SC7
+   * - SD7
      - Moving the SRAM clocks 10 ps later would take the skew to 59.7 of
        60 ps and eat the FF hold of the address.
      - medium
      - The lever is capped at 5 ps, and the clock report gives the skew with
        the SRAM pins at SS, TT and FF.
      - The clock report of release 1.5
-   * - SC8
+   * - SD8
      - The section misstated how the two sets of limits differ, and did not
        say that the miss at 1.45 GHz is release 1.1's alone.
      - medium
@@ -843,14 +843,14 @@ run record of release 1.5 (*Release 1.5 runs*) gives the figures.
        bars differ. Release 1.4's layout would meet the CDF address at
        1.45 GHz with +47.5 ps.
      - The section
-   * - SC9
+   * - SD9
      - The section left open whether the sign-off takes a derate above 10%.
        Its own help says that the 10% is a least value.
      - low
      - The section cites the help. The sign-off's constraint checks of
        release 1.5 pass with the kit's table.
      - The sign-off runs of release 1.5
-   * - SC10
+   * - SD10
      - An unset or unknown corner name could fall back to another row
        silently.
      - medium
@@ -858,13 +858,13 @@ run record of release 1.5 (*Release 1.5 runs*) gives the figures.
        several corners without the scaled views.
      - Both stops, seen on a session with ``SIGNOFF_CORNER=XX`` and on one of
        two corners with the kit's views (*Release 1.5 runs*)
-   * - SC11
+   * - SD11
      - The flow's scaled views were rounded to 0.1 ps, which made some checks
        0.3 ps optimistic.
      - low
      - The copies round outward to 1 fs.
      - ``scripts/sram_views.py``
-   * - SC12
+   * - SD12
      - The hand-off reads the constraints with every corner loaded, which the
        new derates do not allow, and the integration notes did not say how a
        chip must time the block's SRAMs.
@@ -875,20 +875,20 @@ run record of release 1.5 (*Release 1.5 runs*) gives the figures.
        table and the rule of one corner a session. No port's arc crosses an
        SRAM.
      - ``make handoff`` for release 1.5 at both clocks
-   * - SC13
+   * - SD13
      - With the clock gates' test enable at 1, the flow's timer leaves the
        SRAM pins untimed in shift mode.
      - low
      - Stated in the section: the sign-off times them. The write data's
        hold multicycle in shift rests on the write enables held low.
      - The sign-off's shift mode
-   * - SC14
+   * - SD14
      - The section reviewed only exceptions that end at SRAM pins.
      - low
      - It states that none starts at an SRAM output or ends at an SRAM clock
        gate.
      - The constraints
-   * - SC15
+   * - SD15
      - The write data of releases 1.1 and 1.4 reaches 430 ps of slew, past
        the SRAM tables' last point, because the timer applies the views'
        default limit to outputs only.
@@ -897,18 +897,18 @@ run record of release 1.5 (*Release 1.5 runs*) gives the figures.
        sram-box`` holds the layout to the box. The release notes say that
        the earlier releases' write-data timing is extrapolated.
      - ``make sram-box`` on release 1.5
-   * - SC16
+   * - SD16
      - The budget left out the stream enable.
      - low
      - Added.
      - ``make sram-paths`` on release 1.5
-   * - SC17
+   * - SD17
      - Several figures named no run, the slacks were not marked as estimates,
        and the run record was cited by its file.
      - low
      - Corrected in the section.
      - The section
-   * - SC18
+   * - SD18
      - Release 1.4's CDF address read +5.0 ps in the flow and +12.8 ps in the
        re-timing under the 10%.
      - low

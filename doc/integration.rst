@@ -13,6 +13,75 @@ decoder: block plan*. Every measured figure below comes from the sign-off run
 that the README's results table names, on the layout of that commit.
 
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's design laid out again under SRAM timing that is
+scaled from the kit's own cells at SS and FF. It has release 1.4's function,
+outline, pin sides, pin positions, pin layers and pin order, which the
+sign-off holds against release 1.4's routed DEF, and it drops into the same
+place. One layout is signed off at 1.6 GHz and at the specification's
+1.45 GHz, so a chip at either clock takes this release:
+
+* Everything inside is new from synthesis on. Replace the netlist, DEF, GDS,
+  SPEF, SDC, Liberty, LEF, stall report and spare list with release 1.5's.
+  ``make handoff`` writes the set of each clock, under
+  ``build/handoff-1600-sram-corners`` and ``build/handoff-1450-sram-corners``.
+  The two sets hold the same layout and differ in the functional SDC and in
+  the figures of their checks.
+* The SRAMs have typical views only. The constraints derate them by corner,
+  as the table below gives (*rANS latent decoder: block plan*, *Corners and
+  derates*): late and early on the SRAM's delay, and on its setup (late
+  check) and hold (early check). Your timer holds one derate for every corner
+  of a session, so time the block's SRAMs a corner at a time, with that
+  corner's row. The block's SDC stops a session of several corners.
+
+  .. list-table:: SRAM derates of release 1.5
+     :header-rows: 1
+     :widths: 16 21 21 21 21
+
+     * - Corner
+       - Delay, late
+       - Delay, early
+       - Setup
+       - Hold
+     * - SS
+       - 1.70
+       - 0.90
+       - 1.70
+       - 1.70
+     * - TT
+       - 1.10
+       - 0.90
+       - 1.10
+       - 1.10
+     * - FF
+       - 1.10
+       - 0.63
+       - 1.10
+       - 1.10
+
+* The hand-off writes one resolved SDC for each mode and corner
+  (``rans_decoder_func_ss.sdc`` and so on), each read back a corner at a time
+  and held to the sign-off's slack of that mode and corner. Its port budgets
+  count from registers at least 0.25 ps past the sign-off's reference, so
+  each file reads a few tenths of a ps less slack than the sign-off. Each
+  corner's Liberty model is written and timed against flat timing with that
+  corner's file. Every port of the block is registered, so no arc of the
+  models crosses an SRAM, and the models carry no SRAM derate.
+* Take the functional SDC of the clock that your chip runs: 625 ps in the
+  1.6 GHz set, 689.65 ps in the 1.45 GHz set. The port budgets are the same
+  in both; the scan ports' budget in the functional mode is 0.4 of the
+  period.
+* The chains hold the same flops as in release 1.4 (20 chains, 12,776 scan
+  flops in all). Take the chain definition from release 1.5's
+  ``rans_decoder_scan_chains.txt``.
+* The large clock buffers stand at least 5.4 um from the ends of rows that
+  end at an SRAM, which halves the static IR drop (0.68% on the worst rail,
+  release 1.4: 1.38%).
+* The spare list holds 1,169 spare and tie cells in 128 islands.
+
+
 Release 1.4
 ===========
 

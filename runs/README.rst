@@ -48,6 +48,12 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 1.4 run 2, record run                  GDS, sign-off    +6.5         0         +7.7        0           0            8,938       *Release 1.4*
 1.4 release run, commit 3b38117        GDS, sign-off    +6.5         0         +7.7        0           0            8,938       *Sign-off runs*
 1.4 clean checkout, make signoff       GDS, sign-off    +6.5         0         +7.7        0           0            8,938       *Sign-off runs*
+1.5 run 1, first SRAM table            GDS              +12.3        0         +3.6        0           0                        *Release 1.5*
+1.5 run 2, rail ends, whole sign-off   GDS, sign-off    +13.4        0         +3.4        0           0            9,138       *Release 1.5*
+1.5 run 3, fitted SRAM table           GDS, sign-off    +1.9         0         +7.7        0           0                        *Release 1.5*
+1.5 run 4, setup repaired to 10 ps     GDS, sign-off    +3.7         0         +8.5        0           0                        *Release 1.5*
+1.5 record run, 1.6 GHz                GDS, sign-off    +3.7         0         +8.5        0           0            9,193       *Release 1.5*
+1.5 record run, 1.45 GHz               GDS, sign-off    +68.3        0         +8.5        0           0            9,193       *Release 1.5*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with
@@ -69,3 +75,9 @@ Release 1.4's rows are at 625 ps, with the SRAM clock gates. Run 1 failed the sp
 report's reach, and the trials placed the spare islands in scratch folders to find the rules
 that the release layout (run 2) uses. The trial with short input nets stopped at global routing
 on the ``latent_ready`` path after the clock tree. *Release 1.4* stands for *Release 1.4 runs*.
+
+Release 1.5's rows are at 625 ps but for the one at 1.45 GHz, under the SRAM derates scaled from
+the kit. Runs 1 and 2 used the first form of the table, run 3 the fitted one, and run 4, the
+release layout, repairs setup to 10 ps. The sign-off figures of runs 3 and 4 come from runs of
+the timing check alone. *Release 1.5* stands for *Release 1.5 runs*.
+

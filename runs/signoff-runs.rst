@@ -380,3 +380,52 @@ models passed their timing against the flat layout after the padding::
     liberty-check: PASS, handoff-1600, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
     liberty-check: PASS, handoff-1600-spares, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
     liberty-check: PASS, handoff-1600-power, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
+
+
+Release 1.5
+===========
+
+Release 1.5, release 1.4's design under the SRAM timing scaled from the kit, was signed off on the
+layout of its fourth run (*Release 1.5 runs*), DEF sha256 ``20309f02``, at 1.6 GHz and at
+1.45 GHz. Each configuration's ``--record`` run passed with 29 checks and wrote its figures to
+``runs/signoff.csv``, committed as 8fd4fc0 (release 1.5). The ``--release`` runs on that commit,
+``signoff run signoff/rans_decoder_1600_sram_corners.toml --release`` and ``signoff run
+signoff/rans_decoder_1450_sram_corners.toml --release``, ran side by side at ``-j 4`` each, while
+two DRC draws shared the machine, and took 34 minutes 12 seconds and 34 minutes 51 seconds::
+
+    PASS  frozen       4 of 4 items passed, 217 s
+    PASS  slack        36 of 36 items passed, 801 s
+    PASS  drc          3 of 3 items passed, 1853 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1600_sram_corners: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  frozen       4 of 4 items passed, 236 s
+    PASS  slack        36 of 36 items passed, 720 s
+    PASS  drc          3 of 3 items passed, 1918 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1450_sram_corners: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The 1.6 GHz goals include the release's own, ``power_mw`` at most 49.6 mW (47.55 mW). Both frozen
+checks held the outline, pin sides, pin positions and pin order to release 1.4's routed DEF. The
+sign-off's constraint checks passed with the SRAM derates of 1.70 at SS, which its check of the
+derates takes as at least 10%. In each configuration the 106 figures of the record and release
+runs are equal but for the RTL simulation's run time.
+
+==========================  ===================  ===================  ===================
+Figure                      Release 1.4          Release 1.5, 1.6     Release 1.5, 1.45
+==========================  ===================  ===================  ===================
+SRAM derates at SS          1.10                 1.70                 1.70
+setup, SS / TT / FF (ps)    +6.5/74.0/105.0      +3.7/70.3/104.8      +68.3/135.0/169.4
+hold, SS / TT / FF (ps)     +21.6/15.0/7.7       +21.4/14.5/8.5       +21.4/14.5/8.5
+setup, shift, SS (ps)       +390.1               +399.9               +399.9
+power, TT (mW)              47.27                47.55                43.82
+SRAMs in it (mW)            35.42                35.42                32.49
+IR drop, worst rail (%)     1.38                 0.68                 0.62
+synthesized cells           41,708               41,303               41,303
+placed cells                50,039               53,786               53,786
+cell area (um2)             8,938                9,193                9,193
+wire length (um)            499,770              511,676              511,676
+==========================  ===================  ===================  ===================
+

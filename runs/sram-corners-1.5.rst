@@ -214,3 +214,119 @@ The box was widened to 4 ps of data slew, and its read load to 8 fF, above the 5
 reaches. The derates stayed as they were (SS clock to output 1.617 in place of 1.615, rounded to
 the same 1.70), so the constraints and the layout did not change, and the check then passed.
 
+Static IR drop (review finding RR11)
+------------------------------------
+
+The sign-off's IR reports (``ir/VDD.voltage.csv``, ``VSS.voltage.csv`` and the current files) of
+releases 1.3 and 1.4 were read against their DEFs and instance power. The grid, the 13 M9 source
+shapes of each rail and the layer resistances are the same in both. The worst node of both
+releases is the same kind of spot:
+
+======  ====  =======  ====================  ==========================================
+Run     Rail  Drop     Node (M1, um)         Cell at the node
+======  ====  =======  ====================  ==========================================
+1.3     VDD   9.00 mV  146.934, 45.090       ``clkbuf_2_1__f_clock_trunk_05537`` (BUFx16f)
+1.3     VSS   8.64 mV  146.934, 44.820       the same buffer
+1.4     VDD   9.09 mV  225.396, 36.450       ``clkbuf_leaf_75_clock_trunk_05640`` (BUFx12f)
+1.4     VSS   9.68 mV  146.340, 71.280       ``clkbuf_2_2__f_clock_trunk_05640`` (BUFx16f)
+1.5     VDD   4.73 mV  108.972, 123.930      ``clkbuf_leaf_40_clock_trunk_012516`` (BUFx12f)
+1.5     VSS   4.74 mV  141.264, 70.200       beside ``clock_trunk_212617`` (BUFx16f)
+======  ====  =======  ====================  ==========================================
+
+In releases 1.3 and 1.4 each worst node is a large clock buffer (45 to 48 uW) 3.5 to 4.1 um past
+the last M2-to-M5 via stack of a row that ends at an SRAM's halo, where the next M5 strap falls in
+the halo. That end of the rail is fed from one side only, so the buffer's 65 to 69 uA runs along
+the M1 and M2 rails alone. Away from these ends, gating the SRAM clocks in release 1.4 lowered the
+drop as expected: the average from 1.22 to 0.85 mV, the worst SRAM supply pin from 5.1 to 2.4 mV,
+and the worst pin outside the rail ends from 5.86 to 4.88 mV. Release 1.4's rise at the rail end
+(5.57 to 6.71 mV of local drop) comes from a 7% larger buffer current and, mostly, from the rail
+resistance that the solver modelled at that spot: there its M1 and M2 nodes line up and give the
+plain parallel value of 27.9 ohm/um, where at the other three spots offset nodes give 20.7 to
+23.6 ohm/um. The cause lies in the layout, so release 1.5's tree step moves every BUFx12f,
+BUFx16f and BUFx24 out of the last 5.4 um of such rows (27 buffers in the release layout).
+
+Release 1.5's worst nodes are 4.73 mV on VDD, at a leaf clock buffer of lane 1 14 um inside its
+row, and 4.74 mV on VSS, at the clock trunk's last buffer in the hub, 5.7 um from its row's end:
+0.68% against 1.38% in release 1.4, at 47.55 mW against 47.27 mW. The rail-end figures of releases
+1.3 and 1.4 come from the sign-off's solver; the resistances and currents quoted above were read
+from its files, and no other solver was run.
+
+Project checks
+--------------
+
+``make grade-1600-sram-corners-own-checks`` on the release layout, with the parasitics of the
+1.6 GHz record run, passed: floorplan and layout gates, the spare-cell report, the stall report
+at both clocks, the clock report, the Vt share, the SRAM pins' box, the SRAM path classes at both
+clocks, the derates against their derivation, the four-state reset check, scan shift through all
+20 chains, both equivalence proofs, the directed tests of the SRAM clock gates and their broken
+copies. ``make idle-power-1.5`` read 7.149 mW against the limit of 7.53 mW.
+
+.. list-table:: Release 1.4 against release 1.5 (sign-off parasitics; SRAM classes by ``make sram-paths``)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 1.4, 10%
+     - 1.4, kit
+     - 1.5, 10%
+     - 1.5, kit
+   * - CDF address setup, SS (ps)
+     - +12.8
+     - -17.2
+     - +50.1
+     - +20.1
+   * - Stream address setup, SS (ps)
+     - +34.0
+     - +4.0
+     - +69.7
+     - +39.7
+   * - Stall to the SRAM pins, setup, SS (ps)
+     - +43.8
+     - +19.5
+     - +54.7
+     - +24.7
+   * - CDF read data setup, SS (ps)
+     - +277.8
+     - +147.0
+     - +285.0
+     - +154.2
+   * - Least SRAM input hold, FF (ps)
+     - +13.5
+     - +13.5
+     - +18.7
+     - +18.7
+   * - Least SRAM input hold, SS (ps)
+     - +76.0
+     - +46.0
+     - +86.8
+     - +56.8
+   * - Setup / hold, whole design, sign-off (ps)
+     - +6.5 / +7.7
+     - not run
+     - not run
+     - +3.7 / +8.5
+   * - Stall report, worst at SS / FF (ps)
+     - +41.1 / +268.0
+     - not run
+     - not run
+     - +22.0 / +284.7
+   * - Clock skew at SS, registers / with SRAMs (ps)
+     - 34.3 / 49.7
+     - the same
+     - 34.9 / 50.3
+     - the same
+   * - Insertion at SS, registers / latest SRAM (ps)
+     - 249.2-283.6 / 298.9
+     - the same
+     - 252.7-287.6 / 303.0
+     - the same
+   * - Power, workload, TT (mW)
+     - 47.27
+     - the same
+     - 47.55
+     - the same
+
+At 1.45 GHz the same layout reads +84.7 ps on the CDF address, +104.3 ps on the stream address,
++89.3 ps on the stall to the SRAM pins and +86.7 ps in the stall report at SS, and the sign-off
+gives +68.3 ps of setup and 43.82 mW.
+
