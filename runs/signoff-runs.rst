@@ -429,3 +429,17 @@ cell area (um2)             8,938                9,193                9,193
 wire length (um)            499,770              511,676              511,676
 ==========================  ===================  ===================  ===================
 
+
+``.ci/run`` in a fresh clone of commit 8fd4fc0, beside the project's other checkouts, with an
+empty build folder and an empty HOME, passed in 23 minutes 37 seconds, while two DRC draws of
+release 1.5 shared the machine and, for its first 14 minutes, a ``make signoff`` run in another
+clone (stopped then, and run again after). It ran the bench checks, release 1.0's flow, release
+1.1's ECO and release 1.5's flow with its gates::
+
+    box: PASS, every timed SRAM pin lies inside the box of the derivation
+    sram-derates: PASS, 2 constraint files hold the derived table SS 1.70 0.90 1.70 1.70; TT 1.10 0.90 1.10 1.10; FF 1.10 0.63 1.10 1.10
+    equivalence: synth exit 0 after 8.8 s
+    equivalence: layout exit 0 after 10.8 s
+    sram-gates-broken: 0 variants not caught
+
+Its release 1.5 DEF equals the release run's (sha256 ``20309f02``).
