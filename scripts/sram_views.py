@@ -21,6 +21,8 @@ import os
 import re
 import sys
 
+from sram_derates_check import in_sdc
+
 PRESENT = {"late": 1.10, "early": 0.90, "setup": 1.10, "hold": 1.10}
 
 
@@ -30,20 +32,11 @@ def fail(message):
 
 
 def table(sdc):
-    with open(sdc) as handle:
-        text = handle.read()
-    match = re.search(r"^set sram_kit_derates \{\n(.*?)^\}", text, re.S | re.M)
-    if not match:
-        fail(f"{sdc}: no sram_kit_derates table")
     rows = {}
-    for line in match.group(1).splitlines():
-        row = re.fullmatch(r"\s*(SS|TT|FF) \{([0-9. ]+)\}\s*", line)
-        if not row:
-            fail(f"{sdc}: unparsed line {line!r}")
-        values = [float(v) for v in row.group(2).split()]
+    for corner, values in in_sdc(sdc).items():
         if len(values) != 4:
-            fail(f"{sdc}: {line!r} has not four derates")
-        rows[row.group(1)] = dict(zip(("late", "early", "setup", "hold"), values))
+            fail(f"{sdc}: row {corner} has not four derates")
+        rows[corner] = dict(zip(("late", "early", "setup", "hold"), (float(v) for v in values)))
     if sorted(rows) != ["FF", "SS", "TT"]:
         fail(f"{sdc}: corners {sorted(rows)}")
     return rows
