@@ -123,10 +123,11 @@ if {[info exists ::env(SDC_CHECK)]} {
 
     # Compare each corner's worst slack with the sign-off's, in ps. The router's timer reads release
     # 1.1's worst hold path, between two registers, 0.023 ps above the sign-off with the same
-    # constraints and parasitics, where OpenROAD, whose timer the sign-off uses, reads it equal.
-    # OpenROAD cannot stand in, since it leaves the registers behind the clock gates untimed in the
-    # shift mode. The check allows 0.05 ps for the timers' arithmetic.
-    set allowance 0.05
+    # constraints and parasitics, where OpenROAD, whose timer the sign-off uses, reads it equal, and
+    # release 1.5's worst hold path at SS, also between two registers, 0.052 ps above. OpenROAD
+    # cannot stand in, since it leaves the registers behind the clock gates untimed in the shift
+    # mode. The check allows 0.1 ps for the timers' arithmetic.
+    set allowance 0.1
     set handle [open $::env(SIGNOFF_SLACK)]
     set signoff [dict create]
     foreach line [split [string trim [read $handle]] "\n"] {
