@@ -73,9 +73,9 @@ place. One layout is signed off at 1.6 GHz and at the specification's
   1.6 GHz set, 689.65 ps in the 1.45 GHz set. The port budgets are the same
   in both; the scan ports' budget in the functional mode is 0.4 of the
   period.
-* The chains hold the same flops as in release 1.4 (20 chains, 12,776 scan
-  flops in all). Take the chain definition from release 1.5's
-  ``rans_decoder_scan_chains.txt``.
+* The chains hold 669 flops (chains 0 to 17), 661 (chain 18) and 73 (chain
+  19), 12,776 in all, two spare flops more than in release 1.4. Take the chain
+  definition from release 1.5's ``rans_decoder_scan_chains.txt``.
 * The large clock buffers stand at least 5.4 um from the ends of rows that
   end at an SRAM, which halves the static IR drop (0.68% on the worst rail,
   release 1.4: 1.38%).
