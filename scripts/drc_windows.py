@@ -43,8 +43,8 @@ def window_of(path, width, height, columns, rows):
     return ranked[0][0]
 
 
-def macro_boxes(def_path, lef_paths):
-    """Boxes of the macros in a DEF, in um, from their LEF sizes."""
+def macro_boxes(def_path, lef_paths, with_names=False):
+    """Boxes of the macros in a DEF, in um, from their LEF sizes, and their instance names."""
     sizes = {}
     for path in lef_paths:
         macro = None
@@ -55,19 +55,49 @@ def macro_boxes(def_path, lef_paths):
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
     units = 1000
-    boxes = []
-    placed = re.compile(r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    boxes, names = [], []
+    placed = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     for line in open(def_path):
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = int(line.split()[3])
         match = placed.search(line)
-        if match and match.group(1) in sizes:
-            master, x, y, orient = match.groups()
+        if match and match.group(2) in sizes:
+            name, master, x, y, orient = match.groups()
             width, height = sizes[master]
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
-            boxes.append((int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height))
-    return boxes
+            box = (int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
+            boxes.append(box)
+            names.append(name.replace("\\", ""))
+    return (boxes, names) if with_names else boxes
+
+
+def net_windows(text, step_x, step_y, wanted=None):
+    """(net, window) for each window that a routed wire of a net crosses, from DEF text, and the
+    names of the nets read."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    nets_section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    found, read = set(), set()
+    for entry in nets_section.split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = words[1].replace("\\", "")
+        if wanted is not None and name not in wanted:
+            continue
+        read.add(name)
+        for segment in re.split(r"\bNEW\b|\+ ROUTED", entry)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                previous = points[-1] if points else (None, None)
+                px = previous[0] if x == "*" else int(x) / units
+                py = previous[1] if y == "*" else int(y) / units
+                points.append((px, py))
+            for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+                for column in range(int(min(x0, x1) / step_x), int(max(x0, x1) / step_x) + 1):
+                    for row in range(int(min(y0, y1) / step_y), int(max(y0, y1) / step_y) + 1):
+                        found.add((name, (column, row)))
+    return sorted(found), read
 
 
 def eco_windows(def_path, changes_path, step_x, step_y):
@@ -96,22 +126,10 @@ def eco_windows(def_path, changes_path, step_x, step_y):
         if name.replace("\\", "") in cells:
             mark(int(x) / units, int(y) / units, int(x) / units, int(y) / units, "cell " + name)
             found_cells += 1
-    nets_section = text[text.index("\nNETS "):text.index("\nEND NETS")]
-    found_nets = 0
-    for entry in nets_section.split(";"):
-        words = entry.split()
-        if len(words) < 2 or words[0] != "-" or words[1].replace("\\", "") not in nets:
-            continue
-        found_nets += 1
-        for segment in re.split(r"\bNEW\b|\+ ROUTED", entry)[1:]:
-            points = []
-            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
-                previous = points[-1] if points else (None, None)
-                px = previous[0] if x == "*" else int(x) / units
-                py = previous[1] if y == "*" else int(y) / units
-                points.append((px, py))
-            for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
-                mark(x0, y0, x1, y1, "net " + words[1])
+    crossed, read = net_windows(text, step_x, step_y, nets)
+    for name, window in crossed:
+        windows.setdefault(window, set()).add("net " + name)
+    found_nets = len(read)
     if found_cells != len(cells) or found_nets != len(nets):
         sys.exit(f"drc windows: FAIL, found {found_cells} of {len(cells)} ECO cells and {found_nets} of "
                  f"{len(nets)} ECO nets in {def_path}")
@@ -191,6 +209,24 @@ def main():
         if (column, row) not in inside:
             lines.append(f"c{column}r{row}: x {column * step_x:.1f} to {(column + 1) * step_x:.1f}, "
                          f"y {row * step_y:.1f} to {(row + 1) * step_y:.1f}")
+
+    # Windows no run checked over the macros, with the macro and the signal nets routed above it
+    if arguments.def_path and unchecked_in_macros:
+        boxes, names = macro_boxes(arguments.def_path, arguments.macro_lef, with_names=True)
+        above = {}
+        for net, window in net_windows(open(arguments.def_path).read(), step_x, step_y)[0]:
+            above.setdefault(window, []).append(net)
+        lines.append("")
+        lines.append("windows no run checked, wholly inside a macro (column, row: place, macro, signal nets routed "
+                     "across it, clock nets among them)")
+        for column, row in unchecked_in_macros:
+            x0, y0 = column * step_x, row * step_y
+            macro = [name for box, name in zip(boxes, names)
+                     if box[0] <= x0 and box[1] <= y0 and box[2] >= x0 + step_x and box[3] >= y0 + step_y]
+            nets = above.get((column, row), [])
+            clocks = [net for net in nets if net.startswith(("clock_trunk", "clknet", "sram_clock", "clk"))]
+            lines.append(f"c{column}r{row}: x {x0:.1f} to {x0 + step_x:.1f}, y {y0:.1f} to {y0 + step_y:.1f}, "
+                         f"{macro[0]}, {len(nets)} nets" + (f", clock nets {' '.join(clocks)}" if clocks else ""))
 
     # Windows that the ECO touched
     missed = []
