@@ -33,6 +33,123 @@ tags, so you name a release by its commit.
      - 3b38117
      - 1.6 GHz
      - release 1.3 with gated SRAM clocks
+   * - 1.5
+     - 8fd4fc0
+     - 1.6 GHz and 1.45 GHz
+     - release 1.4's design, laid out again with the SRAMs timed by derates scaled from the kit
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's design laid out again with its SRAMs timed at SS
+and FF by derates that are scaled from the kit's own flops and buffers. It is
+the layout of commit 8fd4fc0, and it is signed off at 1.6 GHz and at the
+specification's 1.45 GHz from one layout: ``signoff run
+signoff/rans_decoder_1600_sram_corners.toml --release`` and ``signoff run
+signoff/rans_decoder_1450_sram_corners.toml --release`` both ended in SIGNOFF
+PASS with ``signoff/pending`` empty. It has release 1.4's function, RTL,
+testbench, outline and pins, and drops into the same place. Take it at either
+clock.
+
+What changes against release 1.4:
+
+* The SRAM derates at SS are 1.70 on the SRAM's delay and on its setup and
+  hold, and at FF 0.63 on the early delay, in place of 10% at every corner
+  (*rANS latent decoder: block plan*, *Corners and derates*). The constraints
+  select them with ``SRAM_DERATES = kit``, a corner at a time, and the flow
+  reads SRAM views scaled to each corner in its sessions of two corners.
+* The block is synthesized under the SS row and laid out again with release
+  1.4's floorplan, pins, grid and spare-cell plan. The flow repairs setup to
+  10 ps, limits every SRAM input to 110 ps of slew, and moves the large clock
+  buffers out of the rail ends beside the SRAMs, which halves the static IR
+  drop (review finding RR11).
+* No RTL changed: the flow's repair closed every SRAM path (*Release 1.5
+  runs*).
+* The hand-off writes the set of each clock, with one resolved SDC for each
+  mode and corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, sign-off
+     - Release 1.4 (10% SRAM derates)
+     - Release 1.5, 1.6 GHz
+     - Release 1.5, 1.45 GHz
+   * - Setup slack, func, SS / TT / FF
+     - +6.5 / +74.0 / +105.0 ps
+     - +3.7 / +70.3 / +104.8 ps
+     - +68.3 / +135.0 / +169.4 ps
+   * - Hold slack, func, SS / TT / FF
+     - +21.6 / +15.0 / +7.7 ps
+     - +21.4 / +14.5 / +8.5 ps
+     - +21.4 / +14.5 / +8.5 ps
+   * - CDF SRAM address, setup at SS (project's count, kit-scaled)
+     - -17.2 ps
+     - +20.1 ps
+     - +84.7 ps
+   * - Stall to the SRAM pins, setup at SS (project's count, kit-scaled)
+     - +19.5 ps
+     - +24.7 ps
+     - +89.3 ps
+   * - Scan shift setup, SS
+     - +390.1 ps
+     - +399.9 ps
+     - +399.9 ps
+   * - Power, workload run, TT
+     - 47.27 mW
+     - 47.55 mW
+     - 43.82 mW
+   * - Idle power, held for lack of parameters (project's count)
+     - 7.17 mW
+     - 7.15 mW
+     - not measured
+   * - Static IR drop, worst rail
+     - 1.38%
+     - 0.68%
+     - 0.62%
+   * - Cells, synthesized / placed
+     - 41,708 / 50,039
+     - 41,303 / 53,786
+     - the same
+   * - SLVT share (project's count)
+     - 19.3%
+     - 22.7%
+     - the same
+   * - Clock skew at SS, registers / with SRAMs
+     - 34.3 / 49.7 ps
+     - 34.9 / 50.3 ps
+     - the same
+   * - Stall worst slack, SS
+     - +41.1 ps
+     - +22.0 ps
+     - +86.7 ps
+
+Release 1.4's SRAM rows come from ``make sram-retime`` on its released
+layout. Release 1.5 has 3,750 more placed cells than release 1.4, mostly
+buffers for the larger SRAM setup and hold at SS and for the slew limit at the
+SRAM inputs.
+
+Open or estimated in release 1.5:
+
+* Paths through the SRAMs, the power and the IR drop rest on the kit's
+  typical-only SRAM views, scaled through the kit's own cells, and are
+  estimates. The SRAMs are black boxes in DRC and LVS.
+* DRC runs on sampled windows. The release run's draw and 24 further draws,
+  the windows of the clock buffers moved off the rail ends first, checked
+  every window outside the SRAMs (393 of 435 in all) with no judged marker.
+  The 42 windows that no draw reached lie wholly over SRAMs.
+* The worst setup at 1.6 GHz is on input ports that carry hold buffers which
+  a session of FF alone reads as about 30 ps more than needed.
+* The mutant of a gate enable that only opens a gate too often, the two
+  surviving mutants, the untried metal-only fix, the missing metal fill and a
+  ring write lost to a reset within its handshake stand as in release 1.4.
+
+Build release 1.5 with ``make grade-1600-sram-corners``, which first builds
+releases 1.0 and 1.1 for the pins. ``make signoff`` signs off all six, release
+1.5 at both clocks, and ``make check-release-1.4`` holds the rebuilt release
+1.4 to its released DEF.
+
 
 Release 1.4
 ===========
