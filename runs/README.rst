@@ -54,6 +54,9 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 1.5 run 4, setup repaired to 10 ps     GDS, sign-off    +3.7         0         +8.5        0           0                        *Release 1.5*
 1.5 record run, 1.6 GHz                GDS, sign-off    +3.7         0         +8.5        0           0            9,193       *Release 1.5*
 1.5 record run, 1.45 GHz               GDS, sign-off    +68.3        0         +8.5        0           0            9,193       *Release 1.5*
+1.5 release run, commit 8fd4fc0        GDS, sign-off    +3.7         0         +8.5        0           0            9,193       *Sign-off runs*
+1.5 release run at 1.45 GHz            GDS, sign-off    +68.3        0         +8.5        0           0            9,193       *Sign-off runs*
+1.5 clean checkout, make signoff       GDS, sign-off    +3.7         0         +8.5        0           0            9,193       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with

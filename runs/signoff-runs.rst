@@ -499,3 +499,29 @@ padded on hold, the largest by 8.44 ps)::
 
 The files of this run are stamped with the commit of the checkout and "with local changes", since
 documents and the read-back's allowance were not yet committed when they were written.
+
+``make signoff THREADS=8`` in a fresh clone of commit 8fd4fc0 (release 1.5), beside the project's
+other checkouts, with an empty build folder and an empty HOME, rebuilt and signed off all six
+releases, release 1.5 at both clocks, in 125 minutes 43 seconds, while two DRC draws of release
+1.5 shared the machine (a first start of it was stopped after 10 minutes so that CI could run
+alone)::
+
+    SIGNOFF PASS rans_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    build/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/eco/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/grade1600/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/grade1600-spares/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/grade1600-power/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600_sram_corners: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rans_decoder_1450_sram_corners: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    idle-power: release 1.3 50.298 mW, release 1.4 7.168 mW, ratio 0.143
+    idle-power: release 1.5 7.149 mW, limit 7.53 mW
+    idle-power: PASS
+
+Release 1.5's own checks passed there at both clocks, its routed DEF equals the release runs'
+(sha256 ``20309f02``), and in each configuration its 106 figures equal those of the release run
+but for the RTL simulation's run time.
