@@ -497,8 +497,11 @@ padded on hold, the largest by 8.44 ps)::
     liberty-check: PASS, handoff-1600-sram-corners, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
     liberty-check: PASS, handoff-1450-sram-corners, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
 
-The files of this run are stamped with the commit of the checkout and "with local changes", since
-documents and the read-back's allowance were not yet committed when they were written.
+The files of that run are stamped "with local changes", since documents and the read-back's
+allowance were not yet committed when they were written. Both sets were then written again from
+scratch in the committed checkout (commit 44ac192) in 8 minutes 49 seconds at eight threads, every
+file of both manifests stamped with that commit and no local change, with the same read-back
+figures and both Liberty checks passed.
 
 ``make signoff THREADS=8`` in a fresh clone of commit 8fd4fc0 (release 1.5), beside the project's
 other checkouts, with an empty build folder and an empty HOME, rebuilt and signed off all six
