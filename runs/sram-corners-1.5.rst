@@ -326,6 +326,14 @@ copies. ``make idle-power-1.5`` read 7.149 mW against the limit of 7.53 mW.
      - 47.55
      - the same
 
+The worst CDF address path of release 1.5 at SS (sign-off parasitics, +20.1 ps) starts at
+``u_param_queue.g_lane[5].lane_class[1]`` and reaches ``addr_in[0]`` through twelve cells, all but
+two of them SLVT. The decode that drove 34 loads from one INVx2 in release 1.4 now goes through an
+AND2x6 and a BUFx6f, and no hold buffer lies on the path. The worst stream-buffer address path
+(+39.7 ps) from ``u_stream_buffer.pointer_buffer`` has none either. The SRAM's clock arrives
+247.3 ps after the edge at lane 5's CDF SRAM, against 295.1 ps at the launching register, with
+16.2 ps of reconvergence credit, so no SRAM clock was moved later.
+
 At 1.45 GHz the same layout reads +84.7 ps on the CDF address, +104.3 ps on the stream address,
 +89.3 ps on the stall to the SRAM pins and +86.7 ps in the stall report at SS, and the sign-off
 gives +68.3 ps of setup and 43.82 mW.
