@@ -332,7 +332,8 @@ two of them SLVT. The decode that drove 34 loads from one INVx2 in release 1.4 n
 AND2x6 and a BUFx6f, and no hold buffer lies on the path. The worst stream-buffer address path
 (+39.7 ps) from ``u_stream_buffer.pointer_buffer`` has none either. The SRAM's clock arrives
 247.3 ps after the edge at lane 5's CDF SRAM, against 295.1 ps at the launching register, with
-16.2 ps of reconvergence credit, so no SRAM clock was moved later.
+16.2 ps of reconvergence credit. The SRAM clocks are hung on the tree as in release 1.4, with no
+further offset.
 
 At 1.45 GHz the same layout reads +84.7 ps on the CDF address, +104.3 ps on the stream address,
 +89.3 ps on the stall to the SRAM pins and +86.7 ps in the stall report at SS, and the sign-off
