@@ -9,8 +9,11 @@ places four of them, one for each codec pipeline, on one configuration ring.
 These notes tell you what you receive and what the chip must provide around
 each copy. The ports and registers are specified in *rANS latent decoder:
 ports and registers*, and the floorplan, clock and budgets in *rANS latent
-decoder: block plan*. Every measured figure below comes from the sign-off run
-that the README's results table names, on the layout of that commit.
+decoder: block plan*. Each release section gives what changed in that
+release and its own figures. The sections after them give release 1.1's
+figures, from its release sign-off run on commit 9f69d4d or from the
+project's own checks on the release 1.0 layout where the ECO changed no cell
+that they report, unless a section names another release.
 
 
 Release 1.5
@@ -80,6 +83,16 @@ place. One layout is signed off at 1.6 GHz and at the specification's
   end at an SRAM, which halves the static IR drop (0.68% on the worst rail,
   release 1.4: 1.38%).
 * The spare list holds 1,169 spare and tie cells in 128 islands.
+
+.. figure:: spare_islands_sram_corners.png
+   :width: 560px
+   :alt: Spare islands of release 1.5
+
+   Spare islands of release 1.5 on its placed logic (grey) and SRAMs (blue),
+   drawn by ``make GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 image`` from its
+   routed DEF: full islands in magenta, the two full islands with a flop on
+   the ring clock in cyan, small islands in green, and the clock trunk's
+   buffers in yellow.
 
 
 Release 1.4
@@ -951,3 +964,238 @@ release 1.4 passed the check in the same way after its padding, with no port
 of any corner more than 1.0 ps above flat timing. The slew,
 driver and derate figures come from side runs of the same two sessions on
 release 1.3's set, with the constraints changed in that one respect.
+
+
+Make targets
+============
+
+You run every step through make from the top of the repository. A stage runs
+again only when the content of its inputs changes. The build of each release
+is given in *rANS latent decoder: release notes*, *Building a release*.
+
+The test command, which continuous integration runs, is ``make ci``. It runs
+the sign-off command's function checks (lock, design, bench, coverage,
+mutants), the layout flow at full size from synthesis through detailed
+routing to GDS, the floorplan and scan check, the early sign-off on the placed
+DEF, the layout gate and the equivalence proof of the routed netlist. The
+layout gate asks for no unconstrained endpoint, legal macros, every supply pin
+connected, every net routed, no router marker, and no negative slack unless
+``signoff/pending`` lists it. CI then checks that release 1.0's DEF equals the
+released one, runs the ring model's cases, and does the same for release 1.1:
+the function checks on the patched RTL and bench, the ECO stage on the routed
+database, its layout gate, the equivalence proofs of the patched synthesis
+and the ECO netlist, and the sign-off's frozen check. Last it runs release
+1.5: its synthesis and flow through detailed routing to GDS, the floorplan and
+scan check, the early sign-off on its placed DEF, its layout gate, the
+spare-cell report, the SRAM pins' box, the SRAM derates against their
+derivation, its equivalence proofs, the directed tests of the SRAM clock gates
+and their runs on the copies without each fix. Releases 1.2 to 1.4 have not
+changed since their release, so their flows run in ``make signoff``, which
+builds them from a clean checkout and holds them to their released DEFs. On
+this machine CI took 23 minutes 37 seconds in a fresh clone of commit 8fd4fc0
+(release 1.5) with an empty HOME and eight threads for the flow, while two DRC
+draws of release 1.5 shared the machine and, for its first 14 minutes, a
+``make signoff`` run in another clone. Its release 1.5 DEF equalled the
+release run's (sha256 ``20309f02``).
+
+``make signoff`` builds every stage of release 1.0 from a clean checkout to
+GDS and the views (LEF, Liberty for SS, TT and FF), runs the project's own
+checks and the whole sign-off, and checks the release's DEF. It then builds
+the release 1.1 ECO on that database, runs its own checks and its whole
+sign-off and checks its DEF, then builds the 1.6 GHz grade, runs its own
+checks and its whole sign-off and checks its DEF against release 1.2's, and
+does the same for releases 1.3 and 1.4 against their DEFs. Last it builds
+release 1.5, runs its whole sign-off at 1.6 GHz, its own checks at both
+clocks and its whole sign-off at 1.45 GHz, and measures the idle power of
+releases 1.3 to 1.5. In a fresh clone of commit 8fd4fc0 it took 125 minutes
+on eight threads while two DRC draws shared the machine. It signed off all
+six releases (release 1.5 at both clocks), gave every figure of release 1.5
+equal to its release runs' but for the RTL simulation's run time, and rebuilt
+all six DEFs byte for byte (*Sign-off runs*, *Release 1.5*).
+
+``make handoff`` builds the full sets of releases 1.1 to 1.5 that you
+receive, under ``build/handoff``, ``build/handoff-1600``,
+``build/handoff-1600-spares``, ``build/handoff-1600-power``,
+``build/handoff-1600-sram-corners`` and ``build/handoff-1450-sram-corners``
+(*Views*). Release 1.5's two sets were written in the project's checkout
+(*Sign-off runs*, *Release 1.5*).
+
+.. list-table:: Other make targets
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Result
+   * - ``make synth``, ``place``, ``cts``, ``decap``, ``route``, ``final``,
+       ``gds``, ``views``
+     - the flow up to that stage, under ``build/``
+   * - ``make handoff``
+     - routed layout, GDS, scan netlist and chain definition, SDC per mode
+       (for release 1.5 per mode and corner, at each clock), SPEF and Liberty
+       per corner, LEF, stall report, and the spare list of releases with
+       spares
+   * - ``make check-floorplan``, ``check-layout``
+     - floorplan and scan targets, and the layout gate
+   * - ``make clock-report``, ``stall-report``, ``vt-share``,
+       ``table-write-report``
+     - insertion delay and skew, stall sinks, SLVT share, table-commit paths
+       (``REPORT_STAGE=final``)
+   * - ``make reset-xcheck``, ``scan-shift``, ``equivalence``
+     - four-state reset simulation, shift through every chain with the CDF
+       write check, equivalence
+   * - ``make mutant-proofs``, ``mutant-proofs-sanity``
+     - proofs of the two surviving mutants on the real lane, and their
+       counterexample runs (outside CI)
+   * - ``make decap-leakage``
+     - leakage of the decaps from the kit's transistor models
+   * - ``make decap-capacitance``
+     - capacitance of the decaps from the same models, beside the switching
+       power of the sign-off run named by ``POWER_REPORT``
+   * - ``make drc-draws``
+     - further DRC draws with other seeds on release 1.0, and the windows
+       that none checked (use ``make -j 3``)
+   * - ``make eco-synth``, ``eco-layout``, ``eco-gds``
+     - release 1.1: synthesis of the patched RTL, the ECO on release 1.0's
+       database with its list of changes, the GDS
+   * - ``make eco-equivalence``, ``eco-own-checks``, ``eco-signoff``
+     - release 1.1: equivalence with the patched RTL, the project's checks,
+       the whole sign-off
+   * - ``make eco-bench-1.0``
+     - the release 1.1 bench on the release 1.0 RTL, where each case in
+       which the releases differ must fail
+   * - ``make eco-drc-draws``, ``eco-image``
+     - release 1.1: DRC draws that reach every window the ECO touched, and
+       the picture of the ECO's area
+   * - ``make ring-model``, ``check-release-1.0``, ``check-release-1.1``
+     - the ring model's packet length cases for both releases, and the
+       released DEFs against their records
+   * - ``make grade-1600``, ``grade-1600-own-checks``,
+       ``grade-1600-signoff``
+     - release 1.2: the grade's flow to GDS, its project checks, its whole
+       sign-off
+   * - ``make grade-1600-spares``, ``grade-1600-spares-own-checks``,
+       ``grade-1600-spares-signoff``
+     - release 1.3: its flow to GDS, its project checks, its whole sign-off
+   * - ``make GRADE=1600 TARGET``, ``make GRADE=1600 SPARES=1 TARGET``
+     - any stage or check above on release 1.2, under ``build/grade1600``,
+       or on release 1.3, under ``build/grade1600-spares`` (for example
+       ``path-classes REPORT_STAGE=final``)
+   * - ``make GRADE=1600 SPARES=1 spare-report``, ``spare-power``
+     - release 1.3: spares by kind and region, ties, loads and reach, and the
+       spare list, and the spares' power at TT (``REPORT_STAGE=final``)
+   * - ``make grade-1600-spares-drc-draws``
+     - release 1.3: further DRC draws (use ``make -j 2``)
+   * - ``make grade-1600-power``, ``grade-1600-power-own-checks``,
+       ``grade-1600-power-signoff``
+     - release 1.4: its flow to GDS, its project checks, its whole sign-off
+   * - ``make GRADE=1600 SPARES=1 POWER=1 TARGET``
+     - any stage or check above on release 1.4, under
+       ``build/grade1600-power``
+   * - ``make sram-gates``, ``sram-gates-broken``
+     - release 1.4: the directed tests of the SRAM clock gates, and their
+       runs on copies of the RTL without each fix, each of which must fail
+   * - ``make sram-activity``
+     - SRAM reads and writes on the workload run, counted on a release's RTL
+       (``SRAM_ACTIVITY_DESIGN``)
+   * - ``make idle-power``
+     - power of releases 1.3 and 1.4 held for lack of parameters, on their
+       final netlists and sign-off parasitics
+   * - ``make grade-1600-power-drc-draws``, ``grade-1600-power-drc-priority``
+     - release 1.4: DRC draws with the SRAM gates' windows first, then the
+       spare islands and the trunk (use ``make -j 3``), and the ranking of
+       the windows
+   * - ``make check-release-1.3``, ``check-release-1.4``
+     - release 1.3's and release 1.4's rebuilt DEFs against their records
+   * - ``make grade-1600-sram-corners``,
+       ``grade-1600-sram-corners-own-checks``,
+       ``grade-1600-sram-corners-signoff``,
+       ``grade-1450-sram-corners-signoff``
+     - release 1.5: its flow to GDS, its project checks at both clocks, its
+       whole sign-off at 1.6 GHz and at 1.45 GHz
+   * - ``make GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 TARGET``
+     - any stage or check above on release 1.5, under
+       ``build/grade1600-sram-corners`` (``REPORT_CLK_PERIOD_PS=689.65``
+       times a report at 1.45 GHz)
+   * - ``make handoff-1600-sram-corners``, ``handoff-1450-sram-corners``
+     - release 1.5's hand-off set at 1.6 GHz, and the 1.45 GHz set after it
+   * - ``make sram-scaling``, ``check-sram-derates``
+     - the SRAM derates derived from the kit's Liberty, and the constraints'
+       table held to them
+   * - ``make sram-paths``, ``sram-box``, ``sram-retime``
+     - SRAM path classes of a layout at SS and FF (``SRAM_SPEF``,
+       ``SRAM_DERATES``), its SRAM pins held to the derivation's box, and
+       releases 1.0 to 1.4 under both sets of derates
+   * - ``make idle-power-1.5``
+     - release 1.5's idle power against its limit
+   * - ``make grade-1600-sram-corners-drc-draws``
+     - release 1.5: further DRC draws that reach every window outside the
+       SRAMs (use ``make -j 3``)
+   * - ``make handoff-liberty-check``
+     - the Liberty views of a hand-off set timed against its flat layout
+       (``HANDOFF_DIR``)
+   * - ``make check-release-1.2``
+     - release 1.2's rebuilt DEF against its record
+   * - ``make path-classes``
+     - worst setup slack of each path class of the plan
+       (``REPORT_STAGE=final``)
+   * - ``make image``
+     - the layout picture and the decap map (``GRADE=1600`` for release
+       1.2's, ``GRADE=1600 SPARES=1`` for release 1.3's, ``GRADE=1600
+       SPARES=1 POWER=1`` for release 1.4's and ``GRADE=1600 SPARES=1 POWER=1
+       SRAM_CORNERS=1`` for release 1.5's, with the spare map)
+   * - ``python3 model/cycle_model.py``
+     - the cycle model of the window (outside CI)
+
+
+Repository
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - the RTL, one module per file, and the project's SRAM simulation
+       models
+   * - ``tb/``
+     - the self-checking top-level testbench and its reference model
+   * - ``model/``
+     - the bit-exact reference model, the cycle model of the window rules and
+       the ring model of both releases
+   * - ``tests/``
+     - bench cases written by the model, the reset and scan checks, the
+       equivalence job, the mutant proofs, the directed tests of the SRAM
+       clock gates, the idle-power simulation and the SRAM access counters
+   * - ``constraints/``
+     - one SDC per mode (functional, scan shift). The functional one takes
+       the grade's period from ``CLK_PERIOD_PS``, and both take the
+       kit-scaled SRAM derates of each corner with ``SRAM_DERATES = kit``
+   * - ``flow/``
+     - the layout stages, from floorplan to final database, the grade's
+       settings and the spare islands
+   * - ``scripts/``
+     - the project's own checks and reports, the spare-cell report, the
+       views, the hand-off set and its reference registers, the ECO's cone
+       comparison and change list, the decap leakage and capacitance, the DRC
+       window map and the pictures
+   * - ``signoff/``
+     - the sign-off configurations of releases 1.0 to 1.5 (1.5 at both
+       clocks), the settings shared by the releases after 1.1, the locked
+       limits and the open items
+   * - ``eco/``
+     - the release 1.1 ECO (the RTL and bench patches, its make include,
+       design description and the released DEFs' checksums) and release
+       1.4's RTL patch
+   * - ``grade/``
+     - the 1.6 GHz grade and releases 1.3 to 1.5: their make include, design
+       descriptions and the checksums of releases 1.2 to 1.4's DEFs
+   * - ``doc/``
+     - the plan, the interface specification, the review table, the
+       integration notes, the release notes and the pictures
+   * - ``runs/``
+     - the run table and the records of the runs that decided something
+   * - ``tools/``
+     - everything that names the in-house tools, with their versions and
+       the step that each one runs

@@ -38,6 +38,86 @@ tags, so you name a release by its commit.
      - 1.6 GHz and 1.45 GHz
      - release 1.4's design, laid out again with the SRAMs timed by derates scaled from the kit
 
+Releases 1.0 and 1.1 were signed off at 1.45 GHz, and releases 1.2 to 1.4 at
+1.6 GHz, each under a 10% derate on the SRAMs. Release 1.5 is signed off at
+both clocks from one layout, with the SRAMs timed at SS and FF by derates
+scaled from the kit's own cells, and it is the release to take at either
+clock. Every release kept the outline of RTL freeze (die 281.34 x 140.67 um,
+core 277.02 x 136.35 um). ``make signoff`` in a fresh clone of commit 8fd4fc0
+rebuilt all six DEFs byte for byte and signed off all six (*Sign-off runs*, a
+record of the project's runs, *Release 1.5*). The findings of the layout
+review, of the reviews of releases 1.0 to 1.4 (RR1 to RR13), of the grade's
+plan (GR1 to GR7), of the spare-cell plan (SC1 to SC11), of the SRAM clock
+gate plan (PG1 to PG9) and of the SRAM corner scaling (SD1 to SD18) each have
+a row with their answer in *rANS latent decoder: review findings*.
+
+Since the freeze the RTL changed four times, each for a stated reason:
+
+* The CDF SRAM write enable is held off in scan shift (layout review LR1).
+* The RTL's assertions wait for a reset of 16 cycles. This code lies outside
+  synthesis.
+* From release 1.1 the ring node acts on every packet that it answers 0x01
+  (``eco/rtl.patch``).
+* From release 1.4 each SRAM's clock is gated
+  (``eco/sram_clock_gates.patch``).
+
+Releases 1.2, 1.3 and 1.5 changed no RTL. The RTL changes of releases 1.1
+and 1.4 are patches in ``eco/``, which make applies to copies of the RTL under
+the build folder, so ``rtl/`` holds release 1.0's RTL. Release 1.5's
+constraints select the scaled SRAM derates (``SRAM_DERATES = kit``), and its
+flow reads SRAM views scaled to each corner.
+
+
+Building a release
+==================
+
+You build every release from the current main branch. A stage runs again
+only when the content of its inputs changes. ``make check-release-1.0`` to
+``make check-release-1.4`` hold the rebuilt DEFs of releases 1.0 to 1.4 to
+the released ones.
+
+.. list-table:: Build of each release
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Release
+     - Command
+     - Result
+   * - 1.0
+     - ``make gds views``
+     - ``build/layout/6_final.*``
+   * - 1.1
+     - ``make eco-gds eco-layout``
+     - ``build/eco/layout/6_final.*``, from release 1.0's database
+   * - 1.2
+     - ``make grade-1600``
+     - ``build/grade1600/layout/6_final.*``, after releases 1.0 and 1.1
+   * - 1.3
+     - ``make grade-1600-spares``
+     - ``build/grade1600-spares/layout/6_final.*``, from release 1.2's
+       synthesis and scan-inserted floorplan
+   * - 1.4
+     - ``make grade-1600-power``
+     - ``build/grade1600-power/layout/6_final.*``, after releases 1.0 and
+       1.1, which give the pins
+   * - 1.5
+     - ``make grade-1600-sram-corners``
+     - ``build/grade1600-sram-corners/layout/6_final.*``, after releases 1.0
+       and 1.1
+   * - all six, signed off
+     - ``make signoff``
+     - the project's checks and the whole sign-off of each, release 1.5 at
+       both clocks, and the idle power of releases 1.3 to 1.5
+   * - hand-off sets of 1.1 to 1.5
+     - ``make handoff``
+     - ``build/handoff``, ``build/handoff-1600``,
+       ``build/handoff-1600-spares``, ``build/handoff-1600-power``,
+       ``build/handoff-1600-sram-corners``,
+       ``build/handoff-1450-sram-corners``
+
+*rANS latent decoder: integration notes*, section *Make targets*, lists every
+other target.
+
 Release 1.5
 ===========
 
@@ -130,25 +210,30 @@ layout. Release 1.5 has 3,750 more placed cells than release 1.4, mostly
 buffers for the larger SRAM setup and hold at SS and for the slew limit at the
 SRAM inputs.
 
-Open or estimated in release 1.5:
-
-* Paths through the SRAMs, the power and the IR drop rest on the kit's
-  typical-only SRAM views, scaled through the kit's own cells, and are
-  estimates. The SRAMs are black boxes in DRC and LVS.
-* DRC runs on sampled windows. The release run's draw and 24 further draws,
-  the windows of the clock buffers moved off the rail ends first, checked
-  every window outside the SRAMs (393 of 435 in all) with no judged marker.
-  The 42 windows that no draw reached lie wholly over SRAMs.
-* The worst setup at 1.6 GHz is on input ports that carry hold buffers which
-  a session of FF alone reads as about 30 ps more than needed.
-* The mutant of a gate enable that only opens a gate too often, the two
-  surviving mutants, the untried metal-only fix, the missing metal fill and a
-  ring write lost to a reset within its handshake stand as in release 1.4.
+What is open or estimated in release 1.5 is listed in *Open and estimated
+items* below.
 
 Build release 1.5 with ``make grade-1600-sram-corners``, which first builds
-releases 1.0 and 1.1 for the pins. ``make signoff`` signs off all six, release
-1.5 at both clocks, and ``make check-release-1.4`` holds the rebuilt release
-1.4 to its released DEF.
+releases 1.0 and 1.1 for the pins. ``make grade-1600-sram-corners-signoff``
+runs its whole sign-off at 1.6 GHz with its project checks at both clocks,
+and ``make grade-1450-sram-corners-signoff`` its whole sign-off at 1.45 GHz.
+``make handoff-1600-sram-corners`` and ``make handoff-1450-sram-corners``
+write its two hand-off sets. ``make signoff`` signs off all six, release 1.5
+at both clocks, and ``make check-release-1.4`` holds the rebuilt release 1.4
+to its released DEF. CI took 23 minutes 37 seconds and ``make signoff`` 125
+minutes in fresh clones of commit 8fd4fc0, with DRC draws sharing the machine
+(*Sign-off runs*, *Release 1.5*).
+
+.. figure:: decap_1600_sram_corners.png
+   :width: 560px
+   :alt: Decap map of release 1.5
+
+   Decaps of release 1.5 (red) beside the SRAMs (blue), with the clock
+   trunk's buffers (yellow) and the other cells (grey), drawn by ``make
+   GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 image`` from the layout after
+   the decap stage. *rANS latent decoder: integration notes*, *Release 1.5*,
+   shows the map of its spare islands, and the layout picture is on the
+   block's front page.
 
 
 Release 1.4
@@ -250,6 +335,22 @@ Open or estimated in release 1.4:
 Build release 1.4 with ``make grade-1600-power``, which first builds releases
 1.0 and 1.1 for the pins. ``make signoff`` signs off all five, and ``make
 check-release-1.3`` holds the rebuilt release 1.3 to its released DEF.
+
+.. figure:: layout_1600_power.png
+   :width: 600px
+   :alt: Routed layout of release 1.4
+
+   Routed layout of release 1.4, drawn by ``make GRADE=1600 SPARES=1 POWER=1
+   image`` from its routed DEF.
+
+.. figure:: spare_islands_power.png
+   :width: 560px
+   :alt: Spare islands of release 1.4
+
+   Spare islands of release 1.4 on its placed logic (grey) and SRAMs
+   (blue), drawn by the same command: full islands in magenta, those with a
+   flop on the ring clock in cyan, small islands in green and the clock
+   trunk's buffers in yellow.
 
 SRAM timing under the kit's scaling. Timed with the SRAM derates that release
 1.5 derives from the kit's own cells (*rANS latent decoder: block plan*,
@@ -364,6 +465,20 @@ Build release 1.3 with ``make grade-1600-spares``, which first builds releases
 1.0, 1.1 and 1.2. ``make signoff`` signs off all four, and
 ``make check-release-1.2`` holds the rebuilt grade to release 1.2's DEF.
 
+.. figure:: layout_1600_spares.png
+   :width: 600px
+   :alt: Routed layout of release 1.3
+
+   Routed layout of release 1.3, drawn by ``make GRADE=1600 SPARES=1 image``
+   from its routed DEF.
+
+.. figure:: spare_islands.png
+   :width: 560px
+   :alt: Spare islands of release 1.3
+
+   Spare islands of release 1.3, drawn by the same command in the colours of
+   release 1.4's map.
+
 SRAM timing under the kit's scaling. Under release 1.5's SRAM derates,
 release 1.3 misses setup at SS on the CDF SRAM address by 16.8 ps, and keeps
 +15.6 ps on the stream buffer enable. Hold holds, the least +12.2 ps at FF.
@@ -456,6 +571,13 @@ signoff`` signs off all three. Releases 1.0 and 1.1 rebuild from the same
 commit to their released DEFs (``make check-release-1.0`` and ``make
 check-release-1.1``).
 
+.. figure:: layout_1600.png
+   :width: 600px
+   :alt: Routed layout of release 1.2
+
+   Routed layout of release 1.2, drawn by ``make GRADE=1600 image`` from its
+   routed DEF.
+
 SRAM timing under the kit's scaling. Under release 1.5's SRAM derates,
 release 1.2 misses setup at SS on the CDF SRAM address by 10.8 ps and on a
 stream buffer enable by 0.8 ps. Hold holds, the least +13.5 ps at FF. Take
@@ -498,6 +620,15 @@ Build release 1.1 with ``make eco-gds eco-layout``, which first builds release
 still rebuilds from the same commit with ``make gds views``, to the DEF of its
 release run (``make check-release-1.0``).
 
+.. figure:: eco.png
+   :width: 350px
+   :alt: Area of the release 1.1 ECO
+
+   The ECO's area of release 1.1 (x 115 to 165 um, y 0 to 75 um), drawn by
+   ``make eco-image``. The nets that release 1.1 routed again (yellow) run in
+   the hub column between the two stream buffers, from the ring node's
+   request flop down to the ring pins on the south edge.
+
 SRAM timing under the kit's scaling. Under release 1.5's SRAM derates,
 release 1.1 misses setup at SS on the CDF SRAM address by 12.4 ps at
 1.45 GHz. Hold holds, the least +17.6 ps at FF. Its write-data nets reach
@@ -513,9 +644,9 @@ whole sign-off run of that layout, ``signoff run
 signoff/rans_decoder.toml --release``, ended in SIGNOFF PASS with
 ``signoff/pending`` empty, and ``make signoff`` in a fresh clone of the same
 commit rebuilt the layout from nothing and passed again with every figure
-equal to the recorded one. Commits after 42338cd change only documents
-and run records, never the RTL, the constraints, the flow or the sign-off
-configuration.
+equal to the recorded one. Later commits leave ``rtl/`` as it is and add
+the later releases beside release 1.0, which still rebuilds to the DEF of its
+release run (``make check-release-1.0``).
 
 The release holds:
 
@@ -534,6 +665,20 @@ The release holds:
 SRAM timing under the kit's scaling. Release 1.0's SRAM paths read as release
 1.1's: setup at SS on the CDF SRAM address misses by 12.4 ps under release
 1.5's SRAM derates.
+
+.. figure:: layout.png
+   :width: 600px
+   :alt: Routed layout of release 1.0
+
+   Routed layout of release 1.0, which release 1.1 shares at this scale,
+   drawn by ``make image`` with the macros and the clock tree alone.
+
+.. figure:: decap.png
+   :width: 560px
+   :alt: Decap map of release 1.0
+
+   Decaps of release 1.0 (red), SRAMs (blue) and the clock trunk's buffers
+   (yellow), drawn by ``make image``.
 
 
 Targets and measured figures
@@ -601,38 +746,105 @@ cell that they report. Where the two releases differ, both are given.
 Open and estimated items
 ========================
 
-* The SRAMs have typical timing views only, timed with a 10% derate, so every
-  slack through an SRAM, their power and the 1.42% on VDD, 1.01% on VSS drop are estimates. The kit has
-  no layout for them: the GDS holds empty cells, and DRC and LVS take them as
-  black boxes.
-* DRC runs on sampled windows. On release 1.0, twelve draws checked 280 of
-  the die's 435 windows with no marker; 155 were not checked, 60 of them
-  wholly inside an SRAM (*Layout review of the signed-off block*, a record of
-  the project's runs). On release 1.1, seven draws checked every window that
-  holds an ECO cell or a wire routed again, with no marker; over both
-  releases 309 windows were checked and 126 were not, 53 of them wholly
-  inside an SRAM (*Release 1.1
-  functional ECO*).
-* The decaps' leakage is not in the sign-off's power figure, because the kit's
-  Liberty has no decaps. The project's estimate from the transistor models is
-  0.15 uW at TT.
-* The hand-off SPEF of release 1.1 is the sign-off's extraction. Its timing
-  models are written by the router's timer, which reads setup up to 2.4 ps
-  below the sign-off. Release 1.0's SPEF came from the router's extractor.
-* The decaps' capacitance, 36.6 pF at TT, comes from the kit's transistor
-  models, which read an inverter's input 1.9 times below the kit's Liberty, so
-  it is likely low by up to that factor.
-* The clock trunk uses double spacing, not double width, which ASAP7's M6 and
-  M7 do not allow.
+The items below stand for release 1.5, the release to take. The items that
+hold only for earlier releases follow them.
+
+* The SRAMs have typical timing views only. Release 1.5 scales them to SS and
+  FF through the kit's flops and buffers, which stand in for the SRAM's
+  periphery, so every slack through an SRAM stays an estimate, and so do the
+  SRAMs' power and the static IR drop. The scaling leaves the SRAM's output
+  transition at its typical value (*rANS latent decoder: block plan*, *SRAM
+  timing at the corners (release 1.5)*).
+* Releases 1.0 to 1.4 keep their constraints and their released layouts.
+  Under the scaled SRAM timing each misses setup at SS on the CDF SRAM
+  address (the note on SRAM timing in each release's section), release 1.1
+  at 1.45 GHz by 12.4 ps and releases 1.2 to 1.4 at 1.6 GHz by 10.8 to
+  17.2 ps, so take release 1.5 at either clock.
+* The kit has no layout for the SRAMs. The GDS holds them as empty cells, and
+  DRC and LVS take them as black boxes at their LEF pins.
+* DRC runs on sampled windows. On release 1.5 the release run's draw and 24
+  further draws (``make grade-1600-sram-corners-drc-draws``), chosen before
+  the draws, checked 393 of the die's 435 windows with no judged marker:
+  every one of the 357 windows outside the SRAMs, the 32 windows with the
+  clock buffers moved off the rail ends by the second draw. The 42 windows
+  that no draw reached lie wholly over SRAMs, which the check takes as black
+  boxes. *Release 1.5 runs* lists each with its SRAM and the nets routed
+  across it, clock nets among them. The windows that no draw checked on the
+  earlier releases are given below and in each release's section.
+* Release 1.5's worst setup at 1.6 GHz (+3.7 ps) is on the parameter and
+  latent-ready input ports. Those paths carry hold buffers that the flow's
+  repair, timing both corners in one session, adds against a hold need that a
+  session of FF alone reads 30 ps smaller (*Release 1.5 runs*).
+* A mutant of an SRAM gate enable that only opens a gate too often changes no
+  output, so the sign-off's testbench and its extra bench of directed tests
+  cannot catch it, and the sign-off does not try survivors on a design of
+  this size. The directed top ``sram_clock_tb``, which watches the SRAM clock
+  pins, caught every such change that was tried (``make
+  sram-gates-broken``), but it is not a sign-off bench.
+* Two mutants survive the sign-off's own draw (the Booth sign term of lane 6,
+  the midpoint gate enable of lane 3), because its proofs of them end
+  undecided on the whole design. ``make mutant-proofs`` proves both
+  equal to the real lane at its outputs (*Mutant survivors of the first whole
+  sign-off*). The same two survive in releases 1.1 to 1.5.
+* The hand-off's Liberty views read up to 9.5 ps too much hold slack at input
+  ports with long nets as written, because a model pin lumps its whole net.
+  The hand-off pads those checks and stops if any port then reads more than
+  1.0 ps more slack than flat timing (*rANS latent decoder: integration
+  notes*, *Timing views against flat timing*). The chip must apply the
+  block's cell-delay derates to the models' arcs, and time the block's SRAMs
+  a corner at a time with the corner's derates.
+* The hand-off's resolved SDC is checked in the router's timer, which reads
+  release 1.1's worst hold path 0.023 ps and release 1.5's worst hold path at
+  SS 0.052 ps above the sign-off, both between two registers. The check
+  allows 0.1 ps. Release 1.5's files count their port budgets from registers
+  at least 0.25 ps past the sign-off's reference, so they read a few tenths
+  of a ps less slack than the sign-off at the ports.
+* A metal-only fix through the spares is planned (*rANS latent decoder: block
+  plan*, *Spare cells (release 1.3)*) but has not been tried on the layout,
+  because the project has no fix stage or configuration for one yet. A fix
+  through one spare costs about 30 ps plus 1.8 ps for each um of detour, and
+  97.5% of release 1.2's endpoints had the slack for the plan's distances.
+* The power figures are the sign-off's, on the activity of the bench's
+  ``workload`` run at each clock. They leave out glitches, and they leave out
+  the decaps' leakage because the kit's Liberty has no decaps. Most of the
+  workload run is the table load over the ring, during which the lanes are
+  idle.
+* The decaps hold 36.6 pF at TT by the kit's transistor models in release 1.1
+  (``make decap-capacitance``). Those models read an inverter's input 1.9
+  times below the kit's Liberty, so the figure is likely low by up to that
+  factor. The decaps of releases 1.2 to 1.5 were not measured.
+* A ring write or commit answered 0x01 can still be lost to a ring or core
+  reset that begins within its handshake. The master that asserts the reset
+  sends it again.
+* The clock trunk uses a double-spacing rule. The plan asked for double
+  width, which ASAP7's M6 and M7 do not allow (no width between 32 and
+  160 nm).
+* There is no metal fill.
+* The joint reset from a random start at time 0 runs in the four-state
+  simulator only. The sign-off's bench runs start the block from a random
+  state with the ring reset alone, then with the core reset alone.
 * The block has fewer cells than the specification's estimate of about 80,000
   placed cells. ``LANES`` is at its maximum of 8, and no logic was added to
   reach a size.
+
+Items of the earlier releases:
+
+* Releases 1.0 to 1.4 time the SRAMs with a 10% derate at every corner, so in
+  them every slack through an SRAM, the SRAMs' power and the static drop
+  (1.42% on VDD and 1.01% on VSS in release 1.1) are estimates.
+* On release 1.0, twelve draws checked 280 of the die's 435 DRC windows with
+  no marker. 155 were not checked, 60 of them wholly inside an SRAM
+  (*Layout review of the signed-off block*, a record of the project's runs).
+  On release 1.1, seven draws checked every window that holds an ECO cell or
+  a wire routed again, with no marker. Over both releases 309 windows were
+  checked and 126 were not, 53 of them wholly inside an SRAM and 73 not
+  (*Release 1.1 functional ECO*). On release 1.3 eight windows outside the
+  SRAMs were drawn by no run (*Release 1.3 runs*). Release 1.4's section
+  names the window that no run drew on it.
+* The decaps' leakage of releases 1.0 and 1.1, which no power figure holds,
+  is 0.15 uW at TT by the project's estimate from the transistor models.
+* The hand-off SPEF of release 1.1 is the sign-off's extraction. Its timing
+  models are written by the router's timer, which reads setup up to 2.4 ps
+  below the sign-off. Release 1.0's SPEF came from the router's extractor.
 * Release 1.0's ring node answers a too-long packet as accepted before it
-  knows the length and then drops it; release 1.1 performs it. In both, a
-  write or commit answered 0x01 can be lost to a ring or core reset that
-  begins within its handshake.
-* Two mutants survive the sign-off's own draw, because its proofs on the whole
-  design end undecided. The project's proofs on the real lane show that
-  neither changes an output (``make mutant-proofs``).
-* The joint reset from a random start at time 0 runs in the four-state
-  simulator only, not among the sign-off's bench runs.
+  knows the length and then drops it. Release 1.1 performs it.
