@@ -260,6 +260,27 @@ vt-share:
 path-classes:
 	$(report_env) $(PNR) $(PNR_FLAGS) scripts/path_classes.tcl
 
+# Hold of input-port paths in one session (TRACE_SESSION: ss, ff or both) on a layout stage
+# (TRACE_STAGE), with the parasitics of TRACE_SPEF_DIR or the estimate that TRACE_PARASITICS names
+TRACE_STAGE ?= 6_final
+port-hold-trace:
+	@test -f $(LAYOUT_DIR)/$(TRACE_STAGE).odb || { echo "port-hold-trace: FAIL, no $(LAYOUT_DIR)/$(TRACE_STAGE).odb"; exit 1; }
+	STAGE_IN=$(CURDIR)/$(LAYOUT_DIR)/$(TRACE_STAGE).odb TRACE_OUT=$(TRACE_OUT) TRACE_PATHS='$(HOLD_TRACE_PATHS)' \
+		TRACE_REFERENCE_PINS='$(HOLD_TRACE_REFERENCE_PINS)' \
+		SPEF_FILES="ss $(TRACE_SPEF_DIR)/SS.spef ff $(TRACE_SPEF_DIR)/FF.spef" \
+		$(if $(TRACE_PARASITICS),TRACE_PARASITICS=$(TRACE_PARASITICS)) \
+		$(if $(filter both,$(TRACE_SESSION)),,REPORT_CORNER=$(TRACE_SESSION)) \
+		$(PNR) $(PNR_FLAGS) scripts/port_hold_trace.tcl > $(TRACE_OUT:.txt=.log) 2>&1 || \
+		{ tail -20 $(TRACE_OUT:.txt=.log); exit 1; }
+
+# Replay of the router stage's repair on its input, with the hold of the traced paths after each
+# step; at the flow's thread count it repeats the stage's repair exactly
+route-hold-replay:
+	@test -f $(LAYOUT_DIR)/4_decap.odb || { echo "route-hold-replay: FAIL, no $(LAYOUT_DIR)/4_decap.odb"; exit 1; }
+	STAGE_IN=$(CURDIR)/$(LAYOUT_DIR)/4_decap.odb REPLAY_OUT=$(REPLAY_OUT) TRACE_PATHS='$(HOLD_TRACE_PATHS)' \
+		$(PNR) $(PNR_FLAGS) scripts/route_hold_replay.tcl > $(REPLAY_OUT:.txt=.log) 2>&1 || \
+		{ tail -20 $(REPLAY_OUT:.txt=.log); exit 1; }
+
 table-write-report:
 	$(report_env) $(PNR) $(PNR_FLAGS) scripts/table_write_report.tcl
 
@@ -379,7 +400,7 @@ DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11
 DRC_CORES ?= 4
 DRC_DRAWS := $(addprefix $(SIGNOFF_OUT)/drc/seed,$(DRC_SEEDS))
 
-.PHONY: drc-draws
+.PHONY: drc-draws port-hold-trace route-hold-replay
 drc-draws: $(addsuffix /report.json,$(DRC_DRAWS))
 	python3 scripts/drc_windows.py $(wildcard $(SIGNOFF_OUT)/full) $(DRC_DRAWS) --width 281.34 --height 140.67 \
 		--def $(LAYOUT_DIR)/6_final.def $(addprefix --macro-lef ,$(MACRO_LEFS)) \

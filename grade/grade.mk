@@ -257,6 +257,69 @@ grade-1600-sram-corners-signoff: grade-1600-sram-corners eco-tb
 grade-1450-sram-corners-signoff: grade-1600-sram-corners eco-tb
 	signoff run signoff/$(DESIGN)_1450_sram_corners.toml --out build/grade1600-sram-corners/signoff/full-1450
 
+# Hold of the worst input-port paths of release 1.5, in a session of SS alone, of FF alone and
+# of both together as the layout flow times them: on the routed layout with the sign-off's
+# parasitics, and after the tree and after global routing with the flow's own estimates. The
+# paths are those from param_data[54] into each entry of the parameter queue (entry 0 has the
+# worst setup path), the worst setup path from latent_ready and the worst hold path from each
+# port. Run with make -j 3.
+HOLD_TRACE_DIR := build/grade1600-sram-corners/hold_trace
+HOLD_TRACE_SPEF := build/grade1600-sram-corners/signoff/full/parasitics
+HOLD_TRACE_PATHS := $(foreach entry,0 1 2 3,{param_data[54] u_param_queue.g_entry[$(entry)].data[54]?_DFF_P_/D}) \
+	{param_data[54]} {latent_ready u_latent_packer.g_entry[2].u_entry_gate.u_cell/ENA} {latent_ready}
+# Reference pins of the sign-off's port budgets at SS and at FF (its effective constraints)
+HOLD_TRACE_REFERENCE_PINS := g_lane[7].u_lane.p2_word[138]?_DFF_P_/CLK g_lane[5].u_lane.p3_state[4]?_DFF_P_/CLK
+hold_trace_runs := final_ss final_ff final_both cts_ff cts_both grt_ff grt_both
+hold_trace_stage_final := 6_final
+hold_trace_stage_cts := 4_cts
+hold_trace_stage_grt := 5_route.grt
+hold_trace_parasitics_cts := placement
+hold_trace_parasitics_grt := global_routing
+.PHONY: grade-1600-sram-corners-hold-trace
+grade-1600-sram-corners-hold-trace: $(foreach run,$(hold_trace_runs),$(HOLD_TRACE_DIR)/trace_$(run).txt)
+	grep -h -v '^#' $^
+
+$(HOLD_TRACE_DIR)/trace_%.txt: scripts/port_hold_trace.tcl scripts/spef_read.tcl flow/open.tcl flow/settings.tcl \
+		constraints/func.sdc build/grade1600-sram-corners/layout/6_final.odb $(HOLD_TRACE_SPEF)/SS.spef \
+		$(HOLD_TRACE_SPEF)/FF.spef
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory $(SRAM_CORNERS_FLAGS) port-hold-trace TRACE_OUT=$(CURDIR)/$@ \
+		TRACE_SESSION=$(lastword $(subst _, ,$*)) TRACE_STAGE=$(hold_trace_stage_$(firstword $(subst _, ,$*))) \
+		TRACE_PARASITICS=$(hold_trace_parasitics_$(firstword $(subst _, ,$*))) \
+		TRACE_SPEF_DIR=$(CURDIR)/$(HOLD_TRACE_SPEF) HOLD_TRACE_PATHS='$(HOLD_TRACE_PATHS)' \
+		HOLD_TRACE_REFERENCE_PINS='$(HOLD_TRACE_REFERENCE_PINS)'
+
+# The router stage's repair of release 1.5 replayed on its input at the flow's eight threads, as
+# the stage ran and with the constraints read again on the global routes' estimate
+.PHONY: grade-1600-sram-corners-route-replay
+grade-1600-sram-corners-route-replay: $(HOLD_TRACE_DIR)/route_replay.txt $(HOLD_TRACE_DIR)/route_replay_read.txt
+	cat $^
+
+$(HOLD_TRACE_DIR)/route_replay%txt: scripts/route_hold_replay.tcl flow/open.tcl flow/settings.tcl flow/route_settings.tcl \
+		flow/grade_1600_route.tcl constraints/func.sdc build/grade1600-sram-corners/layout/4_decap.odb
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory $(SRAM_CORNERS_FLAGS) route-hold-replay THREADS=8 REPLAY_OUT=$(CURDIR)/$@ \
+		REPLAY_READ_SDC=$(if $(findstring _read,$@),1,0) HOLD_TRACE_PATHS='$(HOLD_TRACE_PATHS)'
+
+# Hold buffers and repair cells of releases 1.4 and 1.5, by kind of path and by the flow's names,
+# after the tree's stage (the router stage's input) and in the final layout
+hold_buffer_db_1.4-tree := build/grade1600-power/layout/4_decap.odb
+hold_buffer_db_1.4 := build/grade1600-power/layout/6_final.odb
+hold_buffer_db_1.5-tree := build/grade1600-sram-corners/layout/4_decap.odb
+hold_buffer_db_1.5 := build/grade1600-sram-corners/layout/6_final.odb
+hold_buffer_sets := 1.4-tree 1.4 1.5-tree 1.5
+.PHONY: hold-buffer-count
+hold-buffer-count: $(foreach set,$(hold_buffer_sets),$(HOLD_TRACE_DIR)/hold_buffers_$(set).txt)
+	cat $^
+
+define hold_buffer_rule
+$(HOLD_TRACE_DIR)/hold_buffers_$(1).txt: scripts/hold_buffers.tcl $(hold_buffer_db_$(1))
+	@mkdir -p $$(@D)
+	STAGE_IN=$(CURDIR)/$(hold_buffer_db_$(1)) COUNT_LABEL="release $(1)" COUNT_OUT=$(CURDIR)/$$@ \
+		$$(PNR) $$(PNR_FLAGS) scripts/hold_buffers.tcl > $$(@:.txt=.log) 2>&1 || { tail -20 $$(@:.txt=.log); exit 1; }
+endef
+$(foreach set,$(hold_buffer_sets),$(eval $(call hold_buffer_rule,$(set))))
+
 # Further DRC draws on release 1.5's layout, chosen ahead of the draws so that, with the whole run's
 # own draw, the windows of the clock buffers moved off the rail ends come first (the first two
 # seeds), then every other window outside the SRAMs. Run with make -j 3.
