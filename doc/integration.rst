@@ -1145,6 +1145,17 @@ receive, under ``build/handoff``, ``build/handoff-1600``,
        SRAM_CORNERS=1`` for release 1.5's, with the spare map)
    * - ``python3 model/cycle_model.py``
      - the cycle model of the window (outside CI)
+   * - ``make grade-1600-sram-corners-hold-trace``
+     - hold of release 1.5's worst input-port paths at SS, at FF and in the
+       flow's session of both, on the routed layout, after the tree and on
+       the global routes (``make -j 3``)
+   * - ``make grade-1600-sram-corners-route-replay``
+     - the router stage's repair of release 1.5 run again on its input, as
+       the stage ran and with the constraints read again on the wires'
+       estimate, writing nothing back
+   * - ``make hold-buffer-count``
+     - hold buffers of releases 1.4 and 1.5 by kind of path, and their placed
+       cells by the flow's names, after the tree and in the final layout
 
 
 Repository

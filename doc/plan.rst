@@ -1919,3 +1919,40 @@ Hazards:
   port registers about the mean, 31.25 and 34.5 ps). The port budgets and the
   shift mode are the same in both. The project's own budget for the scan ports
   in the functional mode is 0.4 of the period (250 and 276 ps).
+
+
+Hold at the input ports
+=======================
+
+The input ports' budgets count from the register nearest the mean clock arrival, which the
+constraints choose from the arrivals that the timer has when they are read. At FF the minimum
+input delay of 0 then launches at that register's early arrival, and the hold requirement is the
+capturing flop's late arrival plus 8 ps of uncertainty and its hold time. No clock pessimism is
+credited between the two, so every input port carries the clock tree's early-to-late spread.
+
+Release 1.5's flow reads the constraints at the start of every stage. After the tree that
+happens once the placement estimate is in place, but the router's stage reads them as it opens
+the database, before any parasitics exist. The register it then counts from arrives 9.9 ps
+early at FF on the global routes (7.1 ps on the extracted layout), so that stage sees every
+input port's hold that much tighter than the sign-off does, and its setup as much looser. Its
+hold repair, which keeps more slack in hand than its 5 ps margin and whose smallest cell is a
+whole ``BUFx2_ASAP7_75t_R`` (15 to 19 ps at FF), then adds whole buffers for a few picoseconds of
+need. Release 1.5's input ports end with 949 of its 3,458 hold buffers (312 of them from the
+tree's stage), and ``param_data[54]`` reads +34.7 ps of hold at FF at sign-off through buffers
+that cost its setup path about 176 ps at SS. A session of SS and FF together is not the cause.
+Once both choose the register with parasitics it reads FF hold within 0.6 ps of a session of FF
+alone. The sign-off chooses the register on its own extraction, a corner at a time, and times
+the ports against the hold that the constraints state. The trace and the counts are in
+*Release 1.5 runs*, *Hold at the input ports*.
+
+The next layout of the block takes two changes into its flow:
+
+* The budget's register is chosen once, in the tree's stage after its estimate, and kept on the
+  database. Every later stage counts the port budgets from that register. The sign-off still
+  chooses its own register, so the hold trace of each kept layout compares the two arrivals.
+* After the router's hold repair, a scripted pass removes the hold buffers on paths that are
+  short of setup at SS, one at a time from the port side, while FF hold stays above the margin.
+  On ``param_data[54]`` that removes one of the three buffers shared by the four queue entries
+  and gives each about 40 ps of setup at SS.
+
+The port budgets of the specification and the released constraints stay as they are.

@@ -771,10 +771,19 @@ hold only for earlier releases follow them.
   boxes. *Release 1.5 runs* lists each with its SRAM and the nets routed
   across it, clock nets among them. The windows that no draw checked on the
   earlier releases are given below and in each release's section.
-* Release 1.5's worst setup at 1.6 GHz (+3.7 ps) is on the parameter and
-  latent-ready input ports. Those paths carry hold buffers that the flow's
-  repair, timing both corners in one session, adds against a hold need that a
-  session of FF alone reads 30 ps smaller (*Release 1.5 runs*).
+* Release 1.5's worst setup at 1.6 GHz (+3.7 ps) is on the parameter input
+  ports, through hold buffers that the router stage's repair added. At
+  sign-off ``param_data[54]`` keeps +34.7 ps of hold at FF, against the
+  flow's 5 ps margin. That stage counts the port budgets from a register that
+  it chooses before any parasitics exist, which reads the ports' hold at FF
+  about 10 ps tighter than the sign-off does, and its hold repair overshoots
+  by whole buffers. Timing both corners in one session is not the cause, and
+  the sign-off times the ports against the hold that the constraints state.
+  The ``latent_ready`` paths at +5.0 ps carry no hold buffers and are bound by
+  the latent packer's clock gates. The next layout keeps the tree stage's
+  register and removes surplus hold buffers after the router's repair
+  (*rANS latent decoder: block plan*, *Hold at the input ports*, and *Release
+  1.5 runs*, *Hold at the input ports*).
 * A mutant of an SRAM gate enable that only opens a gate too often changes no
   output, so the sign-off's testbench and its extra bench of directed tests
   cannot catch it, and the sign-off does not try survivors on a design of

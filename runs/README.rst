@@ -57,6 +57,8 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 1.5 release run, commit 8fd4fc0        GDS, sign-off    +3.7         0         +8.5        0           0            9,193       *Sign-off runs*
 1.5 release run at 1.45 GHz            GDS, sign-off    +68.3        0         +8.5        0           0            9,193       *Sign-off runs*
 1.5 clean checkout, make signoff       GDS, sign-off    +3.7         0         +8.5        0           0            9,193       *Sign-off runs*
+1.5 router repair replayed             global route     +10.5                  +6.7                                             *Release 1.5*
+1.5 replay, constraints read again     global route     +2.8                   +6.7                                             *Release 1.5*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with
@@ -82,5 +84,7 @@ on the ``latent_ready`` path after the clock tree. *Release 1.4* stands for *Rel
 Release 1.5's rows are at 625 ps but for the one at 1.45 GHz, under the SRAM derates scaled from
 the kit. Runs 1 and 2 used the first form of the table, run 3 the fitted one, and run 4, the
 release layout, repairs setup to 10 ps. The sign-off figures of runs 3 and 4 come from runs of
-the timing check alone. *Release 1.5* stands for *Release 1.5 runs*.
+the timing check alone. The two replays run the router stage's global route and repair again on
+the release's input to that stage and write nothing back, the second with the constraints read
+again once the wires are estimated. *Release 1.5* stands for *Release 1.5 runs*.
 

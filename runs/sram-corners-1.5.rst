@@ -421,3 +421,97 @@ macros, among them clock nets, and the clock trunk's M6 and M7 wires over stream
     c27r10: x 261.9 to 271.6, y 93.8 to 103.2, g_lane[5].u_lane.u_cdf_ram.u_macro, 1 nets
     c27r13: x 261.9 to 271.6, y 121.9 to 131.3, g_lane[5].u_lane.u_cdf_ram.u_macro, 5 nets
 
+
+Hold at the input ports (review finding RR16)
+---------------------------------------------
+
+Release 1.5's worst setup path at 1.6 GHz runs from ``param_data[54]`` into entry 0 of the
+parameter queue (+3.7 ps at sign-off) through six hold buffers. ``make
+grade-1600-sram-corners-hold-trace`` times the path into each of the queue's four entries, the
+worst setup path from ``latent_ready`` and the worst hold path from each port, in a session of SS
+alone, of FF alone and of both together as the flow times them. It does so on the routed layout
+with the sign-off's parasitics, after the tree with the flow's placement estimate, and on the
+global routes. Each path is timed against the register that the port budget counts from, both as
+the constraints choose it when a session opens with no parasitics and once the parasitics are
+read. The hold requirement is the capture clock's late arrival plus 8 ps of uncertainty and the
+flop's hold time. The reference pins' pessimism is not credited, because the port's launch is not
+a clock path. At FF on the routed layout (ps)::
+
+    session budget port            ref    capture  requirement  buffers (n)  slack  endpoint
+    ff      read   param_data[54]  157.2  201.1    216.8        95.8 (6)     +55.6  g_entry[0].data[54]
+    ff      read   param_data[54]  157.2  186.8    195.0        52.0 (3)     +34.8  g_entry[3].data[54]
+    ff      read   latent_ready    157.2  146.9    145.7         0.0 (0)     +62.6  g_entry[2].u_entry_gate
+    ff      read   latent_ready    157.2  191.5    203.5         0.0 (0)     +24.2  stored[0]
+    ss+ff   read   param_data[54]  156.6  186.8    195.0        52.0 (3)     +34.2  g_entry[3].data[54]
+    ss+ff   opened param_data[54]  149.5  186.8    195.0        52.0 (3)     +27.1  g_entry[3].data[54]
+    ss      read   param_data[54]  231.8  275.5    266.3        93.3 (3)    +100.1  g_entry[3].data[54]
+
+A session of both corners reads the same hold as FF alone, within 0.6 ps, once both choose the
+budget's register with parasitics. SS never binds these paths. The sign-off's own register at FF
+(``g_lane[5].u_lane.p3_state[4]``, from its effective constraints) arrives at 157.3 ps, as the
+FF session's does, so the sign-off times the ports against the hold requirement that the
+constraints state. The ``latent_ready`` paths carry no hold buffers. Their setup (+5.0 ps) is
+bound by the clock gates of the latent packer, whose clock pins sit early on the tree.
+
+The 30 ps comes from the router's stage. After the tree, 312 of release 1.5's hold buffers stood
+on input ports, and the final layout has 949 (``make hold-buffer-count``). ``make
+grade-1600-sram-corners-route-replay`` runs the stage's global route and repair again on its input
+at the flow's eight threads, and reproduces it exactly (setup +10.5 ps and hold +6.7 ps on the
+global routes, as the stage's log gives, with the same buffers by name). Entry 3 of
+``param_data[54]``, at FF in the stage's session::
+
+    step                          slack   hold buffers on the shared segment
+    after the tree (placement)    +15.1   hold18068, hold18069 (BUFx2)
+    global routes, before repair   +0.8   the same
+    after setup repair             +1.0   the same
+    after hold repair             +27.6   hold18068, hold18069 (BUFx4), hold22885 (BUFx4)
+    routed, sign-off, FF alone    +34.7   the same
+
+Two causes add up.
+
+* The router's stage reads the constraints as it opens the database, before any parasitics exist,
+  so the budgets' register is chosen on clock arrivals without wire delay
+  (``g_lane[1].u_lane.p4_freq[10]``). On the global routes it arrives at FF 9.9 ps before the
+  register that the constraints choose once wires are estimated (154.6 against 164.5 ps), and
+  7.1 ps before it on the extracted layout. Every input port's hold at FF reads that much tighter
+  in the stage than at sign-off, and entry 3 fell below the 5 ps margin. The tree's stage reads
+  the constraints after its estimate and does not have this fault. The same early register gives
+  the ports as much more setup in the stage than at sign-off.
+* The hold repair overshoots. To gain 4 ps on entry 3, it upsized the two shared buffers and added
+  a third, for 26.6 ps at FF and about 60 ps at SS on all four entries. With the constraints read
+  again on the estimate (the replay with ``REPLAY_READ_SDC = 1``) entry 3 starts at +10.4 ps,
+  above the margin, and the repair still takes it to +33.0 ps. In the stage's pass, 1,791 hold
+  buffers were added for 110 endpoints below zero (worst -6.8 ps), and 1,752 for 43 (worst
+  -0.02 ps) in the replay. The router's repair keeps more slack in hand than the margin it is
+  given, and its smallest hold cell is a whole ``BUFx2_ASAP7_75t_R`` (15 to 19 ps at FF), since
+  the flow's list of cells not to use bars the delay cells with fractional drives.
+
+Hold buffers of releases 1.4 and 1.5 by kind of path, after the tree and in the final layout
+(cells, area in um2)::
+
+    release  stage  input ports   SRAM inputs  register paths  total
+    1.4      tree   355           137          866             1,358
+    1.4      final  802 (69.58)   223 (16.84)  2,282 (176.86)  3,307 (263.27)
+    1.5      tree   312           31           912             1,255
+    1.5      final  949 (83.97)   32 (2.39)    2,477 (199.00)  3,458 (285.36)
+
+Release 1.5's input-port buffers are 442 ``BUFx2_ASAP7_75t_R`` and 507 ``BUFx4_ASAP7_75t_R``.
+Release 1.5 has 3,747 more placed cells than release 1.4 (by the flow's cell names, fill, decap,
+taps and end caps left out). The rebuffering cells of setup repair account for 3,651 of them
+(3,240 to 6,891, 267.89 to 498.21 um2), its gate remapping for 618 (222 to 840), slew buffers
+for 258 (69 to 327), hold buffers for 151, and spare and tie cells for 75, against 996 fewer
+cells of the synthesized logic. The extra repair comes with the SRAM paths under the SS row's
+derates (the router stage's setup repair starts at -42.6 ps on a CDF SRAM input) and with run 4's
+10 ps setup margin.
+
+The replay with the constraints read again is no fix by itself. It adds 301 fewer hold buffers,
+but the ports lose the setup that the early register gave them and the stage ends at +2.8 ps of
+setup on the global routes, against the 10 ps margin. The next layout of the block takes the
+budget's register from the tree's stage into every later stage, and removes, after the router's
+hold repair, each hold buffer whose removal keeps FF hold above the margin on the paths that are
+short of setup (*rANS latent decoder: block plan*, *Hold at the input ports*). On
+``param_data[54]`` one of the three shared buffers can go (entry 3 at about +16 ps at FF), which
+gives each entry about 40 ps of setup at SS. Release 1.5's flow and layout stay as released.
+
+Each script was seen to fail on a bad input: the trace on an end pin that matches nothing and on
+a port with no hold path (an output port), and the replay by the same check.
