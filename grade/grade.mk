@@ -322,9 +322,11 @@ $(foreach set,$(hold_buffer_sets),$(eval $(call hold_buffer_rule,$(set))))
 
 # Further DRC draws on release 1.5's layout, chosen ahead of the draws so that, with the whole run's
 # own draw, the windows of the clock buffers moved off the rail ends come first (the first two
-# seeds), then every other window outside the SRAMs. Run with make -j 3.
+# seeds), then every other window outside the SRAMs. The last eleven seeds reach the windows that lie
+# wholly over SRAMs, which carry routed wires but were left by the first 25 draws. Run with make -j 3.
 GRADE_1600_SRAM_CORNERS_DRC_SEEDS := 5819 30 4566 1272 88 3878 4591 3694 309 408 1512 5018 2511 2557 1018 \
-	4405 3362 482 1177 1935 77 263 702 2730
+	4405 3362 482 1177 1935 77 263 702 2730 \
+	2898 15973 3721 29372 6523 15491 754 11442 37635 972 45
 
 .PHONY: grade-1600-sram-corners-drc-draws
 grade-1600-sram-corners-drc-draws:
