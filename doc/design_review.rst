@@ -915,3 +915,61 @@ run record of release 1.5 (*Release 1.5 runs*) gives the figures.
      - The section names both extractions. The flow's extraction differs most
        on that class.
      - The section
+
+Review of release 1.5
+=====================
+
+The cases RR14 to RR16 come from a review of release 1.5's hand-off. They are
+answered without a new release, so release 1.5's RTL, constraints, flow and
+layout stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR14
+     - 42 of release 1.5's 435 DRC windows, all wholly over SRAMs, were
+       checked by none of the 25 draws, yet they hold routed wires, up to 113
+       nets a window. A spacing or via fault on the clock trunk's M6 and M7
+       wires over stream buffer 0 (c12r7) would reach the GDS unchecked.
+     - medium
+     - Eleven further draws, chosen before the draws to reach those windows,
+       checked all 42 with no judged marker, so every window of release 1.5
+       has been checked.
+     - ``make grade-1600-sram-corners-drc-draws`` and the window map in
+       *Release 1.5 runs*, *DRC windows*
+   * - RR15
+     - The README was about 27,000 characters, opened with how release 1.5
+       differs from release 1.4, showed three pictures and carried the history
+       of six releases and a table of about forty make targets.
+     - low
+     - The README is the block's front page, under 10,000 characters: the
+       design, release 1.5's picture, the targets against its results at both
+       clocks, the status with one line for each open item, and the commands.
+       The history, the other pictures and the make targets moved to the
+       release notes and the integration notes.
+     - The README, *rANS latent decoder: release notes* (*Open and estimated
+       items*) and *rANS latent decoder: integration notes* (*Make targets*)
+   * - RR16
+     - Release 1.5's worst setup path at 1.6 GHz (+3.7 ps, ``param_data[54]``
+       into the parameter queue) carries six hold buffers, about 176 ps at
+       SS, against a hold need that a session of FF alone reads about 30 ps
+       smaller. The cause was not named, and the 3,750 extra placed cells
+       were not counted.
+     - low
+     - The router's stage counts the port budgets from a register chosen
+       before any parasitics exist, which reads the ports' FF hold about
+       10 ps tighter than the sign-off does, and its hold repair overshoots
+       by whole buffers. A session of both corners reads FF hold within
+       0.6 ps of FF alone, and the sign-off times the ports against the hold
+       that the constraints state, so no constraint is at fault. The plan
+       gives the next layout's fix (*Hold at the input ports*). The hold
+       buffers and the extra cells are counted by kind.
+     - ``make grade-1600-sram-corners-hold-trace``, ``make
+       grade-1600-sram-corners-route-replay`` and ``make hold-buffer-count``,
+       in *Release 1.5 runs*, *Hold at the input ports*

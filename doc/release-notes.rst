@@ -46,7 +46,7 @@ clock. Every release kept the outline of RTL freeze (die 281.34 x 140.67 um,
 core 277.02 x 136.35 um). ``make signoff`` in a fresh clone of commit 8fd4fc0
 rebuilt all six DEFs byte for byte and signed off all six (*Sign-off runs*, a
 record of the project's runs, *Release 1.5*). The findings of the layout
-review, of the reviews of releases 1.0 to 1.4 (RR1 to RR13), of the grade's
+review, of the reviews of releases 1.0 to 1.5 (RR1 to RR16), of the grade's
 plan (GR1 to GR7), of the spare-cell plan (SC1 to SC11), of the SRAM clock
 gate plan (PG1 to PG9) and of the SRAM corner scaling (SD1 to SD18) each have
 a row with their answer in *rANS latent decoder: review findings*.
@@ -206,9 +206,19 @@ What changes against release 1.4:
      - +86.7 ps
 
 Release 1.4's SRAM rows come from ``make sram-retime`` on its released
-layout. Release 1.5 has 3,750 more placed cells than release 1.4, mostly
-buffers for the larger SRAM setup and hold at SS and for the slew limit at the
-SRAM inputs.
+layout. Release 1.5 has 3,747 more placed cells than release 1.4 by the
+flow's cell names (fill, decaps, taps and end caps left out): 3,651 more
+rebuffering cells and 618 more remapped gates from setup repair, 258 more
+slew buffers, 151 more hold buffers and 75 more spare and tie cells, against
+996 fewer cells of the synthesized logic (``make hold-buffer-count``,
+*Release 1.5 runs*, *Hold at the input ports*).
+
+DRC runs on sampled windows of 87 of the die's 435. On release 1.5 the
+release run's draw and 35 further draws (``make
+grade-1600-sram-corners-drc-draws``), chosen before the draws, checked every
+one of the 435 windows with no judged marker, the 42 windows that lie wholly
+over SRAMs and carry routed wires among them (*Release 1.5 runs*, *DRC
+windows*).
 
 What is open or estimated in release 1.5 is listed in *Open and estimated
 items* below.
@@ -762,15 +772,13 @@ hold only for earlier releases follow them.
   17.2 ps, so take release 1.5 at either clock.
 * The kit has no layout for the SRAMs. The GDS holds them as empty cells, and
   DRC and LVS take them as black boxes at their LEF pins.
-* DRC runs on sampled windows. On release 1.5 the release run's draw and 24
+* DRC runs on sampled windows. On release 1.5 the release run's draw and 35
   further draws (``make grade-1600-sram-corners-drc-draws``), chosen before
-  the draws, checked 393 of the die's 435 windows with no judged marker:
-  every one of the 357 windows outside the SRAMs, the 32 windows with the
-  clock buffers moved off the rail ends by the second draw. The 42 windows
-  that no draw reached lie wholly over SRAMs, which the check takes as black
-  boxes. *Release 1.5 runs* lists each with its SRAM and the nets routed
-  across it, clock nets among them. The windows that no draw checked on the
-  earlier releases are given below and in each release's section.
+  the draws, checked all 435 windows with no judged marker. The 42 windows
+  that lie wholly over SRAMs were reached by the last eleven draws. The check
+  sees the wires routed over an SRAM and its LEF pins, not the SRAM's own
+  layout. The windows that no draw checked on the earlier releases are given
+  below and in each release's section.
 * Release 1.5's worst setup at 1.6 GHz (+3.7 ps) is on the parameter input
   ports, through hold buffers that the router stage's repair added. At
   sign-off ``param_data[54]`` keeps +34.7 ps of hold at FF, against the

@@ -342,85 +342,80 @@ gives +68.3 ps of setup and 43.82 mW.
 DRC windows
 -----------
 
-The seeds of ``make grade-1600-sram-corners-drc-draws`` were chosen before the draws from the
-sign-off's window ranking on the release layout, so that with the release run's own draw the
+The first 24 seeds of ``make grade-1600-sram-corners-drc-draws`` were chosen before the draws from
+the sign-off's window ranking on the release layout, so that with the release run's own draw the
 windows of the 27 clock buffers moved off the rail ends come first (all 32 by the second draw),
-then every other window outside the SRAMs. The 24 draws took 3 hours 8 minutes at two side by
-side, four cores each, with the release runs, CI and ``make signoff`` sharing the machine. Each
-draw checked 87 windows and passed with no judged marker (54,348 to 59,509 markers in the 14 to 16
-rules that stock blocks break too, which the check does not judge). The drawn windows were those
-that the ranking gave for each seed, in all 25 runs. ``scripts/drc_windows.py`` over all 25
-(``build/grade1600-sram-corners/signoff/drc/windows.txt``)::
+then every other window outside the SRAMs. Those 24 draws took 3 hours 8 minutes at two side by
+side, four cores each, with the release runs, CI and ``make signoff`` sharing the machine. They
+checked every window outside the SRAMs and left 42 that lie wholly over an SRAM, which the check
+takes as a black box at its LEF pins. Those windows hold signal wires routed over the macros, up
+to 113 nets a window and clock nets among them, such as the clock trunk's M6 and M7 wires over
+stream buffer 0 (c12r7) and the ring clock's root net over lane 3's CDF SRAM (c7r1, c8r1).
 
-    windows checked by at least one run: 393 of 435
-    windows no run checked: 42
-      of which wholly inside a macro: 42 (of 78 such windows)
+Eleven further seeds (the last eleven of the list) were chosen in the same way to reach those 42
+windows, a greedy cover over 40,000 seeds of the ranking. The draws took 62 minutes at three side
+by side, four cores each, with CI sharing the machine for its last ten. Each checked 87 windows,
+exactly those that the ranking gave, and passed with no judged marker (55,891 to 59,392 markers in
+the 14 to 16 rules that stock blocks break too, which the check does not judge)::
+
+    seed   result                                  markers not judged
+    2898   PASS  drc  3 of 3 items passed, 623 s   55891 in 14 rules
+    15973  PASS  drc  3 of 3 items passed, 631 s   56304 in 14 rules
+    3721   PASS  drc  3 of 3 items passed, 643 s   58191 in 15 rules
+    29372  PASS  drc  3 of 3 items passed, 716 s   58058 in 15 rules
+    6523   PASS  drc  3 of 3 items passed, 692 s   57134 in 16 rules
+    15491  PASS  drc  3 of 3 items passed, 702 s   59113 in 15 rules
+    754    PASS  drc  3 of 3 items passed, 737 s   58720 in 15 rules
+    11442  PASS  drc  3 of 3 items passed, 768 s   59392 in 15 rules
+    37635  PASS  drc  3 of 3 items passed, 784 s   59176 in 15 rules
+    972    PASS  drc  3 of 3 items passed, 768 s   58727 in 14 rules
+    45     PASS  drc  3 of 3 items passed, 744 s   57508 in 15 rules
+
+``scripts/drc_windows.py`` over all 36 runs (``build/grade1600-sram-corners/signoff/drc/windows.txt``)::
+
+    windows checked by at least one run: 435 of 435
+    windows no run checked: 0
+      of which wholly inside a macro: 0 (of 78 such windows)
 
     map, north up, one character a window: number of runs that checked it (+ for 10 or more),
     '.' for none, 'm' for none and wholly inside a macro
-    r14 11111412126431131112111461112
-    r13 2m21151116++322114931m1111mm2
-    r12 2mm3132m1+++88+34++7311561211
-    r11 1223++112++616+21+961413+3111
-    r10 1m14++1mm6++m571m5+8m21++3mm1
-    r09 317+++6217+91131m1++18+7++511
-    r08 118+++841++5m38112++28+++++11
-    r07 125++8513++6m471m28+623+++511
-    r06 118+++115++2m3+3m2++3116++211
-    r05 5165++136++1m3+729++1139++213
-    r04 1mm1+92mm7+2m4+4m++9m318+4mm1
-    r03 1112+722m6+624+416+42217+21m1
-    r02 1114++2m27++6695+++81m2992mm1
-    r01 11m3452mm1895136++35m12591m11
-    r00 11163611128+11218548111322111
+    r14 21121412139461131312111561122
+    r13 2121171227++634115+4113211112
+    r12 211317412++++++65+++311+83211
+    r11 1225++113++917+32++71523+3111
+    r10 1116++111+++26+117++131++3111
+    r09 32++++723+++124111++19++++812
+    r08 12+++++51++713+112++38+++++11
+    r07 126+++714++9168113++826+++522
+    r06 11++++119++313+312++4118++211
+    r05 51+6++159++313+82+++114+++224
+    r04 1113++2119+615+81+++131++5111
+    r03 1114++2328+724+919+8331++3111
+    r02 1115++212+++77+7++++112++2111
+    r01 1115793123++734+++781326+2111
+    r00 1119481115++1222+899112432111
 
-Every window outside the SRAMs was checked. The 42 that no draw reached lie wholly over an SRAM,
-which the check takes as a black box at its LEF pins. They hold the signal wires routed over the
-macros, among them clock nets, and the clock trunk's M6 and M7 wires over stream buffer 0 (c12r7)::
+Every window of release 1.5 has been checked by at least one draw, with no judged marker in any
+of the 36 runs. The 42 windows over the SRAMs and the seeds that checked them::
 
-    c1r4: x 9.7 to 19.4, y 37.5 to 46.9, g_lane[2].u_lane.u_cdf_ram.u_macro, 0 nets
-    c1r10: x 9.7 to 19.4, y 93.8 to 103.2, g_lane[0].u_lane.u_cdf_ram.u_macro, 11 nets
-    c1r12: x 9.7 to 19.4, y 112.5 to 121.9, g_lane[0].u_lane.u_cdf_ram.u_macro, 7 nets
-    c1r13: x 9.7 to 19.4, y 121.9 to 131.3, g_lane[0].u_lane.u_cdf_ram.u_macro, 44 nets
-    c2r1: x 19.4 to 29.1, y 9.4 to 18.8, g_lane[2].u_lane.u_cdf_ram.u_macro, 12 nets
-    c2r4: x 19.4 to 29.1, y 37.5 to 46.9, g_lane[2].u_lane.u_cdf_ram.u_macro, 6 nets
-    c2r12: x 19.4 to 29.1, y 112.5 to 121.9, g_lane[0].u_lane.u_cdf_ram.u_macro, 12 nets
-    c7r1: x 67.9 to 77.6, y 9.4 to 18.8, g_lane[3].u_lane.u_cdf_ram.u_macro, 85 nets, clock nets clknet_0_ring_clk
-    c7r2: x 67.9 to 77.6, y 18.8 to 28.1, g_lane[3].u_lane.u_cdf_ram.u_macro, 111 nets
-    c7r4: x 67.9 to 77.6, y 37.5 to 46.9, g_lane[3].u_lane.u_cdf_ram.u_macro, 10 nets, clock nets clknet_leaf_19_clock_trunk_012516
-    c7r10: x 67.9 to 77.6, y 93.8 to 103.2, g_lane[1].u_lane.u_cdf_ram.u_macro, 34 nets
-    c7r12: x 67.9 to 77.6, y 112.5 to 121.9, g_lane[1].u_lane.u_cdf_ram.u_macro, 113 nets
-    c8r1: x 77.6 to 87.3, y 9.4 to 18.8, g_lane[3].u_lane.u_cdf_ram.u_macro, 85 nets, clock nets clknet_0_ring_clk
-    c8r3: x 77.6 to 87.3, y 28.1 to 37.5, g_lane[3].u_lane.u_cdf_ram.u_macro, 77 nets, clock nets clknet_0_g_lane_2__u_lane__1626_ clknet_0_u_param_queue__0528_
-    c8r4: x 77.6 to 87.3, y 37.5 to 46.9, g_lane[3].u_lane.u_cdf_ram.u_macro, 11 nets, clock nets clknet_leaf_19_clock_trunk_012516 clknet_leaf_20_clock_trunk_012516
-    c8r10: x 77.6 to 87.3, y 93.8 to 103.2, g_lane[1].u_lane.u_cdf_ram.u_macro, 41 nets
-    c12r4: x 116.4 to 126.1, y 37.5 to 46.9, u_stream_buffer.g_buffer[0].u_ram.u_macro, 34 nets, clock nets clknet_0_g_lane_0__u_lane__1626_
-    c12r5: x 116.4 to 126.1, y 46.9 to 56.3, u_stream_buffer.g_buffer[0].u_ram.u_macro, 21 nets, clock nets clknet_leaf_1_g_lane_1__u_lane__1626_
-    c12r6: x 116.4 to 126.1, y 56.3 to 65.6, u_stream_buffer.g_buffer[0].u_ram.u_macro, 22 nets, clock nets clknet_2_2__f_clock_trunk_012516 clknet_leaf_119_clock_trunk_012516 clknet_leaf_88_clock_trunk_012516
-    c12r7: x 116.4 to 126.1, y 65.6 to 75.0, u_stream_buffer.g_buffer[0].u_ram.u_macro, 33 nets, clock nets clock_trunk_012516 clock_trunk_212518
-    c12r8: x 116.4 to 126.1, y 75.0 to 84.4, u_stream_buffer.g_buffer[0].u_ram.u_macro, 27 nets, clock nets clknet_leaf_122_clock_trunk_012516
-    c12r10: x 116.4 to 126.1, y 93.8 to 103.2, u_stream_buffer.g_buffer[0].u_ram.u_macro, 65 nets, clock nets clknet_0_u_stream_in__002_ clknet_2_0__f_clock_trunk_012516
-    c16r4: x 155.2 to 164.9, y 37.5 to 46.9, u_stream_buffer.g_buffer[1].u_ram.u_macro, 27 nets
-    c16r6: x 155.2 to 164.9, y 56.3 to 65.6, u_stream_buffer.g_buffer[1].u_ram.u_macro, 18 nets, clock nets clknet_leaf_60_clock_trunk_012516
-    c16r7: x 155.2 to 164.9, y 65.6 to 75.0, u_stream_buffer.g_buffer[1].u_ram.u_macro, 11 nets, clock nets clknet_leaf_98_clock_trunk_012516
-    c16r9: x 155.2 to 164.9, y 84.4 to 93.8, u_stream_buffer.g_buffer[1].u_ram.u_macro, 8 nets
-    c16r10: x 155.2 to 164.9, y 93.8 to 103.2, u_stream_buffer.g_buffer[1].u_ram.u_macro, 12 nets, clock nets clknet_2_0__f_clock_trunk_012516
-    c20r1: x 194.0 to 203.7, y 9.4 to 18.8, g_lane[6].u_lane.u_cdf_ram.u_macro, 92 nets
-    c20r4: x 194.0 to 203.7, y 37.5 to 46.9, g_lane[6].u_lane.u_cdf_ram.u_macro, 21 nets
-    c20r10: x 194.0 to 203.7, y 93.8 to 103.2, g_lane[4].u_lane.u_cdf_ram.u_macro, 3 nets
-    c21r2: x 203.7 to 213.4, y 18.8 to 28.1, g_lane[6].u_lane.u_cdf_ram.u_macro, 112 nets
-    c21r13: x 203.7 to 213.4, y 121.9 to 131.3, g_lane[4].u_lane.u_cdf_ram.u_macro, 88 nets
-    c26r1: x 252.2 to 261.9, y 9.4 to 18.8, g_lane[7].u_lane.u_cdf_ram.u_macro, 6 nets
-    c26r2: x 252.2 to 261.9, y 18.8 to 28.1, g_lane[7].u_lane.u_cdf_ram.u_macro, 1 nets
-    c26r4: x 252.2 to 261.9, y 37.5 to 46.9, g_lane[7].u_lane.u_cdf_ram.u_macro, 3 nets
-    c26r10: x 252.2 to 261.9, y 93.8 to 103.2, g_lane[5].u_lane.u_cdf_ram.u_macro, 5 nets
-    c26r13: x 252.2 to 261.9, y 121.9 to 131.3, g_lane[5].u_lane.u_cdf_ram.u_macro, 5 nets
-    c27r2: x 261.9 to 271.6, y 18.8 to 28.1, g_lane[7].u_lane.u_cdf_ram.u_macro, 1 nets
-    c27r3: x 261.9 to 271.6, y 28.1 to 37.5, g_lane[7].u_lane.u_cdf_ram.u_macro, 3 nets
-    c27r4: x 261.9 to 271.6, y 37.5 to 46.9, g_lane[7].u_lane.u_cdf_ram.u_macro, 3 nets
-    c27r10: x 261.9 to 271.6, y 93.8 to 103.2, g_lane[5].u_lane.u_cdf_ram.u_macro, 1 nets
-    c27r13: x 261.9 to 271.6, y 121.9 to 131.3, g_lane[5].u_lane.u_cdf_ram.u_macro, 5 nets
+    SRAM                     windows (seeds)
+    CDF SRAM, lane 0         c1r10 (2898), c1r12 (972), c1r13 (3721), c2r12 (37635)
+    CDF SRAM, lane 1         c7r10 (6523), c7r12 (15973), c8r10 (11442)
+    CDF SRAM, lane 2         c1r4 (15973), c2r1 (15973), c2r4 (45)
+    CDF SRAM, lane 3         c7r1 (29372), c7r2 (6523), c7r4 (3721), c8r1 (2898, 6523),
+                             c8r3 (15973, 15491), c8r4 (15491)
+    CDF SRAM, lane 4         c20r10 (29372), c21r13 (3721)
+    CDF SRAM, lane 5         c26r10 (15491), c26r13 (15973), c27r10 (6523), c27r13 (2898)
+    CDF SRAM, lane 6         c20r1 (29372), c20r4 (11442), c21r2 (3721)
+    CDF SRAM, lane 7         c26r1 (2898), c26r2 (37635), c26r4 (37635), c27r2 (3721),
+                             c27r3 (15973), c27r4 (754)
+    stream buffer 0          c12r4 (11442), c12r5 (2898), c12r6 (972), c12r7 (2898),
+                             c12r8 (29372), c12r10 (15491, 972)
+    stream buffer 1          c16r4 (29372), c16r6 (6523), c16r7 (754), c16r9 (15491),
+                             c16r10 (754)
 
+The check sees the wires over an SRAM and the SRAM's LEF pins, not the SRAM's
+own layout, which the kit does not have.
 
 Hold at the input ports (review finding RR16)
 ---------------------------------------------

@@ -62,7 +62,7 @@ and estimated items*:
 
 - **SRAM timing** is an estimate, scaled from the kit's cells, with the SRAM's output transition left at its typical value.
 - **Earlier releases** (1.0 to 1.4) miss setup at SS on the CDF SRAM address under the scaled SRAM timing.
-- **DRC windows over the SRAMs.** DRC runs on sampled windows. On release 1.5 the release run's draw and 24 further draws (`make grade-1600-sram-corners-drc-draws`), chosen before the draws, checked 393 of the die's 435 windows with no judged marker: every one of the 357 windows outside the SRAMs, the 32 windows with the clock buffers moved off the rail ends by the second draw. The 42 windows that no draw reached lie wholly over SRAMs, which the check takes as black boxes; the run record lists each with its SRAM and the nets routed across it (*Release 1.5 runs*). On releases 1.0 and 1.1, 73 windows were never checked, and on release 1.3 eight outside the SRAMs (*Release 1.3 runs*).
+- **DRC windows.** DRC runs on sampled windows. On release 1.5 the release run's draw and 35 further draws (`make grade-1600-sram-corners-drc-draws`), chosen before the draws, checked all 435 windows with no judged marker, the 42 over SRAMs among them, where the check sees the wires but not the SRAM's own layout (*Release 1.5 runs*). On releases 1.0 and 1.1, 73 windows were never checked, and on release 1.3 eight outside the SRAMs (*Release 1.3 runs*).
 - **Input ports' hold buffers.** Release 1.5's worst setup at 1.6 GHz (+3.7 ps) runs through hold buffers on the parameter ports that the router stage added while it read their hold about 10 ps tighter than the sign-off does. They leave +34.7 ps of hold at FF, and the plan gives the next layout's fix (*Hold at the input ports*).
 - **SRAM layout** is not in the kit, so the GDS holds empty cells and DRC and LVS see black boxes.
 - **Gate enable mutant.** A mutant that opens an SRAM clock gate too often changes no output, and only the directed top `sram_clock_tb`, not a sign-off bench, catches it.
