@@ -528,3 +528,17 @@ alone)::
 Release 1.5's own checks passed there at both clocks, its routed DEF equals the release runs'
 (sha256 ``20309f02``), and in each configuration its 106 figures equal those of the release run
 but for the RTL simulation's run time.
+
+After release 1.5's further DRC draws and the trace of its input ports' hold (*Release 1.5 runs*),
+CI passed in a fresh clone of commit a34793a, beside the project's other checkouts, with an empty
+build folder and an empty HOME, in 22 minutes 5 seconds at eight threads, while the last two DRC
+draws shared the machine for its first ten minutes. Its release 1.5 DEF equals the release runs'
+(sha256 ``20309f02``), and its release 1.0 and 1.1 DEFs equal theirs. ``make check-release-1.2
+check-release-1.3 check-release-1.4`` then rebuilt releases 1.2 to 1.4 in the same clone in
+6 minutes 40 seconds::
+
+    build/grade1600/layout/6_final.def: OK
+    build/grade1600-spares/layout/6_final.def: OK
+    build/grade1600-power/layout/6_final.def: OK
+
+The commits after a34793a change only documents.
