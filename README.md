@@ -63,7 +63,7 @@ and estimated items*:
 - **SRAM timing** is an estimate, scaled from the kit's cells, with the SRAM's output transition left at its typical value.
 - **Earlier releases** (1.0 to 1.4) miss setup at SS on the CDF SRAM address under the scaled SRAM timing.
 - **DRC windows.** DRC runs on sampled windows. On release 1.5 the release run's draw and 35 further draws (`make grade-1600-sram-corners-drc-draws`), chosen before the draws, checked all 435 windows with no judged marker, the 42 over SRAMs among them, where the check sees the wires but not the SRAM's own layout (*Release 1.5 runs*). On releases 1.0 and 1.1, 73 windows were never checked, and on release 1.3 eight outside the SRAMs (*Release 1.3 runs*).
-- **Input ports' hold buffers.** Release 1.5's worst setup at 1.6 GHz (+3.7 ps) runs through hold buffers on the parameter ports that the router stage added while it read their hold about 10 ps tighter than the sign-off does. They leave +34.7 ps of hold at FF, and the plan gives the next layout's fix (*Hold at the input ports*).
+- **Input ports' hold buffers.** Release 1.5's worst setup at 1.6 GHz (+3.7 ps) runs through hold buffers on the parameter ports that the router stage added, reading their hold about 10 ps tighter than the sign-off does and overshooting by whole buffers. They leave +34.7 ps of hold at FF, and the plan gives the next layout's fix (*Hold at the input ports*).
 - **SRAM layout** is not in the kit, so the GDS holds empty cells and DRC and LVS see black boxes.
 - **Gate enable mutant.** A mutant that opens an SRAM clock gate too often changes no output, and only the directed top `sram_clock_tb`, not a sign-off bench, catches it.
 - **Two surviving mutants** end undecided in the sign-off's proofs and are proved equal at the lane's outputs by `make mutant-proofs`.
