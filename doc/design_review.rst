@@ -973,3 +973,87 @@ layout stay as released.
      - ``make grade-1600-sram-corners-hold-trace``, ``make
        grade-1600-sram-corners-route-replay`` and ``make hold-buffer-count``,
        in *Release 1.5 runs*, *Hold at the input ports*
+
+Review of the compact outline
+=============================
+
+The cases CO1 to CO7 come from a review of the plan's section *Compact outline (release 2.0)*
+before the first layout run of release 2.0, by a reader who had the specification, the plan and
+the derivative's requirements. Every fix below was made in the plan and the flow before that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CO1
+     - The kept register is chosen on the tree's estimate, but arrivals move
+       later (release 1.5's latest register moved 12.8 ps against the mean at
+       FF). If the kept register ends 4 ps later than the sign-off's at FF, an
+       input path that the trim leaves at +5.0 ps reads +1.0 ps at sign-off,
+       and one the ECO repairs to its 2 ps margin reads -2.0 ps.
+     - high
+     - The router and ECO stages measure the kept register's offset from the
+       mean at SS and FF on their own parasitics, add a late offset to the
+       hold margin (the trim's floor too) and an early one to the setup
+       margin, and stop above 10 ps. The ECO stage runs whenever the worst
+       slack lies inside the offset.
+     - The offsets in the router and ECO stages' logs, and the port paths of
+       the sign-off runs, in *Release 2.0 runs*
+   * - CO2
+     - The floorplan check allowed one row and one column of sites under 70%
+       (a floor of 69.768%). Any cell area from 7,962.2 to 7,982.4 um2 sizes
+       to 474 rows and starts below that floor, so a correct floorplan would
+       fail.
+     - medium
+     - The check holds what the sizing promises: the start is at most 70%,
+       and a 2:1 core one row lower would start above 70%.
+     - ``make check-floorplan`` on release 2.0
+   * - CO3
+     - The density table counted the macros' halos as room for cells. On the
+       rows (about 15,447 um2), release 1.5's decaps would fill the compact
+       core to 81%, and a column of 14.96 um of rows holds 106% of its two
+       lanes' repaired logic.
+     - medium
+     - The table is restated on row area. The decap stage caps the decaps at
+       70% of the rows, and the trial reads the density of the columns and of
+       the centre band.
+     - The decap report and the trial's density reading, in *Release 2.0
+       runs*
+   * - CO4
+     - The IR estimate kept the rails' drop unchanged, though the same power
+       on 1.29 times less row area gives 1.29 times the current per um of
+       rail, and M8 and M9 lose a strap a net: 0.68% x 1.29 is about 0.9%,
+       above the stated 0.8%.
+     - low
+     - The estimate is about 0.9%, and the drop is read from the sign-off.
+     - The sign-off's static IR drop at both clocks
+   * - CO5
+     - Read as a scale about the die origin, the pin rule swaps
+       ``scan_in[0]`` and ``param_data[100]`` (and ``scan_out[0]`` and
+       ``latent_data[15]``), and it put ``clk`` at 2.8 um where the script
+       gives 2.94 um.
+     - low
+     - The rule is written as the script applies it, about the core's lower
+       left corner, with the clock pin at 2.94 um.
+     - The pin stage's order check, ``make check-floorplan`` and the sign-off's
+       frozen pin order
+   * - CO6
+     - Buffers that the trim puts back are named ``hold_restored``, which the
+       hold-buffer counts and the trim's chain walk did not match, so they and
+       the chains behind them would be miscounted.
+     - low
+     - Both match the restored name.
+     - ``make compact-hold-buffers``
+   * - CO7
+     - The trial ran only the 1.6 GHz constraints, and the section gave no
+       power estimate against about 2% of headroom at each clock.
+     - low
+     - The trial's global-routed database is timed at 1.45 GHz too, and its
+       power compared with release 1.5's under the same activity. The
+       workload power comes from the sign-off runs.
+     - The trial and sign-off runs in *Release 2.0 runs*

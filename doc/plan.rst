@@ -1956,3 +1956,235 @@ The next layout of the block takes two changes into its flow:
   and gives each about 40 ps of setup at SS.
 
 The port budgets of the specification and the released constraints stay as they are.
+
+
+Compact outline (release 2.0)
+=============================
+
+Release 2.0 is a derivative of release 1.5: the same RTL (with the SRAM clock gates), ports,
+pin sides and pin order, laid out in a smaller 2:1 outline for the slot of the codec cluster that
+takes four blocks side by side. It is signed off on one layout at 1.45 GHz and at 1.6 GHz, as
+release 1.5 is. It departs from the specification in one target only: the starting utilization
+is 70%, not the 62% of *Clocks, modes, floorplan*. Every other target stands (port budgets,
+uncertainty, OCV, insertion delay <= 380 ps, skew <= 60 ps with the SRAM clock pins, SLVT <= 28%,
+static IR drop <= 3% a rail, 20 scan chains, pin sides, M1 to M7 for signals and M8, M9 for power,
+8 latents a cycle), and so do release 1.5's own bars: the kit-scaled SRAM derates, the SRAM input
+slew limit, the spare-cell plan, the decap stage, the SRAM path classes at SS >= 0 and the least
+SRAM input hold at FF >= 6 ps, idle power <= 7.53 mW and the stall at both corners >= 0. It is a
+new outline, so it does not drop into release 1.x's slot, and releases 1.0 to 1.5 stay as
+released.
+
+Outline
+-------
+
+The floorplan stage sizes the die as at RTL freeze, from the synthesized cells (each flop at the
+size of its scan twin) and the macros, now at 70%. Release 1.5's synthesis, which release 2.0
+repeats from the same inputs, gives 7,982.6 um2 of cells and 15,257.8 um2 of macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Release 1.5
+   * - Core wanted at the starting utilization
+     - 23,240.4 / 0.70 = 33,200.6 um2
+     - fixed at RTL freeze
+   * - Rows of 0.27 um (rounded up)
+     - 474, core height 127.98 um
+     - 505, 136.35 um
+   * - Sites of 0.054 um (twice the height, rounded down)
+     - 4,820, core width 260.28 um
+     - 5,130, 277.02 um
+   * - Core
+     - 33,310.6 um2
+     - 37,772 um2
+   * - Die, with the 2.16 um margin
+     - 264.60 x 132.30 um, 35,006.6 um2
+     - 281.34 x 140.67 um, 39,576 um2
+   * - Starting utilization
+     - 69.8%
+     - 61.5% (61.9% at RTL freeze)
+
+The die is 11.5% smaller. The rows are rounded up, so the start lies just under 70%. The
+project's floorplan check (``make check-floorplan``) holds the outline to what the sizing
+promises: the start is at most 70%, and a 2:1 core one row lower (473 rows, 33,171.4 um2) would
+start above it (70.06%).
+
+Macros and channels
+-------------------
+
+The macros keep release 1.5's arrangement and the macro script places them by query, from the
+core's edges and centre: the stream buffers in the hub column with an 18 um channel between them,
+the CDF SRAMs in two rows flush with the north and south core edges, each pin edge towards the hub.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.0
+     - Release 1.5
+   * - Two CDF rows (2 x 46.8 um)
+     - 93.6 um
+     - 93.6 um
+   * - Height along the centre line between the rows
+     - 34.38 um (30.38 um of free rows inside the 2 um halos)
+     - 42.75 um (38.75 um)
+   * - Hub column: 2 x 16.72 um macros and the 18 um channel
+     - 51.44 um, stream buffers from 21.99 to 105.99 um of core height
+     - 51.44 um
+   * - Column between the outer and inner macro of a half, and between the inner one and the hub
+     - 18.96 um
+     - 23.07 um
+
+The centre band carries the window bus and the lane logic of the inner lanes. At 30.4 um of
+rows it holds about 112 rows, against 143 in release 1.5. It is the first place to read in the
+congestion map of the trial runs. The 18.96 um columns hold each lane's own logic next to its
+macro's pin edge, on 14.96 um of rows inside the halos. Beside one macro that is 14.96 x 46.8 =
+700 um2 of rows, and over the full core height a column has about 1,915 um2 of rows for two
+lanes. A lane's logic is about 870 um2 at the start (87% of the cells over eight lanes) and about
+1,010 um2 after repair, so the columns overflow into the centre band from the tree stage on
+(release 1.5's columns held 78% of two lanes' logic). The trial reads the density in the columns
+and in the band.
+
+Density outside the macros
+--------------------------
+
+The macros' 2 um halos cut the rows, so the cells stand on less than the core outside the
+macros. Release 1.5's layout has 19,908 um2 of rows; the same halos (2,606 um2 in release 1.5)
+leave about 15,447 um2 of rows in the compact core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Stage (release 1.5's cell areas)
+     - Cells (um2)
+     - 2.0: of 15,447 um2 of rows
+     - 1.5: of 19,908 um2 of rows
+   * - Start: synthesized cells at scan size
+     - 7,983
+     - 51.7%
+     - 40.1%
+   * - After the tree, its repair, spares and taps (release 1.5's decap stage)
+     - 9,067
+     - 58.7%
+     - 45.5%
+   * - After the router's repair (release 1.5 routed)
+     - 9,328
+     - 60.4%
+     - 46.9%
+   * - With release 1.5's decaps (3,159 um2)
+     - 12,487
+     - 80.8%
+     - 62.7%
+
+Release 1.5's amount of decap would fill the compact rows to about 81% and leave only the
+8-site reserves for the router's hold buffers. Release 2.0's decap stage therefore caps the
+decaps at 70% of the rows, about 1,750 um2 after the tree, placed beside the SRAMs first, then
+along the trunk and around the stall sources. The decap report gives the amount placed and the
+budget. No limit counts the decaps: the IR drop that the sign-off judges is static.
+
+Pins
+----
+
+The ports and the order of the pins along each edge are release 1.5's (the sign-off's frozen
+ports and pin order). The pin script reads release 1.5's pins (the committed list
+``grade/pins-1.5.def``, which ``make check-compact-pins`` holds to release 1.5's rebuilt layout).
+It keeps each pin's edge, layer and offset from its edge, and moves it along the edge about the
+core's lower left corner: a pin at distance d from that corner along the old core's side goes to
+d x 127.98 / 136.35 on the west and east edges and d x 260.28 / 277.02 on the south edge, onto
+its layer's nearest track. The script fails if two pins on an edge change order, or if two pins on
+one layer come closer than two tracks. Over all 390 signal pins the smallest M4 gap is then 4
+tracks (0.192 um). The clock pin lies 2.94 um from the southwest corner, and the ring ports stay
+in the middle of the south edge.
+
+The west edge carries the 261 stream and parameter pins on M4 along 127.98 um of core height:
+one every 0.49 um on average, about 10.2 M4 tracks (0.048 um) a pin, against 0.54 um and 11
+tracks in release 1.5. The scan pins stay on M6, one in each chain's band.
+
+Clock tree
+----------
+
+The trunk runs from the corner pin north along the west edge to the centre line and east to the
+hub, about 64 + 129 = 193 um (release 1.5: 206 um), with a trunk buffer every 105 um or less. The
+farthest sink from the hub tap is at the northeast corner, about 130 + 64 = 194 um away (release
+1.5: 207 um). Release 1.5's insertion delay at SS was 252.7 to 303.0 ps with the SRAM pins; the
+shorter reach takes about 5 ps of wire delay off the far branches, so the estimate for release
+2.0 is 250 to 300 ps, 80 ps under the 380 ps cap, and a skew goal of 40 ps as before.
+
+Power grid and IR drop
+----------------------
+
+The grid keeps release 1.5's layers, widths and pitches and is laid from the core's edges by the
+grid script, so the compact core has proportionally fewer straps (M9 from 13 to 12 straps a net,
+M8 from 7 to 6). The block draws the same power on 15,447 um2 of rows in place of 19,908, which
+is 1.29 times the current per um of rail, and each M8 strap carries about 17% more. Release 1.5's
+drop at 1.6 GHz was 0.68% of the supply; scaled by 1.29 the estimate is about 0.9%, against the
+3% limit. The trial reads nothing of the drop, so the first figure comes from the sign-off of
+the routed layout.
+
+Window and refill fanout
+------------------------
+
+The window and the P7 word indices are broadcast from the hub to every lane. The far-west lane's
+logic lies about 130 um from the hub centre (release 1.5: 138.5 um), and the refill request path
+back is as long. At 0.5 ps/um that is about 4 ps less wire than in release 1.5 each way; the
+stall path from the east FIFO to the far-west clock gates shrinks from about 375 um to about
+350 um. No path of release 1.5 grows by the move, but the cells of a path may stand further from
+their wire's straight line where the centre band is crowded; the trial runs read the worst paths
+of each class (``make path-classes``, ``make stall-report``).
+
+Spare cells
+-----------
+
+The spare script lays its island grid from the core's edges at the same 28 um pitch, with the
+same mixes. The grid then has about 12% fewer islands (about 113 in place of 128) for the same
+logic, so the spares' share falls from 1.95% to about 1.7% of the logic cells, inside the plan's
+1 to 2%. The reach of every kind is that of the grid's pitch, so the spare report's bounds stand.
+
+Hold at the input ports
+-----------------------
+
+Release 2.0 is the next layout of the block, so it takes the two changes of *Hold at the input
+ports* above:
+
+* After the tree's estimate, the tree stage records on the database the register that the port
+  budgets of each clock count from. Every later stage reads the constraints with that register
+  (the constraints take it from ``port_reference_pin`` when the flow sets it), so the router's
+  stage no longer counts from a register chosen before any parasitics exist.
+* The sign-off chooses its own register, nearest the registers' mean arrival on its extraction.
+  The arrivals still move after the tree's estimate (release 1.5's latest register moved 12.8 ps
+  against the mean at FF), so the kept register can drift from the mean. The router stage, on
+  the global routes, and the ECO stage, on the extracted layout, therefore measure the kept
+  register's offset from the mean at SS and at FF and widen their margins by it: a register
+  that arrives late adds its offset to the hold margin, and one that arrives early adds its
+  offset to the setup margin. A stage stops if the offset exceeds 10 ps. The ECO stage also runs
+  whenever the worst slack lies inside that offset.
+* After the router stage's hold repair, a scripted pass takes hold buffers off paths that are
+  short of setup at SS (under 30 ps), one at a time from the port side, while the hold slack of
+  every path through the buffer stays above the widened hold margin after its removal. A removal
+  that breaks it is put back, under a name that the hold-buffer counts still match. The stage's
+  log counts the buffers removed and kept.
+
+The run record gives the hold buffers by kind of path, with cells and area, and the setup of
+``param_data[54]`` at SS, for release 1.5 and release 2.0.
+
+Runs
+----
+
+The trial is floorplan, placement, tree and global route at 70% with the 1.6 GHz constraints,
+before any detailed route, and the global-routed database is also timed at 1.45 GHz. Each run
+that decides something is recorded with its commit. Detailed routing starts only with no
+overflow and timing nearly met at 1.6 GHz. The layout is then routed, its last violations are
+fixed by the scripted ECO stage on the routed database, and it is signed off at both clocks with
+``--release``.
+
+Power has about 2% of headroom at each clock: 48.5 mW against release 1.5's 47.55 mW at 1.6 GHz,
+and 44.7 mW against 43.82 mW at 1.45 GHz. The shorter wires lower the switching power, and the
+capped decaps and the trimmed hold buffers lower the leakage, so release 2.0 is expected at or
+below release 1.5's figures. The trial compares the flow's own power report of release 2.0's
+global-routed database with that of release 1.5 under the same activity, and the workload power
+at both clocks comes from the sign-off runs.
