@@ -69,6 +69,22 @@ export SRAM_VIEWS_DIR := $(CURDIR)/$(BUILD_DIR)/sram_views
 SRAM_VIEW_FILES := $(SRAM_VIEWS_DIR)/SS/fakeram7_64x256.lib
 endif
 
+# Compact outline. COMPACT=1 with SRAM_CORNERS=1 builds release 1.5's design in a 2:1 outline at
+# 70% starting utilization (release 2.0) under build/compact, from its own synthesis, with the pin
+# edges and order of release 1.5's routed layout
+COMPACT ?=
+ifneq ($(COMPACT),)
+ifeq ($(SRAM_CORNERS),)
+$(error COMPACT=1 needs SRAM_CORNERS=1, POWER=1, SPARES=1 and a GRADE)
+endif
+BUILD_DIR := build/compact
+SOURCE_DIR := $(BUILD_DIR)
+GRADE_FILES += flow/compact.tcl
+export FLOW_COMPACT := 1
+export SRAM_VIEWS_DIR := $(CURDIR)/$(BUILD_DIR)/sram_views
+SRAM_VIEW_FILES := $(SRAM_VIEWS_DIR)/SS/fakeram7_64x256.lib
+endif
+
 SYNTH_DIR := $(SOURCE_DIR)/synth
 LAYOUT_DIR := $(BUILD_DIR)/layout
 SUMS := $(BUILD_DIR)/sums
@@ -121,7 +137,7 @@ scan_inputs = flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_5_grid.odb
 place_inputs = flow/place.tcl flow/stitch.tcl $(SPARE_FILES) $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_6_scan.odb
 cts_inputs = flow/cts.tcl $(LATE_COMMON) $(LAYOUT_DIR)/3_place.odb
 decap_inputs = flow/decap.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_cts.odb
-route_inputs = flow/route.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_decap.odb
+route_inputs = flow/route.tcl $(if $(COMPACT),flow/hold_trim.tcl) $(LATE_COMMON) $(LAYOUT_DIR)/4_decap.odb
 eco_inputs = flow/eco.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_route.odb
 fill_inputs = flow/fill.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_eco.odb
 final_inputs = flow/final.tcl $(LATE_COMMON) constraints/shift.sdc $(LAYOUT_DIR)/5_fill.odb
@@ -281,6 +297,34 @@ route-hold-replay:
 		$(PNR) $(PNR_FLAGS) scripts/route_hold_replay.tcl > $(REPLAY_OUT:.txt=.log) 2>&1 || \
 		{ tail -20 $(REPLAY_OUT:.txt=.log); exit 1; }
 
+# Cell density on the rows of a layout stage (DENSITY_STAGE), in the columns between the SRAMs,
+# the centre band and the hub channel
+DENSITY_STAGE ?= 4_decap
+.PHONY: row-density
+row-density:
+	@test -f $(LAYOUT_DIR)/$(DENSITY_STAGE).odb || { echo "row-density: FAIL, no $(LAYOUT_DIR)/$(DENSITY_STAGE).odb"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	DENSITY_LABEL="$(LAYOUT_DIR)/$(DENSITY_STAGE)" DENSITY_OUT=$(REPORT_DIR)/row_density_$(DENSITY_STAGE).txt \
+		STAGE_IN=$(CURDIR)/$(LAYOUT_DIR)/$(DENSITY_STAGE).odb $(PNR) $(PNR_FLAGS) scripts/row_density.tcl
+	cat $(REPORT_DIR)/row_density_$(DENSITY_STAGE).txt
+
+# Worst slacks and power at a fixed input activity on a stage's global routes, at the period
+# that REPORT_CLK_PERIOD_PS gives (the grade's by default)
+SUMMARY_LABEL ?= $(LAYOUT_DIR)
+.PHONY: grt-summary
+grt-summary:
+	@test -f $(LAYOUT_DIR)/5_route.grt.odb || { echo "grt-summary: FAIL, no $(LAYOUT_DIR)/5_route.grt.odb"; exit 1; }
+	@mkdir -p $(dir $(SUMMARY_OUT))
+	STAGE_IN=$(CURDIR)/$(LAYOUT_DIR)/5_route.grt.odb SUMMARY_OUT=$(SUMMARY_OUT) SUMMARY_LABEL="$(SUMMARY_LABEL)" \
+		$(PNR) $(PNR_FLAGS) scripts/grt_summary.tcl > $(SUMMARY_OUT:.txt=.log) 2>&1 || { tail -20 $(SUMMARY_OUT:.txt=.log); exit 1; }
+	cat $(SUMMARY_OUT)
+
+# Trial of the router stage through global routing and its repair, with no detailed route
+route-global: $(LAYOUT_DIR)/4_decap.odb
+	@mkdir -p $(LAYOUT_DIR)/logs
+	GLOBAL_ROUTE_ONLY=1 STAGE_IN=$(CURDIR)/$< STAGE_OUT=$(CURDIR)/$(LAYOUT_DIR)/5_route.odb \
+		$(PNR) $(PNR_FLAGS) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/logs/5_route_global.log
+
 table-write-report:
 	$(report_env) $(PNR) $(PNR_FLAGS) scripts/table_write_report.tcl
 
@@ -338,6 +382,7 @@ include tests/sram_activity/sram_activity.mk
 include tests/idle_power/idle_power.mk
 include tests/sram_gates/sram_gates.mk
 include scripts/sram_corners.mk
+include grade/compact.mk
 
 # Spare cells of a release that has them: count by kind and region, ties, loads, reach, and the
 # list of spares for a metal fix
@@ -372,10 +417,15 @@ signoff-bench:
 signoff-early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/early
 
-# Continuous integration: the bench, then the flow at full size through routing and its gates,
-# for release 1.0, its ECO (release 1.1) and release 1.5. Releases 1.2 to 1.4 have not changed
-# since their release, so their flows run in make signoff alone.
+# Continuous integration: the bench, then the flows at full size through routing and their gates,
+# for release 2.0 beside release 1.0, its ECO (release 1.1) and release 1.5, whose pins release
+# 2.0 keeps. Releases 1.2 to 1.4 have not changed since their release, so their flows run in make
+# signoff alone.
+.PHONY: ci-releases
 ci: signoff-bench
+	$(MAKE) -j 2 ci-releases ci-compact
+
+ci-releases:
 	$(MAKE) gds
 	$(MAKE) check-floorplan
 	$(MAKE) signoff-early
@@ -383,6 +433,7 @@ ci: signoff-bench
 	$(MAKE) equivalence
 	$(MAKE) ci-eco
 	$(MAKE) ci-grade-sram-corners
+	$(MAKE) check-compact-pins
 
 own-checks: gds
 	$(MAKE) check-floorplan
@@ -400,7 +451,7 @@ DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11
 DRC_CORES ?= 4
 DRC_DRAWS := $(addprefix $(SIGNOFF_OUT)/drc/seed,$(DRC_SEEDS))
 
-.PHONY: drc-draws port-hold-trace route-hold-replay
+.PHONY: drc-draws port-hold-trace route-hold-replay route-global
 drc-draws: $(addsuffix /report.json,$(DRC_DRAWS))
 	python3 scripts/drc_windows.py $(wildcard $(SIGNOFF_OUT)/full) $(DRC_DRAWS) --width 281.34 --height 140.67 \
 		--def $(LAYOUT_DIR)/6_final.def $(addprefix --macro-lef ,$(MACRO_LEFS)) \

@@ -78,6 +78,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# A layout flow that keeps the register chosen after the clock tree's estimate names it in
+# port_reference_pin, so that a stage opened before any parasitics exist counts from the same one
+if {[info exists ::port_reference_pin(clk)]} {
+    set core [list -clock clk -reference_pin [get_pins $::port_reference_pin(clk)]]
+}
+if {[info exists ::port_reference_pin(ring_clk)]} {
+    set ring [list -clock ring_clk -reference_pin [get_pins $::port_reference_pin(ring_clk)]]
+}
+
 # Stream interface
 set stream_in [get_ports {stream_tdata[*] stream_tvalid stream_tlast}]
 set_input_delay {*}$core -max 310 $stream_in

@@ -19,13 +19,21 @@ foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || $name in {clk ring_clk} || [$port getSigType] ne "SIGNAL"} {
         continue
     }
+    set master $port_buffer
+    if {$name in $gate_enable_ports} {
+        set master $gate_enable_port_buffer
+    }
     set loads [[$port getNet] getITerms]
     set first [lindex $loads 0]
     if {[llength $loads] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]]} {
         lappend port_buffers [[$first getInst] getName]
+        if {$name in $gate_enable_ports && [[[$first getInst] getMaster] getName] ne $master} {
+            replace_cell [get_cells [[$first getInst] getName]] $master
+            puts "cts: buffer on input $name made $master"
+        }
         continue
     }
-    set buffer [insert_buffer -buffer_cell $port_buffer -net [[$port getNet] getName] \
+    set buffer [insert_buffer -buffer_cell $master -net [[$port getNet] getName] \
         -buffer_name input_port -net_name input_port]
     lappend port_buffers [get_full_name $buffer]
     puts "cts: buffer put back on input $name"
@@ -242,6 +250,16 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $func_sdc
 report_clock_latency -clock clk > $report_dir/cts_latency.txt
+
+# Keep the port budgets' registers on the database for every later stage (release 2.0 on)
+if {$keep_port_reference} {
+    foreach clock {clk ring_clk} {
+        set pin [get_full_name [lindex [at_mean_arrival $clock] end]]
+        odb::dbStringProperty_create $block port_reference_$clock $pin
+        set ::port_reference_pin($clock) $pin
+        puts "cts: port budgets of $clock count from $pin"
+    }
+}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -126,6 +126,27 @@ foreach name $decap_cells {
 set masters [lsort -integer -decreasing -index 1 $masters]
 set narrowest [lindex $masters end 1]
 
+# Cap the decaps where the settings give a density of the rows (release 2.0 on), so that the
+# router's repair still finds room
+set budget Inf
+if {[info exists decap_row_density]} {
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+    }
+    set placed_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst isPlaced] && ![$master isBlock]} {
+            set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        }
+    }
+    set budget [expr {max(0.0, $decap_row_density * $row_area - $placed_area)}]
+    puts [format "decap: rows %.1f um2, cells %.1f um2 (%.1f%%), budget %.1f um2 to %.0f%%" $row_area \
+        $placed_area [expr {100.0 * $placed_area / $row_area}] $budget [expr {100.0 * $decap_row_density}]]
+}
+
 # Fill each free span of a target area with decaps, and keep decap_reserve_sites of it free for
 # the hold buffers of later repairs, half at each end
 set placed 0
@@ -159,7 +180,8 @@ foreach target $targets {
                 set site [expr {$first + $decap_reserve_sites / 2}]
                 foreach entry $masters {
                     lassign $entry master width
-                    while {$free >= $width} {
+                    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+                    while {$free >= $width && $area + $cell_area <= $budget} {
                         set inst [odb::dbInst_create $block $master decap_[incr placed]]
                         set x [expr {$row_min + $site * $site_dbu}]
                         $inst setOrient [$row getOrient]
@@ -168,7 +190,7 @@ foreach target $targets {
                         dict lappend spans $key [list $x [expr {$x + $width * $site_dbu}]]
                         set site [expr {$site + $width}]
                         set free [expr {$free - $width}]
-                        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+                        set area [expr {$area + $cell_area}]
                         dict incr by_kind $kind
                     }
                 }

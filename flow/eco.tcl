@@ -13,7 +13,17 @@ read_sdc $func_sdc
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+
+# Keep the kept register's offset from the mean in hand (release 2.0 on)
+set late 0.0
+set early 0.0
+if {$keep_port_reference} {
+    source $::env(FLOW_DIR)/port_reference.tcl
+    lassign [port_reference_allowances eco] late early
+}
+set eco_setup_floor $early
+set eco_hold_floor [expr {$eco_hold_margin + $late}]
+if {$setup_slack >= $early && $hold_slack >= $late} {
     puts "eco: nothing to repair"
     write_db $::env(STAGE_OUT)
 } else {
@@ -38,8 +48,8 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 
     # Repair the failing ends on the extracted wires, then legalize the new and resized cells
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -setup -setup_margin $eco_setup_floor
+    repair_timing -hold -hold_margin $eco_hold_floor
     detailed_placement
 
     # Drop the wires of every net whose pins changed or whose cells moved, and route them again

@@ -56,4 +56,11 @@ initialize_floorplan -site $site \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# Record the areas that sized a compact outline, for the floorplan check
+if {[info exists ::env(FLOW_COMPACT)]} {
+    set block [ord::get_db_block]
+    odb::dbDoubleProperty_create $block start_cell_area $cell_area
+    odb::dbDoubleProperty_create $block start_macro_area $macro_area
+}
+
 write_db $::env(STAGE_OUT)

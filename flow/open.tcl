@@ -30,10 +30,17 @@ if {[file extension $stage_in] eq ".v"} {
 }
 
 # Constraints and wire values. Behind the clock tree the clocks propagate and the port budgets
-# count from the tree's mean arrival.
+# count from the tree's mean arrival, or from the register that the tree stage kept on the
+# database (release 2.0 on).
 set block [ord::get_db_block]
 if {[odb::dbBoolProperty_find $block clock_tree_built] ne "NULL"} {
     set ::clock_tree_built 1
+}
+foreach clock {clk ring_clk} {
+    set reference [odb::dbStringProperty_find $block port_reference_$clock]
+    if {$reference ne "NULL"} {
+        set ::port_reference_pin($clock) [$reference getValue]
+    }
 }
 set layout_sdc $func_sdc
 if {[info exists ::env(LAYOUT_SDC)]} {

@@ -16,6 +16,14 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # Repair on the global routes, then route the changed nets again
 estimate_parasitics -global_routing
+set hold_floor $hold_margin
+set setup_floor $setup_margin
+if {$keep_port_reference} {
+    source $::env(FLOW_DIR)/port_reference.tcl
+    lassign [port_reference_allowances route] late early
+    set hold_floor [expr {$hold_margin + $late}]
+    set setup_floor [expr {$setup_margin + $early}]
+}
 global_route -start_incremental
 foreach port $repair_timed_ports {
     unset_case_analysis [get_ports $port]
@@ -24,8 +32,11 @@ repair_design {*}$repair_design_options
 foreach port $repair_timed_ports {
     set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_floor
+repair_timing -hold -hold_margin $hold_floor
+if {$trim_hold_buffers} {
+    source $::env(FLOW_DIR)/hold_trim.tcl
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
@@ -43,6 +54,11 @@ write_db $stage_root.grt.odb
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "route: global route done, setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+# Stop a trial run here, with the global routes judged
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
+    exit 0
+}
 if {$setup_slack < -$route_slack_floor || $hold_slack < -$route_slack_floor} {
     error "route: timing on the global routes misses by more than $route_slack_floor ps"
 }

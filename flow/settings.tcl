@@ -96,8 +96,22 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.70
 set port_buffer BUFx4_ASAP7_75t_L
+set gate_enable_ports {}
+set gate_enable_port_buffer BUFx6f_ASAP7_75t_SL
+
+# Port budgets' registers kept from the tree stage on, and the hold buffer trim after the
+# router's repair (release 2.0 on)
+set keep_port_reference 0
+set port_reference_bound 10.0
+set trim_hold_buffers 0
+set hold_trim_setup 30
 
 # Speed grade: its own settings, read last
 if {[info exists ::env(FLOW_GRADE)]} {
     source $::env(FLOW_DIR)/grade_$::env(FLOW_GRADE).tcl
+}
+
+# Compact outline (release 2.0), after the grade's
+if {[info exists ::env(FLOW_COMPACT)]} {
+    source $::env(FLOW_DIR)/compact.tcl
 }

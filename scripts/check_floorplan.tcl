@@ -33,6 +33,9 @@ if {abs($ratio - $aspect_ratio) > 0.01 * $aspect_ratio} {
 # Utilization: cells, taps and macros over the core. Cells only grow after synthesis, so a
 # placed design below the specification's figure was sized from something else.
 set spec_utilization 0.62
+if {[info exists ::env(FLOW_COMPACT)]} {
+    set spec_utilization 0.70
+}
 if {$utilization != $spec_utilization} {
     fail "flow setting utilization $utilization is not the specification's $spec_utilization"
 }
@@ -55,6 +58,31 @@ puts [format "check: core %.3f x %.3f um, utilization %.1f%%" [microns [$core dx
 if {$placed_utilization < $spec_utilization - 0.005} {
     fail [format "utilization %.1f%% is below the %.0f%% that sized the core" \
         [expr {100.0 * $placed_utilization}] [expr {100.0 * $spec_utilization}]]
+}
+
+# Starting utilization of a compact outline: the cells at scan size and the macros that sized
+# the core fill at most 70% of it, and would fill more of a 2:1 core one row lower
+if {[info exists ::env(FLOW_COMPACT)]} {
+    set start_area 0.0
+    foreach name {start_cell_area start_macro_area} {
+        set property [odb::dbDoubleProperty_find $block $name]
+        if {$property eq "NULL"} {
+            fail "the floorplan recorded no $name"
+            continue
+        }
+        set start_area [expr {$start_area + [$property getValue]}]
+    }
+    set start_utilization [expr {$start_area / $core_area}]
+    set lower_height [expr {[microns [$core dy]] - $row_height}]
+    set lower_width [expr {floor(($aspect_ratio * ($lower_height + 2.0 * $core_margin) - 2.0 * $core_margin) \
+        / $site_width + 1e-6) * $site_width}]
+    set lower_utilization [expr {$start_area / ($lower_height * $lower_width)}]
+    puts [format "check: starting utilization %.2f%% (%.1f um2 of cells and macros), %.2f%% one row lower" \
+        [expr {100.0 * $start_utilization}] $start_area [expr {100.0 * $lower_utilization}]]
+    if {$start_utilization > $spec_utilization || $lower_utilization <= $spec_utilization} {
+        fail [format "starting utilization %.2f%% is not the least 2:1 core at %.0f%%" \
+            [expr {100.0 * $start_utilization}] [expr {100.0 * $spec_utilization}]]
+    }
 }
 
 # Keep-outs: no cell inside a macro's halo

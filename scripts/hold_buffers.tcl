@@ -13,7 +13,7 @@ puts "hold-buffers: $label, [llength [$block getInsts]] instances"
 # Kind of a cell by its name
 proc cell_kind {name master} {
     foreach {pattern kind} {
-        {^hold[0-9]+$} hold
+        {^hold(_restored)?[0-9]*$} hold
         {^rebuffer[0-9]+$} rebuffer
         {^remap[0-9]+$} remap
         {^load_slew[0-9]+$} slew_buffer
@@ -67,7 +67,7 @@ foreach kind [lsort [dict keys $count]] {
 
 # Driver of an instance's input, past hold buffers and port buffers
 proc is_hold {inst} {
-    regexp {^hold[0-9]+$} [$inst getName]
+    regexp {^hold(_restored)?[0-9]*$} [$inst getName]
 }
 proc source_of {inst} {
     while 1 {
