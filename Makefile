@@ -358,14 +358,14 @@ clock-report:
 
 # Layout picture of the routed block, the map of the decaps placed after the tree, and the map of
 # the spare islands of a release that has them. A grade's pictures take its name.
-IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares)))
+IMAGE_SUFFIX := $(if $(COMPACT),_compact,$(if $(GRADE),_$(GRADE))$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares))))
 image: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout$(IMAGE_SUFFIX).png \
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl
 	python3 scripts/decap_map.py $(LAYOUT_DIR)/4_decap.def doc/decap$(IMAGE_SUFFIX).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power)).png \
+	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands$(if $(COMPACT),_compact,$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power))).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef)
 
@@ -449,11 +449,13 @@ own-checks: gds
 # (nor the whole run's own) checked. Run with make -j to draw side by side.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11
 DRC_CORES ?= 4
+DRC_WIDTH ?= 281.34
+DRC_HEIGHT ?= 140.67
 DRC_DRAWS := $(addprefix $(SIGNOFF_OUT)/drc/seed,$(DRC_SEEDS))
 
 .PHONY: drc-draws port-hold-trace route-hold-replay route-global
 drc-draws: $(addsuffix /report.json,$(DRC_DRAWS))
-	python3 scripts/drc_windows.py $(wildcard $(SIGNOFF_OUT)/full) $(DRC_DRAWS) --width 281.34 --height 140.67 \
+	python3 scripts/drc_windows.py $(wildcard $(SIGNOFF_OUT)/full) $(DRC_DRAWS) --width $(DRC_WIDTH) --height $(DRC_HEIGHT) \
 		--def $(LAYOUT_DIR)/6_final.def $(addprefix --macro-lef ,$(MACRO_LEFS)) \
 		--report $(SIGNOFF_OUT)/drc/windows.txt
 
@@ -465,8 +467,9 @@ $(SIGNOFF_OUT)/drc/seed%/report.json: $(LAYOUT_DIR)/6_final.gds
 # Full sign-off: every stage to GDS, the views, the sign-off command and the project's checks,
 # for release 1.0, then for the release 1.1 ECO on its routed layout, then for release 1.2, the
 # 1.6 GHz grade, release 1.3, the grade with spare cells, release 1.4, the grade with gated SRAM
-# clocks, and release 1.5, its layout under the kit-scaled SRAM timing at 1.6 GHz and 1.45 GHz,
-# with the idle power of releases 1.3 to 1.5
+# clocks, release 1.5, its layout under the kit-scaled SRAM timing at 1.6 GHz and 1.45 GHz, and
+# release 2.0, its design in the compact outline at both clocks, with the idle power of releases
+# 1.3 to 2.0
 signoff: gds views
 	$(MAKE) own-checks
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
@@ -481,5 +484,10 @@ signoff: gds views
 	$(MAKE) check-release-1.4
 	$(MAKE) grade-1600-sram-corners-signoff
 	$(MAKE) grade-1450-sram-corners-signoff
+	$(MAKE) check-release-1.5
+	$(MAKE) check-compact-pins
+	$(MAKE) compact-signoff
+	$(MAKE) compact-1450-signoff
+	$(MAKE) check-release-2.0
 	$(MAKE) idle-power
 	$(MAKE) idle-power-1.5

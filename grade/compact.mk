@@ -84,6 +84,10 @@ compact-signoff: compact eco-tb
 compact-1450-signoff: compact eco-tb
 	signoff run signoff/$(DESIGN)_1450_compact.toml --out $(COMPACT_DIR)/signoff/full-1450
 
+# Release 2.0's rebuilt layout against its released DEF
+check-release-2.0: compact
+	sha256sum -c grade/release-2.0.sha256
+
 # Idle power of release 2.0 at 1.6 GHz, held to the limit of release 1.5's grade
 idle-power-2.0:
 	$(MAKE) idle-power-compact IDLE_RELEASES=compact

@@ -257,6 +257,11 @@ grade-1600-sram-corners-signoff: grade-1600-sram-corners eco-tb
 grade-1450-sram-corners-signoff: grade-1600-sram-corners eco-tb
 	signoff run signoff/$(DESIGN)_1450_sram_corners.toml --out build/grade1600-sram-corners/signoff/full-1450
 
+# Release 1.5's rebuilt layout against its released DEF
+.PHONY: check-release-1.5
+check-release-1.5: grade-1600-sram-corners
+	sha256sum -c grade/release-1.5.sha256
+
 # Hold of the worst input-port paths of release 1.5, in a session of SS alone, of FF alone and
 # of both together as the layout flow times them: on the routed layout with the sign-off's
 # parasitics, and after the tree and after global routing with the flow's own estimates. The

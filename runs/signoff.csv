@@ -17,6 +17,24 @@ rans_decoder,setup_slack_ns,0.019938
 rans_decoder,synth_cells,42123
 rans_decoder,timed_endpoints,56528
 rans_decoder,wire_length_um,502047
+rans_decoder_1450_compact,bench_cycles,64178
+rans_decoder_1450_compact,bench_latents_per_cycle,8
+rans_decoder_1450_compact,bench_workload_end_ns,43900
+rans_decoder_1450_compact,bench_workload_start_ns,39487.4
+rans_decoder_1450_compact,cell_area_um2,9128.12
+rans_decoder_1450_compact,core_area_um2,33310.6
+rans_decoder_1450_compact,die_area_um2,35006.6
+rans_decoder_1450_compact,excepted_endpoints,4228
+rans_decoder_1450_compact,exceptions,20
+rans_decoder_1450_compact,hold_slack_ns,0.008307
+rans_decoder_1450_compact,max_delays_ns,0.68965
+rans_decoder_1450_compact,multicycles,1
+rans_decoder_1450_compact,period_ns,0.68965
+rans_decoder_1450_compact,power_mw,43.8163
+rans_decoder_1450_compact,setup_slack_ns,0.074165
+rans_decoder_1450_compact,synth_cells,41303
+rans_decoder_1450_compact,timed_endpoints,56632
+rans_decoder_1450_compact,wire_length_um,496499
 rans_decoder_1450_sram_corners,bench_cycles,64178
 rans_decoder_1450_sram_corners,bench_latents_per_cycle,8
 rans_decoder_1450_sram_corners,bench_workload_end_ns,43900
@@ -53,6 +71,24 @@ rans_decoder_1600,setup_slack_ns,0.006319
 rans_decoder_1600,synth_cells,41210
 rans_decoder_1600,timed_endpoints,56528
 rans_decoder_1600,wire_length_um,509273
+rans_decoder_1600_compact,bench_cycles,70143
+rans_decoder_1600_compact,bench_latents_per_cycle,8
+rans_decoder_1600_compact,bench_workload_end_ns,43486.6
+rans_decoder_1600_compact,bench_workload_start_ns,39487.4
+rans_decoder_1600_compact,cell_area_um2,9128.12
+rans_decoder_1600_compact,core_area_um2,33310.6
+rans_decoder_1600_compact,die_area_um2,35006.6
+rans_decoder_1600_compact,excepted_endpoints,4228
+rans_decoder_1600_compact,exceptions,20
+rans_decoder_1600_compact,hold_slack_ns,0.008307
+rans_decoder_1600_compact,max_delays_ns,1.31465
+rans_decoder_1600_compact,multicycles,1
+rans_decoder_1600_compact,period_ns,0.625
+rans_decoder_1600_compact,power_mw,47.5431
+rans_decoder_1600_compact,setup_slack_ns,0.009515
+rans_decoder_1600_compact,synth_cells,41303
+rans_decoder_1600_compact,timed_endpoints,56632
+rans_decoder_1600_compact,wire_length_um,496499
 rans_decoder_1600_power,bench_cycles,70143
 rans_decoder_1600_power,bench_latents_per_cycle,8
 rans_decoder_1600_power,bench_workload_end_ns,43486.6
