@@ -84,6 +84,15 @@ compact-signoff: compact eco-tb
 compact-1450-signoff: compact eco-tb
 	signoff run signoff/$(DESIGN)_1450_compact.toml --out $(COMPACT_DIR)/signoff/full-1450
 
+# Further DRC draws on release 2.0's layout, chosen ahead of the draws so that, with the whole
+# run's own draw, every one of the die's 378 windows is checked. The windows over the SRAMs carry
+# few wires and are drawn seldom, so most of the seeds serve them. Run with make -j 3.
+COMPACT_DRC_SEEDS := 16804 7170 30313 18309 15418 37285 31898 26552 25117 11966 10436 34381 33987 \
+	36305 24525 33055 35449 7083 10716 7309 20900 17212 23102 14894 4200
+
+compact-drc-draws:
+	$(MAKE) $(COMPACT_FLAGS) drc-draws DRC_SEEDS="$(COMPACT_DRC_SEEDS)" DRC_WIDTH=264.6 DRC_HEIGHT=132.3
+
 # Release 2.0's rebuilt layout against its released DEF
 check-release-2.0: compact
 	sha256sum -c grade/release-2.0.sha256

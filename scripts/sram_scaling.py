@@ -11,7 +11,7 @@ release before 1.5 used: late at least 1.10 and early at most 0.90 on delays, an
 checks.
 
 The ratios are taken over a box of slews and loads (by default clock slew 15 to 45 ps, data slew
-4 to 120 ps, read-data load 0.5 to 8 fF). With --conditions, it first holds every timed SRAM pin
+3.5 to 120 ps, read-data load 0.5 to 8 fF). With --conditions, it first holds every timed SRAM pin
 of a layout to the box, at every corner, and fails if one lies outside.
 
 usage: sram_scaling.py --lib-dir DIR [--out TSV] [--report TXT] [--conditions DIR]
@@ -200,7 +200,7 @@ def main():
     parser.add_argument("--conditions", help="folder of sram_pin_conditions_CORNER.tsv to hold to the box")
     parser.add_argument("--out", help="derates to write")
     parser.add_argument("--clock-slew-ps", type=float, nargs=2, default=[15.0, 45.0])
-    parser.add_argument("--data-slew-ps", type=float, nargs=2, default=[4.0, 120.0])
+    parser.add_argument("--data-slew-ps", type=float, nargs=2, default=[3.5, 120.0])
     parser.add_argument("--load-ff", type=float, nargs=2, default=[0.5, 8.0])
     parser.add_argument("--report")
     parser.add_argument("--check-floor-ps", type=float, default=10.0,
