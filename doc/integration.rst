@@ -10,10 +10,67 @@ These notes tell you what you receive and what the chip must provide around
 each copy. The ports and registers are specified in *rANS latent decoder:
 ports and registers*, and the floorplan, clock and budgets in *rANS latent
 decoder: block plan*. Each release section gives what changed in that
-release and its own figures. The sections after them give release 1.1's
+release and its own figures. Release 2.0 has an outline of its own, and
+the sections from *Outline and pins* on give the outline of the
+specification. The sections after them give release 1.1's
 figures, from its release sign-off run on commit 9f69d4d or from the
 project's own checks on the release 1.0 layout where the ECO changed no cell
 that they report, unless a section names another release.
+
+
+Release 2.0
+===========
+
+Release 2.0 is release 1.5's design in a smaller outline, for the slot of the codec cluster that
+takes the compact block. It has release 1.5's function, ports, pin sides, pin layers and the
+order of the pins along each edge, which the sign-off holds against release 1.5's routed DEF. The
+outline and the pin positions are new, so it does not drop into release 1.5's place. Take release
+2.0 for the compact slot and release 1.5 for the outline of the specification. One layout is
+signed off at 1.6 GHz and at 1.45 GHz.
+
+.. list-table:: Outline of each release
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Release 2.0
+     - Release 1.5
+   * - Die
+     - 264.60 x 132.30 um (35,006.6 um2)
+     - 281.34 x 140.67 um (39,576 um2)
+   * - Core
+     - (2.16, 2.16) to (262.44, 130.14) um
+     - (2.16, 2.16) to (279.18, 138.51) um
+   * - Starting utilization
+     - 69.8%
+     - 61.9% at RTL freeze
+   * - ``clk`` pin
+     - x = 2.94 um on the south edge
+     - x = 2.99 um
+   * - ``VDD``, ``VSS`` on M9
+     - 12 straps each
+     - 13 straps each
+
+* Each pin keeps its edge, layer and distance from its edge, and lies along its edge in proportion
+  to the core: a pin at distance d along release 1.5's core side lies at d x 127.98 / 136.35 on
+  the west and east edges and at d x 260.28 / 277.02 on the south edge, on its layer's nearest
+  track. The 261 stream and parameter pins on the west edge stand 0.50 um apart on average, at
+  least 0.192 um (four M4 tracks). Take the positions from release 2.0's DEF or LEF.
+* Everything inside is new from placement on. Replace the netlist, DEF, GDS, SPEF, SDC,
+  Liberty, LEF, stall report and spare list with release 2.0's. ``make handoff`` writes the set of
+  each clock, under ``build/handoff-1600-compact`` and ``build/handoff-1450-compact``.
+* The SRAM derates, the constraints by mode and corner and the Liberty models are as in release
+  1.5 (section *Release 1.5*).
+* The chains hold 669 flops (chains 0 to 17), 659 (chain 18) and 73 (chain 19), 12,774 in all.
+  Take the chain definition from release 2.0's ``rans_decoder_scan_chains.txt``.
+* The spare list holds 1,190 spare and tie cells in 122 islands.
+
+.. figure:: spare_islands_compact.png
+   :width: 560px
+   :alt: Spare islands of release 2.0
+
+   Spare islands of release 2.0 on its placed logic (grey) and SRAMs (blue), drawn by ``make
+   GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 COMPACT=1 image`` from its routed DEF.
 
 
 Release 1.5

@@ -642,10 +642,13 @@ SRAM scaling from the kit (release 1.5)
 SS, TT and FF for the flops DFFHQNx1, x2 and x3 and the buffers BUFx2, BUFx4
 and BUFx6f, each in the four flavours LVT, RVT, SLVT and SRAM. It compares
 each corner with TT over a box of operating conditions that covers the SRAM
-pins: clock slew 15 to 45 ps, data slew 4 to 120 ps, read-data load 0.5 to
+pins: clock slew 15 to 45 ps, data slew 3.5 to 120 ps, read-data load 0.5 to
 8 fF. The grid of the box is the kit's own table points inside it plus its
 edges, interpolated bilinearly. An edge outside a table (0.5 fF, below the
 tables' 0.72 fF) is clamped to the table's first point, never extrapolated.
+The data slew's lower edge was 4 ps until release 2.0, whose CDF address pins
+reach 3.72 ps at FF. Both edges lie below the tables' first point (5 ps) and
+clamp to it, so the wider box left every fit and derate as it was.
 The buffers are read over clock and data slews (15 to 120 ps).
 
 * Clock to output takes the ratio at every grid point of the flops' CLK to QN,

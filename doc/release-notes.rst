@@ -37,13 +37,19 @@ tags, so you name a release by its commit.
      - 8fd4fc0
      - 1.6 GHz and 1.45 GHz
      - release 1.4's design, laid out again with the SRAMs timed by derates scaled from the kit
+   * - 2.0
+     - d03f3d0
+     - 1.6 GHz and 1.45 GHz
+     - release 1.5's design in a compact 2:1 outline at 70% starting utilization, for the compact slot
 
 Releases 1.0 and 1.1 were signed off at 1.45 GHz, and releases 1.2 to 1.4 at
 1.6 GHz, each under a 10% derate on the SRAMs. Release 1.5 is signed off at
 both clocks from one layout, with the SRAMs timed at SS and FF by derates
 scaled from the kit's own cells, and it is the release to take at either
-clock. Every release kept the outline of RTL freeze (die 281.34 x 140.67 um,
-core 277.02 x 136.35 um). ``make signoff`` in a fresh clone of commit 8fd4fc0
+clock in the outline of RTL freeze (die 281.34 x 140.67 um, core 277.02 x
+136.35 um), which releases 1.0 to 1.5 keep. Release 2.0 is release 1.5's
+design in a smaller outline (die 264.60 x 132.30 um), signed off at both
+clocks, and it is the release to take for the compact slot. ``make signoff`` in a fresh clone of commit 8fd4fc0
 rebuilt all six DEFs byte for byte and signed off all six (*Sign-off runs*, a
 record of the project's runs, *Release 1.5*). The findings of the layout
 review, of the reviews of releases 1.0 to 1.5 (RR1 to RR16), of the grade's
@@ -73,8 +79,8 @@ Building a release
 
 You build every release from the current main branch. A stage runs again
 only when the content of its inputs changes. ``make check-release-1.0`` to
-``make check-release-1.4`` hold the rebuilt DEFs of releases 1.0 to 1.4 to
-the released ones.
+``make check-release-1.5`` and ``make check-release-2.0`` hold the rebuilt
+DEFs of releases 1.0 to 2.0 to the released ones.
 
 .. list-table:: Build of each release
    :header-rows: 1
@@ -104,19 +110,146 @@ the released ones.
      - ``make grade-1600-sram-corners``
      - ``build/grade1600-sram-corners/layout/6_final.*``, after releases 1.0
        and 1.1
-   * - all six, signed off
+   * - 2.0
+     - ``make compact``
+     - ``build/compact/layout/6_final.*``, from its own synthesis, with the
+       committed pin list of release 1.5
+   * - all seven, signed off
      - ``make signoff``
-     - the project's checks and the whole sign-off of each, release 1.5 at
-       both clocks, and the idle power of releases 1.3 to 1.5
-   * - hand-off sets of 1.1 to 1.5
+     - the project's checks and the whole sign-off of each, releases 1.5 and
+       2.0 at both clocks, and the idle power of releases 1.3 to 2.0
+   * - hand-off sets of 1.1 to 2.0
      - ``make handoff``
      - ``build/handoff``, ``build/handoff-1600``,
        ``build/handoff-1600-spares``, ``build/handoff-1600-power``,
        ``build/handoff-1600-sram-corners``,
-       ``build/handoff-1450-sram-corners``
+       ``build/handoff-1450-sram-corners``, ``build/handoff-1600-compact``,
+       ``build/handoff-1450-compact``
 
 *rANS latent decoder: integration notes*, section *Make targets*, lists every
 other target.
+
+Release 2.0
+===========
+
+Release 2.0 is release 1.5's design laid out in a 2:1 outline at 70% starting utilization, in
+place of the specification's 62%, for the slot of the codec cluster that takes a compact block
+(*rANS latent decoder: block plan*, *Compact outline (release 2.0)*). It is the layout of commit
+d03f3d0, signed off at 1.6 GHz and at 1.45 GHz from one layout: ``signoff run
+signoff/rans_decoder_1600_compact.toml --release`` and ``signoff run
+signoff/rans_decoder_1450_compact.toml --release`` both ended in SIGNOFF PASS with
+``signoff/pending`` empty. The die is 264.60 x 132.30 um (35,006.6 um2), 11.5% smaller than
+release 1.5's. Every target of the specification but the starting utilization is met, and so are
+the compact limits (die area <= 35,500 um2, power <= 48.5 mW at 1.6 GHz and <= 44.7 mW at
+1.45 GHz).
+
+What changes against release 1.5:
+
+* The outline is sized at 70% from the synthesized cells and the macros (69.8% after rounding to
+  whole rows and sites). The macros keep release 1.5's arrangement, placed by query from the new
+  core, and the pins keep release 1.5's edges, layers and order, moved along each edge in
+  proportion (*rANS latent decoder: integration notes*, *Release 2.0*).
+* The synthesis is release 1.5's, repeated from the same inputs, with the same netlist. No RTL or
+  constraint changed; the constraints take a kept port reference register only when the layout
+  flow names one.
+* The tree stage keeps the port budgets' register for every later stage, the router and ECO
+  stages widen their margins by its offset from the mean, and a pass after the router's hold
+  repair removes hold buffers on paths short of setup (*Hold at the input ports*).
+* The decaps are capped at 70% of the rows (1,731 um2, release 1.5: 3,159 um2), and the
+  handshake inputs that enable clock gates get an SLVT port buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, sign-off
+     - Release 1.5, 1.6 GHz
+     - Release 2.0, 1.6 GHz
+     - Release 2.0, 1.45 GHz
+   * - Die area
+     - 39,576 um2
+     - 35,007 um2
+     - the same
+   * - Setup slack, func, SS / TT / FF
+     - +3.7 / +70.3 / +104.8 ps
+     - +9.5 / +75.3 / +105.3 ps
+     - +74.2 / +139.9 / +170.0 ps
+   * - Hold slack, func, SS / TT / FF
+     - +21.4 / +14.5 / +8.5 ps
+     - +23.2 / +15.7 / +8.3 ps
+     - the same
+   * - CDF SRAM address, setup at SS (project's count, est.)
+     - +20.1 ps
+     - +21.9 ps
+     - +86.5 ps
+   * - Stall to the SRAM pins, setup at SS (project's count, est.)
+     - +24.7 ps
+     - +68.8 ps
+     - +133.4 ps
+   * - Scan shift setup, SS
+     - +399.9 ps
+     - +430.1 ps
+     - the same
+   * - Power, workload run, TT (est.)
+     - 47.55 mW
+     - 47.54 mW
+     - 43.82 mW
+   * - Idle power, held for lack of parameters (project's count, est.)
+     - 7.15 mW
+     - 7.37 mW
+     - not measured
+   * - Static IR drop, worst rail (est.)
+     - 0.68%
+     - 0.78%
+     - 0.71%
+   * - Cells, synthesized / placed
+     - 41,303 / 53,786
+     - 41,303 / 53,285
+     - the same
+   * - SLVT share (project's count)
+     - 22.7%
+     - 20.8%
+     - the same
+   * - Clock insertion at SS, registers (project's count)
+     - 252.7 to 287.6 ps
+     - 252.5 to 281.9 ps
+     - the same
+   * - Clock skew at SS, registers / with SRAMs
+     - 34.9 / 50.3 ps
+     - 29.4 / 42.9 ps
+     - the same
+   * - Hold buffers, all / on input ports (project's count)
+     - 3,458 / 949
+     - 3,306 / 877
+     - the same
+
+The worst setup path at 1.6 GHz runs from ``latent_ready`` to the enable of a latent-packer clock
+gate, whose clock pin arrives about 110 ps before the register that the port budget counts from.
+The worst hold path at FF runs from a spare flop's scan output into the next flop of its chain.
+The power equals release 1.5's within 0.01 mW at 1.6 GHz: the clock tree takes 0.24 mW more
+and the logic 0.26 mW less.
+
+DRC runs on sampled windows of 76 of the die's 378. The release run's draw and 25 further draws
+(``make compact-drc-draws``), chosen before the draws, are described in *Release 2.0 runs*, *DRC
+windows*.
+
+Release 2.0's open items are those of release 1.5 in *Open and estimated items* below, but for
+the items there that name release 1.5's DRC windows, and with the four that it adds.
+
+Build release 2.0 with ``make compact``, which needs no other release. ``make compact-signoff``
+runs its whole sign-off at 1.6 GHz with its project checks at both clocks, and ``make
+compact-1450-signoff`` its whole sign-off at 1.45 GHz. ``make handoff-1600-compact`` and ``make
+handoff-1450-compact`` write its two hand-off sets. ``make check-release-2.0`` holds the rebuilt
+layout to the released DEF (sha256 ``8ec0562a``).
+
+.. figure:: decap_compact.png
+   :width: 560px
+   :alt: Decap map of release 2.0
+
+   Decaps of release 2.0 (red) beside the SRAMs (blue), with the clock trunk's buffers (yellow)
+   and the other cells (grey), drawn by ``make GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1
+   COMPACT=1 image`` from the layout after the decap stage.
+
 
 Release 1.5
 ===========
@@ -756,8 +889,30 @@ cell that they report. Where the two releases differ, both are given.
 Open and estimated items
 ========================
 
-The items below stand for release 1.5, the release to take. The items that
-hold only for earlier releases follow them.
+The items below stand for releases 1.5 and 2.0, the releases to take. The
+first four hold for release 2.0 alone, and the items that hold only for
+earlier releases follow the common ones.
+
+* Release 2.0 starts at 70% utilization (69.8% after rounding), not at the
+  specification's 62% (*Clocks, modes, floorplan*). That is the derivative's
+  purpose, and its locked limits state it. Every other target of the
+  specification is met.
+* Release 2.0's hold repair still overshoots by whole buffers. Keeping the
+  port budgets' register took its input ports from 949 hold buffers to 877,
+  but the router's stage adds about 1,540 hold buffers, and the trim after it
+  reaches only paths under 30 ps of setup (4 buffers). The second cause of
+  review finding RR16 stays open (*Release 2.0 runs*, *Hold at the input
+  ports*).
+* The register that release 2.0's flow keeps for the port budgets is not the
+  sign-off's. On the extracted layout it arrives 3.9 ps before the
+  registers' mean at SS and 2.4 ps before it at FF, and the sign-off counts
+  from the register nearest the mean at each corner. The flow adds those
+  offsets to its setup margin, so the flow's port slacks are the sign-off's
+  within them.
+* The SRAM derivation's box of data slews was widened from 4 ps to 3.5 ps,
+  since release 2.0's CDF address pins reach 3.72 ps at FF. Both edges lie
+  below the kit's first table point (5 ps) and clamp to it, so every derate
+  stayed as it was.
 
 * The SRAMs have typical timing views only. Release 1.5 scales them to SS and
   FF through the kit's flops and buffers, which stand in for the SRAM's

@@ -59,6 +59,14 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 1.5 clean checkout, make signoff       GDS, sign-off    +3.7         0         +8.5        0           0            9,193       *Sign-off runs*
 1.5 router repair replayed             global route     +10.5                  +6.7                                             *Release 1.5*
 1.5 replay, constraints read again     global route     +2.8                   +6.7                                             *Release 1.5*
+2.0 trial 1, plan's port buffer        global route     -1.6         -4.3      +5.6        1 track                              *Release 2.0*
+2.0 trial 2, fast port buffer          global route     +2.1         0         +8.9        1 track                              *Release 2.0*
+2.0 trial 2 at 1.45 GHz                global route     +66.4        0         +8.9        1 track                              *Release 2.0*
+2.0 routed, after the ECO stage        final            +17.2        0         +9.2        0           0                        *Release 2.0*
+2.0 record run, 1.6 GHz                GDS, sign-off    +9.5         0         +8.3        0           0            9,128       *Release 2.0*
+2.0 record run, 1.45 GHz               GDS, sign-off    +74.2        0         +8.3        0           0            9,128       *Release 2.0*
+2.0 release run, commit d03f3d0        GDS, sign-off    +9.5         0         +8.3        0           0            9,128       *Sign-off runs*
+2.0 release run at 1.45 GHz            GDS, sign-off    +74.2        0         +8.3        0           0            9,128       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with
@@ -88,3 +96,7 @@ the timing check alone. The two replays run the router stage's global route and 
 the release's input to that stage and write nothing back, the second with the constraints read
 again once the wires are estimated. *Release 1.5* stands for *Release 1.5 runs*.
 
+Release 2.0's rows are at 625 ps but for those at 1.45 GHz, in the compact outline. The trials ran
+the flow through the router's global route and repair, with no detailed route, and the flow's
+global routing ended with one gcell edge one track over its adjusted capacity and free tracks
+left, as release 1.5's did. *Release 2.0* stands for *Release 2.0 runs*.

@@ -542,3 +542,48 @@ check-release-1.3 check-release-1.4`` then rebuilt releases 1.2 to 1.4 in the sa
     build/grade1600-power/layout/6_final.def: OK
 
 The commits after a34793a change only documents.
+
+
+Release 2.0
+===========
+
+Release 2.0, release 1.5's design in the compact outline, was signed off on the layout of its
+second trial's flow (*Release 2.0 runs*), DEF sha256 ``8ec0562a``, at 1.6 GHz and at 1.45 GHz. A
+first whole run at 1.6 GHz passed every check but the record (29 passed). Each configuration's
+``--record`` run then passed with 29 checks and wrote its figures to ``runs/signoff.csv``,
+committed as d03f3d0 (release 2.0). The ``--release`` runs on that commit, ``signoff run
+signoff/rans_decoder_1600_compact.toml --release`` and ``signoff run
+signoff/rans_decoder_1450_compact.toml --release``, ran side by side at ``-j 7`` each and took
+19 minutes 41 seconds and 19 minutes 25 seconds::
+
+    PASS  frozen       2 of 2 items passed, 173 s
+    PASS  slack        36 of 36 items passed, 260 s
+    PASS  drc          3 of 3 items passed, 1021 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1600_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  frozen       2 of 2 items passed, 195 s
+    PASS  slack        36 of 36 items passed, 274 s
+    PASS  drc          3 of 3 items passed, 1004 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1450_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The goals are the locked limits' own: the sustained throughput, ``die_area_um2`` at most 35,500
+(35,007) and ``power_mw`` at most 48.5 mW (47.54 mW) at 1.6 GHz and 44.7 mW (43.82 mW) at
+1.45 GHz. Both frozen checks held the ports and the pin order along each edge to release 1.5's
+routed DEF, with 0 changes each.
+
+==========================  ===================  ===================  ===================
+Figure                      Release 1.5, 1.6     Release 2.0, 1.6     Release 2.0, 1.45
+==========================  ===================  ===================  ===================
+die area (um2)              39,576               35,007               35,007
+setup, SS / TT / FF (ps)    +3.7/70.3/104.8      +9.5/75.3/105.3      +74.2/139.9/170.0
+hold, SS / TT / FF (ps)     +21.4/14.5/8.5       +23.2/15.7/8.3       +23.2/15.7/8.3
+power, TT (mW)              47.55                47.54                43.82
+static IR drop              0.68%                0.78%                0.71%
+clock-pin slew, TT (ps)     39.2                 44.2                 44.2
+wire length (um)            511,676              496,499              496,499
+placed cells                53,786               53,285               53,285
+==========================  ===================  ===================  ===================
