@@ -451,11 +451,14 @@ DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11
 DRC_CORES ?= 4
 DRC_WIDTH ?= 281.34
 DRC_HEIGHT ?= 140.67
+DRC_COLUMNS ?= 29
+DRC_ROWS ?= 15
 DRC_DRAWS := $(addprefix $(SIGNOFF_OUT)/drc/seed,$(DRC_SEEDS))
 
 .PHONY: drc-draws port-hold-trace route-hold-replay route-global
 drc-draws: $(addsuffix /report.json,$(DRC_DRAWS))
 	python3 scripts/drc_windows.py $(wildcard $(SIGNOFF_OUT)/full) $(DRC_DRAWS) --width $(DRC_WIDTH) --height $(DRC_HEIGHT) \
+		--columns $(DRC_COLUMNS) --rows $(DRC_ROWS) \
 		--def $(LAYOUT_DIR)/6_final.def $(addprefix --macro-lef ,$(MACRO_LEFS)) \
 		--report $(SIGNOFF_OUT)/drc/windows.txt
 

@@ -230,11 +230,12 @@ The power equals release 1.5's within 0.01 mW at 1.6 GHz: the clock tree takes 0
 and the logic 0.26 mW less.
 
 DRC runs on sampled windows of 76 of the die's 378. The release run's draw and 25 further draws
-(``make compact-drc-draws``), chosen before the draws, are described in *Release 2.0 runs*, *DRC
-windows*.
+(``make compact-drc-draws``), chosen before the draws, checked every one of the 378 windows with
+no judged marker, the 80 windows that lie wholly over SRAMs among them (*Release 2.0 runs*, *DRC
+windows*).
 
 Release 2.0's open items are those of release 1.5 in *Open and estimated items* below, but for
-the items there that name release 1.5's DRC windows, and with the four that it adds.
+the items there that name release 1.5's DRC windows, and with the five that it adds.
 
 Build release 2.0 with ``make compact``, which needs no other release. ``make compact-signoff``
 runs its whole sign-off at 1.6 GHz with its project checks at both clocks, and ``make
@@ -890,7 +891,7 @@ Open and estimated items
 ========================
 
 The items below stand for releases 1.5 and 2.0, the releases to take. The
-first four hold for release 2.0 alone, and the items that hold only for
+first five hold for release 2.0 alone, and the items that hold only for
 earlier releases follow the common ones.
 
 * Release 2.0 starts at 70% utilization (69.8% after rounding), not at the
@@ -909,6 +910,11 @@ earlier releases follow the common ones.
   from the register nearest the mean at each corner. The flow adds those
   offsets to its setup margin, so the flow's port slacks are the sign-off's
   within them.
+* DRC runs on sampled windows. On release 2.0 the release run's draw and 25
+  further draws (``make compact-drc-draws``), chosen before the draws,
+  checked all 378 windows with no judged marker, the 80 that lie wholly over
+  SRAMs among them. The check sees the wires routed over an SRAM and its LEF
+  pins, not the SRAM's own layout.
 * The SRAM derivation's box of data slews was widened from 4 ps to 3.5 ps,
   since release 2.0's CDF address pins reach 3.72 ps at FF. Both edges lie
   below the kit's first table point (5 ps) and clamp to it, so every derate

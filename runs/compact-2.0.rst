@@ -194,3 +194,46 @@ A make run in a second checkout of commit d03f3d0, begun to write the hand-off, 
 floorplan stages in the shared build folder, because each stage's record of its inputs names the
 scaled SRAM views by absolute path. It was stopped at placement, before any later stage was
 touched.
+
+DRC windows
+-----------
+
+The sign-off's DRC runs on 76 of the die's 378 windows (27 columns of 9.8 um by 14 rows of
+9.45 um), drawn by seed with a weight that follows each window's routed wire. The release runs'
+own draw is the seed of the whole run. The 25 further seeds of ``make compact-drc-draws`` were
+chosen before the draws, from a prediction of each seed's windows that is not kept in the project,
+so that with the whole run's draw they reach every window. The 80 windows wholly over the SRAMs
+carry few wires and are drawn seldom, so most seeds serve them. Each draw ran on the release
+layout with its own ``--out`` at four cores, three side by side, in 117 minutes in all while
+``make signoff`` shared the machine. Every draw ended in PASS drc with no judged marker and with
+46,342 to 51,248 markers in the 14 or 15 rules that stock blocks also break, which the check does
+not judge. Each draw checked exactly the windows predicted for its seed.
+
+The first map failed, because the window map assumed release 1.5's grid of 29 by 15 windows::
+
+    drc windows: FAIL, build/compact/signoff/full/drc/window1.gds lies between windows ((18, 5), 58306) and ((18, 6), 41593)
+
+With the compact grid given (``DRC_COLUMNS`` and ``DRC_ROWS``), ``scripts/drc_windows.py`` over
+the record run and the 25 draws::
+
+    drc windows: 378 of 378 windows checked, 0 not checked, 0 of them wholly inside a macro
+
+    r13 1113621215+97+1212221331111
+    r12 1121452119++++75+7511211111
+    r11 112388124+7798+58+4118+4111
+    r10 1112+6231+927+216+2118+4112
+    r09 1114+2112++138218+1113+2111
+    r08 4+5288618+915+21++8126+7651
+    r07 5+98++67++311+21378+7+++7+6
+    r06 3+5++856++713+11247+++9+251
+    r05 4649+834++822+31++7357+8511
+    r04 1128+41128+14+31++311463311
+    r03 2113+4222+214+21982227+3111
+    r02 2122+4212++42637++421897111
+    r01 111194214++72+++9+211432111
+    r00 1131441114832397+7111444121
+
+Each character is a window (north up), with the number of runs that checked it, ``+`` for ten or
+more. No DRC error is open on release 2.0. The check sees the wires routed over an SRAM and the
+SRAM's LEF pins, not the SRAM's own layout. The draws' window cut files were removed after the map
+was written, to free disk, so the map needs the draws again to be rebuilt.

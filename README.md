@@ -70,7 +70,7 @@ items*:
 - **Starting utilization** of release 2.0 is 70%, not the specification's 62%, by the derivative's own limits.
 - **Hold repair overshoot.** Release 2.0 keeps the port budgets' register, but the router's hold repair still adds whole buffers for a few picoseconds (3,306 hold buffers, 877 on input ports).
 - **Kept register** of the flow lies 3.9 ps (SS) and 2.4 ps (FF) from the sign-off's, which the flow's margins cover.
-- **DRC windows.** DRC runs on sampled windows; release 2.0's draws are listed in *Release 2.0 runs*, *DRC windows*.
+- **DRC windows.** DRC runs on sampled windows. On release 2.0 the release run's draw and 25 further draws (`make compact-drc-draws`), chosen before the draws, checked all 378 windows with no judged marker, the 80 over SRAMs among them, where the check sees the wires but not the SRAM's own layout.
 - **SRAM timing** is an estimate, scaled from the kit's cells, with the SRAM's output transition left at its typical value.
 - **SRAM layout** is not in the kit, so the GDS holds empty cells and DRC and LVS see black boxes.
 - **Earlier releases** (1.0 to 1.4) miss setup at SS on the CDF SRAM address under the scaled SRAM timing.
