@@ -49,12 +49,13 @@ scaled from the kit's own cells, and it is the release to take at either
 clock in the outline of RTL freeze (die 281.34 x 140.67 um, core 277.02 x
 136.35 um), which releases 1.0 to 1.5 keep. Release 2.0 is release 1.5's
 design in a smaller outline (die 264.60 x 132.30 um), signed off at both
-clocks, and it is the release to take for the compact slot. ``make signoff`` in a fresh clone of commit 8fd4fc0
-rebuilt all six DEFs byte for byte and signed off all six (*Sign-off runs*, a
-record of the project's runs, *Release 1.5*). The findings of the layout
-review, of the reviews of releases 1.0 to 1.5 (RR1 to RR16), of the grade's
-plan (GR1 to GR7), of the spare-cell plan (SC1 to SC11), of the SRAM clock
-gate plan (PG1 to PG9) and of the SRAM corner scaling (SD1 to SD18) each have
+clocks, and it is the release to take for the compact slot. ``make signoff``
+in a fresh clone of commit e6d7887 rebuilt all seven DEFs byte for byte and
+signed off all seven (*Sign-off runs*, a record of the project's runs,
+*Release 2.0*). The findings of the layout review, of the reviews of releases
+1.0 to 1.5 (RR1 to RR16), of the grade's plan (GR1 to GR7), of the spare-cell
+plan (SC1 to SC11), of the SRAM clock gate plan (PG1 to PG9), of the SRAM
+corner scaling (SD1 to SD18) and of the compact outline (CO1 to CO7) each have
 a row with their answer in *rANS latent decoder: review findings*.
 
 Since the freeze the RTL changed four times, each for a stated reason:
@@ -240,8 +241,12 @@ the items there that name release 1.5's DRC windows, and with the five that it a
 Build release 2.0 with ``make compact``, which needs no other release. ``make compact-signoff``
 runs its whole sign-off at 1.6 GHz with its project checks at both clocks, and ``make
 compact-1450-signoff`` its whole sign-off at 1.45 GHz. ``make handoff-1600-compact`` and ``make
-handoff-1450-compact`` write its two hand-off sets. ``make check-release-2.0`` holds the rebuilt
-layout to the released DEF (sha256 ``8ec0562a``).
+handoff-1450-compact`` write its two hand-off sets, which passed their checks on commit 93747d9.
+``make check-release-2.0`` holds the rebuilt layout to the released DEF (sha256 ``8ec0562a``).
+CI, which runs release 2.0's flow beside releases 1.0, 1.1 and 1.5, took 25 minutes 42 seconds in
+a fresh clone, and ``make signoff`` signed off all seven releases and rebuilt every released DEF
+byte for byte in 161 minutes, both while other runs shared the machine (*Sign-off runs*, *Release
+2.0*).
 
 .. figure:: decap_compact.png
    :width: 560px

@@ -67,6 +67,7 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 2.0 record run, 1.45 GHz               GDS, sign-off    +74.2        0         +8.3        0           0            9,128       *Release 2.0*
 2.0 release run, commit d03f3d0        GDS, sign-off    +9.5         0         +8.3        0           0            9,128       *Sign-off runs*
 2.0 release run at 1.45 GHz            GDS, sign-off    +74.2        0         +8.3        0           0            9,128       *Sign-off runs*
+2.0 clean checkout, make signoff       GDS, sign-off    +9.5         0         +8.3        0           0            9,128       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with

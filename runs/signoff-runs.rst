@@ -587,3 +587,58 @@ clock-pin slew, TT (ps)     39.2                 44.2                 44.2
 wire length (um)            511,676              496,499              496,499
 placed cells                53,786               53,285               53,285
 ==========================  ===================  ===================  ===================
+
+``make handoff-1450-compact`` wrote release 2.0's two hand-off sets from the project's checkout
+on commit 93747d9, whose layout equals the release runs' (DEF sha256 ``8ec0562a``), in 19 minutes
+26 seconds at three cores while other runs shared the machine. Every file of both manifests is
+stamped with that commit and no local changes. The sets' own checks passed at each clock::
+
+    abstract: PASS, supply pins on M9 only
+    sdc: PASS, .../build/handoff-1600-compact/rans_decoder_func_ss.sdc times the same 1968 slack and check entries as the mode's constraints and reads no corner more than 0.1 ps more optimistically than the sign-off
+    liberty-check: PASS, handoff-1600-compact, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
+    liberty-check: PASS, handoff-1450-compact, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
+    spare-report: PASS
+
+The resolved SDC of each mode and corner passed its read-back in both sets, twelve files in all.
+
+CI, which now runs release 2.0's flow beside releases 1.0, 1.1 and 1.5, passed in a fresh clone of
+commit 93747d9 with an empty build folder and an empty HOME in 25 minutes 42 seconds, while a
+``make signoff`` run in another clone shared the machine. It ran release 2.0's flow through
+routing, the early sign-off on its placement (``rans_decoder_1600_compact``, 5 passed), the
+floorplan and layout gates, the spare-cell report, the SRAM pins' box on the flow's extraction
+and both equivalence proofs, and held the committed pin list to release 1.5's rebuilt layout. In
+that clone the DEFs of releases 1.0, 1.1, 1.5 and 2.0 equal their released ones::
+
+    build/layout/6_final.def: OK
+    build/eco/layout/6_final.def: OK
+    build/grade1600-sram-corners/layout/6_final.def: OK
+    build/compact/layout/6_final.def: OK
+
+``make signoff`` in a fresh clone of commit e6d7887, whose flows and constraints are those of
+93747d9, with an empty build folder and an empty HOME, rebuilt all seven releases from synthesis
+and signed off every configuration in 160 minutes 47 seconds at eight threads, while release
+2.0's DRC draws, the CI run and its hand-off shared the machine::
+
+    SIGNOFF PASS rans_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    build/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/eco/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/grade1600/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/grade1600-spares/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/grade1600-power/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1600_sram_corners: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rans_decoder_1450_sram_corners: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/grade1600-sram-corners/layout/6_final.def: OK
+    check-compact-pins: OK, grade/pins-1.5.def matches release 1.5's layout
+    SIGNOFF PASS rans_decoder_1600_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    idle-power: release 2.0 7.365 mW, limit 7.53 mW
+    SIGNOFF PASS rans_decoder_1450_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/compact/layout/6_final.def: OK
+    idle-power: release 1.3 50.298 mW, release 1.4 7.168 mW, ratio 0.143
+    idle-power: release 1.5 7.149 mW, limit 7.53 mW
+
+Every release's project checks passed there, release 2.0's at both clocks with the widened SRAM
+box. The commits after e6d7887 change only the DRC window map's grid and documents.
