@@ -1046,7 +1046,13 @@ and the ECO netlist, and the sign-off's frozen check. Last it runs release
 scan check, the early sign-off on its placed DEF, its layout gate, the
 spare-cell report, the SRAM pins' box, the SRAM derates against their
 derivation, its equivalence proofs, the directed tests of the SRAM clock gates
-and their runs on the copies without each fix. Releases 1.2 to 1.4 have not
+and their runs on the copies without each fix, and holds the committed pin
+list to release 1.5's layout. Beside that chain, as a second make job, it runs
+release 2.0's flow through detailed routing to GDS with the floorplan and scan
+check, the early sign-off on its placed DEF, its layout gate, the spare-cell
+report, the SRAM pins' box and its equivalence proofs. In a fresh clone of
+commit 93747d9 CI took 25 minutes 42 seconds with an empty HOME, while a
+``make signoff`` run in another clone shared the machine. Releases 1.2 to 1.4 have not
 changed since their release, so their flows run in ``make signoff``, which
 builds them from a clean checkout and holds them to their released DEFs. On
 this machine CI took 23 minutes 37 seconds in a fresh clone of commit 8fd4fc0
@@ -1064,7 +1070,10 @@ checks and its whole sign-off and checks its DEF against release 1.2's, and
 does the same for releases 1.3 and 1.4 against their DEFs. Last it builds
 release 1.5, runs its whole sign-off at 1.6 GHz, its own checks at both
 clocks and its whole sign-off at 1.45 GHz, and measures the idle power of
-releases 1.3 to 1.5. In a fresh clone of commit 8fd4fc0 it took 125 minutes
+releases 1.3 to 1.5. From release 2.0 on it then builds release 2.0, runs its
+whole sign-off and own checks at both clocks and holds its DEF and the pin
+list, which took it to 161 minutes in a fresh clone of commit e6d7887 (*Sign-off
+runs*, *Release 2.0*). In a fresh clone of commit 8fd4fc0 it took 125 minutes
 on eight threads while two DRC draws shared the machine. It signed off all
 six releases (release 1.5 at both clocks), gave every figure of release 1.5
 equal to its release runs' but for the RTL simulation's run time, and rebuilt
@@ -1073,9 +1082,10 @@ all six DEFs byte for byte (*Sign-off runs*, *Release 1.5*).
 ``make handoff`` builds the full sets of releases 1.1 to 1.5 that you
 receive, under ``build/handoff``, ``build/handoff-1600``,
 ``build/handoff-1600-spares``, ``build/handoff-1600-power``,
-``build/handoff-1600-sram-corners`` and ``build/handoff-1450-sram-corners``
-(*Views*). Release 1.5's two sets were written in the project's checkout
-(*Sign-off runs*, *Release 1.5*).
+``build/handoff-1600-sram-corners`` and ``build/handoff-1450-sram-corners``,
+and those of release 2.0 under ``build/handoff-1600-compact`` and
+``build/handoff-1450-compact`` (*Views*). The two sets of each of releases 1.5
+and 2.0 were written in the project's checkout (*Sign-off runs*).
 
 .. list-table:: Other make targets
    :header-rows: 1
@@ -1213,6 +1223,31 @@ receive, under ``build/handoff``, ``build/handoff-1600``,
    * - ``make hold-buffer-count``
      - hold buffers of releases 1.4 and 1.5 by kind of path, and their placed
        cells by the flow's names, after the tree and in the final layout
+   * - ``make compact``
+     - release 2.0 to GDS, from its own synthesis
+   * - ``make compact-trial``
+     - release 2.0's flow through the router's global route and repair, with
+       no detailed route
+   * - ``make compact-trial-summary``
+     - the trial's global routes at both clocks beside release 1.5's, with
+       the power at one fixed input activity, and the density on the rows
+       (``make row-density DENSITY_STAGE=...`` for one stage)
+   * - ``make compact-own-checks``
+     - release 2.0's project checks at both clocks and its idle power
+   * - ``make compact-signoff``, ``make compact-1450-signoff``
+     - release 2.0's whole sign-off at 1.6 GHz with its project checks, and
+       at 1.45 GHz
+   * - ``make compact-drc-draws``
+     - the 25 further DRC draws of release 2.0 and the window map
+       (``make -j 3``)
+   * - ``make compact-hold-buffers``
+     - hold buffers of release 2.0 by kind of path after the tree, on the
+       global routes and in the final layout, beside release 1.5's
+   * - ``make compact-pin-list``, ``make check-compact-pins``
+     - write release 1.5's pin list for release 2.0, and hold the committed
+       list to release 1.5's layout
+   * - ``make check-release-1.5``, ``make check-release-2.0``
+     - the rebuilt DEFs of releases 1.5 and 2.0 against the released ones
 
 
 Repository
