@@ -120,8 +120,16 @@ at most. ``make compact-hold-buffers`` counts the hold buffers by kind of path:
      - 2,377
      - 3,306 (260.4 um2)
 
-Release 2.0 ends with 72 fewer hold buffers on its input ports than release 1.5 and 152 fewer in
-all. The router's stage still adds most of them (1,543): with the register kept, the input ports'
+The setup of ``param_data[54]`` at SS, timed by the flow's timer in a session of SS alone on the
+sign-off's SS parasitics of each release, with the budgets counted from the register that the
+constraints choose on them (a session script that is not kept in the project)::
+
+    release  endpoint                               hold buffers on the path        setup at SS
+    1.5      u_param_queue.g_entry[0].data[54]      six (4 x BUFx4, 2 x BUFx2)      +4.6 ps (sign-off +3.7)
+    2.0      u_param_queue.g_entry[3].data[54]      three (2 x BUFx4, 1 x BUFx2)    +110.7 ps
+
+All four queue entries of release 2.0 read +110.7 to +111.9 ps. Release 2.0 ends with 72 fewer
+hold buffers on its input ports than release 1.5 and 152 fewer in all. The router's stage still adds most of them (1,543): with the register kept, the input ports'
 hold reads as in the tree stage, but the hold repair's overshoot by whole buffers, the second cause
 of review finding RR16, stays, and the trim only reaches paths that are short of setup. The ECO
 stage added 304 more, since the routed layout read -1.9 ps of hold against its 2 ps margin.
