@@ -712,8 +712,8 @@ its ``scan_out``. ``rans_decoder_scan_chains.txt`` gives the polarity of each
 stage.
 
 While ``scan_en`` is 1 every clock gate is open and no CDF SRAM is written.
-The tables are therefore kept through a shift, but no test reads them, and
-after test you load them again as after power-up.
+The CDF SRAMs keep their contents through a shift, but the midpoint flops are
+on the chains, so after test you load every table again as after power-up.
 
 
 Power

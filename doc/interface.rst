@@ -188,7 +188,7 @@ sent while states load or drain.
 When input and output never throttle, the block sends one latent beat every
 cycle from the first to the last latent beat of a frame. This holds while the
 stream carries less than one beat per step (16 bits per symbol in every lane).
-At that rate the stream buffer handovers cost a few cycles in a long frame.
+At that rate each stream buffer handover costs at most one cycle.
 
 
 Decoding
@@ -232,7 +232,10 @@ The block fills a stream buffer until it holds 256 beats or a last beat, and
 only then hands it over to be read. A frame starts when all of these hold: the
 block is idle, ``FRAME_HOLD`` is 0 and the frame's first buffer has been handed
 over. A frame shorter than 256 beats therefore starts only once its last beat
-has been taken. At the start the block latches ``FRAME_SYMBOLS``. It then runs,
+has been taken. With the block idle, ``FRAME_HOLD`` at 0 and nothing throttled,
+the first latent beat leaves 31 ``clk`` cycles after the edge that takes the
+last beat of the frame's first buffer. At the start the block latches
+``FRAME_SYMBOLS``. It then runs,
 one step a cycle unless stalled:
 
 1. 20 load steps, which read the header,
@@ -421,7 +424,8 @@ The registers are 16 bits wide and live in the core domain.
      - 0x0008, then 0x0005
      - bit 0 ``IDLE``, bit 1 ``FRAME_ERROR`` (sticky), bit 2
        ``COMMIT_READY`` (``FRAME_HOLD`` = 1 and ``IDLE``, registered), bit 3
-       ``CORE_RESET`` (core in reset, as seen from the ring)
+       ``CORE_RESET`` (core in reset, as seen from the ring). A write is
+       accepted and ignored.
    * - 0x02
      - FRAME_SYMBOLS
      - W
@@ -489,7 +493,9 @@ request and acknowledge handshake:
 4. The ring drops the request when it sees the acknowledge, and the core drops
    the acknowledge when it sees the request low.
 5. The ring counts the handshake as outstanding until its synchronised
-   acknowledge is low and for one ring cycle after that.
+   acknowledge is low and for one ring cycle after that. At the rated clocks
+   the handshake ends 8 ring cycles after the answer byte, so a write or commit
+   whose answer byte comes earlier is refused.
 
 Kind, address and data are held stable from one ring cycle before the request
 rises until the handshake ends.
@@ -550,7 +556,7 @@ inside the block, two edges of their own clock later. ``stream_tready``,
 ``param_ready`` and ``latent_valid`` are 0 while the synchronised core reset is
 asserted, and the two ready signals rise one ``clk`` cycle after it is released.
 ``ring_out_valid`` is 0 and the ring input is ignored while the synchronised
-ring reset is asserted. Every flop takes a synchronous reset, so both clocks
+ring reset is asserted. Every reset is synchronous, so both clocks
 must run while either reset is asserted.
 
 Each reset must be asserted for at least 8 ``ring_clk`` periods (160 ns). The
@@ -577,12 +583,14 @@ needs far less.
    * - ``ring_rst_n`` alone
      - clears the ring node. Afterwards it forwards nothing until
        ``ring_in_valid`` has been 0 for a cycle, and a cycle during the
-       reset counts. A packet may therefore start in the first cycle after
+       synchronised reset counts. A packet may therefore start in the first cycle after
        the reset, and a packet that runs across the release is dropped
        whole. A reset that cuts a packet leaves only its head downstream,
        which is shorter than its type and dropped by every block. A
        handshake in flight is performed once or not at all, and a register
-       is never written in part. The core keeps decoding.
+       is never written in part. STATUS keeps following the core through
+       the reset, because the synchronisers have no reset. The core keeps
+       decoding.
    * - both
      - both effects.
 

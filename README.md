@@ -52,7 +52,7 @@ drop are estimates (est.).
 | Scan | 20 chains | 20 chains, 12,774 scan flops, each shifted in simulation | the same | own |
 | Spare cells | 1 to 2% of the cells | 1,044 (1.96%) in 122 islands, within the plan's reach | the same | own |
 | Stall, worst of its 280 sinks | >= 0 | +45.7 ps at SS, +291.9 ps at FF | +110.3 ps at SS | own |
-| Sustained throughput | 8 latents per cycle | 8.00 | 8.00 | bench `workload` |
+| Sustained throughput within a frame (first to last latent) | 8 latents per cycle | 8.00 | 8.00 | bench `workload` |
 | Size | 42,155 cells planned | 41,303 synthesized, 53,285 placed | the same | sign-off |
 
 The power uses the activity of the bench's `workload` run at each clock and leaves out glitches and
