@@ -2191,3 +2191,92 @@ capped decaps and the trimmed hold buffers lower the leakage, so release 2.0 is 
 below release 1.5's figures. The trial compares the flow's own power report of release 2.0's
 global-routed database with that of release 1.5 under the same activity, and the workload power
 at both clocks comes from the sign-off runs.
+
+
+Reset handshake and scan checks (release 2.1)
+=============================================
+
+Release 2.1 is release 2.0 with one RTL patch, laid out again from its own synthesis with release
+2.0's flow, outline, pins and limits at both clocks. It adds no port. The patch mends two faults
+of the delivered RTL and corrects one crossing waiver.
+
+Requests across a core reset
+----------------------------
+
+The ring samples ``rst_n`` through a two-flop synchroniser of its own, so it sees a core reset two
+or three ring cycles (20 to 60 ns) after the core, whose synchroniser takes two ``clk`` edges
+(1.4 ns). A write or commit whose answer byte falls in that lag is accepted, and in release 2.0
+the ring then dropped the request on seeing the reset while the core, already in reset, never
+took it. The tables survive a core reset, so a lost commit corrupted every later frame of its
+class.
+
+Two mends were weighed. Holding the core's registers out of reset until the ring has seen the
+reset would make the core's reset depend on ``ring_clk``, delay the refusal at the data ports by
+up to 60 ns, and still need the request kept, because the request can reach the core at the edge
+where its reset begins. Keeping the request up through the core reset needs only the request
+flop's next state: the ring drops ``cfg_request`` on the acknowledge or on its own reset, no
+longer on the core reset. The configuration registers hold ``request_pending`` and
+``cfg_acknowledge`` at 0 in reset, so the core takes a held request in the first cycle after its
+reset and performs it. Release 2.1 does this.
+
+A request that the core performed just before its reset, and whose acknowledge the reset cleared
+before the ring saw it, is performed a second time after the reset. Every request is idempotent:
+a register write writes the same value, CLEAR_ERROR clears an error that the reset has cleared
+already, and a commit writes the same staging word to the same entry, since the ring refuses every
+write until the handshake ends. A commit after a reset always finds ``FRAME_HOLD`` = 1 and the
+block idle, which the reset gives.
+
+The ring's own reset took effect two edges after ``ring_rst_n`` too, and dropped a request
+launched at the last edge before it. The request now rises on a launch whatever the reset, and
+the reset clears it one cycle later, so a running core sees it for a whole ring cycle (29 ``clk``
+cycles) and takes it. A ring reset that takes effect while the core is also in reset still drops
+a request that the core has not taken. Keeping requests through the ring reset as well would
+leave the request flop without any reset at power-up, when both resets are asserted and its
+state is unknown, so this case stays, and the interface specification states it.
+
+The reset-length rule keeps 8 ring periods for each reset. A core reset of three ring periods or
+more is always seen by the ring, so the ring refuses writes and reports CORE_RESET during it. A
+shorter one is now harmless to the tables, since a request that the ring accepts during it is
+performed afterwards.
+
+STATUS crossing
+---------------
+
+IDLE, FRAME_ERROR and COMMIT_READY each cross on a synchroniser of their own, and CORE_RESET is
+the ring's own copy of ``rst_n``. A read at the ring cycle in which two of them change can
+therefore return them from different core cycles, for one ring cycle. No decision of the ring
+combines them: it refuses a commit on COMMIT_READY alone. A coherent word would need a
+multi-bit handshake across the boundary and delay COMMIT_READY by several ring cycles for no
+decision that reads it. Release 2.1 keeps the bits separate, corrects the waiver's reason in the
+sign-off configuration, and the interface specification states under STATUS which values a read
+can see for one ring cycle.
+
+Checks in scan shift
+--------------------
+
+In shift mode every clock gate is open through its test enable, so a stall no longer holds the
+pipeline, and after a shift the flops without reset hold arbitrary values. The modules' own
+assertions were disabled only by the reset and by ``checks_on``, and fired in shift. Every module
+with such checks now drops ``checks_on`` in any cycle with ``scan_en`` at 1 and disables its
+properties while ``scan_en`` is 1, and the checks come back only after the next core reset of 16
+cycles, as after a random start. The configuration registers and frame control get a
+``scan_en`` input for this, read only by simulation code, so the synthesized logic is unchanged
+by this part.
+
+Verification and layout
+-----------------------
+
+The testbench of release 1.1 gets two tests in a patch of its own, written from the interface
+specification: ``reset_answers`` sweeps the answer byte of a commit, a staging write and a
+CONTROL write over every ring cycle from before ``rst_n`` falls to after the ring sees it rise,
+and checks each effect by decoding; ``shift_resume`` enters shift in mid-frame and in
+mid-traffic, then asserts both resets and decodes again. Both must fail on release 2.0's RTL.
+They join the bench list of release 2.1's sign-off, so its coverage and mutants include them, and
+CI runs that configuration's bench, coverage and mutants.
+
+Synthesis changes only the ring's request flop, so the netlist, and with it the layout, differs
+from release 2.0's by a few gates in the ring domain, whose paths have 20 ns. Placement starts
+from a netlist of a different order, though, so the layout is new. The sign-off configurations
+hold its ports, pins, pin order and outline to release 2.0's layout. Release 2.0 closed with 9.5
+ps of setup at 1.6 GHz, so a new layout can land either side of zero, and its closure is the ECO
+stage's as in release 2.0.
