@@ -1057,3 +1057,82 @@ the derivative's requirements. Every fix below was made in the plan and the flow
        power compared with release 1.5's under the same activity. The
        workload power comes from the sign-off runs.
      - The trial and sign-off runs in *Release 2.0 runs*
+
+
+Review of release 2.1
+=====================
+
+The cases RH1 to RH5 come from a review of the plan's section *Reset handshake and scan checks
+(release 2.1)* and of the interface specification's reset rules, by a reader who had the
+requirements, the plan and the RTL with its patches. The reader simulated the ring node and the
+configuration registers alone at the rated clocks for RH1 to RH4 and read the RTL for RH4's mixed
+values and for RH5. The fixes are in the specification, the integration notes and the plan; the
+RTL is unchanged by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RH1
+     - A FRAME_SYMBOLS write of 100 is answered at A0 and performed at A1
+       plus 2.4 ns. With ``rst_n`` falling at A1 plus 5 ns the reset clears
+       the acknowledge before the ring sees it, and the write is performed
+       again after the reset (FRAME_SYMBOLS 100); falling at A1 plus 25 ns,
+       it is performed once and the reset leaves 0. The plan's "same result"
+       was false for CONTROL and FRAME_SYMBOLS, and ``FRAME_HOLD`` can be 0
+       after a core reset.
+     - medium
+     - The specification gives both outcomes and asks the master to write
+       FRAME_SYMBOLS and CONTROL again after every core reset, before the
+       stream restarts. Staging writes and commits give the same tables
+       either way.
+     - ``reset_answers`` checks CONTROL after the reset for answers from the
+       fall on; before the fall it allows either value, and no test sweeps
+       the fall across a handshake already performed
+   * - RH2
+     - A ring reset takes effect at A0 with the core out of reset; the
+       request is up for the next ring cycle. With ``rst_n`` falling 10 to
+       21 ns after A0 the core is in reset before it takes the request, which
+       is lost, although the specification named only a core already in
+       reset.
+     - low
+     - The loss condition is restated: a core in reset at any time before
+       the ring reset clears the request, one ring cycle after it takes
+       effect.
+     - Not tested
+   * - RH3
+     - At power-up the request flop holds 1 with a CONTROL write of 0. With
+       ``rst_n`` low from 0 to 160 ns and ``ring_rst_n`` from 120 to 280 ns,
+       the core leaves reset first and performs the stale request, so
+       ``FRAME_HOLD`` is 0 and every commit of the bring-up is refused.
+       Release 2.0's core reset cleared the request; release 2.1's does not.
+       Scan data left in chain 19 does the same after a test.
+     - medium
+     - The specification and the integration notes require ``ring_rst_n``
+       to be asserted at least four ring periods before ``rst_n`` is
+       released whenever both are asserted; asserting both together meets
+       it.
+     - The benches assert both resets together; no test breaks the order
+   * - RH4
+     - A read's DATA_LO byte is sampled one edge before its answer byte, so
+       the table's "a read returns 0x0008 from E3" was one edge early, and a
+       read at E3 can carry old bits with ``CORE_RESET`` (0x000D seen; 0x0009
+       to 0x000F possible when the bits change inside E1's window).
+     - low
+     - The table is given by the DATA_LO byte's edge, and STATUS lists the
+       mixed values that a read can return for one ring cycle.
+     - Not tested by a read sweep
+   * - RH5
+     - In shift every midpoint flop's gate is open, so a shift loses the
+       midpoints, and a test that decodes after a shift without reloading
+       would fail.
+     - low
+     - The specification and the integration notes say that every table is
+       loaded again after test.
+     - ``shift_resume`` reloads its classes before it decodes
+

@@ -586,8 +586,11 @@ mean at SS, by design. You balance the neighbouring engines to these figures.
 Both resets may be asserted and released asynchronously. The block
 synchronises each one to its own clock. You must keep both clocks running
 while either reset is asserted, and hold each reset for at least 160 ns (8
-ring clock periods). A core reset leaves the ring running, so you can reset
-one engine without breaking the ring for the other three.
+ring clock periods). When you assert both, as at power-up and after a scan
+test, assert ``ring_rst_n`` at least four ring periods before you release
+``rst_n`` (from release 2.1, whose ring keeps a request through a core reset).
+Asserting both together meets this. A core reset leaves the ring running, so
+you can reset one engine without breaking the ring for the other three.
 
 
 Ring and bring-up
@@ -640,12 +643,21 @@ brings a block up in this order:
        staging writes and a commit for each of the 64 halves), then write
        CONTROL with ``FRAME_HOLD`` = 0.
    * - a core reset
-     - Write ``FRAME_SYMBOLS``, then clear ``FRAME_HOLD``. Restart the
-       stream and parameter sources at a frame boundary. Rewrite the whole
-       staging word before the next commit.
+     - Write ``FRAME_SYMBOLS``, then CONTROL with ``FRAME_HOLD`` = 0, also
+       if a write to them was answered just before the reset, and only then
+       restart the stream and parameter sources at a frame boundary. From
+       release 2.1 a write or commit answered 0x01 around the reset is
+       performed, so you repeat only refused packets. With releases 1.5 and
+       2.0, also repeat every write or commit answered in the last three ring
+       cycles before the reset was seen, and rewrite the whole staging word
+       before the next commit.
    * - a ring reset
      - Nothing in the core changes. Repeat any packet that did not come
        back, since one that ran across the reset is dropped whole.
+   * - both resets at once
+     - As after a core reset, and repeat every write or commit answered
+       from one ring cycle before the resets on, since the ring reset drops a
+       request that the core in reset has not taken.
 
 To change a table later, set ``FRAME_HOLD``, wait until STATUS shows
 ``COMMIT_READY``, load the table and clear ``FRAME_HOLD`` again.

@@ -376,10 +376,15 @@ cycle between them is such a tail, in this block and in every block after it.
      - the same
 
 A read, write or commit of exactly its type's length behaves as in release
-1.0. The only case in which a packet answered 0x01 is not acted on is a reset:
-a ring reset or core reset that begins within the handshake of a write or
-commit (see *Where requests meet* and *Resets*). The master that asserts the
-reset sends such packets again.
+1.0. From release 2.1 a write or commit answered 0x01 is performed also when a
+core reset begins before its answer byte or within its handshake (see
+*Resets*). The only case in which it is not acted on is a ring reset with a
+core reset around it: the ring reset clears the request at most one ring cycle
+after it takes effect, and a core that is in reset at any time before then may
+not have taken it. The master that asserts the ring reset sends such packets
+again. Releases 2.0
+and earlier can also lose a write or commit answered 0x01 in the first two ring
+cycles of a core reset or within its handshake.
 
 Master protocol
 ---------------
@@ -445,8 +450,16 @@ The registers are 16 bits wide and live in the core domain.
 STATUS reads 0x0008 while the core is in reset and 0x0005 (idle and ready for
 a commit) once the reset has ended. Note that a CONTROL write always writes
 ``FRAME_HOLD``. To clear an error while
-holding, write 0x0003. STATUS is read through synchronisers, so it lags the core
-by a few ring cycles.
+holding, write 0x0003.
+
+STATUS is read through synchronisers and lags the core by two or three ring
+cycles. Its bits cross separately, so for one ring cycle after a change a read
+can return any mix of their old and new values. A read while ``IDLE`` and
+``COMMIT_READY`` change together can return one without the other (0x0004 or
+0x0001), and at the start and the end of a core reset ``CORE_RESET``, which the
+ring takes from ``rst_n``, can come with any of the old bits (0x0009 to 0x000F)
+or without the new ones (0x0000). The ring refuses a commit on
+``COMMIT_READY`` alone, which is one synchronised bit.
 
 Tables
 ------
@@ -456,7 +469,8 @@ SRAM at the same edge. For half 1 it also loads the class's midpoint with
 STAGE[0], which is bound 16. The staging word for {class, half} holds bounds
 16 x half to 16 x half + 15 of the class, bound ``16 x half + j`` in STAGE[j].
 A full table is 64 commits, and each commit needs its sixteen staging writes
-first.
+first. A scan shift loses the midpoints, so you load every table again after
+test.
 
 The core performs a commit only when ``FRAME_HOLD`` is 1 and the block is idle,
 which is always true for a commit that the ring accepted. The commit does not
@@ -491,7 +505,9 @@ request and acknowledge handshake:
    ``clk`` edge after the first synchroniser stage takes the request. A commit
    writes the SRAMs and midpoints one edge later.
 4. The ring drops the request when it sees the acknowledge, and the core drops
-   the acknowledge when it sees the request low.
+   the acknowledge when it sees the request low. From release 2.1 the request
+   stays up through a core reset, and the core takes it in the first cycle
+   after its reset ends.
 5. The ring counts the handshake as outstanding until its synchronised
    acknowledge is low and for one ring cycle after that. At the rated clocks
    the handshake ends 8 ring cycles after the answer byte, so a write or commit
@@ -515,9 +531,10 @@ Where requests meet
        needs ``FRAME_HOLD`` = 1, and only a later ring write can clear it.
        That write is refused until the commit's handshake has ended.
    * - a ring write during a core reset
-     - Refused while the ring sees the core in reset, which it does about
-       three ring cycles after ``rst_n`` changes. The core never performs a
-       request from before its reset after the reset has ended.
+     - Refused while the ring sees the core in reset, from the third ring
+       edge after ``rst_n`` falls to the second after it rises (*Resets*
+       gives the edges). A write or commit accepted before the ring sees the
+       reset is performed once the reset ends.
    * - a stall at a beat's landing edge
      - The beat stays in the beat register and lands at a later edge with
        eight free slots. No word is lost or reordered.
@@ -543,9 +560,16 @@ Where requests meet
    * - ``FRAME_HOLD`` set at the edge where a frame starts
      - The frame starts and runs to its end. ``COMMIT_READY`` rises only once
        the block is idle again.
-   * - a write accepted just before a ring reset or a core reset
-     - Order free. The write is either performed whole or lost, although the
-       answer said accepted.
+   * - a write accepted just before a core reset
+     - Performed, before the reset or in the first cycles after it. A write
+       to CONTROL or ``FRAME_SYMBOLS`` that the core performed before its
+       reset leaves the register at its reset value or, if the ring had not
+       yet seen the acknowledge, at the written value, because the core then
+       performs it again after the reset. A staging write or a commit gives
+       the same tables either way.
+   * - a write accepted just before a ring reset
+     - Performed once, unless the core is in reset at some time before the
+       ring reset clears the request (*Packet length*).
 
 
 Resets
@@ -556,15 +580,14 @@ inside the block, two edges of their own clock later. ``stream_tready``,
 ``param_ready`` and ``latent_valid`` are 0 while the synchronised core reset is
 asserted, and the two ready signals rise one ``clk`` cycle after it is released.
 ``ring_out_valid`` is 0 and the ring input is ignored while the synchronised
-ring reset is asserted. Every reset is synchronous, so both clocks
-must run while either reset is asserted.
+ring reset is asserted. Every reset is synchronous, so both clocks must run
+while either reset is asserted.
 
 Each reset must be asserted for at least 8 ``ring_clk`` periods (160 ns). The
-ring logic needs two periods of its own reset. A core reset must last four
-periods, so that the ring sees it and drops its request before the core leaves
-reset. With a shorter core reset, a write accepted before the reset can be
-performed after it. The 8 periods give twice that margin, and the core logic
-needs far less.
+ring logic needs two periods of its own reset. A core reset of three periods or
+more is always seen by the ring, which then refuses writes and commits and
+shows ``CORE_RESET`` during it. The 8 periods give more than twice that margin,
+and the core logic needs far less.
 
 .. list-table::
    :header-rows: 1
@@ -577,24 +600,68 @@ needs far less.
        ``FRAME_ERROR``, the parameter queue, the window, the stream buffer
        pointers, frame control and the output FIFO. The tables and the
        staging word keep their values. The ring keeps forwarding, answers
-       reads (STATUS 0x0008) and refuses writes and commits. A handshake in
-       flight when the reset begins is performed before the reset or not at
-       all.
+       reads (STATUS 0x0008) and refuses writes and commits while it sees
+       the reset. A write or commit that it accepted before is performed, as
+       the table below gives.
    * - ``ring_rst_n`` alone
      - clears the ring node. Afterwards it forwards nothing until
        ``ring_in_valid`` has been 0 for a cycle, and a cycle during the
-       synchronised reset counts. A packet may therefore start in the first cycle after
-       the reset, and a packet that runs across the release is dropped
-       whole. A reset that cuts a packet leaves only its head downstream,
-       which is shorter than its type and dropped by every block. A
-       handshake in flight is performed once or not at all, and a register
-       is never written in part. STATUS keeps following the core through
-       the reset, because the synchronisers have no reset. The core keeps
-       decoding.
+       synchronised reset counts. A packet may therefore start in the first
+       cycle after the reset, and a packet that runs across the release is
+       dropped whole. A reset that cuts a packet leaves only its head
+       downstream, which is shorter than its type and dropped by every block.
+       A write or commit answered 0x01 before the node's reset takes effect
+       is raised to the core for at least one ring cycle, so at the rated
+       clocks a core out of reset performs it once. A register is never
+       written in part. STATUS keeps following the core through the reset,
+       because the synchronisers have no reset. The core keeps decoding.
    * - both
-     - both effects.
+     - both effects. A request that the core has not taken when the ring
+       reset takes effect is lost.
+
+The ring sees a change of ``rst_n`` two ring edges after it. Call E1 the first
+rising ``ring_clk`` edge at which the ring's synchroniser takes the change
+(the first edge after it, or the next one when the change falls within that
+flop's setup and hold window). The ring sees the change from E2 on, so a packet
+whose answer byte is sampled at E3 or later is decided with it. The core enters
+and leaves reset two ``clk`` edges after ``rst_n`` changes, well before E2 at
+the rated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Answer byte sampled at
+     - When ``rst_n`` falls
+     - When ``rst_n`` rises
+   * - E2 or before
+     - decided as if there were no reset. A write or commit answered 0x01
+       that the core has not yet taken stays requested through the reset,
+       and the core performs it in the first ``clk`` cycles after the reset
+       ends. One that the core took just before its reset is performed
+       again after it if the ring had not yet seen the acknowledge.
+     - refused (0x02), since the ring still sees the reset
+   * - E3 or later
+     - refused (0x02) while the reset lasts. A read whose DATA_LO byte is
+       sampled at E3 has ``CORE_RESET`` set and can still carry old bits, and
+       from E4 on a read returns STATUS 0x0008.
+     - a write is accepted if no handshake is outstanding. A commit is
+       accepted from E3 or E4, since ``COMMIT_READY`` crosses on its own
+       synchroniser about three ``clk`` cycles behind the end of the core's
+       reset.
+
+A held write or commit is performed before the ring accepts the next one, and
+the ring refuses the next until that handshake has ended. A write to CONTROL
+or ``FRAME_SYMBOLS`` answered around a core reset can therefore leave its value
+in place of the reset value, and STATUS can read 0x0001 in place of 0x0005.
+After every core reset you write ``FRAME_SYMBOLS`` and CONTROL again before you
+restart the stream source.
+
+When you assert both resets, as at power-up and after a scan test,
+``ring_rst_n`` must be asserted at least four ring periods before ``rst_n`` is
+released. The ring then clears whatever its request flop held before the core
+can take it, since that flop is not cleared by the core reset. Asserting both
+together, each for 8 periods, meets this.
 
 After a core reset the stream and the parameter sources must both restart at a
-frame boundary, because the parameter link has no frame marker. A staging
-write may be lost at the start of a core reset, so you rewrite the whole
-staging word before the next commit.
+frame boundary, because the parameter link has no frame marker.

@@ -2220,17 +2220,24 @@ longer on the core reset. The configuration registers hold ``request_pending`` a
 reset and performs it. Release 2.1 does this.
 
 A request that the core performed just before its reset, and whose acknowledge the reset cleared
-before the ring saw it, is performed a second time after the reset. Every request is idempotent:
-a register write writes the same value, CLEAR_ERROR clears an error that the reset has cleared
-already, and a commit writes the same staging word to the same entry, since the ring refuses every
-write until the handshake ends. A commit after a reset always finds ``FRAME_HOLD`` = 1 and the
-block idle, which the reset gives.
+before the ring saw it, is performed a second time after the reset. A staging write or a commit
+then gives the same tables, since the ring refuses every write until the handshake ends and the
+staging word and tables have no reset. A write to CONTROL or FRAME_SYMBOLS, though, ends at its
+written value or at the reset value, as the ring did or did not see the acknowledge before the
+reset (RH1), so the master writes both again after every core reset before it restarts the
+stream. A commit after a reset always finds ``FRAME_HOLD`` = 1 and the block idle, which the
+reset gives.
+
+The core reset no longer clears the request, so the ring reset alone clears what the request flop
+holds at power-up or after a scan shift. When both resets are asserted, the ring's must therefore
+take effect before the core's ends (RH3): ``ring_rst_n`` is asserted at least four ring periods
+before ``rst_n`` is released, which asserting both together meets.
 
 The ring's own reset took effect two edges after ``ring_rst_n`` too, and dropped a request
 launched at the last edge before it. The request now rises on a launch whatever the reset, and
 the reset clears it one cycle later, so a running core sees it for a whole ring cycle (29 ``clk``
-cycles) and takes it. A ring reset that takes effect while the core is also in reset still drops
-a request that the core has not taken. Keeping requests through the ring reset as well would
+cycles) and takes it. A ring reset still drops a request that the core has not taken because
+the core is in reset at some time in that cycle (RH2). Keeping requests through the ring reset as well would
 leave the request flop without any reset at power-up, when both resets are asserted and its
 state is unknown, so this case stays, and the interface specification states it.
 

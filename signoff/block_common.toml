@@ -43,7 +43,7 @@ reason = "the core's acknowledge is a four-phase level, held until the ring drop
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_regs.status"]
-reason = "IDLE, FRAME_ERROR and COMMIT_READY are registered level flags read one at a time by the ring; no reader combines two of them in one cycle"
+reason = "IDLE, FRAME_ERROR and COMMIT_READY are registered in the core, and each crosses on a two-flop synchroniser of its own, so a STATUS read can return them from different core cycles for one ring cycle after a change, as the interface specification states under STATUS; the only decision the ring takes on them, the refusal of a commit, reads COMMIT_READY alone"
 
 [[crossing]]
 scheme = "qualified"
