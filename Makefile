@@ -85,6 +85,20 @@ export SRAM_VIEWS_DIR := $(CURDIR)/$(BUILD_DIR)/sram_views
 SRAM_VIEW_FILES := $(SRAM_VIEWS_DIR)/SS/fakeram7_64x256.lib
 endif
 
+# Requests kept through a core reset, and checks stopped in scan shift. RESET_HANDSHAKE=1 with
+# COMPACT=1 builds release 2.0's design with the release 2.1 patch (release 2.1) under
+# build/compact-2.1, from its own synthesis, in the same outline with the same flow.
+RESET_HANDSHAKE ?=
+ifneq ($(RESET_HANDSHAKE),)
+ifeq ($(COMPACT),)
+$(error RESET_HANDSHAKE=1 needs COMPACT=1 and the flags that COMPACT=1 needs)
+endif
+BUILD_DIR := build/compact-2.1
+SOURCE_DIR := $(BUILD_DIR)
+export SRAM_VIEWS_DIR := $(CURDIR)/$(BUILD_DIR)/sram_views
+SRAM_VIEW_FILES := $(SRAM_VIEWS_DIR)/SS/fakeram7_64x256.lib
+endif
+
 SYNTH_DIR := $(SOURCE_DIR)/synth
 LAYOUT_DIR := $(BUILD_DIR)/layout
 SUMS := $(BUILD_DIR)/sums
@@ -139,7 +153,9 @@ cts_inputs = flow/cts.tcl $(LATE_COMMON) $(LAYOUT_DIR)/3_place.odb
 decap_inputs = flow/decap.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_cts.odb
 route_inputs = flow/route.tcl $(if $(COMPACT),flow/hold_trim.tcl) $(LATE_COMMON) $(LAYOUT_DIR)/4_decap.odb
 eco_inputs = flow/eco.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_route.odb
-fill_inputs = flow/fill.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_eco.odb
+head_inputs = flow/head_enable_eco.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_eco.odb
+FILL_SOURCE := $(LAYOUT_DIR)/$(if $(RESET_HANDSHAKE),5_head,5_eco).odb
+fill_inputs = flow/fill.tcl $(LATE_COMMON) $(FILL_SOURCE)
 final_inputs = flow/final.tcl $(LATE_COMMON) constraints/shift.sdc $(LAYOUT_DIR)/5_fill.odb
 
 # Build what a stage reads before its inputs are summed
@@ -154,7 +170,8 @@ $(SUMS)/cts.sum: | $(LAYOUT_DIR)/3_place.odb
 $(SUMS)/decap.sum: | $(LAYOUT_DIR)/4_cts.odb
 $(SUMS)/route.sum: | $(LAYOUT_DIR)/4_decap.odb
 $(SUMS)/eco.sum: | $(LAYOUT_DIR)/5_route.odb
-$(SUMS)/fill.sum: | $(LAYOUT_DIR)/5_eco.odb
+$(SUMS)/head.sum: | $(LAYOUT_DIR)/5_eco.odb
+$(SUMS)/fill.sum: | $(FILL_SOURCE)
 $(SUMS)/final.sum: | $(LAYOUT_DIR)/5_fill.odb
 
 # Rewrite a stage's sum only when it differs, so that its time moves only with the content
@@ -226,8 +243,12 @@ $(LAYOUT_DIR)/5_route.odb: $(SUMS)/route.sum
 $(LAYOUT_DIR)/5_eco.odb: $(SUMS)/eco.sum
 	$(call layout_stage,flow/eco.tcl,$(LAYOUT_DIR)/5_route.odb,$@)
 
+# Release 2.1's ECO of the head gate's enable, on the routed layout after the timing ECO
+$(LAYOUT_DIR)/5_head.odb: $(SUMS)/head.sum
+	$(call layout_stage,flow/head_enable_eco.tcl,$(LAYOUT_DIR)/5_eco.odb,$@)
+
 $(LAYOUT_DIR)/5_fill.odb: $(SUMS)/fill.sum
-	$(call layout_stage,flow/fill.tcl,$(LAYOUT_DIR)/5_eco.odb,$@)
+	$(call layout_stage,flow/fill.tcl,$(FILL_SOURCE),$@)
 
 $(LAYOUT_DIR)/6_final.odb: $(SUMS)/final.sum
 	$(call layout_stage,flow/final.tcl,$(LAYOUT_DIR)/5_fill.odb,$@)
@@ -358,14 +379,14 @@ clock-report:
 
 # Layout picture of the routed block, the map of the decaps placed after the tree, and the map of
 # the spare islands of a release that has them. A grade's pictures take its name.
-IMAGE_SUFFIX := $(if $(COMPACT),_compact,$(if $(GRADE),_$(GRADE))$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares))))
+IMAGE_SUFFIX := $(if $(COMPACT),_compact$(if $(RESET_HANDSHAKE),21),$(if $(GRADE),_$(GRADE))$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares))))
 image: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout$(IMAGE_SUFFIX).png \
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl
 	python3 scripts/decap_map.py $(LAYOUT_DIR)/4_decap.def doc/decap$(IMAGE_SUFFIX).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands$(if $(COMPACT),_compact,$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power))).png \
+	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands$(if $(COMPACT),_compact$(if $(RESET_HANDSHAKE),21),$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power))).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef)
 
@@ -407,7 +428,7 @@ check-layout: $(LAYOUT_DIR)/6_final.odb
 		$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl
 
 # Sign-off
-SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact,$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares)))).toml
+SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact$(if $(RESET_HANDSHAKE),21),$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares)))).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: ci signoff signoff-bench signoff-early own-checks
@@ -417,13 +438,13 @@ signoff-bench:
 signoff-early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/early
 
-# Continuous integration: the bench, then the flows at full size through routing and their gates,
-# for release 2.0 beside release 1.0, its ECO (release 1.1) and release 1.5, whose pins release
-# 2.0 keeps. Releases 1.2 to 1.4 have not changed since their release, so their flows run in make
-# signoff alone.
+# Continuous integration: the sign-off's bench, coverage and mutants on release 1.0's RTL and on
+# the delivered RTL (release 2.1), then the flows at full size through routing and their gates for
+# release 2.1 and release 2.0, whose layout release 2.1 replaces. Releases 1.0 to 1.5, with the
+# release 1.1 ECO, run in make signoff alone (ci-releases).
 .PHONY: ci-releases
-ci: signoff-bench
-	$(MAKE) -j 2 ci-releases ci-compact
+ci: signoff-bench compact-2.1-bench
+	$(MAKE) -j 2 ci-compact ci-compact-2.1
 
 ci-releases:
 	$(MAKE) gds
@@ -471,8 +492,8 @@ $(SIGNOFF_OUT)/drc/seed%/report.json: $(LAYOUT_DIR)/6_final.gds
 # for release 1.0, then for the release 1.1 ECO on its routed layout, then for release 1.2, the
 # 1.6 GHz grade, release 1.3, the grade with spare cells, release 1.4, the grade with gated SRAM
 # clocks, release 1.5, its layout under the kit-scaled SRAM timing at 1.6 GHz and 1.45 GHz, and
-# release 2.0, its design in the compact outline at both clocks, with the idle power of releases
-# 1.3 to 2.0
+# release 2.0, its design in the compact outline at both clocks, and release 2.1, release 2.0's
+# design with the reset handshake mended, with the idle power of releases 1.3 to 2.1
 signoff: gds views
 	$(MAKE) own-checks
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
@@ -492,5 +513,9 @@ signoff: gds views
 	$(MAKE) compact-signoff
 	$(MAKE) compact-1450-signoff
 	$(MAKE) check-release-2.0
+	$(MAKE) compact-2.1-bench-2.0
+	$(MAKE) compact-2.1-signoff
+	$(MAKE) compact-2.1-1450-signoff
+	$(MAKE) check-release-2.1
 	$(MAKE) idle-power
 	$(MAKE) idle-power-1.5

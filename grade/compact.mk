@@ -112,3 +112,103 @@ compact_hold_sets := 2.0-tree 2.0-grt 2.0
 $(foreach set,$(compact_hold_sets),$(eval $(call hold_buffer_rule,$(set))))
 compact-hold-buffers: $(foreach set,1.5-tree 1.5 $(compact_hold_sets),$(HOLD_TRACE_DIR)/hold_buffers_$(set).txt)
 	cat $^
+
+# Release 2.1: release 2.0's design with the release 2.1 patch (requests kept through a core
+# reset, checks stopped in scan shift), from its own synthesis in release 2.0's outline and flow.
+# Its bench is release 1.1's testbench with the release 2.1 tests.
+COMPACT21_FLAGS := $(COMPACT_FLAGS) RESET_HANDSHAKE=1
+COMPACT21_DIR := build/compact-2.1
+.PHONY: compact-2.1 compact-2.1-tb compact-2.1-bench ci-compact-2.1 compact-2.1-own-checks
+.PHONY: compact-2.1-signoff compact-2.1-1450-signoff check-release-2.1 idle-power-2.1
+
+compact-2.1:
+	$(MAKE) $(COMPACT21_FLAGS) gds
+
+compact-2.1-tb:
+	$(MAKE) $(COMPACT21_FLAGS) $(COMPACT21_DIR)/tb/.patched
+
+ifneq ($(RESET_HANDSHAKE),)
+bench_tb_inputs = eco/tb.patch eco/tb_reset_and_shift.patch $(wildcard tb/*.sv)
+
+$(BUILD_DIR)/tb/.patched: $(SUMS)/bench_tb.sum
+	rm -rf $(BUILD_DIR)/tb && mkdir -p $(BUILD_DIR)/tb
+	cp -r tb/. $(BUILD_DIR)/tb/
+	for patch in eco/tb.patch eco/tb_reset_and_shift.patch; do \
+		patch -d $(BUILD_DIR)/tb -p2 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+endif
+
+# The sign-off's bench, coverage and mutants on release 2.1's RTL
+compact-2.1-bench: compact-2.1-tb
+	$(MAKE) $(COMPACT21_FLAGS) grade-rtl
+	signoff run signoff/$(DESIGN)_1600_compact21.toml --only lock,design,bench,coverage,mutants \
+		--out $(COMPACT21_DIR)/signoff/bench
+
+# Continuous integration of release 2.1: its flow through routing, the early sign-off on its
+# placement, the floorplan and layout gates, the spare-cell report, the SRAM pins' box and both
+# equivalence proofs
+ci-compact-2.1: compact-2.1 compact-2.1-tb
+	$(MAKE) $(COMPACT21_FLAGS) check-floorplan
+	$(MAKE) $(COMPACT21_FLAGS) signoff-early
+	$(MAKE) $(COMPACT21_FLAGS) check-layout
+	$(MAKE) $(COMPACT21_FLAGS) spare-report
+	$(MAKE) $(COMPACT21_FLAGS) sram-box SRAM_SPEF=$(COMPACT21_DIR)/layout/6_final.spef SRAM_LABEL=2.1-route
+	$(MAKE) $(COMPACT21_FLAGS) equivalence
+
+# Project checks of release 2.1's layout, at 1.6 GHz and, where the period counts, at 1.45 GHz
+compact-2.1-own-checks: compact-2.1
+	$(MAKE) $(COMPACT21_FLAGS) check-floorplan
+	$(MAKE) $(COMPACT21_FLAGS) check-layout
+	$(MAKE) $(COMPACT21_FLAGS) spare-report
+	$(MAKE) $(COMPACT21_FLAGS) stall-report REPORT_STAGE=final
+	mkdir -p $(COMPACT21_DIR)/layout/reports/1450
+	$(MAKE) $(COMPACT21_FLAGS) stall-report REPORT_STAGE=final REPORT_CLK_PERIOD_PS=689.65 \
+		REPORT_DIR=$(CURDIR)/$(COMPACT21_DIR)/layout/reports/1450
+	$(MAKE) $(COMPACT21_FLAGS) clock-report REPORT_STAGE=final
+	$(MAKE) $(COMPACT21_FLAGS) vt-share REPORT_STAGE=final
+	$(MAKE) $(COMPACT21_FLAGS) path-classes REPORT_STAGE=final
+	$(MAKE) $(COMPACT21_FLAGS) sram-box SRAM_LABEL=2.1 SRAM_SPEF=$(COMPACT21_DIR)/signoff/full/parasitics/@CORNER@.spef
+	$(MAKE) $(COMPACT21_FLAGS) sram-paths SRAM_LABEL=2.1-1600 \
+		SRAM_SPEF=$(COMPACT21_DIR)/signoff/full/parasitics/@CORNER@.spef
+	$(MAKE) $(COMPACT21_FLAGS) sram-paths SRAM_LABEL=2.1-1450 REPORT_CLK_PERIOD_PS=689.65 \
+		SRAM_SPEF=$(COMPACT21_DIR)/signoff/full/parasitics/@CORNER@.spef
+	$(MAKE) check-sram-derates
+	$(MAKE) $(COMPACT21_FLAGS) reset-xcheck CHECK_SOURCE=$(CURDIR)/$(COMPACT21_DIR)
+	$(MAKE) $(COMPACT21_FLAGS) scan-shift
+	$(MAKE) $(COMPACT21_FLAGS) equivalence
+	$(MAKE) idle-power-2.1
+
+# Release 2.1's whole sign-off at both clocks. The 1.45 GHz run takes the same DEF and GDS, and
+# both hold the ports, pins and outline to release 2.0's layout.
+compact-2.1-signoff: compact-2.1 compact-2.1-tb compact
+	signoff run signoff/$(DESIGN)_1600_compact21.toml --out $(COMPACT21_DIR)/signoff/full
+	$(MAKE) compact-2.1-own-checks
+
+compact-2.1-1450-signoff: compact-2.1 compact-2.1-tb compact
+	signoff run signoff/$(DESIGN)_1450_compact21.toml --out $(COMPACT21_DIR)/signoff/full-1450
+
+# Release 2.1's rebuilt layout against its released DEF
+check-release-2.1: compact-2.1
+	sha256sum -c grade/release-2.1.sha256
+
+# Idle power of release 2.1 at 1.6 GHz, held to the limit of release 1.5's grade
+idle-power-2.1:
+	$(MAKE) idle-power-compact-2.1 IDLE_RELEASES=compact-2.1
+	tclsh tests/idle_power/limit.tcl $(IDLE_POWER_DIR)/compact-2.1/report.txt $(IDLE_LIMIT_1.5_MW) 2.1
+
+# Release 2.1's bench on release 2.0's RTL. The runs that hold the new tests, and random_start,
+# whose joint resets now check the new rule, must fail there, and the other nine must pass.
+COMPACT21_RUNS_2.0_FAIL := test=resets+reset_answers test=ring_reset+shift_resume \
+	test=random_start,seed=1,verilator+rand+reset+2,verilator+seed+1
+.PHONY: compact-2.1-bench-2.0
+compact-2.1-bench-2.0: compact-2.1-tb
+	$(MAKE) $(COMPACT_FLAGS) grade-rtl
+	-signoff run signoff/$(DESIGN)_1600_compact21.toml --only design,bench -D rtl=-2.0 \
+		--out $(COMPACT21_DIR)/signoff/bench-2.0 | tee $(COMPACT21_DIR)/bench-2.0.log
+	grep -q '^FAIL  bench' $(COMPACT21_DIR)/bench-2.0.log
+	@failed=$$(sed -n 's#^ *fail run/\([^:]*\):.*#\1#p' $(COMPACT21_DIR)/bench-2.0.log | sort | tr '\n' ' '); \
+	expected=$$(echo $(COMPACT21_RUNS_2.0_FAIL) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	echo "compact-2.1-bench-2.0: failed on release 2.0's RTL: $$failed"; \
+	if [ "$$failed" != "$$expected" ]; then echo "compact-2.1-bench-2.0: FAIL, expected $$expected"; exit 1; fi; \
+	echo "compact-2.1-bench-2.0: OK, exactly the expected runs fail on release 2.0's RTL"

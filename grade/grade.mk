@@ -10,7 +10,8 @@ export GRADE_PIN_DEF := $(CURDIR)/$(GRADE_PIN_SOURCE)
 endif
 ifneq ($(and $(GRADE),$(filter $(BUILD_DIR),$(SOURCE_DIR))),)
 GRADE_RTL := $(BUILD_DIR)/rtl/.patched
-GRADE_PATCHES := eco/rtl.patch $(wildcard grade/rtl_$(GRADE).patch) $(if $(POWER),eco/sram_clock_gates.patch)
+GRADE_PATCHES := eco/rtl.patch $(wildcard grade/rtl_$(GRADE).patch) $(if $(POWER),eco/sram_clock_gates.patch) \
+	$(if $(RESET_HANDSHAKE),eco/reset_and_shift.patch)
 GRADE_RTL_INPUTS := $(GRADE_PATCHES)
 
 grade_rtl_inputs = $(GRADE_PATCHES) $(RTL) $(wildcard rtl/models/*.sv)
