@@ -85,7 +85,21 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        ring_clk = 1'b0;
        edge_index++;
      end
-@@ -221,6 +250,11 @@
+@@ -208,8 +237,12 @@
+     end
+   end
+ 
++  // A scan shift moves chain 19 through the ring node's flops, so the ring is not judged from the
++  // shift until the ring reset has acted again
+   always @(posedge ring_clk) begin
+-    if (!ring_rst_n && ring_reset_edges >= 3)
++    if (scan_en === 1'b1)
++      ring_checks_on <= 1'b0;
++    else if (!ring_rst_n && ring_reset_edges >= 3)
+       ring_checks_on <= 1'b1;
+     if (!ring_rst_n) begin
+       ring_reset_edges <= ring_reset_edges + 1;
+@@ -221,6 +254,11 @@
      end
    end
  
@@ -97,7 +111,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
    // Stream source
    logic [127:0] stream_queue[$];
    bit stream_last_queue[$];
-@@ -238,7 +272,9 @@
+@@ -238,7 +276,9 @@
    endfunction
  
    always @(posedge clk) begin
@@ -108,7 +122,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        stream_queue.delete();
        stream_last_queue.delete();
        stream_frame_queue.delete();
-@@ -277,7 +313,9 @@
+@@ -277,7 +317,9 @@
    bit param_flush = 1'b0;
  
    always @(posedge clk) begin
@@ -119,7 +133,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        param_queue.delete();
        param_frame_queue.delete();
        param_valid <= 1'b0;
-@@ -340,7 +378,7 @@
+@@ -340,7 +382,7 @@
        if (latent_valid !== 1'b0)
          fail("latent_valid not 0 while the core is in reset");
      end
@@ -128,7 +142,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        if ($isunknown({stream_tready, param_ready, latent_valid}))
          fail("handshake output unknown after reset");
      end
-@@ -365,7 +403,9 @@
+@@ -365,7 +407,9 @@
      end
  
      // A frame with an alternative passes when all its beats match one of the two
@@ -139,7 +153,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        captured_latents.push_back(latent_data);
      end else if (core_checks_on && latent_valid === 1'b1 && latent_ready) begin
        if (latents_forbidden) begin
-@@ -416,7 +456,7 @@
+@@ -416,7 +460,7 @@
      end
  
      // A beat offered and not taken must stay
@@ -148,7 +162,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        if (latent_valid !== 1'b1 || latent_data !== held_data)
          fail("latent beat withdrawn or changed before latent_ready");
      end
-@@ -689,6 +729,25 @@
+@@ -689,6 +733,25 @@
    localparam bit [31:0] START_CLASSES = 32'h8000_000F;
    localparam int START_FRAME_CLASSES = 4;
  
@@ -174,7 +188,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
    // Sequences
    // The tasks sit in a class so that the simulator builds each of them once.
    class bench_sequence;
-@@ -1581,6 +1640,8 @@
+@@ -1581,6 +1644,8 @@
        logic [7:0] packet[$];
        logic [7:0] reply[$];
        bit complete;
@@ -183,7 +197,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
  
        table_source = new_table();
        load_table(table_source);
-@@ -1625,8 +1686,11 @@
+@@ -1625,8 +1690,11 @@
          wait_idle_and_check("after a core reset alone", 1'b0);
        end
  
@@ -197,7 +211,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        for (int cycles = 0; cycles < 10; cycles++) begin
          write(CONTROL, 16'h0001);
          packet_write(packet, 8'h00, CONTROL, 16'h0000);
-@@ -1637,8 +1701,16 @@
+@@ -1637,8 +1705,16 @@
          core_reset();
          repeat (12)
            @(posedge ring_clk);
@@ -215,7 +229,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        write(FRAME_SYMBOLS, 600);
        write(CONTROL, 16'h0000);
  
-@@ -1819,7 +1891,8 @@
+@@ -1819,7 +1895,8 @@
  
      // Assert the reset of the kind now. A core reset drops the traffic and offers the given frame
      // during the reset, so that its first beat and parameter set wait at the ports when it ends.
@@ -225,7 +239,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        reset_start = $realtime;
        if (kind != RESET_RING)
          rst_n = 1'b0;
-@@ -1834,7 +1907,7 @@
+@@ -1834,7 +1911,7 @@
          frame_symbols_model = 0;
          latents_forbidden = 1'b1;
          if (frame != null)
@@ -234,7 +248,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        end
      endtask
  
-@@ -1882,6 +1955,7 @@
+@@ -1882,6 +1959,7 @@
      task automatic finish_recovery(input string where, input int symbols);
        write(FRAME_SYMBOLS, symbols);
        latents_forbidden = 1'b0;
@@ -242,7 +256,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        write(CONTROL, 16'h0000);
        wait_all_done();
        wait_idle_and_check(where, 1'b0);
-@@ -1995,6 +2069,7 @@
+@@ -1995,6 +2073,7 @@
        int symbols;
        int refusals;
        int j;
@@ -250,7 +264,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
  
        // The block is idle with FRAME_HOLD set, and the last write's handshake has ended
        repeat (8)
-@@ -2014,7 +2089,7 @@
+@@ -2014,7 +2093,7 @@
        frame = null;
        if (kind != RESET_RING)
          frame = new_frame(symbols, 0, START_FRAME_CLASSES);
@@ -259,7 +273,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        reset_end(kind);
  
        // A reset from the sixth edge on comes after the answer byte has gone out accepted
-@@ -2025,9 +2100,21 @@
+@@ -2025,9 +2104,21 @@
        else if (ring_edges >= 6)
          fail($sformatf("%s: the write under test was not answered accepted", where));
  
@@ -283,7 +297,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
          write(CONTROL, 16'h0001);
          return;
        end
-@@ -3146,30 +3233,489 @@
+@@ -3146,30 +3237,489 @@
          fail($sformatf("case %s: FRAME_ERROR flags of the frames disagree with the case", name));
      endtask
  
