@@ -119,7 +119,7 @@ compact-hold-buffers: $(foreach set,1.5-tree 1.5 $(compact_hold_sets),$(HOLD_TRA
 COMPACT21_FLAGS := $(COMPACT_FLAGS) RESET_HANDSHAKE=1
 COMPACT21_DIR := build/compact-2.1
 .PHONY: compact-2.1 compact-2.1-tb compact-2.1-bench ci-compact-2.1 compact-2.1-own-checks
-.PHONY: compact-2.1-signoff compact-2.1-1450-signoff check-release-2.1 idle-power-2.1
+.PHONY: compact-2.1-signoff compact-2.1-1450-signoff check-release-2.1 idle-power-2.1 compact-2.1-drc-draws
 
 compact-2.1:
 	$(MAKE) $(COMPACT21_FLAGS) gds
@@ -212,3 +212,8 @@ compact-2.1-bench-2.0: compact-2.1-tb
 	echo "compact-2.1-bench-2.0: failed on release 2.0's RTL: $$failed"; \
 	if [ "$$failed" != "$$expected" ]; then echo "compact-2.1-bench-2.0: FAIL, expected $$expected"; exit 1; fi; \
 	echo "compact-2.1-bench-2.0: OK, exactly the expected runs fail on release 2.0's RTL"
+
+# Further DRC draws on release 2.1's layout, with release 2.0's seeds. Run with make -j 3.
+compact-2.1-drc-draws:
+	$(MAKE) $(COMPACT21_FLAGS) drc-draws DRC_SEEDS="$(COMPACT_DRC_SEEDS)" DRC_WIDTH=264.6 DRC_HEIGHT=132.3 \
+		DRC_COLUMNS=27 DRC_ROWS=14

@@ -35,6 +35,24 @@ rans_decoder_1450_compact,setup_slack_ns,0.074165
 rans_decoder_1450_compact,synth_cells,41303
 rans_decoder_1450_compact,timed_endpoints,56632
 rans_decoder_1450_compact,wire_length_um,496499
+rans_decoder_1450_compact21,bench_cycles,64178
+rans_decoder_1450_compact21,bench_latents_per_cycle,8
+rans_decoder_1450_compact21,bench_workload_end_ns,43900
+rans_decoder_1450_compact21,bench_workload_start_ns,39487.4
+rans_decoder_1450_compact21,cell_area_um2,9212.87
+rans_decoder_1450_compact21,core_area_um2,33310.6
+rans_decoder_1450_compact21,die_area_um2,35006.6
+rans_decoder_1450_compact21,excepted_endpoints,4228
+rans_decoder_1450_compact21,exceptions,20
+rans_decoder_1450_compact21,hold_slack_ns,0.007284
+rans_decoder_1450_compact21,max_delays_ns,0.68965
+rans_decoder_1450_compact21,multicycles,1
+rans_decoder_1450_compact21,period_ns,0.68965
+rans_decoder_1450_compact21,power_mw,43.9451
+rans_decoder_1450_compact21,setup_slack_ns,0.065924
+rans_decoder_1450_compact21,synth_cells,41299
+rans_decoder_1450_compact21,timed_endpoints,56632
+rans_decoder_1450_compact21,wire_length_um,495978
 rans_decoder_1450_sram_corners,bench_cycles,64178
 rans_decoder_1450_sram_corners,bench_latents_per_cycle,8
 rans_decoder_1450_sram_corners,bench_workload_end_ns,43900
@@ -89,6 +107,24 @@ rans_decoder_1600_compact,setup_slack_ns,0.009515
 rans_decoder_1600_compact,synth_cells,41303
 rans_decoder_1600_compact,timed_endpoints,56632
 rans_decoder_1600_compact,wire_length_um,496499
+rans_decoder_1600_compact21,bench_cycles,70143
+rans_decoder_1600_compact21,bench_latents_per_cycle,8
+rans_decoder_1600_compact21,bench_workload_end_ns,43486.6
+rans_decoder_1600_compact21,bench_workload_start_ns,39487.4
+rans_decoder_1600_compact21,cell_area_um2,9212.87
+rans_decoder_1600_compact21,core_area_um2,33310.6
+rans_decoder_1600_compact21,die_area_um2,35006.6
+rans_decoder_1600_compact21,excepted_endpoints,4228
+rans_decoder_1600_compact21,exceptions,20
+rans_decoder_1600_compact21,hold_slack_ns,0.007284
+rans_decoder_1600_compact21,max_delays_ns,1.31465
+rans_decoder_1600_compact21,multicycles,1
+rans_decoder_1600_compact21,period_ns,0.625
+rans_decoder_1600_compact21,power_mw,47.6847
+rans_decoder_1600_compact21,setup_slack_ns,0.001274
+rans_decoder_1600_compact21,synth_cells,41299
+rans_decoder_1600_compact21,timed_endpoints,56632
+rans_decoder_1600_compact21,wire_length_um,495978
 rans_decoder_1600_power,bench_cycles,70143
 rans_decoder_1600_power,bench_latents_per_cycle,8
 rans_decoder_1600_power,bench_workload_end_ns,43486.6
