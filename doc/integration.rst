@@ -10,12 +10,37 @@ These notes tell you what you receive and what the chip must provide around
 each copy. The ports and registers are specified in *rANS latent decoder:
 ports and registers*, and the floorplan, clock and budgets in *rANS latent
 decoder: block plan*. Each release section gives what changed in that
-release and its own figures. Release 2.0 has an outline of its own, and
-the sections from *Outline and pins* on give the outline of the
+release and its own figures. Releases 2.0 and 2.1 have an outline of their
+own, and the sections from *Outline and pins* on give the outline of the
 specification. The sections after them give release 1.1's
 figures, from its release sign-off run on commit 9f69d4d or from the
 project's own checks on the release 1.0 layout where the ECO changed no cell
 that they report, unless a section names another release.
+
+
+Release 2.1
+===========
+
+Release 2.1 replaces release 2.0 in the compact slot. It has release 2.0's outline, ports, pin
+positions, pin layers and SRAM places, which the sign-off holds against release 2.0's routed DEF,
+so it drops into release 2.0's place. Its RTL differs in the reset handshake of the ring and in
+simulation code alone (*rANS latent decoder: block plan*, *Reset handshake and scan checks
+(release 2.1)*), and the layout inside is new. One layout is signed off at 1.6 GHz and at 1.45
+GHz.
+
+* A write or commit that the ring answers 0x01 is performed also when a core reset begins before
+  its answer byte. After every core reset you write ``FRAME_SYMBOLS`` and CONTROL again before you
+  restart the stream (section *Ring and bring-up*).
+* When you assert both resets, as at power-up and after a scan test, assert ``ring_rst_n`` at
+  least four ring periods before you release ``rst_n``. Asserting both together meets this.
+* Replace the netlist, DEF, GDS, SPEF, SDC, Liberty, LEF, stall report and spare list with release
+  2.1's. ``make handoff-1600-compact21`` and ``make handoff-1450-compact21`` write the set of each
+  clock, under ``build/handoff-1600-compact21`` and ``build/handoff-1450-compact21``. The SRAM
+  derates, the constraints by mode and corner and the Liberty models are as in release 1.5.
+* The chains hold 669 flops (chains 0 to 17), 659 (chain 18) and 73 (chain 19), 12,774 in all,
+  as in release 2.0, in a new order. Take the chain definition from release 2.1's
+  ``rans_decoder_scan_chains.txt``.
+* The spare list holds 1,196 spare and tie cells in 123 islands.
 
 
 Release 2.0
@@ -1044,34 +1069,18 @@ is given in *rANS latent decoder: release notes*, *Building a release*.
 
 The test command, which continuous integration runs, is ``make ci``. It runs
 the sign-off command's function checks (lock, design, bench, coverage,
-mutants), the layout flow at full size from synthesis through detailed
-routing to GDS, the floorplan and scan check, the early sign-off on the placed
-DEF, the layout gate and the equivalence proof of the routed netlist. The
-layout gate asks for no unconstrained endpoint, legal macros, every supply pin
-connected, every net routed, no router marker, and no negative slack unless
-``signoff/pending`` lists it. CI then checks that release 1.0's DEF equals the
-released one, runs the ring model's cases, and does the same for release 1.1:
-the function checks on the patched RTL and bench, the ECO stage on the routed
-database, its layout gate, the equivalence proofs of the patched synthesis
-and the ECO netlist, and the sign-off's frozen check. Last it runs release
-1.5: its synthesis and flow through detailed routing to GDS, the floorplan and
-scan check, the early sign-off on its placed DEF, its layout gate, the
-spare-cell report, the SRAM pins' box, the SRAM derates against their
-derivation, its equivalence proofs, the directed tests of the SRAM clock gates
-and their runs on the copies without each fix, and holds the committed pin
-list to release 1.5's layout. Beside that chain, as a second make job, it runs
-release 2.0's flow through detailed routing to GDS with the floorplan and scan
-check, the early sign-off on its placed DEF, its layout gate, the spare-cell
-report, the SRAM pins' box and its equivalence proofs. In a fresh clone of
-commit 93747d9 CI took 25 minutes 42 seconds with an empty HOME, while a
-``make signoff`` run in another clone shared the machine. Releases 1.2 to 1.4 have not
-changed since their release, so their flows run in ``make signoff``, which
-builds them from a clean checkout and holds them to their released DEFs. On
-this machine CI took 23 minutes 37 seconds in a fresh clone of commit 8fd4fc0
-(release 1.5) with an empty HOME and eight threads for the flow, while two DRC
-draws of release 1.5 shared the machine and, for its first 14 minutes, a
-``make signoff`` run in another clone. Its release 1.5 DEF equalled the
-release run's (sha256 ``20309f02``).
+mutants) on release 1.0's RTL and on the delivered RTL, release 2.1's. Then,
+as two make jobs side by side, it runs the layout flows of releases 2.1 and
+2.0 at full size from synthesis through detailed routing to GDS, each with the
+floorplan and scan check, the early sign-off on its placed DEF, the layout
+gate, the spare-cell report, the SRAM pins' box and the equivalence proofs of
+the synthesized and the routed netlist. The layout gate asks for no
+unconstrained endpoint, legal macros, every supply pin connected, every net
+routed, no router marker, and no negative slack unless ``signoff/pending``
+lists it. Releases 1.0 to 1.5, with the release 1.1 ECO stage, left CI at
+commit 7a67c32, since release 2.1 needs none of their layouts. ``make
+signoff`` builds them from a clean checkout, signs them off and holds them to
+their released DEFs, and ``make ci-releases`` runs their CI part alone.
 
 ``make signoff`` builds every stage of release 1.0 from a clean checkout to
 GDS and the views (LEF, Liberty for SS, TT and FF), runs the project's own
@@ -1258,8 +1267,25 @@ and 2.0 were written in the project's checkout (*Sign-off runs*).
    * - ``make compact-pin-list``, ``make check-compact-pins``
      - write release 1.5's pin list for release 2.0, and hold the committed
        list to release 1.5's layout
-   * - ``make check-release-1.5``, ``make check-release-2.0``
-     - the rebuilt DEFs of releases 1.5 and 2.0 against the released ones
+   * - ``make compact-2.1``
+     - release 2.1 to GDS, from its own synthesis, with the head gate ECO
+       stage after the timing ECO
+   * - ``make compact-2.1-bench``
+     - the sign-off's bench, coverage and mutants on release 2.1's RTL (in CI)
+   * - ``make compact-2.1-bench-2.0``
+     - release 2.1's bench on release 2.0's RTL, where exactly the three
+       runs that check the new reset rule must fail
+   * - ``make ci-compact-2.1``
+     - release 2.1's flow and CI gates
+   * - ``make compact-2.1-own-checks``
+     - release 2.1's project checks at both clocks and its idle power
+   * - ``make compact-2.1-signoff``, ``make compact-2.1-1450-signoff``
+     - release 2.1's whole sign-off at 1.6 GHz with its project checks, and
+       at 1.45 GHz
+   * - ``make check-release-1.5``, ``make check-release-2.0``,
+       ``make check-release-2.1``
+     - the rebuilt DEFs of releases 1.5, 2.0 and 2.1 against the released
+       ones
 
 
 Repository

@@ -41,6 +41,10 @@ tags, so you name a release by its commit.
      - d03f3d0
      - 1.6 GHz and 1.45 GHz
      - release 1.5's design in a compact 2:1 outline at 70% starting utilization, for the compact slot
+   * - 2.1
+     - 6cfe638
+     - 1.6 GHz and 1.45 GHz
+     - release 2.0 with the ring's requests kept through a core reset and the checks stopped in scan shift, in release 2.0's place
 
 Releases 1.0 and 1.1 were signed off at 1.45 GHz, and releases 1.2 to 1.4 at
 1.6 GHz, each under a 10% derate on the SRAMs. Release 1.5 is signed off at
@@ -49,16 +53,18 @@ scaled from the kit's own cells, and it is the release to take at either
 clock in the outline of RTL freeze (die 281.34 x 140.67 um, core 277.02 x
 136.35 um), which releases 1.0 to 1.5 keep. Release 2.0 is release 1.5's
 design in a smaller outline (die 264.60 x 132.30 um), signed off at both
-clocks, and it is the release to take for the compact slot. ``make signoff``
-in a fresh clone of commit e6d7887 rebuilt all seven DEFs byte for byte and
-signed off all seven (*Sign-off runs*, a record of the project's runs,
-*Release 2.0*). The findings of the layout review, of the reviews of releases
+clocks. Release 2.1 replaces release 2.0 in its slot, with the same outline
+and pins, and it is the release to take for the compact slot. ``make
+signoff`` in a fresh clone of commit e6d7887 rebuilt all seven DEFs of
+releases 1.0 to 2.0 byte for byte and signed off all seven (*Sign-off runs*,
+a record of the project's runs, *Release 2.0*). The findings of the layout review, of the reviews of releases
 1.0 to 1.5 (RR1 to RR16), of the grade's plan (GR1 to GR7), of the spare-cell
 plan (SC1 to SC11), of the SRAM clock gate plan (PG1 to PG9), of the SRAM
-corner scaling (SD1 to SD18) and of the compact outline (CO1 to CO7) each have
-a row with their answer in *rANS latent decoder: review findings*.
+corner scaling (SD1 to SD18), of the compact outline (CO1 to CO7) and of the
+reset handshake (RH1 to RH5) each have a row with their answer in *rANS
+latent decoder: review findings*.
 
-Since the freeze the RTL changed four times, each for a stated reason:
+Since the freeze the RTL changed five times, each for a stated reason:
 
 * The CDF SRAM write enable is held off in scan shift (layout review LR1).
 * The RTL's assertions wait for a reset of 16 cycles. This code lies outside
@@ -67,9 +73,11 @@ Since the freeze the RTL changed four times, each for a stated reason:
   (``eco/rtl.patch``).
 * From release 1.4 each SRAM's clock is gated
   (``eco/sram_clock_gates.patch``).
+* From release 2.1 the ring keeps a request through a core reset, and the
+  assertions stop in scan shift (``eco/reset_and_shift.patch``).
 
-Releases 1.2, 1.3 and 1.5 changed no RTL. The RTL changes of releases 1.1
-and 1.4 are patches in ``eco/``, which make applies to copies of the RTL under
+Releases 1.2, 1.3, 1.5 and 2.0 changed no RTL. The RTL changes of releases
+1.1, 1.4 and 2.1 are patches in ``eco/``, which make applies to copies of the RTL under
 the build folder, so ``rtl/`` holds release 1.0's RTL. Release 1.5's
 constraints select the scaled SRAM derates (``SRAM_DERATES = kit``), and its
 flow reads SRAM views scaled to each corner.
@@ -80,8 +88,9 @@ Building a release
 
 You build every release from the current main branch. A stage runs again
 only when the content of its inputs changes. ``make check-release-1.0`` to
-``make check-release-1.5`` and ``make check-release-2.0`` hold the rebuilt
-DEFs of releases 1.0 to 2.0 to the released ones.
+``make check-release-1.5``, ``make check-release-2.0`` and ``make
+check-release-2.1`` hold the rebuilt DEFs of releases 1.0 to 2.1 to the
+released ones.
 
 .. list-table:: Build of each release
    :header-rows: 1
@@ -115,20 +124,142 @@ DEFs of releases 1.0 to 2.0 to the released ones.
      - ``make compact``
      - ``build/compact/layout/6_final.*``, from its own synthesis, with the
        committed pin list of release 1.5
-   * - all seven, signed off
+   * - 2.1
+     - ``make compact-2.1``
+     - ``build/compact-2.1/layout/6_final.*``, from its own synthesis, with
+       the committed pin list of release 1.5
+   * - all eight, signed off
      - ``make signoff``
-     - the project's checks and the whole sign-off of each, releases 1.5 and
-       2.0 at both clocks, and the idle power of releases 1.3 to 2.0
-   * - hand-off sets of 1.1 to 2.0
+     - the project's checks and the whole sign-off of each, releases 1.5,
+       2.0 and 2.1 at both clocks, and the idle power of releases 1.3 to 2.1
+   * - hand-off sets of 1.1 to 2.1
      - ``make handoff``
      - ``build/handoff``, ``build/handoff-1600``,
        ``build/handoff-1600-spares``, ``build/handoff-1600-power``,
        ``build/handoff-1600-sram-corners``,
        ``build/handoff-1450-sram-corners``, ``build/handoff-1600-compact``,
-       ``build/handoff-1450-compact``
+       ``build/handoff-1450-compact``, ``build/handoff-1600-compact21``,
+       ``build/handoff-1450-compact21``
 
 *rANS latent decoder: integration notes*, section *Make targets*, lists every
 other target.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's design with one RTL patch (``eco/reset_and_shift.patch``), laid out
+again in release 2.0's outline with release 2.0's flow and one ECO stage more (*rANS latent
+decoder: block plan*, *Reset handshake and scan checks (release 2.1)*). It is the layout of commit
+6cfe638, signed off at 1.6 GHz and at 1.45 GHz from one layout: ``signoff run
+signoff/rans_decoder_1600_compact21.toml --release`` and ``signoff run
+signoff/rans_decoder_1450_compact21.toml --release`` both ended in SIGNOFF PASS with
+``signoff/pending`` empty. Its outline, ports, pins and pin order are release 2.0's, which the
+sign-off holds against release 2.0's DEF, so it drops into release 2.0's place.
+
+What changes against release 2.0:
+
+* A write or commit that the ring answers 0x01 is performed also when a core reset begins before
+  its answer byte or within its handshake: the ring keeps its request up through the core reset,
+  and the core takes it in the first cycle after its reset. In release 2.0 such a packet was lost
+  when its answer byte came in the first two ring cycles of the reset. The interface
+  specification gives the edges (*Resets*) and the reset order when both resets are asserted.
+* The RTL's assertions stop from the first cycle with ``scan_en`` at 1 until the next core reset
+  of 16 cycles. This code lies outside synthesis.
+* The STATUS crossing waiver gives its true reason: the bits cross on separate synchronisers and
+  can disagree for one ring cycle, which the specification now states.
+* Synthesis changed only the ring's request logic (41,299 cells, release 2.0 41,303), and the
+  layout is new from placement on. A new stage after the timing ECO rebuilds the head gate's
+  enable, which the router's repair had left four cells deep behind ``latent_ready`` (*Release
+  2.1 runs*, *Head gate enable*).
+* The testbench of release 1.1 gets ``reset_answers`` and ``shift_resume``
+  (``eco/tb_reset_and_shift.patch``). Both fail on release 2.0's RTL, and CI runs the
+  sign-off's bench, coverage and mutants on release 2.1's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, sign-off
+     - Release 2.0, 1.6 GHz
+     - Release 2.1, 1.6 GHz
+     - Release 2.1, 1.45 GHz
+   * - Setup slack, func, SS / TT / FF
+     - +9.5 / +75.3 / +105.3 ps
+     - +1.3 / +66.7 / +99.8 ps
+     - +65.9 / +131.4 / +164.4 ps
+   * - Hold slack, func, SS / TT / FF
+     - +23.2 / +15.7 / +8.3 ps
+     - +25.0 / +14.1 / +7.3 ps
+     - the same
+   * - CDF SRAM address, setup at SS (project's count, est.)
+     - +21.9 ps
+     - +4.2 ps
+     - +68.9 ps
+   * - Stall, worst of its 280 sinks at SS (project's count, est.)
+     - +45.7 ps
+     - +43.8 ps
+     - +108.5 ps
+   * - Scan shift setup, SS
+     - +430.1 ps
+     - +402.6 ps
+     - the same
+   * - Power, workload run, TT (est.)
+     - 47.54 mW
+     - 47.68 mW
+     - 43.95 mW
+   * - Idle power (project's count, est.)
+     - 7.37 mW
+     - 7.43 mW
+     - not measured
+   * - Static IR drop, worst rail (est.)
+     - 0.78%
+     - 0.80%
+     - 0.72%
+   * - Cells, synthesized / placed
+     - 41,303 / 53,285
+     - 41,299 / 54,198
+     - the same
+   * - SLVT share (project's count)
+     - 20.8%
+     - 18.2%
+     - the same
+   * - Clock insertion at SS, registers / latest SRAM (project's count)
+     - 252.5 to 281.9 / 295.4 ps
+     - 263.9 to 292.6 / 309.6 ps
+     - the same
+   * - Clock skew at SS, registers / with SRAMs
+     - 29.4 / 42.9 ps
+     - 28.7 / 48.6 ps
+     - the same
+   * - Spare cells
+     - 1,044 (1.96%) in 122 islands
+     - 1,049 (1.94%) in 123 islands
+     - the same
+
+The five worst setup paths at 1.6 GHz run from ``latent_ready`` into the latent packer (+1.3 to
++5.4 ps), bound as in release 2.0 by clock gates whose clock pin arrives about 100 ps before the
+register that the port budgets count from. The margin is thinner than release 2.0's, since the
+new placement gave these paths about 8 ps less. The worst hold path at FF runs from a spare flop's
+scan output into the next flop of its chain, as in release 2.0.
+
+DRC runs on sampled windows. Each release run's draw checked 76 of the die's 378 windows with no
+judged marker. ``make compact-2.1-drc-draws`` draws again with release 2.0's 25 seeds, and has
+not yet run on release 2.1.
+
+Build release 2.1 with ``make compact-2.1``, which needs no other release. ``make
+compact-2.1-signoff`` and ``make compact-2.1-1450-signoff`` run its whole sign-off at each clock,
+the first with its project checks, and need release 2.0's layout for the frozen check. ``make
+handoff-1600-compact21`` and ``make handoff-1450-compact21`` write its hand-off sets. ``make
+check-release-2.1`` holds the rebuilt layout to the released DEF (sha256 ``af5c2fc5``).
+
+.. figure:: decap_compact21.png
+   :width: 560px
+   :alt: Decap map of release 2.1
+
+   Decaps of release 2.1 (red) beside the SRAMs (blue), with the clock trunk's buffers (yellow)
+   and the other cells (grey), drawn by ``make GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1
+   COMPACT=1 RESET_HANDSHAKE=1 image`` from the layout after the decap stage.
+
 
 Release 2.0
 ===========
@@ -895,30 +1026,59 @@ cell that they report. Where the two releases differ, both are given.
 Open and estimated items
 ========================
 
-The items below stand for releases 1.5 and 2.0, the releases to take. The
-first five hold for release 2.0 alone, and the items that hold only for
-earlier releases follow the common ones.
+The items below stand for releases 1.5 and 2.1, the releases to take. The
+first ones hold for release 2.1 alone, then those for releases 2.0 and 2.1,
+and the items that hold only for earlier releases follow the common ones.
 
-* Release 2.0 starts at 70% utilization (69.8% after rounding), not at the
-  specification's 62% (*Clocks, modes, floorplan*). That is the derivative's
-  purpose, and its locked limits state it. Every other target of the
-  specification is met.
-* Release 2.0's hold repair still overshoots by whole buffers. Keeping the
-  port budgets' register took its input ports from 949 hold buffers to 877,
+* Release 2.1's worst setup at 1.6 GHz is +1.3 ps, on ``latent_ready`` paths
+  into the latent packer. It is met, but a change of placement can move it
+  either side of zero, as release 2.1's own first layout showed (-9.1 ps on
+  the head gate before its ECO stage). The ECO stage checks the cells it
+  expects on the routed layout and stops when they differ, so a layout with
+  another structure needs its own fix.
+* A write or commit answered 0x01 is still lost when a ring reset and a core
+  reset meet: the ring reset clears the request at most one ring cycle after
+  it takes effect, and a core in reset before then may not have taken it
+  (review finding RH2). The master that asserts the ring reset sends it
+  again. No test covers this case.
+* When both resets are asserted, ``ring_rst_n`` must be asserted at least
+  four ring periods before ``rst_n`` is released, or the core can perform
+  whatever the ring's request flop held at power-up or after a shift (RH3).
+  The benches assert both together and no test breaks the order.
+* A read of STATUS while its bits change can return a mix of old and new
+  bits for one ring cycle (RH4), which the specification lists. A write to
+  CONTROL or ``FRAME_SYMBOLS`` answered around a core reset can leave its
+  value or the reset value (RH1), so the master writes both again after
+  every core reset.
+* Releases 1.5 and 2.0 keep the faults that release 2.1 mends: a write or
+  commit answered in the first two ring cycles of a core reset is lost, and
+  the RTL's checks fire in scan shift (simulation only).
+* Releases 2.0 and 2.1 start at 70% utilization (69.8% after rounding), not
+  at the specification's 62% (*Clocks, modes, floorplan*). That is the
+  derivative's purpose, and its locked limits state it. Every other target
+  of the specification is met.
+* Release 2.0's hold repair still overshoots by whole buffers, and release
+  2.1 has the same flow (its hold buffers were not counted). Keeping the
+  port budgets' register took release 2.0's input ports from 949 hold
+  buffers to 877,
   but the router's stage adds about 1,540 hold buffers, and the trim after it
   reaches only paths under 30 ps of setup (4 buffers). The second cause of
   review finding RR16 stays open (*Release 2.0 runs*, *Hold at the input
   ports*).
-* The register that release 2.0's flow keeps for the port budgets is not the
-  sign-off's. On the extracted layout it arrives 3.9 ps before the
-  registers' mean at SS and 2.4 ps before it at FF, and the sign-off counts
-  from the register nearest the mean at each corner. The flow adds those
-  offsets to its setup margin, so the flow's port slacks are the sign-off's
-  within them.
-* DRC runs on sampled windows. On release 2.0 the release run's draw and 25
-  further draws (``make compact-drc-draws``), chosen before the draws,
-  checked all 378 windows with no judged marker, the 80 that lie wholly over
-  SRAMs among them. The check sees the wires routed over an SRAM and its LEF
+* The register that the flow keeps for the port budgets is not the
+  sign-off's. In release 2.0 it arrives 3.9 ps before the registers' mean at
+  SS and 2.4 ps before it at FF, and the sign-off counts from the register
+  nearest the mean at each corner. The flow adds those offsets to its setup
+  margin, so the flow's port slacks are the sign-off's within them. In
+  release 2.1 the flow's register arrives 7.5 ps before the sign-off's at SS,
+  and the flow read the ``latent_ready`` paths about 5 ps better than the
+  sign-off.
+* DRC runs on sampled windows. On release 2.1 each release run's draw
+  checked 76 of the 378 windows with no judged marker, and the further
+  draws (``make compact-2.1-drc-draws``) have not yet run. On release 2.0
+  the release run's draw and 25 further draws (``make compact-drc-draws``),
+  chosen before the draws, checked all 378 windows with no judged marker,
+  the 80 that lie wholly over SRAMs among them. The check sees the wires routed over an SRAM and its LEF
   pins, not the SRAM's own layout.
 * The SRAM derivation's box of data slews was widened from 4 ps to 3.5 ps,
   since release 2.0's CDF address pins reach 3.72 ps at FF. Both edges lie
@@ -996,9 +1156,10 @@ earlier releases follow the common ones.
   (``make decap-capacitance``). Those models read an inverter's input 1.9
   times below the kit's Liberty, so the figure is likely low by up to that
   factor. The decaps of releases 1.2 to 1.5 were not measured.
-* A ring write or commit answered 0x01 can still be lost to a ring or core
-  reset that begins within its handshake. The master that asserts the reset
-  sends it again.
+* In releases up to 2.0 a ring write or commit answered 0x01 can be lost to
+  a ring or core reset that begins within its handshake, or to a core reset
+  that begins up to two ring cycles before its answer byte. Release 2.1
+  leaves only the case of both resets above.
 * The clock trunk uses a double-spacing rule. The plan asked for double
   width, which ASAP7's M6 and M7 do not allow (no width between 32 and
   160 nm).

@@ -68,6 +68,15 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 2.0 release run, commit d03f3d0        GDS, sign-off    +9.5         0         +8.3        0           0            9,128       *Sign-off runs*
 2.0 release run at 1.45 GHz            GDS, sign-off    +74.2        0         +8.3        0           0            9,128       *Sign-off runs*
 2.0 clean checkout, make signoff       GDS, sign-off    +9.5         0         +8.3        0           0            9,128       *Sign-off runs*
+2.1 routed, after the ECO stage        final            -5.2         -5.2      +8.0        0           0                        *Release 2.1*
+2.1 sign-off timing, first layout      GDS, sign-off    -9.1         -9.1                                                       *Release 2.1*
+2.1 head enable ECO, first try         GDS, sign-off    -4.1         -11.1                 0           0                        *Release 2.1*
+2.1 head enable ECO, own buffer        GDS, sign-off    +1.3         0         +7.3        0           0                        *Release 2.1*
+2.1 record runs 1, gate sim fails      GDS, sign-off    +1.3         0         +7.3        0           0            9,213       *Release 2.1*
+2.1 record run 2, 1.6 GHz              GDS, sign-off    +1.3         0         +7.3        0           0            9,213       *Release 2.1*
+2.1 record run 2, 1.45 GHz             GDS, sign-off    +65.9        0         +7.3        0           0            9,213       *Release 2.1*
+2.1 release run, commit 6cfe638        GDS, sign-off    +1.3         0         +7.3        0           0            9,213       *Sign-off runs*
+2.1 release run at 1.45 GHz            GDS, sign-off    +65.9        0         +7.3        0           0            9,213       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with
@@ -100,4 +109,5 @@ again once the wires are estimated. *Release 1.5* stands for *Release 1.5 runs*.
 Release 2.0's rows are at 625 ps but for those at 1.45 GHz, in the compact outline. The trials ran
 the flow through the router's global route and repair, with no detailed route, and the flow's
 global routing ended with one gcell edge one track over its adjusted capacity and free tracks
-left, as release 1.5's did. *Release 2.0* stands for *Release 2.0 runs*.
+left, as release 1.5's did. *Release 2.0* stands for *Release 2.0 runs*. Release 2.1's rows are
+at 625 ps but for those at 1.45 GHz, and *Release 2.1* stands for *Release 2.1 runs*.

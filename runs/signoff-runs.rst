@@ -642,3 +642,51 @@ and signed off every configuration in 160 minutes 47 seconds at eight threads, w
 
 Every release's project checks passed there, release 2.0's at both clocks with the widened SRAM
 box. The commits after e6d7887 change only the DRC window map's grid and documents.
+
+
+Release 2.1
+===========
+
+Release 2.1, release 2.0's design with the release 2.1 RTL patch, was signed off on the layout of
+commit 7a67c32 with its head gate ECO stage (*Release 2.1 runs*), DEF sha256 ``af5c2fc5``, at 1.6
+GHz and at 1.45 GHz. The first ``--record`` runs failed the gate-level simulation of one run
+(the testbench judged the ring's outputs during a scan shift), which commit 4ff51f0 mended in the
+testbench. The second ``--record`` runs passed 29 checks each and wrote their figures to
+``runs/signoff.csv``, committed as 6cfe638 (release 2.1). The ``--release`` runs on that commit,
+``signoff run signoff/rans_decoder_1600_compact21.toml --release`` and ``signoff run
+signoff/rans_decoder_1450_compact21.toml --release``, ran side by side at ``-j 7`` each and took
+26 minutes 51 seconds and 26 minutes 36 seconds::
+
+    PASS  frozen       4 of 4 items passed, 228 s
+    PASS  slack        36 of 36 items passed, 450 s
+    PASS  drc          3 of 3 items passed, 1428 s
+            note: the deck ran on 76 of the die's 378 windows; --seed draws others
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1600_compact21: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  frozen       4 of 4 items passed, 221 s
+    PASS  slack        36 of 36 items passed, 246 s
+    PASS  drc          3 of 3 items passed, 1443 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1450_compact21: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The goals are the locked limits' own: the sustained throughput, ``die_area_um2`` at most 35,500
+(35,007) and ``power_mw`` at most 48.5 mW (47.68 mW) at 1.6 GHz and 44.7 mW (43.95 mW) at 1.45
+GHz. Both frozen checks held the ports, pin places, pin order and outline to release 2.0's routed
+DEF.
+
+==========================  ===================  ===================  ===================
+Figure                      Release 2.0, 1.6     Release 2.1, 1.6     Release 2.1, 1.45
+==========================  ===================  ===================  ===================
+die area (um2)              35,007               35,007               35,007
+setup, SS / TT / FF (ps)    +9.5/75.3/105.3      +1.3/66.7/99.8       +65.9/131.4/164.4
+hold, SS / TT / FF (ps)     +23.2/15.7/8.3       +25.0/14.1/7.3       +25.0/14.1/7.3
+power, TT (mW)              47.54                47.68                43.95
+static IR drop              0.78%                0.80%                0.72%
+clock-pin slew, TT (ps)     44.2                 43.4                 43.4
+wire length (um)            496,499              495,978              495,978
+placed cells                53,285               54,198               54,198
+==========================  ===================  ===================  ===================
+
