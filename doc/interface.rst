@@ -382,9 +382,8 @@ core reset begins before its answer byte or within its handshake (see
 core reset around it: the ring reset clears the request at most one ring cycle
 after it takes effect, and a core that is in reset at any time before then may
 not have taken it. The master that asserts the ring reset sends such packets
-again. Releases 2.0
-and earlier can also lose a write or commit answered 0x01 in the first two ring
-cycles of a core reset or within its handshake.
+again. Releases 2.0 and earlier can also lose a write or commit answered 0x01
+in the first two ring cycles of a core reset or within its handshake.
 
 Master protocol
 ---------------
@@ -617,7 +616,8 @@ and the core logic needs far less.
        because the synchronisers have no reset. The core keeps decoding.
    * - both
      - both effects. A request that the core has not taken when the ring
-       reset takes effect is lost.
+       reset clears it, at most one ring cycle after the reset takes effect,
+       is lost.
 
 The ring sees a change of ``rst_n`` two ring edges after it. Call E1 the first
 rising ``ring_clk`` edge at which the ring's synchroniser takes the change

@@ -41,39 +41,50 @@ compact-trial-summary:
 		$(MAKE) --no-print-directory $(COMPACT_FLAGS) row-density DENSITY_STAGE=$$stage || exit 1; \
 	done
 
-# Continuous integration of release 2.0: its flow through routing, the early sign-off on its
-# placement, the floorplan and layout gates, the spare-cell report, the SRAM pins' box and both
-# equivalence proofs
-ci-compact: compact
-	$(MAKE) $(COMPACT_FLAGS) check-floorplan
-	$(MAKE) $(COMPACT_FLAGS) signoff-early
-	$(MAKE) $(COMPACT_FLAGS) check-layout
-	$(MAKE) $(COMPACT_FLAGS) spare-report
-	$(MAKE) $(COMPACT_FLAGS) sram-box SRAM_SPEF=$(COMPACT_DIR)/layout/6_final.spef SRAM_LABEL=2.0-route
-	$(MAKE) $(COMPACT_FLAGS) equivalence
+# CI gates of a compact release (flags, build folder, label): the floorplan and layout gates, the
+# early sign-off on its placement, the spare-cell report, the SRAM pins' box and both equivalence
+# proofs
+define compact_ci_gates
+	+$(MAKE) $(1) check-floorplan
+	+$(MAKE) $(1) signoff-early
+	+$(MAKE) $(1) check-layout
+	+$(MAKE) $(1) spare-report
+	+$(MAKE) $(1) sram-box SRAM_SPEF=$(2)/layout/6_final.spef SRAM_LABEL=$(3)-route
+	+$(MAKE) $(1) equivalence
+endef
 
-# Project checks of release 2.0's layout, at 1.6 GHz and, where the period counts, at 1.45 GHz
+# Project checks of a compact release's layout (flags, build folder, label), at 1.6 GHz and,
+# where the period counts, at 1.45 GHz, on the parasitics of its whole sign-off at 1.6 GHz
+define compact_own_checks
+	+$(MAKE) $(1) check-floorplan
+	+$(MAKE) $(1) check-layout
+	+$(MAKE) $(1) spare-report
+	+$(MAKE) $(1) stall-report REPORT_STAGE=final
+	+mkdir -p $(2)/layout/reports/1450
+	+$(MAKE) $(1) stall-report REPORT_STAGE=final REPORT_CLK_PERIOD_PS=689.65 \
+		REPORT_DIR=$(CURDIR)/$(2)/layout/reports/1450
+	+$(MAKE) $(1) clock-report REPORT_STAGE=final
+	+$(MAKE) $(1) vt-share REPORT_STAGE=final
+	+$(MAKE) $(1) path-classes REPORT_STAGE=final
+	+$(MAKE) $(1) sram-box SRAM_LABEL=$(3) SRAM_SPEF=$(2)/signoff/full/parasitics/@CORNER@.spef
+	+$(MAKE) $(1) sram-paths SRAM_LABEL=$(3)-1600 \
+		SRAM_SPEF=$(2)/signoff/full/parasitics/@CORNER@.spef
+	+$(MAKE) $(1) sram-paths SRAM_LABEL=$(3)-1450 REPORT_CLK_PERIOD_PS=689.65 \
+		SRAM_SPEF=$(2)/signoff/full/parasitics/@CORNER@.spef
+	+$(MAKE) check-sram-derates
+	+$(MAKE) $(1) reset-xcheck CHECK_SOURCE=$(CURDIR)/$(2)
+	+$(MAKE) $(1) scan-shift
+	+$(MAKE) $(1) equivalence
+	+$(MAKE) idle-power-$(3)
+endef
+
+# Continuous integration of release 2.0: its flow through routing and its CI gates
+ci-compact: compact
+	$(call compact_ci_gates,$(COMPACT_FLAGS),$(COMPACT_DIR),2.0)
+
+# Project checks of release 2.0's layout
 compact-own-checks: compact
-	$(MAKE) $(COMPACT_FLAGS) check-floorplan
-	$(MAKE) $(COMPACT_FLAGS) check-layout
-	$(MAKE) $(COMPACT_FLAGS) spare-report
-	$(MAKE) $(COMPACT_FLAGS) stall-report REPORT_STAGE=final
-	mkdir -p $(COMPACT_DIR)/layout/reports/1450
-	$(MAKE) $(COMPACT_FLAGS) stall-report REPORT_STAGE=final REPORT_CLK_PERIOD_PS=689.65 \
-		REPORT_DIR=$(CURDIR)/$(COMPACT_DIR)/layout/reports/1450
-	$(MAKE) $(COMPACT_FLAGS) clock-report REPORT_STAGE=final
-	$(MAKE) $(COMPACT_FLAGS) vt-share REPORT_STAGE=final
-	$(MAKE) $(COMPACT_FLAGS) path-classes REPORT_STAGE=final
-	$(MAKE) $(COMPACT_FLAGS) sram-box SRAM_LABEL=2.0 SRAM_SPEF=$(COMPACT_DIR)/signoff/full/parasitics/@CORNER@.spef
-	$(MAKE) $(COMPACT_FLAGS) sram-paths SRAM_LABEL=2.0-1600 \
-		SRAM_SPEF=$(COMPACT_DIR)/signoff/full/parasitics/@CORNER@.spef
-	$(MAKE) $(COMPACT_FLAGS) sram-paths SRAM_LABEL=2.0-1450 REPORT_CLK_PERIOD_PS=689.65 \
-		SRAM_SPEF=$(COMPACT_DIR)/signoff/full/parasitics/@CORNER@.spef
-	$(MAKE) check-sram-derates
-	$(MAKE) $(COMPACT_FLAGS) reset-xcheck CHECK_SOURCE=$(CURDIR)/$(COMPACT_DIR)
-	$(MAKE) $(COMPACT_FLAGS) scan-shift
-	$(MAKE) $(COMPACT_FLAGS) equivalence
-	$(MAKE) idle-power-2.0
+	$(call compact_own_checks,$(COMPACT_FLAGS),$(COMPACT_DIR),2.0)
 
 # Release 2.0's whole sign-off at both clocks, on the testbench of release 1.1. The 1.45 GHz run
 # takes the same DEF and GDS.
@@ -145,39 +156,13 @@ compact-2.1-bench: compact-2.1-tb
 	signoff run signoff/$(DESIGN)_1600_compact21.toml --only lock,design,bench,coverage,mutants \
 		--out $(COMPACT21_DIR)/signoff/bench
 
-# Continuous integration of release 2.1: its flow through routing, the early sign-off on its
-# placement, the floorplan and layout gates, the spare-cell report, the SRAM pins' box and both
-# equivalence proofs
+# Continuous integration of release 2.1: its flow through routing and its CI gates
 ci-compact-2.1: compact-2.1 compact-2.1-tb
-	$(MAKE) $(COMPACT21_FLAGS) check-floorplan
-	$(MAKE) $(COMPACT21_FLAGS) signoff-early
-	$(MAKE) $(COMPACT21_FLAGS) check-layout
-	$(MAKE) $(COMPACT21_FLAGS) spare-report
-	$(MAKE) $(COMPACT21_FLAGS) sram-box SRAM_SPEF=$(COMPACT21_DIR)/layout/6_final.spef SRAM_LABEL=2.1-route
-	$(MAKE) $(COMPACT21_FLAGS) equivalence
+	$(call compact_ci_gates,$(COMPACT21_FLAGS),$(COMPACT21_DIR),2.1)
 
-# Project checks of release 2.1's layout, at 1.6 GHz and, where the period counts, at 1.45 GHz
+# Project checks of release 2.1's layout
 compact-2.1-own-checks: compact-2.1
-	$(MAKE) $(COMPACT21_FLAGS) check-floorplan
-	$(MAKE) $(COMPACT21_FLAGS) check-layout
-	$(MAKE) $(COMPACT21_FLAGS) spare-report
-	$(MAKE) $(COMPACT21_FLAGS) stall-report REPORT_STAGE=final
-	mkdir -p $(COMPACT21_DIR)/layout/reports/1450
-	$(MAKE) $(COMPACT21_FLAGS) stall-report REPORT_STAGE=final REPORT_CLK_PERIOD_PS=689.65 \
-		REPORT_DIR=$(CURDIR)/$(COMPACT21_DIR)/layout/reports/1450
-	$(MAKE) $(COMPACT21_FLAGS) clock-report REPORT_STAGE=final
-	$(MAKE) $(COMPACT21_FLAGS) vt-share REPORT_STAGE=final
-	$(MAKE) $(COMPACT21_FLAGS) path-classes REPORT_STAGE=final
-	$(MAKE) $(COMPACT21_FLAGS) sram-box SRAM_LABEL=2.1 SRAM_SPEF=$(COMPACT21_DIR)/signoff/full/parasitics/@CORNER@.spef
-	$(MAKE) $(COMPACT21_FLAGS) sram-paths SRAM_LABEL=2.1-1600 \
-		SRAM_SPEF=$(COMPACT21_DIR)/signoff/full/parasitics/@CORNER@.spef
-	$(MAKE) $(COMPACT21_FLAGS) sram-paths SRAM_LABEL=2.1-1450 REPORT_CLK_PERIOD_PS=689.65 \
-		SRAM_SPEF=$(COMPACT21_DIR)/signoff/full/parasitics/@CORNER@.spef
-	$(MAKE) check-sram-derates
-	$(MAKE) $(COMPACT21_FLAGS) reset-xcheck CHECK_SOURCE=$(CURDIR)/$(COMPACT21_DIR)
-	$(MAKE) $(COMPACT21_FLAGS) scan-shift
-	$(MAKE) $(COMPACT21_FLAGS) equivalence
-	$(MAKE) idle-power-2.1
+	$(call compact_own_checks,$(COMPACT21_FLAGS),$(COMPACT21_DIR),2.1)
 
 # Release 2.1's whole sign-off at both clocks. The 1.45 GHz run takes the same DEF and GDS, and
 # both hold the ports, pins and outline to release 2.0's layout.
