@@ -249,8 +249,18 @@ not yet run on release 2.1.
 Build release 2.1 with ``make compact-2.1``, which needs no other release. ``make
 compact-2.1-signoff`` and ``make compact-2.1-1450-signoff`` run its whole sign-off at each clock,
 the first with its project checks, and need release 2.0's layout for the frozen check. ``make
-handoff-1600-compact21`` and ``make handoff-1450-compact21`` write its hand-off sets. ``make
-check-release-2.1`` holds the rebuilt layout to the released DEF (sha256 ``af5c2fc5``).
+check-release-2.1`` holds the rebuilt layout to the released DEF (sha256 ``af5c2fc5``). CI passed
+in 21 minutes 11 seconds in a fresh clone of commit 62fb1df, which rebuilt the DEFs of releases
+2.0 and 2.1 byte for byte.
+
+``make handoff-1600-compact21`` wrote the 1.6 GHz set's layout, netlist, SPEF, SDC and Liberty
+files on commit 62fb1df, and every SDC read-back passed, but its Liberty check stopped the set
+before ``MANIFEST.txt``: the ring outputs (``ring_out_data``, ``ring_out_valid``) and
+``scan_out[19]`` read up to 1.13 ps more hold slack in the TT and FF models than in flat timing,
+against the check's 1.0 ps (release 2.0: at most 0.10 ps). The hand-off pads inputs only, and the
+cause was not found. The 1.45 GHz set, which follows the 1.6 GHz one, was not written. Release
+2.0's sets stand for the compact slot's views until this is closed, and flat timing with the
+netlist and SPEF covers the ring ports in the meantime.
 
 .. figure:: decap_compact21.png
    :width: 560px

@@ -71,6 +71,7 @@ items*:
 
 - **Thin setup margin.** Release 2.1 meets setup at 1.6 GHz by 1.3 ps, on `latent_ready` paths into the latent packer, after an ECO stage that rebuilt the head gate's enable (-9.1 ps before it).
 - **Both resets.** A write or commit answered 0x01 can still be lost when a ring reset and a core reset meet, and the ring reset must be asserted four ring periods before the core reset is released. Neither case is tested.
+- **Hand-off views of release 2.1** are incomplete: the Liberty check stops the 1.6 GHz set (ring outputs read up to 1.13 ps more hold slack in the model than flat, limit 1.0 ps), and the 1.45 GHz set was not written.
 - **Release 1.5** keeps the loss of a write or commit answered in the first two ring cycles of a core reset, and the RTL checks that fire in scan shift (simulation only).
 - **Starting utilization** of releases 2.0 and 2.1 is 70%, not the specification's 62%, by the derivative's own limits.
 - **Hold repair overshoot.** The router's hold repair still adds whole buffers for a few picoseconds (release 2.0: 3,306 hold buffers, 877 on input ports).
@@ -78,7 +79,7 @@ items*:
 - **DRC windows.** DRC runs on sampled windows. On release 2.1 each release run's draw checked 76 of the 378 windows with no judged marker. Release 2.0's further draws checked all 378 on its own layout; on release 2.1's they are `make compact-2.1-drc-draws`, not yet run. Over an SRAM the check sees the wires but not the SRAM's own layout.
 - **SRAM timing** is an estimate, scaled from the kit's cells, with the SRAM's output transition left at its typical value.
 - **SRAM layout** is not in the kit, so the GDS holds empty cells and DRC and LVS see black boxes.
-- **Earlier releases** (1.0 to 1.4) miss setup at SS on the CDF SRAM address under the scaled SRAM timing.
+- **Releases 1.0 to 1.4** miss setup at SS on the CDF SRAM address under the scaled SRAM timing.
 - **Gate enable mutant.** A mutant that opens an SRAM clock gate too often changes no output, and only the directed top `sram_clock_tb` catches it.
 - **Two surviving mutants** end undecided in the sign-off's proofs and are proved equal at the lane's outputs by `make mutant-proofs`.
 - **Liberty views** read up to 9.5 ps too much hold slack at long input nets, so the hand-off pads them.
@@ -94,7 +95,7 @@ The test command, which continuous integration runs, is `make ci`.
 | `make ci` | the sign-off's bench, coverage and mutants on release 1.0's and release 2.1's RTL, then the flows of releases 2.1 and 2.0 with their gates and equivalence proofs |
 | `make compact-2.1` | release 2.1 to GDS, from its own synthesis |
 | `make compact-2.1-signoff`, `make compact-2.1-1450-signoff` | release 2.1's whole sign-off at each clock, with its project checks |
-| `make handoff-1600-compact21`, `make handoff-1450-compact21` | release 2.1's hand-off sets |
+| `make handoff-1600-compact21`, `make handoff-1450-compact21` | release 2.1's hand-off sets (the Liberty check fails, see *Status*) |
 | `make compact-2.1-bench-2.0` | release 2.1's bench on release 2.0's RTL, where the runs of the new tests must fail |
 | `make grade-1600-sram-corners` | release 1.5 to GDS, after releases 1.0 and 1.1 |
 | `make signoff` | all eight releases rebuilt from a clean checkout and signed off, each held to its released DEF |
@@ -102,7 +103,8 @@ The test command, which continuous integration runs, is `make ci`.
 Releases 1.0 to 1.5 and the release 1.1 ECO stage left CI at commit 7a67c32, since release 2.1
 needs none of their layouts. CI last ran them at commit b0acd65, where it passed on this machine
 in 22 minutes 39 seconds, and `make signoff` still builds and signs them off (`make ci-releases`
-runs their CI part). `make signoff` last ran from a clean checkout on commit e6d7887, before
+runs their CI part). CI passed in a fresh clone of commit 62fb1df in 21 minutes 11 seconds, with an
+empty HOME, while other runs shared the machine. `make signoff` last ran from a clean checkout on commit e6d7887, before
 release 2.1 joined it. The release runs were `signoff run signoff/rans_decoder_1600_compact21.toml
 --release` and the same command on `rans_decoder_1450_compact21.toml`. The integration notes list
 every make target.
