@@ -257,8 +257,13 @@ in 21 minutes 11 seconds in a fresh clone of commit 62fb1df, which rebuilt the D
 files on commit 62fb1df, and every SDC read-back passed, but its Liberty check stopped the set
 before ``MANIFEST.txt``: the ring outputs (``ring_out_data``, ``ring_out_valid``) and
 ``scan_out[19]`` read up to 1.13 ps more hold slack in the TT and FF models than in flat timing,
-against the check's 1.0 ps (release 2.0: at most 0.10 ps). The hand-off pads inputs only, and the
-cause was not found. The 1.45 GHz set, which follows the 1.6 GHz one, was not written. Release
+against the check's 1.0 ps (release 2.0: at most 0.10 ps). The tree stage placed the ring clock's
+root buffer ``clkbuf_0_ring_clk`` at (97.5, 47.5) um, about 68 um of M6 and M7 from the
+``ring_clk`` pin at (119.1, 0), where release 2.0 had it beside the pin. The model carries that
+whole net as one capacitance at the clock pin, which delays every ring arc in the model, the same
+effect that the hand-off pads at long input nets. It pads inputs only, so the ring outputs stay
+over the tolerance. A layout with the root buffer at its pin would close this. The 1.45 GHz set,
+which follows the 1.6 GHz one, was not written. Release
 2.0's sets stand for the compact slot's views until this is closed, and flat timing with the
 netlist and SPEF covers the ring ports in the meantime.
 

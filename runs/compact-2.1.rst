@@ -177,3 +177,23 @@ Not run or not checked
   replayed on its layout.
 * The DRC draws beyond each release run's own 76 windows had not run when these figures were
   written.
+
+Hand-off at 1.6 GHz
+-------------------
+
+``make handoff-1600-compact21`` on commit 62fb1df wrote every file of the set, and each SDC
+read-back passed (setup at SS 1.195 ps in the resolved SDC against the sign-off's 1.274). Its
+Liberty check then stopped the set::
+
+    liberty-pad: ff, 96 outputs read up to 1.129 ps more hold slack than flat, left to the check
+    liberty-check: FAIL, ff, ring_out_data[7] (ring_out) reads hold slack 48.706 ps in the model,
+        1.128 ps above the flat timing (51.001, 47.578 with the budgets on the clock edge)
+    liberty-check: FAIL, handoff-1600-compact21, 20 port checks read more slack in the model
+        than flat, or could not be compared
+
+The 20 checks are the hold of ``ring_out_data``, ``ring_out_valid`` and ``scan_out[19]`` at TT and
+FF. In release 2.0 these read at most 0.10 ps over flat timing. The ring clock's root buffer
+stands at (97.5, 47.5) um in release 2.1, 68 um of M6 and M7 from the ``ring_clk`` pin, against
+2.2 um in release 2.0. The model lumps that net at its clock pin, which delays every ring arc in
+the model, the effect that the hand-off already pads at long input nets; outputs are not padded.
+No fix was tried on the released layout, and the 1.45 GHz set was not written.

@@ -71,7 +71,7 @@ items*:
 
 - **Thin setup margin.** Release 2.1 meets setup at 1.6 GHz by 1.3 ps, on `latent_ready` paths into the latent packer, after an ECO stage that rebuilt the head gate's enable (-9.1 ps before it).
 - **Both resets.** A write or commit answered 0x01 can still be lost when a ring reset and a core reset meet, and the ring reset must be asserted four ring periods before the core reset is released. Neither case is tested.
-- **Hand-off views of release 2.1** are incomplete: the Liberty check stops the 1.6 GHz set (ring outputs read up to 1.13 ps more hold slack in the model than flat, limit 1.0 ps), and the 1.45 GHz set was not written.
+- **Hand-off views of release 2.1** are incomplete: the Liberty check stops the 1.6 GHz set (ring outputs read up to 1.13 ps more hold slack in the model than flat, limit 1.0 ps, as the ring clock's root buffer sits 68 um from its pin), and the 1.45 GHz set was not written.
 - **Release 1.5** keeps the loss of a write or commit answered in the first two ring cycles of a core reset, and the RTL checks that fire in scan shift (simulation only).
 - **Starting utilization** of releases 2.0 and 2.1 is 70%, not the specification's 62%, by the derivative's own limits.
 - **Hold repair overshoot.** The router's hold repair still adds whole buffers for a few picoseconds (release 2.0: 3,306 hold buffers, 877 on input ports).
@@ -82,8 +82,8 @@ items*:
 - **Releases 1.0 to 1.4** miss setup at SS on the CDF SRAM address under the scaled SRAM timing.
 - **Gate enable mutant.** A mutant that opens an SRAM clock gate too often changes no output, and only the directed top `sram_clock_tb` catches it.
 - **Two surviving mutants** end undecided in the sign-off's proofs and are proved equal at the lane's outputs by `make mutant-proofs`.
-- **Liberty views** read up to 9.5 ps too much hold slack at long input nets, so the hand-off pads them.
-- **Metal-only fix** through the spares is planned but untried, with no fix stage yet.
+- **Liberty views** read up to 9.5 ps too much hold slack at long input nets, which the hand-off pads.
+- **Metal-only fix** through the spares is planned but untried.
 - **Metal fill** is not inserted, and the clock trunk has double spacing, not double width.
 
 ## Building and testing
