@@ -690,3 +690,24 @@ wire length (um)            496,499              495,978              495,978
 placed cells                53,285               54,198               54,198
 ==========================  ===================  ===================  ===================
 
+
+``make signoff`` in a fresh clone of commit 6cfe638 with an empty HOME signed off release 1.0
+(29 passed) and the release 1.1 ECO (30 passed) and held both DEFs to their released ones, in 53
+minutes while CI, the hand-off and the DRC draws shared the machine. It was then stopped, since
+the nine configurations left would not have ended within the session. It did not reach
+releases 1.2 to 2.1; release 2.1's two configurations ran as the release runs above::
+
+    SIGNOFF PASS rans_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    build/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    build/eco/layout/6_final.def: OK
+
+CI passed in a fresh clone of commit 62fb1df with an empty build folder and an empty HOME in 21
+minutes 11 seconds, while the ``make signoff`` run and the hand-off shared the machine. It ran the
+sign-off's bench, coverage and mutants on release 1.0's RTL and on release 2.1's, then the flows
+of releases 2.0 and 2.1 side by side through routing with their gates (early sign-off on each
+placement, 5 passed each) and equivalence proofs. In that clone the DEFs of releases 2.0 and 2.1
+equal their released ones::
+
+    build/compact/layout/6_final.def: OK
+    build/compact-2.1/layout/6_final.def: OK

@@ -100,12 +100,11 @@ The test command, which continuous integration runs, is `make ci`.
 | `make grade-1600-sram-corners` | release 1.5 to GDS, after releases 1.0 and 1.1 |
 | `make signoff` | all eight releases rebuilt from a clean checkout and signed off, each held to its released DEF |
 
-Releases 1.0 to 1.5 and the release 1.1 ECO stage left CI at commit 7a67c32, since release 2.1
-needs none of their layouts. CI last ran them at commit b0acd65, where it passed on this machine
-in 22 minutes 39 seconds, and `make signoff` still builds and signs them off (`make ci-releases`
-runs their CI part). CI passed in a fresh clone of commit 62fb1df in 21 minutes 11 seconds, with an
-empty HOME, while other runs shared the machine. `make signoff` last ran from a clean checkout on commit e6d7887, before
-release 2.1 joined it. The release runs were `signoff run signoff/rans_decoder_1600_compact21.toml
+Releases 1.0 to 1.5 and the release 1.1 ECO stage left CI at commit 7a67c32, as release 2.1 needs
+none of their layouts. CI last ran them at b0acd65 (passed, 22 min 39 s), and `make signoff` still
+builds and signs them off. CI passed in a fresh clone of 62fb1df in 21 min 11 s with an empty
+HOME. `make signoff` last ran whole from a clean checkout of e6d7887, before release 2.1 joined
+it; a run on 6cfe638 was stopped after releases 1.0 and 1.1 passed, as it could not end in time. The release runs were `signoff run signoff/rans_decoder_1600_compact21.toml
 --release` and the same command on `rans_decoder_1450_compact21.toml`. The integration notes list
 every make target.
 
