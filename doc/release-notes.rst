@@ -1072,9 +1072,10 @@ and the items that hold only for earlier releases follow the common ones.
   at the specification's 62% (*Clocks, modes, floorplan*). That is the
   derivative's purpose, and its locked limits state it. Every other target
   of the specification is met.
-* Release 2.0's hold repair still overshoots by whole buffers, and release
-  2.1 has the same flow (its hold buffers were not counted). Keeping the
-  port budgets' register took release 2.0's input ports from 949 hold
+* The router's hold repair still overshoots by whole buffers. Release 2.1
+  ends with 4,236 hold buffers, 1,051 of them on input ports, against
+  release 2.0's 3,306 and 877 (``make compact-2.1-hold-buffers``). Keeping
+  the port budgets' register took release 2.0's input ports from 949 hold
   buffers to 877,
   but the router's stage adds about 1,540 hold buffers, and the trim after it
   reaches only paths under 30 ps of setup (4 buffers). The second cause of

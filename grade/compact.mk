@@ -202,3 +202,14 @@ compact-2.1-bench-2.0: compact-2.1-tb
 compact-2.1-drc-draws:
 	$(MAKE) $(COMPACT21_FLAGS) drc-draws DRC_SEEDS="$(COMPACT_DRC_SEEDS)" DRC_WIDTH=264.6 DRC_HEIGHT=132.3 \
 		DRC_COLUMNS=27 DRC_ROWS=14
+
+# Hold buffers of release 2.1 by kind of path, after the tree's stage, on the global routes and in
+# the final layout, beside release 2.0's
+hold_buffer_db_2.1-tree := $(COMPACT21_DIR)/layout/4_decap.odb
+hold_buffer_db_2.1-grt := $(COMPACT21_DIR)/layout/5_route.grt.odb
+hold_buffer_db_2.1 := $(COMPACT21_DIR)/layout/6_final.odb
+compact21_hold_sets := 2.1-tree 2.1-grt 2.1
+$(foreach set,$(compact21_hold_sets),$(eval $(call hold_buffer_rule,$(set))))
+.PHONY: compact-2.1-hold-buffers
+compact-2.1-hold-buffers: $(foreach set,$(compact_hold_sets) $(compact21_hold_sets),$(HOLD_TRACE_DIR)/hold_buffers_$(set).txt)
+	cat $^

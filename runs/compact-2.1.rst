@@ -173,8 +173,10 @@ Not run or not checked
 * No test sweeps the fall of ``rst_n`` across a handshake that the core has already performed
   (RH1), a ring reset with a core reset around its request (RH2), the two resets in the wrong
   order (RH3) or a STATUS read across a change (RH4).
-* The hold buffers of release 2.1 were not counted by kind, and the router's repair was not
-  replayed on its layout.
+* The router's repair was not replayed on release 2.1's layout. ``make compact-2.1-hold-buffers``
+  counted its hold buffers: 607 on input ports after the tree's stage, 997 on the global routes
+  and 1,051 in the final layout (release 2.0: 454, 877 at the end), and 4,236 in all against
+  release 2.0's 3,306.
 * The DRC draws beyond each release run's own 76 windows had not run when these figures were
   written.
 

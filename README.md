@@ -74,7 +74,7 @@ items*:
 - **Hand-off views of release 2.1** are incomplete: the Liberty check stops the 1.6 GHz set (ring outputs read up to 1.13 ps more hold slack in the model than flat, limit 1.0 ps, as the ring clock's root buffer sits 68 um from its pin), and the 1.45 GHz set was not written.
 - **Release 1.5** keeps the loss of a write or commit answered in the first two ring cycles of a core reset, and the RTL checks that fire in scan shift (simulation only).
 - **Starting utilization** of releases 2.0 and 2.1 is 70%, not the specification's 62%, by the derivative's own limits.
-- **Hold repair overshoot.** The router's hold repair still adds whole buffers for a few picoseconds (release 2.0: 3,306 hold buffers, 877 on input ports).
+- **Hold repair overshoot.** The router's hold repair still adds whole buffers for a few picoseconds (release 2.1: 4,236 hold buffers, 1,051 on input ports; release 2.0: 3,306 and 877).
 - **Kept register** of the flow lies 7.5 ps (SS) from the sign-off's in release 2.1, so the flow reads input ports a few picoseconds too well.
 - **DRC windows.** DRC runs on sampled windows. On release 2.1 each release run's draw checked 76 of the 378 windows with no judged marker. Release 2.0's further draws checked all 378 on its own layout; on release 2.1's they are `make compact-2.1-drc-draws`, not yet run. Over an SRAM the check sees the wires but not the SRAM's own layout.
 - **SRAM timing** is an estimate, scaled from the kit's cells, with the SRAM's output transition left at its typical value.
