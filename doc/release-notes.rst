@@ -242,9 +242,11 @@ register that the port budgets count from. The margin is thinner than release 2.
 new placement gave these paths about 8 ps less. The worst hold path at FF runs from a spare flop's
 scan output into the next flop of its chain, as in release 2.0.
 
-DRC runs on sampled windows. Each release run's draw checked 76 of the die's 378 windows with no
-judged marker. ``make compact-2.1-drc-draws`` draws again with release 2.0's 25 seeds, and has
-not yet run on release 2.1.
+DRC runs on sampled windows of 76 of the die's 378. The release run's draw and 25 further draws
+(``make compact-2.1-drc-draws``, with release 2.0's seeds, which were chosen for release 2.0's
+layout) checked 372 windows with no judged marker. The six that no draw reached are c1r8 and c16r6
+in the logic, and c1r1, c15r5, c19r12 and c24r9 wholly over SRAMs (*Release 2.1 runs*, *DRC
+windows*).
 
 Build release 2.1 with ``make compact-2.1``, which needs no other release. ``make
 compact-2.1-signoff`` and ``make compact-2.1-1450-signoff`` run its whole sign-off at each clock,
@@ -1089,9 +1091,10 @@ and the items that hold only for earlier releases follow the common ones.
   release 2.1 the flow's register arrives 7.5 ps before the sign-off's at SS,
   and the flow read the ``latent_ready`` paths about 5 ps better than the
   sign-off.
-* DRC runs on sampled windows. On release 2.1 each release run's draw
-  checked 76 of the 378 windows with no judged marker, and the further
-  draws (``make compact-2.1-drc-draws``) have not yet run. On release 2.0
+* DRC runs on sampled windows. On release 2.1 the release run's draw and
+  25 further draws (``make compact-2.1-drc-draws``) checked 372 of the 378
+  windows with no judged marker, and six were not reached, four of them
+  wholly over SRAMs. On release 2.0
   the release run's draw and 25 further draws (``make compact-drc-draws``),
   chosen before the draws, checked all 378 windows with no judged marker,
   the 80 that lie wholly over SRAMs among them. The check sees the wires routed over an SRAM and its LEF

@@ -167,6 +167,29 @@ The ``--record`` runs on commit 4ff51f0's testbench passed 29 checks each, and t
 runs on commit 6cfe638 passed 30 each at both clocks, with the figures of the table in *Sign-off
 runs*, *Release 2.1*.
 
+DRC windows
+-----------
+
+``make -j 3 compact-2.1-drc-draws`` ran 25 further DRC draws with release 2.0's seeds on the
+released layout, in 124 minutes, while a ``make signoff`` run shared the machine for the first
+25 of them. Every draw passed with no judged marker. With the release run's draw
+they checked 372 of the 378 windows::
+
+    drc windows: 372 of 378 windows checked, 6 not checked, 4 of them wholly inside a macro
+
+    windows no run checked, outside the macros (column, row: x and y range in um)
+    c1r8: x 9.8 to 19.6, y 75.6 to 85.1
+    c16r6: x 156.8 to 166.6, y 56.7 to 66.2
+
+    windows no run checked, wholly inside a macro
+    c1r1: g_lane[2].u_lane.u_cdf_ram.u_macro, 8 nets
+    c15r5: u_stream_buffer.g_buffer[1].u_ram.u_macro, 35 nets, 3 clock nets
+    c19r12: g_lane[4].u_lane.u_cdf_ram.u_macro, 83 nets, 1 clock net
+    c24r9: g_lane[5].u_lane.u_cdf_ram.u_macro, 13 nets
+
+The seeds were chosen for release 2.0's layout, on which they reached every window; the sampling
+follows the layout, so on release 2.1 six windows were left. No further seed was drawn.
+
 Not run or not checked
 ----------------------
 
@@ -177,8 +200,7 @@ Not run or not checked
   counted its hold buffers: 607 on input ports after the tree's stage, 997 on the global routes
   and 1,051 in the final layout (release 2.0: 454, 877 at the end), and 4,236 in all against
   release 2.0's 3,306.
-* The DRC draws beyond each release run's own 76 windows had not run when these figures were
-  written.
+* Six DRC windows were not reached by any draw (next section).
 
 Hand-off at 1.6 GHz
 -------------------

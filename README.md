@@ -76,7 +76,7 @@ items*:
 - **Starting utilization** of releases 2.0 and 2.1 is 70%, not the specification's 62%, by the derivative's own limits.
 - **Hold repair overshoot.** The router's hold repair still adds whole buffers for a few picoseconds (release 2.1: 4,236 hold buffers, 1,051 on input ports; release 2.0: 3,306 and 877).
 - **Kept register** of the flow lies 7.5 ps (SS) from the sign-off's in release 2.1, so the flow reads input ports a few picoseconds too well.
-- **DRC windows.** DRC runs on sampled windows. On release 2.1 each release run's draw checked 76 of the 378 windows with no judged marker. Release 2.0's further draws checked all 378 on its own layout; on release 2.1's they are `make compact-2.1-drc-draws`, not yet run. Over an SRAM the check sees the wires but not the SRAM's own layout.
+- **DRC windows.** DRC runs on sampled windows. On release 2.1 the release run's draw and 25 further draws (`make compact-2.1-drc-draws`, release 2.0's seeds) checked 372 of the 378 windows with no judged marker; 6 were not reached (4 wholly over SRAMs). Over an SRAM the check sees the wires, not the SRAM's layout.
 - **SRAM timing** is an estimate, scaled from the kit's cells, with the SRAM's output transition left at its typical value.
 - **SRAM layout** is not in the kit, so the GDS holds empty cells and DRC and LVS see black boxes.
 - **Releases 1.0 to 1.4** miss setup at SS on the CDF SRAM address under the scaled SRAM timing.
