@@ -1081,9 +1081,9 @@ lists it. Releases 1.0 to 1.5, with the release 1.1 ECO stage, left CI at
 commit 7a67c32, since release 2.1 needs none of their layouts. ``make
 signoff`` builds them from a clean checkout, signs them off and holds them to
 their released DEFs, and ``make ci-releases`` runs their CI part alone. In a
-fresh clone of commit 62fb1df with an empty HOME, CI passed in 21 minutes 11
-seconds while a ``make signoff`` run and a hand-off shared the machine, and the
-DEFs of releases 2.0 and 2.1 it built equal the released ones.
+fresh clone of commit 5df28a6 with an empty HOME, alone on the machine, CI
+passed in 14 minutes 20 seconds, and the DEFs of releases 2.0 and 2.1 that it
+built equal the released ones.
 
 ``make signoff`` builds every stage of release 1.0 from a clean checkout to
 GDS and the views (LEF, Liberty for SS, TT and FF), runs the project's own

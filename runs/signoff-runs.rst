@@ -711,3 +711,6 @@ equal their released ones::
 
     build/compact/layout/6_final.def: OK
     build/compact-2.1/layout/6_final.def: OK
+
+CI passed again in a fresh clone of commit 5df28a6, with an empty build folder and an empty HOME
+and nothing else on the machine, in 14 minutes 20 seconds, and rebuilt both DEFs byte for byte.

@@ -102,8 +102,8 @@ The test command, which continuous integration runs, is `make ci`.
 
 Releases 1.0 to 1.5 and the release 1.1 ECO stage left CI at commit 7a67c32, as release 2.1 needs
 none of their layouts. CI last ran them at b0acd65 (passed, 22 min 39 s), and `make signoff` still
-builds and signs them off. CI passed in a fresh clone of 62fb1df in 21 min 11 s with an empty
-HOME. `make signoff` last ran whole from a clean checkout of e6d7887, before release 2.1 joined
+builds and signs them off. CI passed in a fresh clone of 5df28a6 in 14 min 20 s with an empty
+HOME, alone on the machine. `make signoff` last ran whole from a clean checkout of e6d7887, before release 2.1 joined
 it; a run on 6cfe638 was stopped after releases 1.0 and 1.1 passed, as it could not end in time. The release runs were `signoff run signoff/rans_decoder_1600_compact21.toml
 --release` and the same command on `rans_decoder_1450_compact21.toml`. The integration notes list
 every make target.
