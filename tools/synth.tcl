@@ -50,6 +50,11 @@ if {[info exists ::env(SRAM_DERATES)] && $::env(SRAM_DERATES) eq "kit"} {
 }
 read_sdc -read_dir /opt/signoff $func_sdc
 
+# Constraints for synthesis alone, where the build names a file of them (SYNTH_SDC)
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    read_sdc $::env(SYNTH_SDC)
+}
+
 # Map. A speed grade maps at the highest effort, which builds twice and keeps the faster.
 set effort_options {}
 if {[info exists ::env(FLOW_GRADE)]} {
