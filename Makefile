@@ -85,15 +85,24 @@ export SRAM_VIEWS_DIR := $(CURDIR)/$(BUILD_DIR)/sram_views
 SRAM_VIEW_FILES := $(SRAM_VIEWS_DIR)/SS/fakeram7_64x256.lib
 endif
 
-# Requests kept through a core reset, and checks stopped in scan shift. RESET_HANDSHAKE=1 with
-# COMPACT=1 builds release 2.0's design with the release 2.1 patch (release 2.1) under
-# build/compact-2.1, from its own synthesis, in the same outline with the same flow.
+# Requests kept through a core reset, and checks stopped in scan shift. RESET_HANDSHAKE=1 adds the
+# release 2.1 patch: with SRAM_CORNERS=1 to release 1.5's design (release 1.6, under
+# build/gradeNNNN-handshake, in release 1.5's outline and pins with its flow), and with COMPACT=1 as
+# well to release 2.0's (release 2.1, under build/compact-2.1, in release 2.0's outline with its
+# flow), each from its own synthesis.
 RESET_HANDSHAKE ?=
 ifneq ($(RESET_HANDSHAKE),)
-ifeq ($(COMPACT),)
-$(error RESET_HANDSHAKE=1 needs COMPACT=1 and the flags that COMPACT=1 needs)
+ifeq ($(SRAM_CORNERS),)
+$(error RESET_HANDSHAKE=1 needs SRAM_CORNERS=1 and the flags that SRAM_CORNERS=1 needs)
 endif
-BUILD_DIR := build/compact-2.1
+BUILD_DIR := $(if $(COMPACT),build/compact-2.1,build/grade$(GRADE)-handshake)
+# Release 1.6 synthesizes with latent_ready's budget counted as the layout counts it, and splits
+# the clock gate enables that latent_ready reaches after placement
+ifeq ($(COMPACT),)
+export SYNTH_SDC := $(CURDIR)/constraints/synth_latent_ready.sdc
+SYNTH_SDC_FILES := constraints/synth_latent_ready.sdc
+CTS_SOURCE_STAGE := 3_split
+endif
 SOURCE_DIR := $(BUILD_DIR)
 export SRAM_VIEWS_DIR := $(CURDIR)/$(BUILD_DIR)/sram_views
 SRAM_VIEW_FILES := $(SRAM_VIEWS_DIR)/SS/fakeram7_64x256.lib
@@ -140,7 +149,7 @@ views: $(VIEWS_DIR)/$(DESIGN).lef
 
 # Inputs of each stage. A stage runs again only when the content of one of its inputs,
 # or a setting named here, changes.
-synth_inputs = $(SYNTH_SCRIPT) flow/settings.tcl $(FUNC_SDC) $(RTL) $(GRADE_FILES) $(GRADE_RTL_INPUTS)
+synth_inputs = $(SYNTH_SCRIPT) flow/settings.tcl $(FUNC_SDC) $(SYNTH_SDC_FILES) $(RTL) $(GRADE_FILES) $(GRADE_RTL_INPUTS)
 synth_settings = LANES=$(LANES)
 floorplan_inputs = flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST)
 macros_inputs = flow/macros.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_1_floorplan.odb
@@ -149,12 +158,14 @@ taps_inputs = flow/taps.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_3_pins.odb
 grid_inputs = flow/grid.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_4_taps.odb
 scan_inputs = flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_5_grid.odb
 place_inputs = flow/place.tcl flow/stitch.tcl $(SPARE_FILES) $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_6_scan.odb
-cts_inputs = flow/cts.tcl $(LATE_COMMON) $(LAYOUT_DIR)/3_place.odb
+split_inputs = flow/split.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_place.odb
+CTS_SOURCE := $(LAYOUT_DIR)/$(or $(CTS_SOURCE_STAGE),3_place).odb
+cts_inputs = flow/cts.tcl $(LATE_COMMON) $(CTS_SOURCE)
 decap_inputs = flow/decap.tcl $(LATE_COMMON) $(LAYOUT_DIR)/4_cts.odb
 route_inputs = flow/route.tcl $(if $(COMPACT),flow/hold_trim.tcl) $(LATE_COMMON) $(LAYOUT_DIR)/4_decap.odb
 eco_inputs = flow/eco.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_route.odb
 head_inputs = flow/head_enable_eco.tcl $(LATE_COMMON) $(LAYOUT_DIR)/5_eco.odb
-FILL_SOURCE := $(LAYOUT_DIR)/$(if $(RESET_HANDSHAKE),5_head,5_eco).odb
+FILL_SOURCE := $(LAYOUT_DIR)/$(if $(and $(COMPACT),$(RESET_HANDSHAKE)),5_head,5_eco).odb
 fill_inputs = flow/fill.tcl $(LATE_COMMON) $(FILL_SOURCE)
 final_inputs = flow/final.tcl $(LATE_COMMON) constraints/shift.sdc $(LAYOUT_DIR)/5_fill.odb
 
@@ -166,7 +177,8 @@ $(SUMS)/taps.sum: | $(LAYOUT_DIR)/2_3_pins.odb
 $(SUMS)/grid.sum: | $(LAYOUT_DIR)/2_4_taps.odb
 $(SUMS)/scan.sum: | $(LAYOUT_DIR)/2_5_grid.odb
 $(SUMS)/place.sum: | $(LAYOUT_DIR)/2_6_scan.odb
-$(SUMS)/cts.sum: | $(LAYOUT_DIR)/3_place.odb
+$(SUMS)/split.sum: | $(LAYOUT_DIR)/3_place.odb
+$(SUMS)/cts.sum: | $(CTS_SOURCE)
 $(SUMS)/decap.sum: | $(LAYOUT_DIR)/4_cts.odb
 $(SUMS)/route.sum: | $(LAYOUT_DIR)/4_decap.odb
 $(SUMS)/eco.sum: | $(LAYOUT_DIR)/5_route.odb
@@ -229,8 +241,12 @@ endif
 $(LAYOUT_DIR)/3_place.odb: $(SUMS)/place.sum
 	$(call layout_stage,flow/place.tcl,$(LAYOUT_DIR)/2_6_scan.odb,$@)
 
+# Release 1.6's split of the clock gate enables that latent_ready reaches late
+$(LAYOUT_DIR)/3_split.odb: $(SUMS)/split.sum
+	$(call layout_stage,flow/split.tcl,$(LAYOUT_DIR)/3_place.odb,$@)
+
 $(LAYOUT_DIR)/4_cts.odb: $(SUMS)/cts.sum
-	$(call layout_stage,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb,$@)
+	$(call layout_stage,flow/cts.tcl,$(CTS_SOURCE),$@)
 	-$(MAKE) --no-print-directory stall-report clock-report REPORT_STAGE=cts
 
 $(LAYOUT_DIR)/4_decap.odb: $(SUMS)/decap.sum
@@ -379,14 +395,15 @@ clock-report:
 
 # Layout picture of the routed block, the map of the decaps placed after the tree, and the map of
 # the spare islands of a release that has them. A grade's pictures take its name.
-IMAGE_SUFFIX := $(if $(COMPACT),_compact$(if $(RESET_HANDSHAKE),21),$(if $(GRADE),_$(GRADE))$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares))))
+RELEASE_SUFFIX := $(if $(RESET_HANDSHAKE),_handshake,$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares))))
+IMAGE_SUFFIX := $(if $(COMPACT),_compact$(if $(RESET_HANDSHAKE),21),$(if $(GRADE),_$(GRADE))$(RELEASE_SUFFIX))
 image: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(LAYOUT_DIR)/6_final.def LAYOUT_PNG=$(CURDIR)/doc/layout$(IMAGE_SUFFIX).png \
 		openroad -exit -no_init -no_splash scripts/layout_image.tcl
 	python3 scripts/decap_map.py $(LAYOUT_DIR)/4_decap.def doc/decap$(IMAGE_SUFFIX).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands$(if $(COMPACT),_compact$(if $(RESET_HANDSHAKE),21),$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power))).png \
+	$(if $(SPARES),python3 scripts/spare_map.py $(LAYOUT_DIR)/6_final.def doc/spare_islands$(if $(COMPACT),_compact$(if $(RESET_HANDSHAKE),21),$(if $(RESET_HANDSHAKE),_handshake,$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power)))).png \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef)
 
@@ -404,6 +421,7 @@ include tests/idle_power/idle_power.mk
 include tests/sram_gates/sram_gates.mk
 include scripts/sram_corners.mk
 include grade/compact.mk
+include grade/handshake.mk
 
 # Spare cells of a release that has them: count by kind and region, ties, loads, reach, and the
 # list of spares for a metal fix
@@ -428,7 +446,7 @@ check-layout: $(LAYOUT_DIR)/6_final.odb
 		$(PNR) $(PNR_FLAGS) scripts/check_layout.tcl
 
 # Sign-off
-SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact$(if $(RESET_HANDSHAKE),21),$(if $(SRAM_CORNERS),_sram_corners,$(if $(POWER),_power,$(if $(SPARES),_spares)))).toml
+SIGNOFF := signoff run signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(COMPACT),_compact$(if $(RESET_HANDSHAKE),21),$(RELEASE_SUFFIX)).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: ci signoff signoff-bench signoff-early own-checks
@@ -439,12 +457,13 @@ signoff-early: $(LAYOUT_DIR)/3_place.def
 	$(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: the sign-off's bench, coverage and mutants on release 1.0's RTL and on
-# the delivered RTL (release 2.1), then the flows at full size through routing and their gates for
-# release 2.1 and release 2.0, whose layout release 2.1 replaces. Releases 1.0 to 1.5, with the
-# release 1.1 ECO, run in make signoff alone (ci-releases).
+# the delivered RTL (release 2.1's, which release 1.6's is, as check-handshake-rtl shows), then the
+# flows at full size through routing and their gates for the two releases to take, release 2.1 and
+# release 1.6. Releases 1.0 to 2.0, with the release 1.1 ECO, run in make signoff alone
+# (ci-releases, ci-compact).
 .PHONY: ci-releases
-ci: signoff-bench compact-2.1-bench
-	$(MAKE) -j 2 ci-compact ci-compact-2.1
+ci: signoff-bench compact-2.1-bench check-handshake-rtl
+	$(MAKE) -j 2 ci-compact-2.1 ci-grade-handshake
 
 ci-releases:
 	$(MAKE) gds
@@ -492,8 +511,9 @@ $(SIGNOFF_OUT)/drc/seed%/report.json: $(LAYOUT_DIR)/6_final.gds
 # for release 1.0, then for the release 1.1 ECO on its routed layout, then for release 1.2, the
 # 1.6 GHz grade, release 1.3, the grade with spare cells, release 1.4, the grade with gated SRAM
 # clocks, release 1.5, its layout under the kit-scaled SRAM timing at 1.6 GHz and 1.45 GHz, and
-# release 2.0, its design in the compact outline at both clocks, and release 2.1, release 2.0's
-# design with the reset handshake mended, with the idle power of releases 1.3 to 2.1
+# release 2.0, its design in the compact outline at both clocks, release 2.1, release 2.0's
+# design with the reset handshake mended, and release 1.6, release 1.5's design with the reset
+# handshake mended, with the idle power of releases 1.3 to 2.1 and 1.6
 signoff: gds views
 	$(MAKE) own-checks
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/full
@@ -517,5 +537,9 @@ signoff: gds views
 	$(MAKE) compact-2.1-signoff
 	$(MAKE) compact-2.1-1450-signoff
 	$(MAKE) check-release-2.1
+	$(MAKE) grade-1600-handshake-bench-1.5
+	$(MAKE) grade-1600-handshake-signoff
+	$(MAKE) grade-1450-handshake-signoff
+	$(MAKE) check-release-1.6
 	$(MAKE) idle-power
 	$(MAKE) idle-power-1.5

@@ -1,7 +1,7 @@
 # Speed grades of release 1.1, each a layout of its own in the same outline and pins
 
 GRADES := 1600
-GRADE_PIN_SOURCE := $(if $(COMPACT),grade/pins-1.5.def,build/eco/layout/6_final.def)
+GRADE_PIN_SOURCE := $(if $(or $(COMPACT),$(RESET_HANDSHAKE)),grade/pins-1.5.def,build/eco/layout/6_final.def)
 
 # Inside a grade's build: the patched RTL, and the released DEF that gives the pins. A grade
 # with spares takes both from the grade's build, and one with gated SRAM clocks patches its own.

@@ -56,13 +56,16 @@ handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
 # The views of release 1.2, the 1.6 GHz grade, of release 1.3, the grade with spare cells, of
 # release 1.4, the grade with gated SRAM clocks, of release 1.5, the grade under the kit-scaled
-# SRAM derates, of release 2.0, its design in the compact outline, and of release 2.1, release
-# 2.0's design with the reset handshake mended, each at both of its clocks, beside release 1.1's
+# SRAM derates, of release 2.0, its design in the compact outline, of release 2.1, release 2.0's
+# design with the reset handshake mended, and of release 1.6, release 1.5's design with the reset
+# handshake mended, each at both of its clocks, beside release 1.1's
 ifeq ($(GRADE),)
 .PHONY: handoff-1600 handoff-1600-spares handoff-1600-power handoff-1600-sram-corners handoff-1450-sram-corners
 .PHONY: handoff-1600-compact handoff-1450-compact handoff-1600-compact21 handoff-1450-compact21
+.PHONY: handoff-1600-handshake handoff-1450-handshake
 handoff: handoff-1600 handoff-1600-spares handoff-1600-power handoff-1600-sram-corners handoff-1450-sram-corners \
-	handoff-1600-compact handoff-1450-compact handoff-1600-compact21 handoff-1450-compact21
+	handoff-1600-compact handoff-1450-compact handoff-1600-compact21 handoff-1450-compact21 \
+	handoff-1600-handshake handoff-1450-handshake
 handoff-1600:
 	$(MAKE) GRADE=1600 HANDOFF_SOURCE=build/grade1600/layout HANDOFF_CONFIG=signoff/rans_decoder_1600.toml \
 		HANDOFF_DIR=build/handoff-1600 handoff
@@ -104,6 +107,17 @@ handoff-1450-compact21: handoff-1600-compact21
 	$(MAKE) GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 COMPACT=1 RESET_HANDSHAKE=1 REPORT_CLK_PERIOD_PS=689.65 \
 		HANDOFF_SOURCE=build/compact-2.1/layout HANDOFF_CONFIG=signoff/rans_decoder_1450_compact21.toml \
 		HANDOFF_DIR=build/handoff-1450-compact21 handoff
+
+# Release 1.6 at both clocks on its one layout, the 1.45 GHz set after the 1.6 GHz one
+handoff-1600-handshake:
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 RESET_HANDSHAKE=1 \
+		HANDOFF_SOURCE=build/grade1600-handshake/layout HANDOFF_CONFIG=signoff/rans_decoder_1600_handshake.toml \
+		HANDOFF_DIR=build/handoff-1600-handshake handoff
+
+handoff-1450-handshake: handoff-1600-handshake
+	$(MAKE) GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 RESET_HANDSHAKE=1 REPORT_CLK_PERIOD_PS=689.65 \
+		HANDOFF_SOURCE=build/grade1600-handshake/layout HANDOFF_CONFIG=signoff/rans_decoder_1450_handshake.toml \
+		HANDOFF_DIR=build/handoff-1450-handshake handoff
 endif
 handoff-layout: $(handoff_layout_files)
 handoff-netlist: $(handoff_netlist_files)
