@@ -99,7 +99,6 @@ BUILD_DIR := $(if $(COMPACT),build/compact-2.1,build/grade$(GRADE)-handshake)
 # Release 1.6 synthesizes with latent_ready's budget counted as the layout counts it, and splits
 # the clock gate enables that latent_ready reaches after placement
 ifeq ($(COMPACT),)
-export SYNTH_SDC := $(CURDIR)/constraints/synth_latent_ready.sdc
 SYNTH_SDC_FILES := constraints/synth_latent_ready.sdc
 CTS_SOURCE_STAGE := 3_split
 endif
@@ -208,7 +207,8 @@ ifeq ($(SOURCE_DIR),$(BUILD_DIR))
 # Synthesis
 $(NETLIST): $(SUMS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) SYNTH_SDC="$(addprefix $(CURDIR)/,$(SYNTH_SDC_FILES))" \
+		$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(SUMS)/floorplan.sum
 	$(call layout_stage,flow/floorplan.tcl,$(NETLIST),$@)
@@ -301,7 +301,7 @@ report_spef = $(wildcard $(LAYOUT_DIR)/*_$(REPORT_STAGE).spef)
 report_env = STAGE_IN=$(CURDIR)/$(report_db) REPORT_STAGE=$(REPORT_STAGE) \
 	$(if $(report_spef),SPEF=$(CURDIR)/$(report_spef))
 
-check-floorplan: $(LAYOUT_DIR)/3_place.odb
+check-floorplan: $(CTS_SOURCE)
 	STAGE_IN=$(CURDIR)/$< $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
 
 stall-report:
@@ -453,7 +453,7 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 signoff-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
-signoff-early: $(LAYOUT_DIR)/3_place.def
+signoff-early: $(CTS_SOURCE:.odb=.def)
 	$(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: the sign-off's bench, coverage and mutants on release 1.0's RTL and on
@@ -462,7 +462,8 @@ signoff-early: $(LAYOUT_DIR)/3_place.def
 # release 1.6. Releases 1.0 to 2.0, with the release 1.1 ECO, run in make signoff alone
 # (ci-releases, ci-compact).
 .PHONY: ci-releases
-ci: signoff-bench compact-2.1-bench check-handshake-rtl
+ci: signoff-bench compact-2.1-bench
+	$(MAKE) check-handshake-rtl
 	$(MAKE) -j 2 ci-compact-2.1 ci-grade-handshake
 
 ci-releases:

@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 # Rebuild each clock gate enable that a late port reaches as its two cofactors in the port and a
 # select that the port drives. The tree clocks the latent packer's gates about 115 ps ahead of
 # the registers that the port budgets count from, and placement's repair leaves latent_ready four
-# or five cells deep in their enables. The cofactors read registers alone, so the port passes one
-# AO22 (one AO21 where the enable can only rise with the port, which every value of the cone's
-# leaves is tried for), and an inverter on the other side.
+# or five cells deep in their enables. The cofactors do not read the port, so it passes one AO22
+# and an inverter, or one AO21 where every value of the cone's leaves (16 at most) shows that the
+# enable can only rise with the port.
 set split_ports {latent_ready}
 set select_cell AO22x2_ASAP7_75t_SL
 set rising_select_cell AO21x2_ASAP7_75t_SL
@@ -56,7 +56,7 @@ proc input_terms {inst} {
     return $terms
 }
 
-# Whether a cell's output depends on the root net, through logic cells alone
+# Find whether a cell's output depends on the root net, through logic cells alone
 proc depends {inst} {
     global depends_memo root_net
     set name [$inst getName]
@@ -76,12 +76,15 @@ proc depends {inst} {
             break
         }
     }
+    if {$depends_memo($name) && [llength [lsearch -all -inline [lmap term [$inst getITerms] {$term isOutputSignal}] 1]] != 1} {
+        split_fail "$name lies on the port's path and has more than one output"
+    }
     return $depends_memo($name)
 }
 
-# Copy of a cell with the root net held at a value, built after its inputs' copies
+# Copy a cell with the root net held at a value, after its inputs' copies
 proc cofactor_net {inst value} {
-    global copy_memo root_net tie_net new_cells copy_count
+    global copy_memo root_net tie_net copy_count
     set key "[$inst getName] $value"
     if {[info exists copy_memo($key)]} {
         return $copy_memo($key)
@@ -130,7 +133,7 @@ proc place_near {name inst} {
     lappend new_cells $cell
 }
 
-# Value of a cell's output from the values of its input nets, by its Liberty function
+# Evaluate a cell's output from its input nets, by its Liberty function
 proc cell_value {inst values} {
     global functions
     set master [[$inst getMaster] getName]
@@ -150,9 +153,8 @@ proc cell_value {inst values} {
     expr $expression
 }
 
-# Value of a net in the enable's cone, with the root net and the leaves given
+# Evaluate a net of the enable's cone, with the root net and the leaves given
 proc cone_value {net values} {
-    global root_net
     set name [$net getName]
     if {[dict exists $values $name]} {
         return [dict get $values $name]
@@ -166,7 +168,7 @@ proc cone_value {net values} {
     cell_value $driver $inputs
 }
 
-# Nets that the root's cone into a cell reads besides the root
+# List the nets that the root's cone into a cell reads besides the root
 proc cone_leaves {inst} {
     global root_net
     set leaves {}
@@ -184,7 +186,7 @@ proc cone_leaves {inst} {
     lsort -unique $leaves
 }
 
-# Whether the enable can only rise with the root, over every value of its leaves
+# Find whether the enable can only rise with the root, over every value of its leaves
 proc rises_with_root {driver} {
     global root_net most_leaves
     set leaves [cone_leaves $driver]
@@ -215,7 +217,7 @@ set copy_count 0
 set split_count 0
 set cone_cells {}
 foreach port $split_ports {
-    # Root: the port's buffer output, or the port's net
+    # Find the root, the port's buffer output or else the port's net
     set port_net [[$block findBTerm $port] getNet]
     set root_net $port_net
     set loads [$port_net getITerms]
@@ -225,7 +227,7 @@ foreach port $split_ports {
     array unset depends_memo
     array unset copy_memo
 
-    # Clock gates whose enable depends on the port
+    # Find the clock gates whose enable depends on the port
     set gates {}
     set seen [dict create]
     set frontier [list $root_net]
@@ -242,7 +244,11 @@ foreach port $split_ports {
                 }
                 dict set seen [$inst getName] 1
                 if {[is_logic $inst]} {
-                    lappend next [[output_term $inst] getNet]
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
                 } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "ENA"} {
                     lappend gates $inst
                 }
@@ -261,7 +267,7 @@ foreach port $split_ports {
             split_fail "$gate_name/ENA is not driven by logic that reads $port"
         }
 
-        # Ties of both values beside the gate
+        # Place ties of both values beside the gate
         incr split_count
         foreach value {1 0} {
             lassign [dict get $tie_cells $value] master pin
@@ -273,7 +279,7 @@ foreach port $split_ports {
             set tie_net($value) ${name}_y
         }
 
-        # Cofactors of the enable, and the select that the port drives
+        # Build the cofactors of the enable and the select that the port drives
         set high [cofactor_net $driver 1]
         set low [cofactor_net $driver 0]
         set select split_select_$split_count
@@ -307,16 +313,30 @@ foreach port $split_ports {
     }
 }
 
+# Remove the ties that no copy reads, where copies made for an earlier gate served
+foreach inst [$block getInsts] {
+    if {[string match split_tie_* [$inst getName]] && [llength [[[output_term $inst] getNet] getITerms]] == 1} {
+        set out_name [[[output_term $inst] getNet] getName]
+        delete_instance [$inst getName]
+        delete_net $out_name
+        puts "split: [$inst getName] removed, nothing reads it"
+    }
+}
+
 # Remove the old cone where nothing reads it any more
 set removed 0
 while {[llength $cone_cells] > 0} {
     set next {}
     foreach name $cone_cells {
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
             continue
         }
-        set out [[output_term $inst] getNet]
+        set outputs [lsearch -all -inline [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] ?*]
+        if {[llength $outputs] != 1} {
+            continue
+        }
+        set out [[lindex $outputs 0] getNet]
         set readers 0
         foreach term [$out getITerms] {
             if {[$term isInputSignal]} {

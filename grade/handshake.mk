@@ -1,7 +1,7 @@
-# Release 1.6: release 1.5's design with the release 2.1 patch (requests kept through a core
-# reset, checks stopped in scan shift), from its own synthesis in release 1.5's outline, with
-# release 1.5's pins (grade/pins-1.5.def) and flow. One layout is signed off at 1.6 GHz and at
-# 1.45 GHz. Its RTL is release 2.1's, and its bench is release 2.1's testbench.
+# Release 1.6
+
+# Release 1.5's outline, pins (grade/pins-1.5.def) and flow with release 2.1's RTL, from its own
+# synthesis. One layout is signed off at 1.6 GHz and at 1.45 GHz.
 HANDSHAKE_FLAGS := $(SRAM_CORNERS_FLAGS) RESET_HANDSHAKE=1
 HANDSHAKE_DIR := build/grade1600-handshake
 .PHONY: grade-1600-handshake grade-1600-handshake-tb grade-1600-handshake-bench check-handshake-rtl

@@ -2,12 +2,8 @@
 
 include = ["signoff/rans_decoder.limits.toml", "signoff/block_common.toml"]
 name = "rans_decoder_1450_handshake"
-design = "grade/design_1450_handshake$rtl.json"
+design = "grade/design_1450_handshake.json"
 patience = 3
-
-# rtl = "-1.5" runs release 1.6's testbench on release 1.5's RTL
-[vars]
-rtl = ""
 
 [files]
 synth = "build/grade1600-handshake/synth/rans_decoder.v"
