@@ -225,7 +225,7 @@ class Layout:
             if instance == "PIN":
                 if not pin.startswith("scan_out["):
                     return False
-            elif re.match(r"BUF|HB", self.master(instance)) and depth < 64:
+            elif re.match(r"BUF|HB|INV", self.master(instance)) and depth < 64:
                 outputs = [name for name, (direction, _) in self.pins(instance).items() if direction == "OUTPUT"]
                 output = self.net_of.get((instance, outputs[0])) if len(outputs) == 1 else None
                 if output is None or not self.feeds_scan_only(output, depth + 1):
