@@ -162,7 +162,62 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        if (latent_valid !== 1'b1 || latent_data !== held_data)
          fail("latent beat withdrawn or changed before latent_ready");
      end
-@@ -689,6 +733,25 @@
+@@ -453,6 +497,7 @@
+   bit packet_in_window = 1'b0;
+   bit previous_in_valid = 1'b0;
+   longint ring_bytes_dropped = 0;
++  bit ring_checks_lapsed = 1'b0;
+ 
+   // Optional log of every ring edge: {ring_rst_n, in valid, out valid, in data, out data}
+   bit ring_log_enable = 1'b0;
+@@ -480,6 +525,10 @@
+     if (ring_log_enable)
+       ring_log.push_back({ring_rst_n, ring_in_valid, ring_out_valid === 1'b1, ring_in_data, ring_out_data});
+ 
++    // Mark edges with the checks off for the master, which clears the mark at each attempt
++    if (!ring_checks_on)
++      ring_checks_lapsed = 1'b1;
++
+     // Collect output packets
+     if (ring_out_valid === 1'b1) begin
+       ring_out_current.push_back(ring_out_data);
+@@ -597,6 +646,7 @@
+     int edges;
+     int attempts;
+     bit complete;
++    bit lapsed;
+     forever begin
+       wait (requests_issued > requests_started && !ring_direct);
+       ring_busy = 1'b1;
+@@ -615,6 +665,7 @@
+         // so that the next ring edge samples it.
+         ring_out_lengths.delete();
+         ring_out_bytes.delete();
++        ring_checks_lapsed = 1'b0;
+         foreach (bytes[i]) begin
+           if (i > 0 || delay >= 0 || attempts > 0) begin
+             @(posedge ring_clk);
+@@ -642,6 +693,7 @@
+             reply.push_back(ring_out_bytes.pop_front());
+           complete = reply.size() == bytes.size();
+         end
++        lapsed = ring_checks_lapsed;
+         repeat (ring_gap - 1)
+           @(posedge ring_clk);
+         if (mode == MODE_EXCHANGE)
+@@ -650,7 +702,10 @@
+         // Repeat until accepted
+         if (complete && reply[reply.size() - 1] == ACCEPTED)
+           break;
+-        if (complete && reply[reply.size() - 1] != REFUSED && ring_reset_edges == 0 && ring_release_edges > 6)
++        // Judge no answer from an attempt that met a ring edge with the checks off. In a scan shift the
++        // ring outputs carry chain 19, and the node holds scan data until the ring reset.
++        if (complete && reply[reply.size() - 1] != REFUSED && ring_reset_edges == 0 && ring_release_edges > 6
++            && !lapsed)
+           fail($sformatf("packet %h %h answered %h", bytes[0], bytes[1], reply[reply.size() - 1]));
+         ring_refused++;
+         attempts++;
+@@ -689,6 +744,25 @@
    localparam bit [31:0] START_CLASSES = 32'h8000_000F;
    localparam int START_FRAME_CLASSES = 4;
  
@@ -188,7 +243,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
    // Sequences
    // The tasks sit in a class so that the simulator builds each of them once.
    class bench_sequence;
-@@ -1581,6 +1644,8 @@
+@@ -1581,6 +1655,8 @@
        logic [7:0] packet[$];
        logic [7:0] reply[$];
        bit complete;
@@ -197,7 +252,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
  
        table_source = new_table();
        load_table(table_source);
-@@ -1625,8 +1690,11 @@
+@@ -1625,8 +1701,11 @@
          wait_idle_and_check("after a core reset alone", 1'b0);
        end
  
@@ -211,7 +266,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        for (int cycles = 0; cycles < 10; cycles++) begin
          write(CONTROL, 16'h0001);
          packet_write(packet, 8'h00, CONTROL, 16'h0000);
-@@ -1637,8 +1705,16 @@
+@@ -1637,8 +1716,16 @@
          core_reset();
          repeat (12)
            @(posedge ring_clk);
@@ -229,7 +284,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        write(FRAME_SYMBOLS, 600);
        write(CONTROL, 16'h0000);
  
-@@ -1819,7 +1895,8 @@
+@@ -1819,7 +1906,8 @@
  
      // Assert the reset of the kind now. A core reset drops the traffic and offers the given frame
      // during the reset, so that its first beat and parameter set wait at the ports when it ends.
@@ -239,7 +294,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        reset_start = $realtime;
        if (kind != RESET_RING)
          rst_n = 1'b0;
-@@ -1834,7 +1911,7 @@
+@@ -1834,7 +1922,7 @@
          frame_symbols_model = 0;
          latents_forbidden = 1'b1;
          if (frame != null)
@@ -248,7 +303,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        end
      endtask
  
-@@ -1882,6 +1959,7 @@
+@@ -1882,6 +1970,7 @@
      task automatic finish_recovery(input string where, input int symbols);
        write(FRAME_SYMBOLS, symbols);
        latents_forbidden = 1'b0;
@@ -256,7 +311,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        write(CONTROL, 16'h0000);
        wait_all_done();
        wait_idle_and_check(where, 1'b0);
-@@ -1995,6 +2073,7 @@
+@@ -1995,6 +2084,7 @@
        int symbols;
        int refusals;
        int j;
@@ -264,7 +319,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
  
        // The block is idle with FRAME_HOLD set, and the last write's handshake has ended
        repeat (8)
-@@ -2014,7 +2093,7 @@
+@@ -2014,7 +2104,7 @@
        frame = null;
        if (kind != RESET_RING)
          frame = new_frame(symbols, 0, START_FRAME_CLASSES);
@@ -273,7 +328,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
        reset_end(kind);
  
        // A reset from the sixth edge on comes after the answer byte has gone out accepted
-@@ -2025,9 +2104,21 @@
+@@ -2025,9 +2115,21 @@
        else if (ring_edges >= 6)
          fail($sformatf("%s: the write under test was not answered accepted", where));
  
@@ -297,7 +352,7 @@ with patch -p2 inside a copy of the testbench, after the release 1.1 patch.
          write(CONTROL, 16'h0001);
          return;
        end
-@@ -3146,30 +3237,489 @@
+@@ -3146,30 +3248,489 @@
          fail($sformatf("case %s: FRAME_ERROR flags of the frames disagree with the case", name));
      endtask
  
