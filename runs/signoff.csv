@@ -53,6 +53,24 @@ rans_decoder_1450_compact21,setup_slack_ns,0.065924
 rans_decoder_1450_compact21,synth_cells,41299
 rans_decoder_1450_compact21,timed_endpoints,56632
 rans_decoder_1450_compact21,wire_length_um,495978
+rans_decoder_1450_handshake,bench_cycles,64178
+rans_decoder_1450_handshake,bench_latents_per_cycle,8
+rans_decoder_1450_handshake,bench_workload_end_ns,43900
+rans_decoder_1450_handshake,bench_workload_start_ns,39487.4
+rans_decoder_1450_handshake,cell_area_um2,9112.05
+rans_decoder_1450_handshake,core_area_um2,37771.7
+rans_decoder_1450_handshake,die_area_um2,39576.1
+rans_decoder_1450_handshake,excepted_endpoints,4228
+rans_decoder_1450_handshake,exceptions,20
+rans_decoder_1450_handshake,hold_slack_ns,0.005231
+rans_decoder_1450_handshake,max_delays_ns,0.68965
+rans_decoder_1450_handshake,multicycles,1
+rans_decoder_1450_handshake,period_ns,0.68965
+rans_decoder_1450_handshake,power_mw,43.5374
+rans_decoder_1450_handshake,setup_slack_ns,0.071554
+rans_decoder_1450_handshake,synth_cells,41295
+rans_decoder_1450_handshake,timed_endpoints,56636
+rans_decoder_1450_handshake,wire_length_um,511123
 rans_decoder_1450_sram_corners,bench_cycles,64178
 rans_decoder_1450_sram_corners,bench_latents_per_cycle,8
 rans_decoder_1450_sram_corners,bench_workload_end_ns,43900
@@ -125,6 +143,24 @@ rans_decoder_1600_compact21,setup_slack_ns,0.001274
 rans_decoder_1600_compact21,synth_cells,41299
 rans_decoder_1600_compact21,timed_endpoints,56632
 rans_decoder_1600_compact21,wire_length_um,495978
+rans_decoder_1600_handshake,bench_cycles,70143
+rans_decoder_1600_handshake,bench_latents_per_cycle,8
+rans_decoder_1600_handshake,bench_workload_end_ns,43486.6
+rans_decoder_1600_handshake,bench_workload_start_ns,39487.4
+rans_decoder_1600_handshake,cell_area_um2,9112.05
+rans_decoder_1600_handshake,core_area_um2,37771.7
+rans_decoder_1600_handshake,die_area_um2,39576.1
+rans_decoder_1600_handshake,excepted_endpoints,4228
+rans_decoder_1600_handshake,exceptions,20
+rans_decoder_1600_handshake,hold_slack_ns,0.005231
+rans_decoder_1600_handshake,max_delays_ns,1.31465
+rans_decoder_1600_handshake,multicycles,1
+rans_decoder_1600_handshake,period_ns,0.625
+rans_decoder_1600_handshake,power_mw,47.2384
+rans_decoder_1600_handshake,setup_slack_ns,0.006904
+rans_decoder_1600_handshake,synth_cells,41295
+rans_decoder_1600_handshake,timed_endpoints,56636
+rans_decoder_1600_handshake,wire_length_um,511123
 rans_decoder_1600_power,bench_cycles,70143
 rans_decoder_1600_power,bench_latents_per_cycle,8
 rans_decoder_1600_power,bench_workload_end_ns,43486.6
