@@ -2287,3 +2287,39 @@ from a netlist of a different order, though, so the layout is new. The sign-off 
 hold its ports, pins, pin order and outline to release 2.0's layout. Release 2.0 closed with 9.5
 ps of setup at 1.6 GHz, so a new layout can land either side of zero, and its closure is the ECO
 stage's as in release 2.0.
+
+
+Release 2.1's RTL in the specification's outline (release 1.6)
+==============================================================
+
+Release 1.6 is release 2.1's RTL in release 1.5's outline, pins, 62% starting utilization, limits
+and flow, so it drops into release 1.5's place and mends the same faults there. It is laid out
+from its own synthesis, and two steps that release 1.5's flow lacks keep ``latent_ready`` short.
+
+Port budget in synthesis
+------------------------
+
+The layout and the sign-off count each input budget from the tree's mean arrival at the
+registers, so ``latent_ready`` arrives 345 ps after the registers' clock edge. Synthesis has no
+tree. It counts the budget from the clock's source and sets its own tree estimate (121 ps)
+between the source and the registers, so it sees the port 121 ps earlier than the layout does,
+and it mapped the port's cone into the latent packer up to seven cells deep. For release 1.6
+synthesis reads ``latent_ready``'s budget as 466 ps from the source, which is the layout's 345 ps
+after the registers, from a constraint file of its own that the layout and the sign-off do not
+read. The deepest cone then has five cells.
+
+Enable split
+------------
+
+The latent packer's four clock gates (the head and the three stored entries) each clock 64
+registers, so the tree clocks them about 115 ps ahead of the registers that the budgets count
+from. Their enables must settle about 100 ps after ``latent_ready``'s port buffer, where a
+register's input has about 210 ps. Placement's repair works with ideal clocks and rebuilds these cones for other
+ends, and left the port up to five cells from a gate. A stage after placement therefore rebuilds
+each enable that ``latent_ready`` reaches as its two cofactors in the port, copies of the cone
+with the port's net tied to 1 and to 0, and a select that the port drives: an AO21 where the
+enable can only rise with the port (the head gate, which the stage shows over every value of the
+cone's leaves), and an AO22 with one inverter of the port otherwise (the entry gates, whose
+enables fall with the port). The cofactors do not read the port, so the port passes one or two
+cells. The stage adds 39 cells and removes 5, and the equivalence proofs of the routed
+netlist cover it.
