@@ -185,11 +185,12 @@ $(SUMS)/head.sum: | $(LAYOUT_DIR)/5_eco.odb
 $(SUMS)/fill.sum: | $(FILL_SOURCE)
 $(SUMS)/final.sum: | $(LAYOUT_DIR)/5_fill.odb
 
-# Rewrite a stage's sum only when it differs, so that its time moves only with the content
+# Rewrite a stage's sum only when it differs, so that its time moves only with the content. The
+# new sum has a name of its own in each shell, since two makes can share a build folder.
 $(SUMS)/%.sum: FORCE | $(SRAM_VIEW_FILES)
 	@mkdir -p $(@D)
-	@{ sha256sum $($*_inputs); echo '$($*_settings)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+	@new=$@.new.$$$$; { sha256sum $($*_inputs); echo '$($*_settings)'; } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $* changed"; fi
 
 # SRAM views scaled to each corner, from the constraints' table of kit-scaled derates
 $(SRAM_VIEW_FILES): $(FUNC_SDC) scripts/sram_views.py
