@@ -182,6 +182,19 @@ idle-power-2.1:
 	$(MAKE) idle-power-compact-2.1 IDLE_RELEASES=compact-2.1
 	tclsh tests/idle_power/limit.tcl $(IDLE_POWER_DIR)/compact-2.1/report.txt $(IDLE_LIMIT_1.5_MW) 2.1
 
+# The bench of a release on the RTL of the release it replaces, once that RTL is built (target,
+# configuration, rtl variable, build folder, runs that must fail, older release). Exactly the runs
+# named must fail there.
+define old_rtl_bench
+	-signoff run $(2) --only design,bench -D rtl=$(3) --out $(4)/signoff/bench$(3) | tee $(4)/bench$(3).log
+	grep -q '^FAIL  bench' $(4)/bench$(3).log
+	@failed=$$(sed -n 's#^ *fail run/\([^:]*\):.*#\1#p' $(4)/bench$(3).log | sort | tr '\n' ' '); \
+	expected=$$(echo $(5) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	echo "$(1): failed on release $(6)'s RTL: $$failed"; \
+	if [ "$$failed" != "$$expected" ]; then echo "$(1): FAIL, expected $$expected"; exit 1; fi; \
+	echo "$(1): OK, exactly the expected runs fail on release $(6)'s RTL"
+endef
+
 # Release 2.1's bench on release 2.0's RTL. The runs that hold the new tests, and random_start,
 # whose joint resets now check the new rule, must fail there, and the other nine must pass.
 COMPACT21_RUNS_2.0_FAIL := test=resets+reset_answers test=ring_reset+shift_resume \
@@ -189,27 +202,4 @@ COMPACT21_RUNS_2.0_FAIL := test=resets+reset_answers test=ring_reset+shift_resum
 .PHONY: compact-2.1-bench-2.0
 compact-2.1-bench-2.0: compact-2.1-tb
 	$(MAKE) $(COMPACT_FLAGS) grade-rtl
-	-signoff run signoff/$(DESIGN)_1600_compact21.toml --only design,bench -D rtl=-2.0 \
-		--out $(COMPACT21_DIR)/signoff/bench-2.0 | tee $(COMPACT21_DIR)/bench-2.0.log
-	grep -q '^FAIL  bench' $(COMPACT21_DIR)/bench-2.0.log
-	@failed=$$(sed -n 's#^ *fail run/\([^:]*\):.*#\1#p' $(COMPACT21_DIR)/bench-2.0.log | sort | tr '\n' ' '); \
-	expected=$$(echo $(COMPACT21_RUNS_2.0_FAIL) | tr ' ' '\n' | sort | tr '\n' ' '); \
-	echo "compact-2.1-bench-2.0: failed on release 2.0's RTL: $$failed"; \
-	if [ "$$failed" != "$$expected" ]; then echo "compact-2.1-bench-2.0: FAIL, expected $$expected"; exit 1; fi; \
-	echo "compact-2.1-bench-2.0: OK, exactly the expected runs fail on release 2.0's RTL"
-
-# Further DRC draws on release 2.1's layout, with release 2.0's seeds. Run with make -j 3.
-compact-2.1-drc-draws:
-	$(MAKE) $(COMPACT21_FLAGS) drc-draws DRC_SEEDS="$(COMPACT_DRC_SEEDS)" DRC_WIDTH=264.6 DRC_HEIGHT=132.3 \
-		DRC_COLUMNS=27 DRC_ROWS=14
-
-# Hold buffers of release 2.1 by kind of path, after the tree's stage, on the global routes and in
-# the final layout, beside release 2.0's
-hold_buffer_db_2.1-tree := $(COMPACT21_DIR)/layout/4_decap.odb
-hold_buffer_db_2.1-grt := $(COMPACT21_DIR)/layout/5_route.grt.odb
-hold_buffer_db_2.1 := $(COMPACT21_DIR)/layout/6_final.odb
-compact21_hold_sets := 2.1-tree 2.1-grt 2.1
-$(foreach set,$(compact21_hold_sets),$(eval $(call hold_buffer_rule,$(set))))
-.PHONY: compact-2.1-hold-buffers
-compact-2.1-hold-buffers: $(foreach set,$(compact_hold_sets) $(compact21_hold_sets),$(HOLD_TRACE_DIR)/hold_buffers_$(set).txt)
-	cat $^
+	$(call old_rtl_bench,$@,signoff/$(DESIGN)_1600_compact21.toml,-2.0,$(COMPACT21_DIR),$(COMPACT21_RUNS_2.0_FAIL),2.0)

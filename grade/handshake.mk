@@ -65,14 +65,7 @@ idle-power-1.6:
 HANDSHAKE_RUNS_1.5_FAIL := $(COMPACT21_RUNS_2.0_FAIL)
 grade-1600-handshake-bench-1.5: grade-1600-handshake-tb
 	$(MAKE) $(SRAM_CORNERS_FLAGS) grade-rtl
-	-signoff run signoff/$(DESIGN)_1600_handshake.toml --only design,bench -D rtl=-1.5 \
-		--out $(HANDSHAKE_DIR)/signoff/bench-1.5 | tee $(HANDSHAKE_DIR)/bench-1.5.log
-	grep -q '^FAIL  bench' $(HANDSHAKE_DIR)/bench-1.5.log
-	@failed=$$(sed -n 's#^ *fail run/\([^:]*\):.*#\1#p' $(HANDSHAKE_DIR)/bench-1.5.log | sort | tr '\n' ' '); \
-	expected=$$(echo $(HANDSHAKE_RUNS_1.5_FAIL) | tr ' ' '\n' | sort | tr '\n' ' '); \
-	echo "grade-1600-handshake-bench-1.5: failed on release 1.5's RTL: $$failed"; \
-	if [ "$$failed" != "$$expected" ]; then echo "grade-1600-handshake-bench-1.5: FAIL, expected $$expected"; exit 1; fi; \
-	echo "grade-1600-handshake-bench-1.5: OK, exactly the expected runs fail on release 1.5's RTL"
+	$(call old_rtl_bench,$@,signoff/$(DESIGN)_1600_handshake.toml,-1.5,$(HANDSHAKE_DIR),$(HANDSHAKE_RUNS_1.5_FAIL),1.5)
 
 # Further DRC draws on release 1.6's layout, with release 1.5's seeds. Run with make -j 3.
 grade-1600-handshake-drc-draws:
