@@ -18,6 +18,33 @@ project's own checks on the release 1.0 layout where the ECO changed no cell
 that they report, unless a section names another release.
 
 
+Release 1.6
+===========
+
+Release 1.6 replaces release 1.5 in the outline of the specification. It has release 1.5's
+outline, ports, pin positions, pin layers and SRAM places, which the sign-off holds against
+release 1.5's routed DEF, so it drops into release 1.5's place. Its RTL is release 2.1's, and the
+layout inside is new. One layout is signed off at 1.6 GHz and at 1.45 GHz.
+
+* The ring and the resets behave as in release 2.1 (section *Release 2.1*). After every core reset
+  you write ``FRAME_SYMBOLS`` and CONTROL again, and when you assert both resets you assert
+  ``ring_rst_n`` at least four ring periods before you release ``rst_n``.
+* Replace the netlist, DEF, GDS, SPEF, SDC, Liberty, LEF, stall report and spare list with release
+  1.6's. ``make handoff-1600-handshake`` and ``make handoff-1450-handshake`` write the set of each
+  clock, under ``build/handoff-1600-handshake`` and ``build/handoff-1450-handshake``. The SRAM
+  derates, the constraints by mode and corner and the Liberty models are as in release 1.5.
+* The chains hold 669 flops (chains 0 to 17), 661 (chain 18) and 73 (chain 19), 12,776 in all,
+  in a new order. Take the chain definition from release 1.6's ``rans_decoder_scan_chains.txt``.
+* The spare list holds 1,179 spare and tie cells in 127 islands.
+
+.. figure:: spare_islands_handshake.png
+   :width: 560px
+   :alt: Spare islands of release 1.6
+
+   Spare islands of release 1.6 on its placed logic (grey) and SRAMs (blue), drawn by ``make
+   GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1 RESET_HANDSHAKE=1 image`` from its routed DEF.
+
+
 Release 2.1
 ===========
 
@@ -49,8 +76,8 @@ Release 2.0
 Release 2.0 is release 1.5's design in a smaller outline, for the slot of the codec cluster that
 takes the compact block. It has release 1.5's function, ports, pin sides, pin layers and the
 order of the pins along each edge, which the sign-off holds against release 1.5's routed DEF. The
-outline and the pin positions are new, so it does not drop into release 1.5's place. Take release
-2.0 for the compact slot and release 1.5 for the outline of the specification. One layout is
+outline and the pin positions are new, so it does not drop into release 1.5's place. Release 2.1
+replaces it in the compact slot, and release 1.6 replaces release 1.5. One layout is
 signed off at 1.6 GHz and at 1.45 GHz.
 
 .. list-table:: Outline of each release
@@ -106,7 +133,7 @@ scaled from the kit's own cells at SS and FF. It has release 1.4's function,
 outline, pin sides, pin positions, pin layers and pin order, which the
 sign-off holds against release 1.4's routed DEF, and it drops into the same
 place. One layout is signed off at 1.6 GHz and at the specification's
-1.45 GHz, so a chip at either clock takes this release:
+1.45 GHz. Release 1.6 replaces it in the same place.
 
 * Everything inside is new from synthesis on. Replace the netlist, DEF, GDS,
   SPEF, SDC, Liberty, LEF, stall report and spare list with release 1.5's.
@@ -1069,21 +1096,21 @@ is given in *rANS latent decoder: release notes*, *Building a release*.
 
 The test command, which continuous integration runs, is ``make ci``. It runs
 the sign-off command's function checks (lock, design, bench, coverage,
-mutants) on release 1.0's RTL and on the delivered RTL, release 2.1's. Then,
-as two make jobs side by side, it runs the layout flows of releases 2.1 and
-2.0 at full size from synthesis through detailed routing to GDS, each with the
-floorplan and scan check, the early sign-off on its placed DEF, the layout
+mutants) on release 1.0's RTL and on the delivered RTL, release 2.1's, and
+``make check-handshake-rtl`` shows that release 1.6's patched RTL is the same.
+Then, as two make jobs side by side, it runs the layout flows of releases 2.1
+and 1.6 at full size from synthesis through detailed routing to GDS, each with
+the floorplan and scan check, the early sign-off on its placed DEF, the layout
 gate, the spare-cell report, the SRAM pins' box and the equivalence proofs of
 the synthesized and the routed netlist. The layout gate asks for no
 unconstrained endpoint, legal macros, every supply pin connected, every net
 routed, no router marker, and no negative slack unless ``signoff/pending``
 lists it. Releases 1.0 to 1.5, with the release 1.1 ECO stage, left CI at
-commit 7a67c32, since release 2.1 needs none of their layouts. ``make
-signoff`` builds them from a clean checkout, signs them off and holds them to
-their released DEFs, and ``make ci-releases`` runs their CI part alone. In a
-fresh clone of commit 5df28a6 with an empty HOME, alone on the machine, CI
-passed in 14 minutes 20 seconds, and the DEFs of releases 2.0 and 2.1 that it
-built equal the released ones.
+commit 7a67c32, and release 2.0 at commit 4a4957e, since neither release to
+take needs their layouts. ``make signoff`` builds them from a clean checkout,
+signs them off and holds them to their released DEFs, and ``make
+ci-releases`` and ``make ci-compact`` run their CI part alone. CI last ran
+them at commits b0acd65 (releases 1.0 to 1.5) and bec7053 (release 2.0).
 
 ``make signoff`` builds every stage of release 1.0 from a clean checkout to
 GDS and the views (LEF, Liberty for SS, TT and FF), runs the project's own
@@ -1097,7 +1124,9 @@ clocks and its whole sign-off at 1.45 GHz, and measures the idle power of
 releases 1.3 to 1.5. From release 2.0 on it then builds release 2.0, runs its
 whole sign-off and own checks at both clocks and holds its DEF and the pin
 list, which took it to 161 minutes in a fresh clone of commit e6d7887 (*Sign-off
-runs*, *Release 2.0*). In a fresh clone of commit 8fd4fc0 it took 125 minutes
+runs*, *Release 2.0*). Then it builds release 2.1 and release 1.6, runs each
+one's bench on the RTL of the release it replaces, its whole sign-off at both
+clocks and its own checks, and holds its DEF. In a fresh clone of commit 8fd4fc0 it took 125 minutes
 on eight threads while two DRC draws shared the machine. It signed off all
 six releases (release 1.5 at both clocks), gave every figure of release 1.5
 equal to its release runs' but for the RTL simulation's run time, and rebuilt
@@ -1107,9 +1136,11 @@ all six DEFs byte for byte (*Sign-off runs*, *Release 1.5*).
 receive, under ``build/handoff``, ``build/handoff-1600``,
 ``build/handoff-1600-spares``, ``build/handoff-1600-power``,
 ``build/handoff-1600-sram-corners`` and ``build/handoff-1450-sram-corners``,
-and those of release 2.0 under ``build/handoff-1600-compact`` and
-``build/handoff-1450-compact`` (*Views*). The two sets of each of releases 1.5
-and 2.0 were written in the project's checkout (*Sign-off runs*).
+those of release 2.0 under ``build/handoff-1600-compact`` and
+``build/handoff-1450-compact``, of release 2.1 under
+``build/handoff-1600-compact21`` and ``build/handoff-1450-compact21``, and of
+release 1.6 under ``build/handoff-1600-handshake`` and
+``build/handoff-1450-handshake`` (*Views*).
 
 .. list-table:: Other make targets
    :header-rows: 1
@@ -1285,10 +1316,37 @@ and 2.0 were written in the project's checkout (*Sign-off runs*).
    * - ``make compact-2.1-signoff``, ``make compact-2.1-1450-signoff``
      - release 2.1's whole sign-off at 1.6 GHz with its project checks, and
        at 1.45 GHz
+   * - ``make grade-1600-handshake``
+     - release 1.6 to GDS, from its own synthesis with the synthesis budget
+       of ``latent_ready``, with the enable split after placement
+   * - ``make check-handshake-rtl``
+     - release 1.6's patched RTL against release 2.1's (in CI)
+   * - ``make grade-1600-handshake-bench``
+     - the sign-off's bench, coverage and mutants on release 1.6's copy of
+       the RTL
+   * - ``make grade-1600-handshake-bench-1.5``
+     - release 1.6's bench on release 1.5's RTL, where exactly the three
+       runs that check the new reset rule must fail
+   * - ``make ci-grade-handshake``
+     - release 1.6's flow and CI gates (in CI)
+   * - ``make grade-1600-handshake-own-checks``
+     - release 1.6's project checks at both clocks, its idle power and the
+       SRAM clock gate tests
+   * - ``make grade-1600-handshake-signoff``,
+       ``make grade-1450-handshake-signoff``
+     - release 1.6's whole sign-off at 1.6 GHz with its project checks, and
+       at 1.45 GHz
+   * - ``make grade-1600-handshake-drc-draws``
+     - further DRC draws of release 1.6 with release 1.5's seeds
+       (``make -j 3``)
+   * - ``make grade-1600-handshake-hold-buffers``
+     - hold buffers of release 1.6 by kind of path, beside release 1.5's
+   * - ``make handoff-1600-handshake``, ``make handoff-1450-handshake``
+     - release 1.6's hand-off set at each clock
    * - ``make check-release-1.5``, ``make check-release-2.0``,
-       ``make check-release-2.1``
-     - the rebuilt DEFs of releases 1.5, 2.0 and 2.1 against the released
-       ones
+       ``make check-release-2.1``, ``make check-release-1.6``
+     - the rebuilt DEFs of releases 1.5, 2.0, 2.1 and 1.6 against the
+       released ones
 
 
 Repository

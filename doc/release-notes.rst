@@ -45,16 +45,21 @@ tags, so you name a release by its commit.
      - 6cfe638
      - 1.6 GHz and 1.45 GHz
      - release 2.0 with the ring's requests kept through a core reset and the checks stopped in scan shift, in release 2.0's place
+   * - 1.6
+     - c26103b
+     - 1.6 GHz and 1.45 GHz
+     - release 2.1's RTL in release 1.5's outline, pins and place
 
 Releases 1.0 and 1.1 were signed off at 1.45 GHz, and releases 1.2 to 1.4 at
 1.6 GHz, each under a 10% derate on the SRAMs. Release 1.5 is signed off at
 both clocks from one layout, with the SRAMs timed at SS and FF by derates
-scaled from the kit's own cells, and it is the release to take at either
-clock in the outline of RTL freeze (die 281.34 x 140.67 um, core 277.02 x
-136.35 um), which releases 1.0 to 1.5 keep. Release 2.0 is release 1.5's
-design in a smaller outline (die 264.60 x 132.30 um), signed off at both
-clocks. Release 2.1 replaces release 2.0 in its slot, with the same outline
-and pins, and it is the release to take for the compact slot. ``make
+scaled from the kit's own cells, in the outline of RTL freeze (die 281.34 x
+140.67 um, core 277.02 x 136.35 um), which releases 1.0 to 1.5 and 1.6 keep. Release 2.0 is release 1.5's design in a smaller outline (die 264.60 x
+132.30 um), signed off at both clocks. Release 2.1 replaces release 2.0 in its
+slot, with the same outline and pins, and it is the release to take for the
+compact slot. Release 1.6 takes release 2.1's RTL into release 1.5's outline,
+pins and place, and it is the release to take at either clock in the outline
+of RTL freeze. ``make
 signoff`` in a fresh clone of commit e6d7887 rebuilt all seven DEFs of
 releases 1.0 to 2.0 byte for byte and signed off all seven (*Sign-off runs*,
 a record of the project's runs, *Release 2.0*). The findings of the layout review, of the reviews of releases
@@ -74,7 +79,8 @@ Since the freeze the RTL changed five times, each for a stated reason:
 * From release 1.4 each SRAM's clock is gated
   (``eco/sram_clock_gates.patch``).
 * From release 2.1 the ring keeps a request through a core reset, and the
-  assertions stop in scan shift (``eco/reset_and_shift.patch``).
+  assertions stop in scan shift (``eco/reset_and_shift.patch``). Release 1.6
+  has the same RTL.
 
 Releases 1.2, 1.3, 1.5 and 2.0 changed no RTL. The RTL changes of releases
 1.1, 1.4 and 2.1 are patches in ``eco/``, which make applies to copies of the RTL under
@@ -88,9 +94,9 @@ Building a release
 
 You build every release from the current main branch. A stage runs again
 only when the content of its inputs changes. ``make check-release-1.0`` to
-``make check-release-1.5``, ``make check-release-2.0`` and ``make
-check-release-2.1`` hold the rebuilt DEFs of releases 1.0 to 2.1 to the
-released ones.
+``make check-release-1.5``, ``make check-release-2.0``, ``make
+check-release-2.1`` and ``make check-release-1.6`` hold the rebuilt DEFs of
+releases 1.0 to 2.1 and 1.6 to the released ones.
 
 .. list-table:: Build of each release
    :header-rows: 1
@@ -128,21 +134,127 @@ released ones.
      - ``make compact-2.1``
      - ``build/compact-2.1/layout/6_final.*``, from its own synthesis, with
        the committed pin list of release 1.5
-   * - all eight, signed off
+   * - 1.6
+     - ``make grade-1600-handshake``
+     - ``build/grade1600-handshake/layout/6_final.*``, from its own
+       synthesis, with the committed pin list of release 1.5
+   * - all nine, signed off
      - ``make signoff``
      - the project's checks and the whole sign-off of each, releases 1.5,
-       2.0 and 2.1 at both clocks, and the idle power of releases 1.3 to 2.1
-   * - hand-off sets of 1.1 to 2.1
+       2.0, 2.1 and 1.6 at both clocks, and the idle power of releases 1.3 to
+       2.1 and 1.6
+   * - hand-off sets of 1.1 to 2.1 and 1.6
      - ``make handoff``
      - ``build/handoff``, ``build/handoff-1600``,
        ``build/handoff-1600-spares``, ``build/handoff-1600-power``,
        ``build/handoff-1600-sram-corners``,
        ``build/handoff-1450-sram-corners``, ``build/handoff-1600-compact``,
        ``build/handoff-1450-compact``, ``build/handoff-1600-compact21``,
-       ``build/handoff-1450-compact21``
+       ``build/handoff-1450-compact21``, ``build/handoff-1600-handshake``,
+       ``build/handoff-1450-handshake``
 
 *rANS latent decoder: integration notes*, section *Make targets*, lists every
 other target.
+
+Release 1.6
+===========
+
+Release 1.6 is release 2.1's RTL (``eco/rtl.patch``, ``eco/sram_clock_gates.patch`` and
+``eco/reset_and_shift.patch`` on ``rtl/``) in release 1.5's outline, pins, limits and flow, laid out
+from its own synthesis (*rANS latent decoder: block plan*, *Release 2.1's RTL in the
+specification's outline (release 1.6)*). It is the layout of commit c26103b, signed off at 1.6 GHz
+and at 1.45 GHz from one layout with ``signoff run signoff/rans_decoder_1600_handshake.toml
+--release`` and the same command on ``rans_decoder_1450_handshake.toml``. Its outline, ports, pins
+and pin order are release 1.5's, which the sign-off holds against release 1.5's DEF, so it drops
+into release 1.5's place.
+
+What changes against release 1.5:
+
+* The ring and the RTL's checks behave as in release 2.1 (section *Release 2.1*): a write or
+  commit that the ring answers 0x01 is performed also when a core reset begins before its answer
+  byte or within its handshake, and the assertions stop in scan shift.
+* Synthesis reads ``latent_ready``'s budget counted from the registers' clock, as the layout does
+  (``constraints/synth_latent_ready.sdc``), and a stage after placement rebuilds the four clock
+  gate enables that ``latent_ready`` reaches as cofactors and a select (``flow/split.tcl``). With
+  release 1.5's flow alone the new netlist missed setup by 35.5 ps on the global routes (*Release
+  1.6 runs*).
+* The testbench is release 2.1's. Its bench, coverage and mutants run in CI on release 2.1's RTL,
+  which ``make check-handshake-rtl`` holds equal to release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, sign-off
+     - Release 1.5, 1.6 GHz
+     - Release 1.6, 1.6 GHz
+     - Release 1.6, 1.45 GHz
+   * - Setup slack, func, SS / TT / FF
+     - +3.7 / +70.3 / +104.8 ps
+     - +6.9 / +73.3 / +105.6 ps
+     - +71.6 / +137.9 / +170.3 ps
+   * - Hold slack, func, SS / TT / FF
+     - +21.4 / +14.5 / +8.5 ps
+     - +13.8 / +10.1 / +5.2 ps
+     - the same
+   * - CDF SRAM address, setup at SS (project's count, est.)
+     - +20.1 ps
+     - +6.0 ps
+     - +70.6 ps
+   * - Stall, worst of its 280 sinks at SS (project's count, est.)
+     - +22.0 ps
+     - +30.3 ps
+     - +95.0 ps
+   * - Scan shift setup, SS
+     - +399.9 ps
+     - +400.9 ps
+     - the same
+   * - Power, workload run, TT (est.)
+     - 47.55 mW
+     - 47.24 mW
+     - 43.54 mW
+   * - Idle power (project's count, est.)
+     - 7.15 mW
+     - 7.12 mW
+     - not measured
+   * - Static IR drop, worst rail (est.)
+     - 0.68%
+     - 0.91%
+     - 0.83%
+   * - Cells, synthesized / placed
+     - 41,303 / 53,786
+     - 41,295 / 52,949
+     - the same
+   * - SLVT share (project's count)
+     - 22.7%
+     - 18.2%
+     - the same
+   * - Clock skew at SS, registers / with SRAMs
+     - 34.9 / 50.3 ps
+     - 38.3 / 41.6 ps
+     - the same
+   * - Spare cells
+     - 1,026 (1.91%) in 128 islands
+     - 1,033 (1.95%) in 127 islands
+     - the same
+
+The worst setup path at 1.6 GHz is a CDF SRAM address from the parameter queue's class register,
+and the ``latent_ready`` paths into the latent packer keep +5 to +10 ps. The worst hold path at FF
+runs from ``stream_tdata[22]`` into the stream input's entry register.
+
+Build release 1.6 with ``make grade-1600-handshake``, which needs no other release. ``make
+grade-1600-handshake-signoff`` and ``make grade-1450-handshake-signoff`` run its whole sign-off at
+each clock, the first with its project checks, and need release 1.5's layout for the frozen check.
+``make check-release-1.6`` holds the rebuilt layout to the released DEF (sha256 ``38bd209d``).
+
+.. figure:: decap_1600_handshake.png
+   :width: 560px
+   :alt: Decap map of release 1.6
+
+   Decaps of release 1.6 (red) beside the SRAMs (blue), with the clock trunk's buffers (yellow)
+   and the other cells (grey), drawn by ``make GRADE=1600 SPARES=1 POWER=1 SRAM_CORNERS=1
+   RESET_HANDSHAKE=1 image`` from the layout after the decap stage.
+
 
 Release 2.1
 ===========
@@ -415,8 +527,8 @@ specification's 1.45 GHz from one layout: ``signoff run
 signoff/rans_decoder_1600_sram_corners.toml --release`` and ``signoff run
 signoff/rans_decoder_1450_sram_corners.toml --release`` both ended in SIGNOFF
 PASS with ``signoff/pending`` empty. It has release 1.4's function, RTL,
-testbench, outline and pins, and drops into the same place. Take it at either
-clock.
+testbench, outline and pins, and drops into the same place. Release 1.6
+replaces it.
 
 What changes against release 1.4:
 
@@ -656,7 +768,7 @@ release 1.4 misses setup at SS on the CDF SRAM address by 17.2 ps (+12.8 ps
 under the 10%), and keeps +4.0 ps on the stream buffer address and +19.5 ps on
 the stall to the SRAM pins. Hold holds, the least +13.5 ps at FF. Its
 write-data nets reach 430 ps of slew at SS, past the SRAM tables' last point,
-so their timing is extrapolated. Take release 1.5 in its place.
+so their timing is extrapolated. Take release 1.6 in its place.
 
 
 Release 1.3
@@ -779,7 +891,7 @@ Build release 1.3 with ``make grade-1600-spares``, which first builds releases
 SRAM timing under the kit's scaling. Under release 1.5's SRAM derates,
 release 1.3 misses setup at SS on the CDF SRAM address by 16.8 ps, and keeps
 +15.6 ps on the stream buffer enable. Hold holds, the least +12.2 ps at FF.
-Take release 1.5 in its place.
+Take release 1.6 in its place.
 
 
 Release 1.2
@@ -1043,10 +1155,23 @@ cell that they report. Where the two releases differ, both are given.
 Open and estimated items
 ========================
 
-The items below stand for releases 1.5 and 2.1, the releases to take. The
-first ones hold for release 2.1 alone, then those for releases 2.0 and 2.1,
-and the items that hold only for earlier releases follow the common ones.
+The items below stand for releases 2.1 and 1.6, the releases to take, which
+have the same RTL. The first ones hold for release 1.6 alone, then those for
+release 2.1, then those for both and for releases 2.0 and 2.1, and the items
+that hold only for earlier releases follow the common ones.
 
+* Release 1.6's worst setup at 1.6 GHz is +6.9 ps, on a CDF SRAM address
+  through the scaled SRAM timing, and its ``latent_ready`` paths keep +5 to
+  +10 ps. Those paths close only with the synthesis budget of
+  ``latent_ready`` and the enable split, which no other release has, and a
+  new layout can move them either side of zero as release 2.1's did.
+* The synthesis budget of ``latent_ready`` is written as 466 ps, the
+  functional budget (345 ps) plus synthesis's tree estimate for this netlist
+  (121 ps). A change of either needs the file changed by hand. The enable
+  split handles the clock gates that ``latent_ready`` reaches, and leaves the
+  port's paths into registers to the repairs.
+* Release 1.6's hold at FF is +5.2 ps, against release 1.5's +8.5 ps, on a
+  ``stream_tdata`` input into the stream input's entry register.
 * Release 2.1's worst setup at 1.6 GHz is +1.3 ps, on ``latent_ready`` paths
   into the latent packer. It is met, but a change of placement can move it
   either side of zero, as release 2.1's own first layout showed (-9.1 ps on
@@ -1067,9 +1192,11 @@ and the items that hold only for earlier releases follow the common ones.
   CONTROL or ``FRAME_SYMBOLS`` answered around a core reset can leave its
   value or the reset value (RH1), so the master writes both again after
   every core reset.
-* Releases 1.5 and 2.0 keep the faults that release 2.1 mends: a write or
-  commit answered in the first two ring cycles of a core reset is lost, and
-  the RTL's checks fire in scan shift (simulation only).
+* Releases 1.5 and 2.0 keep the faults that releases 2.1 and 1.6 mend: a
+  write or commit answered in the first two ring cycles of a core reset is
+  lost, and the RTL's checks fire in scan shift (simulation only). Take
+  release 1.6 in place of release 1.5 and release 2.1 in place of release
+  2.0.
 * Releases 2.0 and 2.1 start at 70% utilization (69.8% after rounding), not
   at the specification's 62% (*Clocks, modes, floorplan*). That is the
   derivative's purpose, and its locked limits state it. Every other target
@@ -1114,7 +1241,7 @@ and the items that hold only for earlier releases follow the common ones.
   Under the scaled SRAM timing each misses setup at SS on the CDF SRAM
   address (the note on SRAM timing in each release's section), release 1.1
   at 1.45 GHz by 12.4 ps and releases 1.2 to 1.4 at 1.6 GHz by 10.8 to
-  17.2 ps, so take release 1.5 at either clock.
+  17.2 ps, so take release 1.6 at either clock.
 * The kit has no layout for the SRAMs. The GDS holds them as empty cells, and
   DRC and LVS take them as black boxes at their LEF pins.
 * DRC runs on sampled windows. On release 1.5 the release run's draw and 35
@@ -1177,8 +1304,8 @@ and the items that hold only for earlier releases follow the common ones.
   factor. The decaps of releases 1.2 to 1.5 were not measured.
 * In releases up to 2.0 a ring write or commit answered 0x01 can be lost to
   a ring or core reset that begins within its handshake, or to a core reset
-  that begins up to two ring cycles before its answer byte. Release 2.1
-  leaves only the case of both resets above.
+  that begins up to two ring cycles before its answer byte. Releases 2.1 and
+  1.6 leave only the case of both resets above.
 * The clock trunk uses a double-spacing rule. The plan asked for double
   width, which ASAP7's M6 and M7 do not allow (no width between 32 and
   160 nm).

@@ -77,6 +77,15 @@ release run, commit 42338cd            GDS, sign-off    +19.9        0         +
 2.1 record run 2, 1.45 GHz             GDS, sign-off    +65.9        0         +7.3        0           0            9,213       *Release 2.1*
 2.1 release run, commit 6cfe638        GDS, sign-off    +1.3         0         +7.3        0           0            9,213       *Sign-off runs*
 2.1 release run at 1.45 GHz            GDS, sign-off    +65.9        0         +7.3        0           0            9,213       *Sign-off runs*
+1.6 first layout, 1.5's flow           global route     -35.5        -199.6    +5.3        1 track                              *Release 1.6*
+1.6 synthesis budget of latent_ready   global route     -20.3                  +9.0        1 track                              *Release 1.6*
+1.6 enable split, AO22 at every gate   final            +2.4         0         +5.0        0           0                        *Release 1.6*
+1.6 the same, sign-off timing          GDS, sign-off    +2.4         0         +3.0                                             *Release 1.6*
+1.6 enable split, AO21 at head gate    final            +1.0         0         +2.7        0           0                        *Release 1.6*
+1.6 record run, 1.6 GHz                GDS, sign-off    +6.9         0         +5.2        0           0            9,112       *Release 1.6*
+1.6 record run, 1.45 GHz, gate sim     GDS, sign-off    +71.6        0         +5.2        0           0            9,112       *Release 1.6*
+1.6 release run, commit c26103b        GDS, sign-off    +6.9         0         +5.2        0           0            9,112       *Sign-off runs*
+1.6 release run at 1.45 GHz            GDS, sign-off    +71.6        0         +5.2        0           0            9,112       *Sign-off runs*
 =====================================  ===============  ===========  ========  ==========  ==========  ===========  ==========  =======================
 
 The first eleven rows, and the row without decaps, come from the flow's reports (cell area with
@@ -111,3 +120,8 @@ the flow through the router's global route and repair, with no detailed route, a
 global routing ended with one gcell edge one track over its adjusted capacity and free tracks
 left, as release 1.5's did. *Release 2.0* stands for *Release 2.0 runs*. Release 2.1's rows are
 at 625 ps but for those at 1.45 GHz, and *Release 2.1* stands for *Release 2.1 runs*.
+
+Release 1.6's rows are at 625 ps but for those at 1.45 GHz, in release 1.5's outline. The first
+two stopped at the router stage's gate, which starts the detailed route only within 20 ps, and
+the 1.45 GHz record run failed the gate-level simulation of one run on the testbench's judging of
+a ring answer in a scan shift. *Release 1.6* stands for *Release 1.6 runs*.

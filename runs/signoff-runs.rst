@@ -714,3 +714,53 @@ equal their released ones::
 
 CI passed again in a fresh clone of commit 5df28a6, with an empty build folder and an empty HOME
 and nothing else on the machine, in 14 minutes 20 seconds, and rebuilt both DEFs byte for byte.
+
+
+Release 1.6
+===========
+
+Release 1.6, release 2.1's RTL in release 1.5's outline, pins and flow, was signed off on the
+layout of commit 1dda204 (*Release 1.6 runs*), DEF sha256 ``38bd209d``, at 1.6 GHz and at 1.45
+GHz. The ``--record`` runs passed 29 checks at 1.6 GHz and failed the gate-level simulation of one
+run at 1.45 GHz (the testbench judged a ring answer made of scan data), which commit 85c6387
+mended in the testbench. Their figures, which the testbench does not change, were committed as
+c94a2c7. The ``--release`` runs on commit c26103b, ``signoff run
+signoff/rans_decoder_1600_handshake.toml --release`` and ``signoff run
+signoff/rans_decoder_1450_handshake.toml --release``, ran side by side at ``-j 7`` each and took
+27 minutes 25 seconds and 27 minutes 0 seconds::
+
+    PASS  slack        36 of 36 items passed, 246 s
+    PASS  frozen       4 of 4 items passed, 258 s
+    PASS  drc          3 of 3 items passed, 1539 s
+            note: the deck ran on 87 of the die's 435 windows; --seed draws others
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1600_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  frozen       4 of 4 items passed, 213 s
+    PASS  slack        36 of 36 items passed, 254 s
+    PASS  drc          3 of 3 items passed, 1504 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS rans_decoder_1450_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The goals at 1.6 GHz are the sustained throughput, ``die_area_um2`` at most 39,580 (39,576) and
+``power_mw`` at most 49.6 mW (47.24 mW), release 1.5's goal; at 1.45 GHz the throughput and the
+die area, as for release 1.5. Both frozen checks held the ports, pin places, pin order and outline
+to release 1.5's routed DEF.
+
+==========================  ===================  ===================  ===================
+Figure                      Release 1.5, 1.6     Release 1.6, 1.6     Release 1.6, 1.45
+==========================  ===================  ===================  ===================
+die area (um2)              39,576               39,576               39,576
+setup, SS / TT / FF (ps)    +3.7/70.3/104.8      +6.9/73.3/105.6      +71.6/137.9/170.3
+hold, SS / TT / FF (ps)     +21.4/14.5/8.5       +13.8/10.1/5.2       +13.8/10.1/5.2
+power, TT (mW)              47.55                47.24                43.54
+static IR drop              0.68%                0.91%                0.83%
+clock-pin slew, TT (ps)                          39.0                 39.0
+wire length (um)            511,676              511,123              511,123
+placed cells                53,786               52,949               52,949
+==========================  ===================  ===================  ===================
+
+``make check-release-1.5`` rebuilt releases 1.0, 1.1 and 1.5 after the synthesis script gained
+its hook for a build's own constraints: synthesis ran again for each and wrote the same netlists,
+no layout stage ran again, and release 1.5's DEF equals its released one.
