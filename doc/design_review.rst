@@ -1136,3 +1136,71 @@ RTL is unchanged by them.
        loaded again after test.
      - ``shift_resume`` reloads its classes before it decodes
 
+
+
+Review of release 1.6
+=====================
+
+The cases R16-1 to R16-6 come from two reviews of release 1.6's flow changes (the enable split,
+the synthesis budget of ``latent_ready``, the make rules and the sign-off configurations), by
+readers who had the changes and the build's results but ran no flow. One of them parsed the
+netlists before and after the split and simulated the four rebuilt enables with 20,000 random
+vectors each, with no mismatch. The routed netlist's equivalence proof covers the split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16-1
+     - The split followed only the first output of a cell when it searched
+       for clock gates, and its sweep judged a cell by its first output, so a
+       full adder on the port's path could hide a gate or be removed while
+       its other output was read. This netlist has none on that path.
+     - medium
+     - The search follows every output, a cell with more than one output on
+       the port's path stops the stage, and the sweep keeps every cell with
+       more than one output.
+     - Reasoning; the stage wrote the same database after the change
+   * - R16-2
+     - Copies made for one gate are reused for the next, with the first
+       gate's ties, so the next gate's ties could be left unread, and the
+       sweep could remove a dont_touch enable driver.
+     - low
+     - Unread ties are removed after the splits, and the sweep keeps
+       dont_touch cells.
+     - Reasoning; all eight ties are read in this netlist
+   * - R16-3
+     - The evaluation of a cone for the AO21 choice is not memoized, and a
+       combinational loop would recurse without end.
+     - low
+     - Open. The cones here have 6 to 8 leaves, and the netlist has no
+       loop.
+     - None
+   * - R16-4
+     - The synthesis budget of ``latent_ready`` is one number (466 ps), the
+       functional budget plus synthesis's tree estimate, and would not
+       follow a change of either.
+     - low
+     - The file names both terms and their sources; open otherwise.
+     - None
+   * - R16-5
+     - ``SYNTH_SDC`` came from the environment, so a value set by the caller
+       could reach another build's synthesis without entering its sum.
+     - low
+     - The Makefile sets it on the synthesis command line, empty for every
+       build but release 1.6.
+     - Reasoning
+   * - R16-6
+     - The 1.45 GHz configuration named an ``rtl`` variant with no design
+       file, ``make check-release-1.6`` had no released sum yet, and the
+       floorplan check and early sign-off read the netlist before the
+       split.
+     - low
+     - The variable is gone, ``grade/release-1.6.sha256`` holds the DEF,
+       and both read the netlist after the split.
+     - The release runs and CI's gates

@@ -640,7 +640,7 @@ synchronises each one to its own clock. You must keep both clocks running
 while either reset is asserted, and hold each reset for at least 160 ns (8
 ring clock periods). When you assert both, as at power-up and after a scan
 test, assert ``ring_rst_n`` at least four ring periods before you release
-``rst_n`` (from release 2.1, whose ring keeps a request through a core reset).
+``rst_n`` (in releases 2.1 and 1.6, whose ring keeps a request through a core reset).
 Asserting both together meets this. A core reset leaves the ring running, so
 you can reset one engine without breaking the ring for the other three.
 

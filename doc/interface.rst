@@ -376,13 +376,13 @@ cycle between them is such a tail, in this block and in every block after it.
      - the same
 
 A read, write or commit of exactly its type's length behaves as in release
-1.0. From release 2.1 a write or commit answered 0x01 is performed also when a
+1.0. In releases 2.1 and 1.6 a write or commit answered 0x01 is performed also when a
 core reset begins before its answer byte or within its handshake (see
 *Resets*). The only case in which it is not acted on is a ring reset with a
 core reset around it: the ring reset clears the request at most one ring cycle
 after it takes effect, and a core that is in reset at any time before then may
 not have taken it. The master that asserts the ring reset sends such packets
-again. Releases 2.0 and earlier can also lose a write or commit answered 0x01
+again. Releases 2.0, 1.5 and earlier can also lose a write or commit answered 0x01
 in the first two ring cycles of a core reset or within its handshake.
 
 Master protocol
@@ -504,7 +504,7 @@ request and acknowledge handshake:
    ``clk`` edge after the first synchroniser stage takes the request. A commit
    writes the SRAMs and midpoints one edge later.
 4. The ring drops the request when it sees the acknowledge, and the core drops
-   the acknowledge when it sees the request low. From release 2.1 the request
+   the acknowledge when it sees the request low. In releases 2.1 and 1.6 the request
    stays up through a core reset, and the core takes it in the first cycle
    after its reset ends.
 5. The ring counts the handshake as outstanding until its synchronised

@@ -65,9 +65,9 @@ releases 1.0 to 2.0 byte for byte and signed off all seven (*Sign-off runs*,
 a record of the project's runs, *Release 2.0*). The findings of the layout review, of the reviews of releases
 1.0 to 1.5 (RR1 to RR16), of the grade's plan (GR1 to GR7), of the spare-cell
 plan (SC1 to SC11), of the SRAM clock gate plan (PG1 to PG9), of the SRAM
-corner scaling (SD1 to SD18), of the compact outline (CO1 to CO7) and of the
-reset handshake (RH1 to RH5) each have a row with their answer in *rANS
-latent decoder: review findings*.
+corner scaling (SD1 to SD18), of the compact outline (CO1 to CO7), of the
+reset handshake (RH1 to RH5) and of release 1.6's flow (R16-1 to R16-6) each have
+a row with their answer in *rANS latent decoder: review findings*.
 
 Since the freeze the RTL changed five times, each for a stated reason:
 
