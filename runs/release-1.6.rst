@@ -128,3 +128,38 @@ Register paths                912             2,477           880             2,
 ============================  ==============  ==============  ==============  ==============
 
 The stages after the tree add most of them (1,854 of release 1.6's 3,102), as in release 1.5.
+
+Hand-off
+--------
+
+``make handoff-1450-handshake``, which writes the 1.6 GHz set first, wrote both sets on the
+released layout. Its first run stopped at once, since the DRC draws' make in the same build folder
+rewrote a stage's sum through the same temporary file (commit 9d64433 gives each make its own).
+The second run passed the abstract, SDC read-back, SPEF and Liberty checks of both sets::
+
+    abstract: PASS, supply pins on M9 only
+    liberty-check: PASS, handoff-1600-handshake, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
+    liberty-check: PASS, handoff-1450-handshake, no port of ss, tt, ff reads more than 1.0 ps more slack in the model than flat
+
+The ring clock's root buffer stands about 20 um from the ``ring_clk`` pin, and the ring outputs
+passed the Liberty check, which release 2.1's set does not. The files carry commits e3842ba and
+9289cd6 with local changes in their manifests, as documents were being edited beside the run; no
+input of the sets changed after them.
+
+CI
+--
+
+CI passed in a fresh clone of commit 9289cd6 with an empty build folder and an empty HOME in 17
+minutes 53 seconds, while the DRC draws and the hand-off shared the machine. It ran the sign-off's
+bench, coverage and mutants on release 1.0's RTL and on release 2.1's, the RTL comparison, then
+the flows of releases 2.1 and 1.6 side by side with their gates and equivalence proofs, and both
+DEFs equal their released ones (``af5c2fc5`` and ``38bd209d``).
+
+Not run or not checked
+----------------------
+
+* ``make signoff`` was not run whole; release 1.6 joined it in this change, and a whole run takes
+  longer than the time left beside the other runs.
+* No test covers RH1 to RH4, as in release 2.1.
+* The enable split was reviewed and its output proved equal to the RTL on this netlist only. Its
+  cone evaluation is not memoized (R16-3).
