@@ -761,6 +761,20 @@ wire length (um)            511,676              511,123              511,123
 placed cells                53,786               52,949               52,949
 ==========================  ===================  ===================  ===================
 
-``make check-release-1.5`` rebuilt releases 1.0, 1.1 and 1.5 after the synthesis script gained
-its hook for a build's own constraints: synthesis ran again for each and wrote the same netlists,
-no layout stage ran again, and release 1.5's DEF equals its released one.
+After the synthesis script gained its hook for a build's own constraints, ``make
+check-release-1.0`` to ``make check-release-1.5`` and ``make check-release-2.0`` rebuilt releases
+1.0 to 2.0 in the project's checkout. Synthesis ran again for each and wrote the same netlist, so
+no layout stage ran again but in release 1.3, whose build folder was empty and which was built
+from synthesis to GDS. All seven DEFs equal their released ones::
+
+    build/layout/6_final.def: OK
+    build/eco/layout/6_final.def: OK
+    build/grade1600/layout/6_final.def: OK
+    build/grade1600-spares/layout/6_final.def: OK
+    build/grade1600-power/layout/6_final.def: OK
+    build/grade1600-sram-corners/layout/6_final.def: OK
+    build/compact/layout/6_final.def: OK
+
+CI passed in a fresh clone of commit 9289cd6 with an empty build folder and an empty HOME in 17
+minutes 53 seconds, while the DRC draws and the hand-off shared the machine, and rebuilt the DEFs
+of releases 2.1 and 1.6 byte for byte.
