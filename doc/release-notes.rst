@@ -175,9 +175,7 @@ What changes against release 1.5:
   byte or within its handshake, and the assertions stop in scan shift.
 * Synthesis reads ``latent_ready``'s budget counted from the registers' clock, as the layout does
   (``constraints/synth_latent_ready.sdc``), and a stage after placement rebuilds the four clock
-  gate enables that ``latent_ready`` reaches as cofactors and a select (``flow/split.tcl``). With
-  release 1.5's flow alone the new netlist missed setup by 35.5 ps on the global routes (*Release
-  1.6 runs*).
+  gate enables that ``latent_ready`` reaches as cofactors and a select (``flow/split.tcl``).
 * The testbench is release 2.1's. Its bench, coverage and mutants run in CI on release 2.1's RTL,
   which ``make check-handshake-rtl`` holds equal to release 1.6's.
 
