@@ -778,3 +778,14 @@ from synthesis to GDS. All seven DEFs equal their released ones::
 CI passed in a fresh clone of commit 9289cd6 with an empty build folder and an empty HOME in 17
 minutes 53 seconds, while the DRC draws and the hand-off shared the machine, and rebuilt the DEFs
 of releases 2.1 and 1.6 byte for byte.
+
+In a fresh clone of commit aa0af9d with an empty HOME, pinned to six cores while the DRC draws used
+the other nine, ``make grade-1600-handshake-signoff check-release-1.6`` built releases 1.0, 1.1,
+1.5 and 1.6 from nothing, signed off release 1.6 at 1.6 GHz, ran its project checks and held its
+DEF to the released one in 42 minutes 9 seconds, and ``make grade-1450-handshake-signoff`` then
+signed it off at 1.45 GHz in 26 minutes 10 seconds::
+
+    SIGNOFF PASS rans_decoder_1600_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    idle-power: release 1.6 7.124 mW, limit 7.53 mW
+    build/grade1600-handshake/layout/6_final.def: OK
+    SIGNOFF PASS rans_decoder_1450_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults
