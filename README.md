@@ -108,7 +108,8 @@ them at b0acd65 (releases 1.0 to 1.5 and the ECO) and bec7053 (release 2.0), and
 still builds and signs them off. CI passed in a fresh clone of 9289cd6 in 17 min 53 s with an
 empty HOME, while other runs shared the machine, and rebuilt both released DEFs byte for byte.
 `make signoff` last ran whole from a clean checkout of e6d7887, before releases 2.1 and 1.6
-joined it; on commit 578a1c9 the checks of releases 1.0 to 2.0 rebuilt their DEFs byte for byte. The release runs were `signoff run
+joined it; on commit 578a1c9 the checks of releases 1.0 to 2.0 rebuilt their DEFs byte for byte,
+and in a fresh clone of aa0af9d release 1.6's targets signed it off at both clocks from nothing. The release runs were `signoff run
 signoff/rans_decoder_NNNN_compact21.toml --release` and `signoff run
 signoff/rans_decoder_NNNN_handshake.toml --release`, with NNNN 1600 and 1450. The integration notes
 list every make target.
