@@ -1173,6 +1173,12 @@ that hold only for earlier releases follow the common ones.
   port's paths into registers to the repairs.
 * Release 1.6's hold at FF is +5.2 ps, against release 1.5's +8.5 ps, on a
   ``stream_tdata`` input into the stream input's entry register.
+* DRC runs on sampled windows. On release 1.6 the release run's draw and 35
+  further draws (``make grade-1600-handshake-drc-draws``, release 1.5's
+  seeds) checked 425 of the 435 windows with no judged marker. Eight windows
+  in the logic (c0r8, c1r0, c1r9, c7r6, c11r7, c16r3, c21r9, c22r1) and two
+  wholly over SRAMs (c20r1, c21r13) were not reached (*Release 1.6 runs*,
+  *DRC windows*).
 * Release 2.1's worst setup at 1.6 GHz is +1.3 ps, on ``latent_ready`` paths
   into the latent packer. It is met, but a change of placement can move it
   either side of zero, as release 2.1's own first layout showed (-9.1 ps on

@@ -155,6 +155,27 @@ bench, coverage and mutants on release 1.0's RTL and on release 2.1's, the RTL c
 the flows of releases 2.1 and 1.6 side by side with their gates and equivalence proofs, and both
 DEFs equal their released ones (``af5c2fc5`` and ``38bd209d``).
 
+DRC windows
+-----------
+
+``make -j 3 grade-1600-handshake-drc-draws DRC_CORES=3`` ran 35 further DRC draws with release
+1.5's seeds on the released layout, while the hand-off, CI and a sign-off in a fresh clone shared
+the machine. Four of the seeds were started a second time by a make of their own to finish
+sooner, and the first make drew them again as well, since it had queued them. Every draw passed
+with no judged marker, and with the release run's draw they checked 425 of the 435 windows::
+
+    drc windows: 425 of 435 windows checked, 10 not checked, 2 of them wholly inside a macro
+
+    windows no run checked, outside the macros
+    c0r8 c1r0 c1r9 c7r6 c11r7 c16r3 c21r9 c22r1
+
+    windows no run checked, wholly inside a macro
+    c20r1: g_lane[6].u_lane.u_cdf_ram.u_macro, 88 nets
+    c21r13: g_lane[4].u_lane.u_cdf_ram.u_macro, 88 nets
+
+The seeds were chosen for release 1.5's layout, on which they reached every window. The sampling
+follows the layout, so ten windows were left on release 1.6, and no further seed was drawn.
+
 Not run or not checked
 ----------------------
 

@@ -78,7 +78,7 @@ items*:
 - **Starting utilization** of releases 2.0 and 2.1 is 70%, not the specification's 62%, by the derivative's own limits.
 - **Hold repair overshoot.** The router's hold repair still adds whole buffers for a few picoseconds (release 2.1: 4,236 hold buffers, 1,051 on input ports; release 1.6: 3,102 and 496).
 - **Kept register** of the flow lies 7.5 ps (SS) from the sign-off's in release 2.1, so the flow reads input ports a few picoseconds too well.
-- **DRC windows.** DRC runs on sampled windows. On release 2.1 the release run's draw and 25 further draws (`make compact-2.1-drc-draws`) checked 372 of the 378 windows with no judged marker; 6 were not reached (4 wholly over SRAMs). Over an SRAM the check sees the wires, not the SRAM's layout.
+- **DRC windows.** DRC runs on sampled windows. With further draws, 372 of release 2.1's 378 windows (6 not reached, 4 wholly over SRAMs) and 425 of release 1.6's 435 (10 not reached, 2 over SRAMs) were checked with no judged marker. Over an SRAM the check sees the wires, not the SRAM's layout.
 - **SRAMs.** Their timing is an estimate, scaled from the kit's cells with the output transition left at its typical value, and their layout is not in the kit, so the GDS holds empty cells and DRC and LVS see black boxes.
 - **Releases 1.0 to 1.4** miss setup at SS on the CDF SRAM address under the scaled SRAM timing.
 - **Mutants.** One that opens an SRAM clock gate too often changes no output, and only the directed top `sram_clock_tb` catches it. Two survivors end undecided in the sign-off's proofs and are proved equal at the lane's outputs by `make mutant-proofs`.
